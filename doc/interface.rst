@@ -1,0 +1,237 @@
+Springsnail-VLSU interface
+==========================
+
+Springsnail-VLSU moves vector register data between the vector register file and the L1 data cache for one core. This manual gives what can be seen at its ports and registers, and is the reference that the testbench and the reference model are written from. Timing is given in cycles of ``clk`` unless a port belongs to ``hclk``. A cycle is the interval between two rising edges, and a signal "in cycle n" is the value launched by edge n and sampled by edge n+1.
+
+Parameters and constants
+------------------------
+
+=====================  =======  ====================================================================
+Name                   Value    Meaning
+=====================  =======  ====================================================================
+``LANES``              4        gather and scatter element lanes (legal 2 to 8)
+``VLEN``               2048     register length in bits, 4 beats of 512 bits
+``QUEUE_ENTRIES``      16       store operations held in the load-store queue
+``SDB_ROWS``           128      512-bit rows of the store data buffer
+``REQ_CREDITS``        8        request credits held by the unit after reset
+``RSP_CREDITS``        4        response credits held by the cache after reset
+``LOAD_LATENCY``       5        edges from a beat's last response to its write-port register
+``WAKE_TO_WRITE``      4        cycles from ``issue_wake_valid`` to the last write of register vd
+=====================  =======  ====================================================================
+
+Clocks and resets
+-----------------
+
+===========  =====  ==========================================================================================
+Port         Dir    Description
+===========  =====  ==========================================================================================
+``clk``      in     core clock, 1.111 ns (900 MHz) in function, 10 ns in scan shift
+``rst_n``    in     core reset, active low, asynchronous assertion; also resets vector issue, the register file and the L1 data cache
+``hclk``     in     AHB clock, 2.5 ns (400 MHz), asynchronous to ``clk``; 10 ns in scan shift
+``hresetn``  in     AHB reset, active low, asynchronous assertion
+===========  =====  ==========================================================================================
+
+Each reset is synchronized to its own clock. Its synchronizer asserts at once and releases two rising edges after the reset input rises. Every handshake output of a domain (``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid``, ``dc_rsp_credit`` and ``ahb_hreadyout``'s transfer acceptance) is forced inactive by the synchronized reset, so no port of a domain completes a transfer while that domain is in reset. The first transfer after a reset may happen in the first cycle in which ``issue_ready`` (core) or ``ahb_hreadyout`` (AHB) is high again.
+
+Reset of the core alone (``rst_n`` low, ``hresetn`` high):
+
+* every queued and in-flight operation is dropped, and no further cache request or register write is made for it;
+* the request credit count returns to ``REQ_CREDITS``, and the cache is reset by the same signal, so both cache channels restart empty;
+* a response that arrives while the unit is in reset is discarded and returns no credit;
+* the event counters return to zero. The AHB side keeps answering counter reads with the last sampled values until a sample taken after the reset completes;
+* the control registers held in the core return to their defaults and are then loaded again from the AHB side by a fresh handshake.
+
+Reset of the AHB side alone (``hresetn`` low, ``rst_n`` high):
+
+* the control registers return to their defaults, and a fresh handshake carries the defaults to the core once ``hresetn`` is released. Operations in flight continue under the previous control values until then;
+* the counter holding registers are not reset. A counter read returns zero until the first sample after release completes.
+
+Operations
+----------
+
+An operation moves one 2,048-bit register, or for a segment access one register per field. Element ``i`` of a register occupies register bytes ``i*w`` to ``i*w+w-1``, where ``w = 1 << ew`` is the element width in bytes. Register beat ``b`` holds register bytes ``64b`` to ``64b+63``, and lane ``l`` of a beat holds bits ``64l`` to ``64l+63``. Elements ``0`` to ``vl-1`` are active. Issue never sends ``vl = 0`` or ``vl > 256 >> ew``.
+
+=========  ==========  ==================================================================  ============================================
+``kind``   Name        Address of element ``i`` (field ``f``)                              Registers
+=========  ==========  ==================================================================  ============================================
+0          unit        ``base + i*w``                                                      vd
+1          strided     ``base + i*stride``, stride signed, any value including 0            vd
+2          indexed     ``base + zext(index[i])``, index of width ``w`` from register vs    vd, index register vs
+3          segment     ``base + (i*nf + f)*w`` with ``nf = issue_nf + 1`` fields (2 to 8)  vd to vd+nf-1, field f in register vd+f
+=========  ==========  ==================================================================  ============================================
+
+Addresses are 48-bit byte addresses and wrap modulo 2^48. Issue guarantees that a segment access names registers vd to vd+nf-1 within 0 to 31.
+
+Vector issue port (``issue_``)
+------------------------------
+
+=======================  =====  =====  =====================================================================
+Port                     Dir    Bits   Description
+=======================  =====  =====  =====================================================================
+``issue_valid``          in     1      an operation is offered
+``issue_ready``          out    1      the unit accepts an operation at the next rising edge
+``issue_store``          in     1      1 for a store, 0 for a load
+``issue_kind``           in     2      access kind, see Operations
+``issue_ew``             in     2      element width: 0 for 8, 1 for 16, 2 for 32, 3 for 64 bits
+``issue_nf``             in     3      field count less one, segment only (ignored for other kinds)
+``issue_vl``             in     9      active element count, 1 to ``256 >> ew``
+``issue_vd``             in     5      data register (destination of a load, source of a store)
+``issue_vs``             in     5      index register, indexed only
+``issue_base``           in     48     base byte address
+``issue_stride``         in     48     signed byte stride, strided only
+``issue_lo``             in     48     lowest byte address that the operation accesses
+``issue_hi``             in     48     highest byte address that the operation accesses (inclusive)
+``issue_wake_valid``     out    1      a load's last response has been registered
+``issue_wake_vd``        out    5      destination register vd of that load
+=======================  =====  =====  =====================================================================
+
+An operation transfers at a rising edge where ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` does not depend on ``issue_valid`` in the same cycle. Once offered, an operation and ``issue_valid`` stay unchanged until it transfers. Issue computes ``issue_lo`` and ``issue_hi`` so that every byte that the operation accesses lies between them. For an indexed access they may be a conservative range. A range that does not cover the access leaves its order against other operations undefined, and nothing else.
+
+``issue_ready`` is low in these cycles:
+
+* while the core is in reset, and for two edges after release;
+* while the source beats of the last accepted operation are still being requested (see register-file read port);
+* while a store cannot get a queue entry and its store data rows (4 for unit, strided and segment per field, 4 times the field count for segment, 8 for indexed);
+* while a load waits for an older overlapping store to drain (see Order);
+* while a segment operation of the other direction (load against store) still uses the transposer.
+
+Register-file read port (``rf_rd_``)
+------------------------------------
+
+=====================  =====  =====  ===========================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ===========================================================
+``rf_rd_valid``        out    1      a beat is requested
+``rf_rd_reg``          out    5      register
+``rf_rd_beat``         out    2      beat, 0 to 3
+``rf_rd_data``         in     512    beat data, in the second cycle after the request
+=====================  =====  =====  ===========================================================
+
+When an operation transfers at edge n, its source beats are requested in cycles n+1, n+2 and so on, one per cycle with no gap, in this order: for a store, the data beats 0 to 3 of vd (for a segment store, field 0 beats 0 to 3 then field 1 and so on, in registers vd to vd+nf-1); then, for an indexed load or store, beats 0 to 3 of vs. A unit-stride, strided or segment load requests nothing. A request in cycle m is answered by ``rf_rd_data`` in cycle m+2, with the register's value as of cycle m. The next operation can transfer at the edge that ends the cycle of the last request at the earliest, so issue knows exactly when each source register has been read.
+
+Register-file write port (``rf_wr_``)
+-------------------------------------
+
+=====================  =====  =====  ===========================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ===========================================================
+``rf_wr_valid``        out    1      a beat is written
+``rf_wr_reg``          out    5      register
+``rf_wr_beat``         out    2      beat, 0 to 3
+``rf_wr_data``         out    512    beat data
+``rf_wr_be``           out    64     byte enable, bit k enables bits 8k to 8k+7
+=====================  =====  =====  ===========================================================
+
+A load writes only the bytes of its active elements, and only those that the cache returned under ``dc_rsp_mask`` or that were forwarded from a store. Inactive (tail) bytes keep their old value. A beat with no active element is not written. Each beat of a register is written exactly once per load. For a unit-stride, strided or indexed load the beats of vd are written in beat order. For a segment load, beat b of every field register is written in field order, vd first.
+
+Data cache request channel (``dc_req_``)
+----------------------------------------
+
+=====================  =====  =====  ===========================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ===========================================================
+``dc_req_valid``       out    1      a request is sent; uses one credit
+``dc_req_credit``      in     1      the cache returns one request credit
+``dc_req_write``       out    1      1 for a store line, 0 for a load line
+``dc_req_addr``        out    42     line address, byte address bits 47 to 6
+``dc_req_id``          out    6      load: tag echoed in the response; store: 0
+``dc_req_data``        out    512    store data, byte k at line offset k; 0 for a load
+``dc_req_mask``        out    64     store: bytes written; load: bytes needed
+=====================  =====  =====  ===========================================================
+
+The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. The cache processes requests to one line in request order, so a load line requested after a store line to the same address returns the stored bytes.
+
+Data cache response channel (``dc_rsp_``)
+-----------------------------------------
+
+=====================  =====  =====  ===========================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ===========================================================
+``dc_rsp_valid``       in     1      a load line is returned; uses one of the cache's credits
+``dc_rsp_credit``      out    1      the unit returns one response credit
+``dc_rsp_id``          in     6      the request's id
+``dc_rsp_data``        in     512    line data, byte k at line offset k
+``dc_rsp_mask``        in     64     bytes returned, equal to the request's mask
+=====================  =====  =====  ===========================================================
+
+Only load lines get responses. The cache returns them in the order of their requests, with the id echoed. It holds ``RSP_CREDITS`` credits after reset, spends one per response and gains one for each cycle with ``dc_rsp_credit`` high. The unit can always accept a credited response. Every response that the unit accepts outside reset returns its credit within 2 cycles.
+
+AHB-Lite slave (``ahb_``)
+-------------------------
+
+=====================  =====  =====  ===========================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ===========================================================
+``ahb_hsel``           in     1      slave select
+``ahb_haddr``          in     8      byte address within the unit
+``ahb_htrans``         in     2      transfer type; NONSEQ (2) and SEQ (3) start a transfer
+``ahb_hwrite``         in     1      write
+``ahb_hsize``          in     3      0 byte, 1 halfword, 2 word
+``ahb_hwdata``         in     32     write data
+``ahb_hready``         in     1      the previous transfer on the bus has ended
+``ahb_hreadyout``      out    1      this slave ends its data phase
+``ahb_hrdata``         out    32     read data
+``ahb_hresp``          out    1      always OKAY (0)
+=====================  =====  =====  ===========================================================
+
+Every transfer completes with no wait state and an OKAY response. Writes of a byte or halfword update only their byte lanes. Writes to read-only or unmapped addresses are ignored, and reads of unmapped addresses return zero.
+
+========  ==================  =====  ===========  =====================================================================
+Offset    Register            Type   Reset        Description
+========  ==================  =====  ===========  =====================================================================
+0x00      ``ID``              RO     0x564C5355   identification
+0x04      ``CTRL``            RW     0x00000007   bit 0 ``FORWARD_EN``, bit 1 ``COALESCE_EN``, bit 2 ``COUNT_EN``
+0x08      ``STATUS``          RO     0x00000000   bit 0 ``CTRL_BUSY``: a control update is on its way to the core
+0x10      ``LOAD_OPS``        RO     0            loads accepted
+0x14      ``STORE_OPS``       RO     0            stores accepted
+0x18      ``LOAD_LINES``      RO     0            load line requests sent
+0x1C      ``STORE_LINES``     RO     0            store line requests sent
+0x20      ``FORWARDS``        RO     0            loads forwarded from a store
+0x24      ``FULL_CYCLES``     RO     0            cycles in which an offered store waited for a queue entry or rows
+========  ==================  =====  ===========  =====================================================================
+
+``FORWARD_EN`` low makes every overlapping load wait for the drain. ``COALESCE_EN`` low sends one element per line request for strided and indexed accesses. ``COUNT_EN`` low stops the counters. A write to ``CTRL`` reaches the core by a request and acknowledge handshake. ``CTRL_BUSY`` is high from the write until the core has the new value, and a write while it is high is taken after the current handshake ends. Counters are 32 bits and wrap. They live in the core and are sampled continuously into holding registers on the AHB side. A read returns the value of the last completed sample, which is at most 32 ``hclk`` cycles old when both clocks run.
+
+Scan (``scan_``)
+----------------
+
+=====================  =====  =====  ===========================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ===========================================================
+``scan_en``            in     1      shift enable; low in function
+``scan_in``            in     16     chain inputs
+``scan_out``           out    16     chain outputs; 0 in the RTL, driven by the chains after insertion
+=====================  =====  =====  ===========================================================
+
+Order
+-----
+
+Operations take effect in issue order, with these rules where two of them meet on one address.
+
+=============================================  ==============================================================================
+Case                                           Outcome
+=============================================  ==============================================================================
+load after an older store, no overlap           the load goes ahead; its lines may reach the cache before the store's
+load overlaps only unit-stride stores           the load waits until one overlapping store is left, then takes that store's bytes by forwarding and the rest from the cache
+load overlaps any other store                   the load waits until every overlapping store has sent all its lines
+``FORWARD_EN`` low                              every overlapping load waits for the drain
+store after an older load                       the store sends no line until every older load has sent all its line requests, so the load reads the old data
+store after an older store                      stores drain in issue order, one operation after the other
+two elements of one store on one byte          the element with the higher index wins
+two loads writing one register                  the younger load's write of each beat comes last
+queue full                                      the store waits at the issue port; ``FULL_CYCLES`` counts the cycles
+=============================================  ==============================================================================
+
+Overlap is decided on the byte ranges ``issue_lo`` to ``issue_hi``, inclusive.
+
+Latency and wake
+----------------
+
+For every beat that a load writes, the write appears on ``rf_wr_`` no later than the cycle launched by edge ``n + LOAD_LATENCY + q``, where edge n registered the last response that the beat needs and q is the number of cycles that the beat waited at the write port behind earlier beats of the same operation. q is 0 for unit-stride, strided and indexed loads, and at most f for beat b of field f of a segment load. The unit spaces its load requests so that a beat never waits behind another operation's beats.
+
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` = vd, in the cycle after the edge that registered the load's last response. Every write to register vd + f of that load appears on ``rf_wr_`` no later than ``WAKE_TO_WRITE + f`` cycles after that cycle.
+
+Throughput
+----------
+
+With the cache answering every request and returning credits at once, the unit sustains one cache line per cycle in each direction for unit-stride and segment accesses, and one coalesced line per cycle for indexed loads with one element per line.
