@@ -31,6 +31,8 @@ Port         Dir    Description
 ``hresetn``  in     AHB reset, active low, asynchronous assertion
 ===========  =====  ==========================================================================================
 
+At power-up both resets must be asserted together for at least 4 ``hclk`` cycles with both clocks running, because the handshake registers of the clock-domain crossings are cleared only while both domains are in reset.
+
 Each reset is synchronized to its own clock. Its synchronizer asserts at once and releases two rising edges after the reset input rises. Every handshake output of a domain (``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid``, ``dc_rsp_credit`` and ``ahb_hreadyout``'s transfer acceptance) is forced inactive by the synchronized reset, so no port of a domain completes a transfer while that domain is in reset. The first transfer after a reset may happen in the first cycle in which ``issue_ready`` (core) or ``ahb_hreadyout`` (AHB) is high again.
 
 Reset of the core alone (``rst_n`` low, ``hresetn`` high):
@@ -139,7 +141,9 @@ Port                   Dir    Bits   Description
 ``dc_req_mask``        out    64     store: bytes written; load: bytes needed
 =====================  =====  =====  ===========================================================
 
-The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. The cache processes requests to one line in request order, so a load line requested after a store line to the same address returns the stored bytes.
+The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. A load requests each line that it needs once, with one exception: when the last two beats that a unit-stride or segment load writes both end in its last line, that line is requested twice (96 bytes from line offset 32 give three requests). Strided and indexed elements share a request only within a window of ``LANES`` consecutive elements that starts at the first element of each register beat, and only while ``COALESCE_EN`` is high.
+
+The cache processes requests to one line in request order, so a load line requested after a store line to the same address returns the stored bytes.
 
 Data cache response channel (``dc_rsp_``)
 -----------------------------------------
