@@ -39,7 +39,9 @@ Reset of the core alone (``rst_n`` low, ``hresetn`` high):
 
 * every queued and in-flight operation is dropped, and no further cache request or register write is made for it;
 * the request credit count returns to ``REQ_CREDITS``, and the cache is reset by the same signal, so both cache channels restart empty;
-* a response that arrives while the unit is in reset is discarded and returns no credit;
+* a response that arrives while the unit is in reset is discarded and returns no credit, and ``dc_req_credit`` is ignored while the unit is in reset. The cache ignores ``dc_rsp_credit`` while it is in reset;
+* the cache must leave reset no later than the unit, because the unit's first request after release would otherwise be lost with its credit;
+* a store line sent before ``rst_n`` fell may or may not have been written;
 * the event counters return to zero. The AHB side keeps answering counter reads with the last sampled values until a sample taken after the reset completes;
 * the control registers held in the core return to their defaults and are then loaded again from the AHB side by a fresh handshake.
 
