@@ -1,0 +1,127 @@
+vlsu_agen
+=========
+
+``vlsu_agen`` is the load address generator. It takes dispatched loads in issue order, splits each one into 64-byte line requests for the request port in ``vlsu_drain``, and writes one descriptor per request into the load path, which uses it to place the returned bytes. It sends at most one request per cycle. An indexed load keeps its index register in the unit's own index buffers, and a forwarded load asks the drain to form each of its lines in a forward slot before the line's cache request is sent.
+
+Ports
+-----
+
+=======================  =====  =============  ==============================================================
+Port                     Dir    Bits           Description
+=======================  =====  =============  ==============================================================
+``clk``                  in     1              core clock
+``core_rst_n``           in     1              synchronized core reset, active low
+``scan_en``              in     1              test enable of the unit's clock gates
+``ctrl_coalesce_en``     in     1              ``COALESCE_EN`` of ``CTRL``
+``ld_valid``             in     1              a load is dispatched
+``ld_ready``             out    1              the load is taken at this edge
+``ld_op``                in     op_t           the load
+``ld_fwd``               in     1              forward from queue entry ``ld_fwd_entry``
+``ld_fwd_entry``         in     4              queue entry
+``ld_done``              out    1              pulse: the oldest dispatched load has sent all its requests
+``src_valid``            in     1              a source beat
+``src_data``             in     512            beat data
+``src_beat``             in     2              beat number
+``src_to_agen``          in     1              the beat is index data of an indexed load
+``idx_buf_free``         out    1              an index buffer is free for another indexed load
+``lreq_valid``           out    1              a load line request
+``lreq_ready``           in     1              the request port takes it at this edge
+``lreq_addr``            out    42             line address
+``lreq_mask``            out    64             bytes needed
+``lreq_id``              out    6              descriptor number
+``fwd_valid``            out    1              form line ``fwd_line`` of entry ``fwd_entry`` in slot ``fwd_slot``
+``fwd_ready``            in     1              the drain takes the forward request
+``fwd_entry``            out    4              queue entry
+``fwd_line``             out    42             line address
+``fwd_slot``             out    2              forward slot
+``fwd_wr_valid``         in     1              the drain has written a forward slot
+``fwd_wr_slot``          in     2              that slot
+``fwd_free_valid``       in     1              the load path has merged a forward slot
+``fwd_free_slot``        in     2              that slot
+``desc_*``               out    see below      descriptor of the request taken at this edge
+``desc_free``            in     1              the load path has taken one descriptor out of its table
+=======================  =====  =============  ==============================================================
+
+Structure
+---------
+
+A load passes through four registers:
+
+* a two-entry load queue, written when ``ld_valid`` and ``ld_ready`` are high;
+* the current load, set up from the head of the queue in the cycle in which the previous load issues its last item, so that loads follow each other without a gap;
+* the window register, which holds one item: a whole line request for a unit-stride or segment load, or up to ``LANES`` element addresses of a strided or indexed load;
+* a two-entry request queue. Its head drives ``lreq_*`` and ``fwd_*``.
+
+The window register is loaded when it is empty or hands its last request to the request queue in the same cycle. The request queue takes a request whenever it has a free entry, so one line per cycle flows through with the queue holding one entry.
+
+Unit-stride and segment loads
+-----------------------------
+
+A segment load is read as one contiguous run of ``n = vl * nf * w`` bytes from base, where nf is the field count. A unit-stride load is the same run with one field. The run takes the lines from ``base / 64`` to ``(base + n - 1) / 64``. The first line needs the bytes from the base offset ``o = base mod 64`` up, the last line the bytes up to ``(o + n - 1) mod 64``, and every other line all 64 bytes.
+
+The load path builds 64-byte beats of the run (register beats of a unit-stride load, stream beats of a segment load). With ``o`` = 0 every line is one beat. Otherwise line k holds the end of beat k-1 in its bytes 0 to ``o - 1`` and the start of beat k above them, so line k completes beat k-1. When the last beat is shorter than 64 bytes and ends in the same line as the beat before it, that line would complete two beats, and the second would wait at the write port. The line is therefore requested twice, first with its bytes below ``o`` and then with the rest, so that no response completes more than one beat. Such a load sends one request more than it has lines (for example, 96 bytes from line offset 32).
+
+Strided and indexed loads
+-------------------------
+
+Elements are taken in windows of up to ``LANES`` consecutive elements. The windows of a register beat start at its first element and at every ``LANES`` elements after it, and end at the beat's last element or at vl. The window's lane addresses are ``base + i * stride`` for a strided load, kept as a running address and the products ``l * stride`` formed at set-up, and ``base + zext(index[i])`` for an indexed load.
+
+The requests of a window are formed one per cycle. Each takes the first element not yet requested and, while ``ctrl_coalesce_en`` is high, the following elements of the window that lie in the same line. An element whose bytes cross into the next line ends its request, and the next request asks for its remaining bytes in that line, with no other element. With ``ctrl_coalesce_en`` low every request holds one element. Because a window lies within one register beat, no request holds elements of two register beats.
+
+The index register of an indexed load arrives on ``src_*`` with ``src_to_agen`` high, beats 0 to 3 on consecutive cycles. Two index buffers of four beats each are kept, so the index beats of the next indexed load can arrive while the previous load is still generating requests. The plan calls for one 4-beat buffer. The second is needed to reach the gather throughput of one line per cycle across back-to-back indexed loads. The buffers are filled in turn. A buffer counts as taken from the cycle in which beat 0 of its index arrives, and it is freed when its load issues its last item. ``idx_buf_free`` is high while at least one buffer is neither taken nor being taken in the current cycle. The queue accepts an indexed load only while ``idx_buf_free`` is high, and must not accept a second one before the first one's beat 0 has arrived. The current beat of the index is copied into a shift register, which moves by ``LANES`` elements for each window. Each buffer beat and the shift register are written through their own ``vlsu_clock_gate``, whose enable is the write condition or reset, with ``scan_en`` on its test enable.
+
+Forwarding
+----------
+
+For a load dispatched with ``ld_fwd`` high, every request first takes a free forward slot. The slots are used in turn. ``fwd_valid`` is raised with the request's line and ``ld_fwd_entry``, and the cache request is held until ``fwd_wr_valid`` reports that slot. The slot stays taken until ``fwd_free_valid`` returns it, which the load path raises after the response has passed its merge. Any kind of load can be forwarded.
+
+Sending a request
+-----------------
+
+The head of the request queue is sent (``lreq_valid`` high) when all of these hold:
+
+* its forward slot has been written, for a forwarded load;
+* an entry of the load path's descriptor table is free. An entry is taken when a request is sent and returned by ``desc_free``. ``lreq_id`` is the entry number, counting up through the table and wrapping;
+* for the first request of a load, the segment spacing below allows it.
+
+``lreq_valid``, ``fwd_valid`` and ``ld_ready`` are low while ``core_rst_n`` is low. ``ld_done`` is high for one cycle, one cycle after the last request of the load is taken.
+
+Segment spacing
+---------------
+
+A segment line can complete one register beat of every field, and the transposer writes those beats one per cycle in field order. To avoid beats of the next load waiting behind them, the first request of a load waits until ``F + 1 - g`` cycles after the last request of the segment load before it, where F is that segment load's field count and g is:
+
+* 0 when the next load is unit-stride, strided or indexed;
+* ``1 + floor(((min(vl, 64 / w) - 1) * F' * w) / 64)`` when the next load is a segment load with F' fields, which is one more than the number of lines of its run before its first register beat can complete.
+
+With a fixed cache latency this keeps a segment load's first completed beat after the last beat of the segment load before it, and the first write-port beat of any other load after that beat. A stream of segment loads with the same field count and full vl never waits, and neither does any load that does not follow a segment load.
+
+Descriptor
+----------
+
+One descriptor is written into the load path with each request sent, at the edge where ``lreq_valid`` and ``lreq_ready`` are both high.
+
+=======================  =============  ==============================================================
+Signal                   Bits           Meaning
+=======================  =============  ==============================================================
+``desc_valid``           1              a request is taken, write the descriptor
+``desc_id``              6              descriptor number, equal to ``lreq_id``
+``desc_kind``            2              access kind
+``desc_ew``              2              element width code
+``desc_nf``              3              field count less one (segment)
+``desc_vl``              9              vl (segment)
+``desc_vd``              5              destination register
+``desc_rotate``          6              base offset ``o`` of a unit-stride or segment load, else 0
+``desc_beat``            2              register beat that the response completes or adds to
+``desc_emit``            1              the response completes that beat
+``desc_merge``           1              the beat already holds bytes from earlier responses
+``desc_first``           1              the beat is the first stream beat of a segment load
+``desc_last``            1              last request of the load
+``desc_fwd``             1              the line was formed in a forward slot
+``desc_fwd_slot``        2              that slot
+``desc_lane_valid``      LANES          lanes of a strided or indexed request
+``desc_lane_offset``     6 x LANES      line offset of each lane's element
+``desc_position``        6              byte position in the beat of lane 0's element
+=======================  =============  ==============================================================
+
+Lane l of a strided or indexed request holds element ``i0 + l`` of the window, at beat byte ``desc_position + l * w``.

@@ -1,0 +1,94 @@
+vlsu_load
+=========
+
+``vlsu_load`` is the load path. It owns the response channel of the cache port. Each response is registered, merged with the store bytes of its forward slot, aligned by the load rotator or by the extraction lanes, and assembled into register beats. Beats of unit-stride, strided and indexed loads go to the write port on ``lw_*``, and stream beats of segment loads go to the transposer on ``seg_*``. Every stage advances in every cycle, so the path never holds a response back.
+
+Ports
+-----
+
+=======================  =====  =============  ==============================================================
+Port                     Dir    Bits           Description
+=======================  =====  =============  ==============================================================
+``clk``                  in     1              core clock
+``core_rst_n``           in     1              synchronized core reset, active low
+``scan_en``              in     1              test enable of the unit's clock gates
+``dc_rsp_valid``         in     1              a load line is returned
+``dc_rsp_credit``        out    1              one response credit is returned
+``dc_rsp_id``            in     6              the request's id
+``dc_rsp_data``          in     512            line data
+``dc_rsp_mask``          in     64             bytes returned
+``desc_*``               in     see agen       descriptor written with each request sent
+``desc_free``            out    1              one descriptor has left the table
+``fwd_wr_valid``         in     1              the drain writes a forward slot
+``fwd_wr_slot``          in     2              slot
+``fwd_wr_data``          in     512            the store's bytes at their line offsets
+``fwd_wr_mask``          in     64             the store's bytes in that line
+``fwd_free_valid``       out    1              a forward slot has passed the merge
+``fwd_free_slot``        out    2              that slot
+``lw_valid``             out    1              beat of a unit-stride, strided or indexed load
+``lw_reg``               out    5              register
+``lw_beat``              out    2              beat
+``lw_data``              out    512            data
+``lw_be``                out    64             byte enable
+``seg_valid``            out    1              one stream beat of a segment load
+``seg_data``             out    512            memory bytes ``base + 64k`` to ``base + 64k + 63``
+``seg_first``            out    1              first stream beat of the load
+``seg_last``             out    1              last stream beat of the load
+``seg_nf``               out    3              field count less one
+``seg_ew``               out    2              element width code
+``seg_vd``               out    5              first register
+``seg_vl``               out    9              records
+``issue_wake_valid``     out    1              a load's last response has been registered
+``issue_wake_vd``        out    5              destination register of that load
+=======================  =====  =============  ==============================================================
+
+Descriptors and credits
+-----------------------
+
+The descriptor table has 32 entries, one for each request in flight. The address generator writes entry ``desc_id`` when it sends a request, and stops sending while all 32 are in use. With one line per cycle this covers a round trip of up to about 30 cycles from the request port to the response register. Because the cache returns responses in request order, the table is read in order from a head pointer. The head entry is read ahead, so it is registered at edge 0 together with the response, and ``desc_free`` returns the entry in the next cycle. ``dc_rsp_id`` is only compared with the head pointer in an assertion.
+
+The response register takes ``dc_rsp_valid`` in every cycle, and ``dc_rsp_credit`` is high in the cycle after each response it registers. No stage waits: the write port takes a beat in every cycle in which the address generator's spacing lets one through, and the transposer takes a stream beat in every cycle. The pipeline itself is therefore the response buffer, and a credited response is always accepted. The credit comes back one cycle after the response register, well within the 2 cycles of the interface.
+
+While ``core_rst_n`` is low the response register discards ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers and every valid bit of the pipeline.
+
+Pipeline
+--------
+
+Edges are counted from the response register (edge 0).
+
+=====  ============================================  ============================================  ============================================
+Edge   Unit-stride                                   Strided and indexed                           Segment
+=====  ============================================  ============================================  ============================================
+0      response register, descriptor                 response register, descriptor                 response register, descriptor
+1      forward merge, rotator shifts 32, 16, 8       forward merge (the rotator passes the line)   forward merge, rotator shifts 32, 16, 8
+2      rotator shifts 4, 2, 1                        extraction lanes                              rotator shifts 4, 2, 1
+3      beat assembly, ``lw_*``                       element placement, ``lw_*``                   beat assembly, ``seg_*``
+=====  ============================================  ============================================  ============================================
+
+``vlsu_wb`` loads its write-port register from ``lw_*`` at edge 4, which is within ``LOAD_LATENCY``. The transposer takes ``seg_*`` from edge 3 on.
+
+Edge 1. The forward merge replaces every byte that the slot's ``fwd_wr_mask`` marks with the store's byte, so store bytes win over cache bytes. The slot is read only when the descriptor's ``desc_fwd`` is set, and ``fwd_free_valid`` returns it in the next cycle. The rotator turns the line down by ``desc_rotate`` bytes, so that the byte at line offset ``o`` lands in beat byte 0. The response mask is turned with the data.
+
+Edge 2. Each extraction lane takes the element at its line offset: it selects the two 8-byte words that hold the element and shifts them by the offset's low three bits. An element that crosses into the next line wraps around within its lane, and the request for the next line fills the bytes that the first line did not have. The lane repeats its element over its 8 bytes, so that the placement can take byte ``p mod 8`` for beat byte p.
+
+Edge 3. The assembly register holds the beat under construction. For a unit-stride or segment response whose descriptor has ``desc_merge`` set, the beat takes the held bytes below ``64 - o`` and the new line's bytes from ``64 - o`` up. Otherwise it takes the new line. The held register is then loaded with the new line. For a strided or indexed response, each lane places its element at beat byte ``desc_position + l * w``. The beat takes the placed bytes that the response returned and keeps the held bytes elsewhere, unless ``desc_merge`` is clear, which starts a new beat. The held register is then loaded with the beat. A beat goes out when the descriptor has ``desc_emit`` set.
+
+Byte enables are the response mask, turned, extracted and placed with the data. Because the address generator asks only for the bytes of active elements, a beat enables exactly those bytes, and a beat without an active element never goes out. The beats of one load go out in beat order, one per cycle at most.
+
+Wake
+----
+
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set. The register is loaded at edge 1 and ANDed with ``core_rst_n``.
+
+Storage
+-------
+
+================================  =============  ==========================================================
+Store                             Size           Written
+================================  =============  ==========================================================
+descriptor table                  32 entries     by ``desc_valid``, one clock gate per entry
+forward buffer                    4 slots        by ``fwd_wr_valid``, one clock gate per slot
+assembly register                 576 bits       in every cycle with a response at edge 2, behind a clock gate
+================================  =============  ==========================================================
+
+A table entry holds 51 bits at ``LANES`` = 4. The rotation, field count, vl and first-beat flag of a unit-stride or segment request share their bits with the lanes of a strided or indexed request, because a request uses only one of the two. Each clock gate is a ``vlsu_clock_gate`` whose enable is the write condition or reset, with ``scan_en`` on its test enable.

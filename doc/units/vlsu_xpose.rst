@@ -1,0 +1,107 @@
+vlsu_xpose
+==========
+
+``vlsu_xpose`` is the segment transposer. It turns the memory-order records of a segment load into the field registers vd to vd+nf-1, and the field registers of a segment store back into memory-order rows for the store data buffer. It holds eight ``fakeregfile_64x64`` banks behind ``vlsu_sram_xp``, each 64 rows of 64 bits. Rows 0 to 31 of every bank form half 0 and rows 32 to 63 form half 1. A segment operation takes one half, and successive operations of one direction take the halves in turn, so one operation can be written while the previous one is still being read. Loads and stores never use the transposer at the same time.
+
+Ports
+-----
+
+=================  =====  ======  ==============================================================
+Port               Dir    Bits    Description
+=================  =====  ======  ==============================================================
+``clk``            in     1       core clock
+``core_rst_n``     in     1       synchronized core reset, active low
+``seg_valid``      in     1       one stream beat of a segment load
+``seg_data``       in     512     memory bytes ``base + 64k`` to ``base + 64k + 63``
+``seg_first``      in     1       first beat of the operation
+``seg_last``       in     1       last beat of the operation
+``seg_nf``         in     3       field count less one, sampled with ``seg_first``
+``seg_ew``         in     2       element width code, sampled with ``seg_first``
+``seg_vd``         in     5       first register, sampled with ``seg_first``
+``seg_vl``         in     9       records, sampled with ``seg_first``
+``xw_valid``       out    1       a register beat for the write port
+``xw_reg``         out    5       register
+``xw_beat``        out    2       beat
+``xw_data``        out    512     beat data
+``xw_be``          out    64      byte enable, active elements only
+``xs_op_valid``    in     1       a segment store was accepted
+``xs_op``          in     op_t    the store (``nf``, ``ew`` and ``vl`` are used)
+``src_valid``      in     1       a source beat
+``src_data``       in     512     beat data
+``src_beat``       in     2       beat number
+``src_field``      in     3       field
+``src_to_xpose``   in     1       the beat belongs to a segment store
+``xs_row_valid``   out    1       a row of the store in memory order
+``xs_row_ready``   in     1       the row is taken at this edge
+``xs_row_data``    out    512     row k holds store bytes ``base + 64k`` on
+``xs_row_last``    out    1       last row of the store
+``xp_load_busy``   out    1       a segment load is in the transposer
+``xp_store_busy``  out    1       a segment store is in the transposer
+``xp_store_full``  out    1       both halves hold segment stores
+``scan_en``        in     1       test enable of the clock gates
+=================  =====  ======  ==============================================================
+
+Chunks and banks
+----------------
+
+A chunk is 8 bytes of one field register, that is, lane ``c mod 8`` of beat ``c / 8`` of register vd+f, holding ``8/w`` elements of field f from consecutive records. Chunk ``(c, f)`` gets the number ``j = c * nf + f``, which is the order in which the chunks complete in memory. Write group g is the eight chunks ``8g`` to ``8g + 7``. It is written in one cycle to row g of the operation's half, one chunk per bank:
+
+``bank(j) = (j + r) mod 8``, where r depends on the field count and on ``g mod nf``:
+
+=============  ============================================
+Field count    r
+=============  ============================================
+3, 5, 7        0
+2, 4, 8        ``g mod nf``
+6              0 for ``g mod 6`` below 3, else 1
+=============  ============================================
+
+A write group is a rotation, so its chunks lie in eight banks. The eight chunks of one register beat (``c = 8b`` to ``8b + 7``, one field) also lie in eight banks for every field count, so a beat is read, or written from the register file, in one cycle. The rows of the eight chunks differ, so each bank has its own read and write row.
+
+Segment load
+------------
+
+Every stream beat (line n) is one step. A chunk with all its bytes present is complete, and because a chunk spans at most 57 bytes, the chunks that line n completes are formed from line n and the line before it. They belong to groups n-1 and n, and on the last line also to partial chunks of group n+1. Edges are counted from the response register (edge 0), as in the load response pipeline.
+
+=======  ======================================================================================
+Edge     Step
+=======  ======================================================================================
+3        line n registered by the load path (``seg_*``)
+3 to 4   chunk forming from line n and line n-1: the chunks of group n-1 that line n completes, the complete chunks of group n, and partial chunks of group n+1 that hold the last active records
+4        group n-1 (chunks formed now, and chunks staged by line n-1) written to row n-1 of the eight banks. The complete chunks of group n are staged and the partial chunks of group n+1 are kept. The first register beat that line n completes reads the banks
+4 to 5   each bank's word is taken from the bank, the group written at edge 4, the staged group or the kept partial chunks. The bank-select multiplexer places each bank's word in its lane
+5        write-port register in ``vlsu_wb``
+=======  ======================================================================================
+
+Register beats leave in beat order and, within a beat, in field order, one per cycle. A beat is read in the step of the stream beat that holds the last byte of its active elements. The first register beat that a stream beat completes reaches the write-port register 5 edges after the response register of that stream beat's last line, and a beat that waits behind q earlier beats of the same operation at the port reaches it 5 + q edges after. When the base is not line-aligned, a stream beat spans two cache lines, so a register beat whose last byte lies in the first of them is counted from the second line's response. A beat with no active element is not written, and ``xw_be`` enables only the bytes of active elements. In the cycle after the last line the staged group n is written. That write never meets a bank write of the next load, because the first line of an operation writes no group.
+
+The unit must keep one condition: a beat of the next segment load completes only when every beat of the previous one has been read. This is the spacing rule of the interface, and the transposer relies on it for the kept partial chunks and for the reuse of a half.
+
+Segment store
+-------------
+
+``xs_op_valid`` takes the next half for the store. Its source beats follow at least one cycle later, field 0 beats 0 to 3 first, one per cycle. Each beat writes its eight chunks at once, lane l to ``bank(j)``, row ``j / 8``. Groups below ``nf * (b + 1)`` are complete once beat b of the last field is written, and from then on groups are read in order, one per cycle, each read rotated back into chunk order. Row k of the store is formed from groups k-1, k and k+1 and registered on ``xs_row_data``. A low ``xs_row_ready`` holds the group reads. The last row may be partial, and its bytes beyond the store are undefined.
+
+A half is free again when all beats of its store are written and its last group has been read, because the row registers hold what is left. ``xp_store_full`` is high while both halves are taken, and the queue must not accept a segment store while it is high. With back-to-back stores of one field count the transposer gives one row per cycle.
+
+Busy outputs
+------------
+
+``xp_load_busy`` is high from the edge that registers the first beat of a segment load until its last register beat has left for the write port. The queue covers the cycles from dispatch to the first beat itself. ``xp_store_busy`` is high from ``xs_op_valid`` until the last row has been taken.
+
+Clock gating
+------------
+
+The large register groups sit behind ``vlsu_clock_gate``: the previous line, the staged group and the next step's chunk offsets (clocked with each stream beat), the kept partial chunks, the written group, the two store groups and the store row. Each gate is enabled by its load condition or by reset, and ``scan_en`` drives its test enable.
+
+Sizes
+-----
+
+=====================================  ===========
+Item                                   Bits
+=====================================  ===========
+banks                                  8 x 64 x 64
+previous line                          512
+staged, written and kept chunks        3 x 512
+store rows (two groups and the row)    3 x 512
+=====================================  ===========

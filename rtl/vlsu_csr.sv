@@ -1,0 +1,133 @@
+module vlsu_csr (
+  input  logic             clk,
+  input  logic             core_rst_n,
+
+  // crossing to and from the bus side
+  input  logic             hclk_active,
+  input  logic             ctrl_req,
+  input  logic [2:0]       ctrl_data,
+  output logic             ctrl_ack,
+  output logic             ctrl_reload,
+  input  logic             count_req,
+  output logic             count_ack,
+  output logic [5:0][31:0] count_data,
+  output logic             clk_active,
+
+  // events
+  input  logic             ev_load_op,
+  input  logic             ev_store_op,
+  input  logic             ev_load_line,
+  input  logic             ev_store_line,
+  input  logic             ev_forward,
+  input  logic             ev_full,
+
+  // control
+  output logic             ctrl_forward_en,
+  output logic             ctrl_coalesce_en,
+  output logic             ctrl_count_en
+);
+
+  localparam logic [2:0] CTRL_DEFAULT = 3'b111;
+
+  // far-side handshake signals
+  // these synchronizers have no reset so that they keep following the bus
+  // side while the core is in reset.
+  logic ctrl_req_sync;
+  logic count_req_sync;
+  logic hclk_active_sync;
+
+  vlsu_sync #(
+    .WIDTH (3)
+  ) u_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({ctrl_req, count_req, hclk_active}),
+    .q     ({ctrl_req_sync, count_req_sync, hclk_active_sync})
+  );
+
+  // the handshake registers are cleared only while both domains are in
+  // reset, so that a reset of one side never cuts an acknowledge short.
+  logic handshake_rst_n;
+
+  assign handshake_rst_n = core_rst_n || hclk_active_sync;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      clk_active <= 1'b0;
+    end else begin
+      clk_active <= 1'b1;
+    end
+  end
+
+  // control copy
+  logic [2:0] ctrl;
+  logic       ctrl_load;
+
+  assign ctrl_load = core_rst_n && ctrl_req_sync && !ctrl_ack;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      ctrl_ack <= 1'b0;
+    end else if (ctrl_load) begin
+      ctrl_ack <= 1'b1;
+    end else if (!ctrl_req_sync) begin
+      ctrl_ack <= 1'b0;
+    end
+  end
+
+  // ctrl_data is stable while the request is up
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ctrl <= CTRL_DEFAULT;
+      ctrl_reload <= 1'b1;
+    end else if (ctrl_load) begin
+      ctrl <= ctrl_data;
+      ctrl_reload <= 1'b0;
+    end
+  end
+
+  assign ctrl_forward_en = ctrl[0];
+  assign ctrl_coalesce_en = ctrl[1];
+  assign ctrl_count_en = ctrl[2];
+
+  // event counters
+  logic [5:0]       events;
+  logic [5:0][31:0] counters;
+
+  assign events = {ev_full, ev_forward, ev_store_line, ev_load_line, ev_store_op, ev_load_op};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      counters <= '0;
+    end else if (ctrl_count_en) begin
+      for (int index = 0; index < 6; index++) begin
+        if (events[index]) begin
+          counters[index] <= counters[index] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // counter sampling
+  logic count_load;
+
+  assign count_load = core_rst_n && count_req_sync && !count_ack;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      count_ack <= 1'b0;
+    end else if (count_load) begin
+      count_ack <= 1'b1;
+    end else if (!count_req_sync) begin
+      count_ack <= 1'b0;
+    end
+  end
+
+  // held while the acknowledge is up
+  always_ff @(posedge clk) begin
+    if (count_load) begin
+      count_data <= counters;
+    end
+  end
+
+endmodule

@@ -1,0 +1,484 @@
+module vlsu_load
+  import vlsu_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 core_rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 dc_rsp_valid,
+  output logic                 dc_rsp_credit,
+  input  logic [5:0]           dc_rsp_id,
+  input  logic [511:0]         dc_rsp_data,
+  input  logic [63:0]          dc_rsp_mask,
+
+  input  logic                 desc_valid,
+  input  logic [5:0]           desc_id,
+  input  logic [1:0]           desc_kind,
+  input  logic [1:0]           desc_ew,
+  input  logic [2:0]           desc_nf,
+  input  logic [8:0]           desc_vl,
+  input  logic [4:0]           desc_vd,
+  input  logic [5:0]           desc_rotate,
+  input  logic [1:0]           desc_beat,
+  input  logic                 desc_emit,
+  input  logic                 desc_merge,
+  input  logic                 desc_first,
+  input  logic                 desc_last,
+  input  logic                 desc_fwd,
+  input  logic [1:0]           desc_fwd_slot,
+  input  logic [LANES-1:0]     desc_lane_valid,
+  input  logic [6*LANES-1:0]   desc_lane_offset,
+  input  logic [5:0]           desc_position,
+  output logic                 desc_free,
+
+  input  logic                 fwd_wr_valid,
+  input  logic [1:0]           fwd_wr_slot,
+  input  logic [511:0]         fwd_wr_data,
+  input  logic [63:0]          fwd_wr_mask,
+  output logic                 fwd_free_valid,
+  output logic [1:0]           fwd_free_slot,
+
+  output logic                 lw_valid,
+  output logic [4:0]           lw_reg,
+  output logic [1:0]           lw_beat,
+  output logic [511:0]         lw_data,
+  output logic [63:0]          lw_be,
+
+  output logic                 seg_valid,
+  output logic [511:0]         seg_data,
+  output logic                 seg_first,
+  output logic                 seg_last,
+  output logic [2:0]           seg_nf,
+  output logic [1:0]           seg_ew,
+  output logic [4:0]           seg_vd,
+  output logic [8:0]           seg_vl,
+
+  output logic                 issue_wake_valid,
+  output logic [4:0]           issue_wake_vd
+);
+
+  localparam int DESC_DEPTH = 32;
+  localparam int DESC_BITS = $clog2(DESC_DEPTH);
+
+  localparam int SHAPE_BITS = 7 * LANES + 6;
+
+  // the line shape of a unit-stride or segment request and the lanes of a strided or indexed
+  // request share one field of the table, which saves 19 bits an entry
+  typedef struct packed {
+    logic [1:0]            kind;
+    logic [1:0]            ew;
+    logic [4:0]            vd;
+    logic [1:0]            beat;
+    logic                  emit;
+    logic                  merge;
+    logic                  last;
+    logic                  fwd;
+    logic [1:0]            fwd_slot;
+    logic [SHAPE_BITS-1:0] shape;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic [1:0]         kind;
+    logic [1:0]         ew;
+    logic [2:0]         nf;
+    logic [8:0]         vl;
+    logic [4:0]         vd;
+    logic [5:0]         rotate;
+    logic [1:0]         beat;
+    logic               emit;
+    logic               merge;
+    logic               first;
+    logic               last;
+    logic [LANES-1:0]   lane_valid;
+    logic [6*LANES-1:0] lane_slot;
+  } aligned_t;
+
+  typedef struct packed {
+    logic [1:0]         kind;
+    logic [1:0]         ew;
+    logic [2:0]         nf;
+    logic [8:0]         vl;
+    logic [4:0]         vd;
+    logic [5:0]         rotate;
+    logic [1:0]         beat;
+    logic               emit;
+    logic               merge;
+    logic               first;
+    logic               last;
+    logic [LANES-1:0]   lane_valid;
+    logic [5:0]         position;
+    logic [6*LANES-1:0] lane_offset;
+  } coarse_t;
+
+  // descriptor table, one entry per request id
+
+  descriptor_t          desc_table [DESC_DEPTH];
+  descriptor_t          desc_in;
+  logic [DESC_BITS-1:0] read_slot;
+  logic                 unused_id;
+
+  always_comb begin
+    desc_in.kind = desc_kind;
+    desc_in.ew = desc_ew;
+    desc_in.vd = desc_vd;
+    desc_in.beat = desc_beat;
+    desc_in.emit = desc_emit;
+    desc_in.merge = desc_merge;
+    desc_in.last = desc_last;
+    desc_in.fwd = desc_fwd;
+    desc_in.fwd_slot = desc_fwd_slot;
+    if (desc_kind == KIND_UNIT || desc_kind == KIND_SEGMENT) begin
+      desc_in.shape = SHAPE_BITS'({desc_first, desc_vl, desc_nf, desc_rotate});
+    end else begin
+      desc_in.shape = {desc_position, desc_lane_valid, desc_lane_offset};
+    end
+  end
+
+  // ids run over the table, so the top id bit stays clear
+  assign unused_id = desc_id[5];
+
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_desc
+    logic        entry_clk;
+    descriptor_t entry;
+
+    vlsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((desc_valid && desc_id[DESC_BITS-1:0] == DESC_BITS'(i)) || !core_rst_n),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= desc_in;
+    end
+
+    assign desc_table[i] = entry;
+  end
+
+  // forward buffer
+
+  logic [511:0] forward_data [4];
+  logic [63:0]  forward_mask [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_forward
+    logic         slot_clk;
+    logic [511:0] slot_data;
+    logic [63:0]  slot_mask;
+
+    vlsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((fwd_wr_valid && fwd_wr_slot == 2'(i)) || !core_rst_n),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= fwd_wr_data;
+      slot_mask <= fwd_wr_mask;
+    end
+
+    assign forward_data[i] = slot_data;
+    assign forward_mask[i] = slot_mask;
+  end
+
+  // edge 0: response register
+
+  logic                 response_valid;
+  logic [511:0]         response_data;
+  logic [63:0]          response_mask;
+  descriptor_t          response_desc;
+  logic                 credit;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      response_valid <= 1'b0;
+      credit <= 1'b0;
+      read_slot <= '0;
+    end else begin
+      response_valid <= dc_rsp_valid;
+      credit <= dc_rsp_valid;
+      if (dc_rsp_valid) begin
+        read_slot <= read_slot + 1'b1;
+      end
+    end
+  end
+
+  // the head descriptor is read ahead, so the port input goes straight to its register
+  always_ff @(posedge clk) begin
+    response_data <= dc_rsp_data;
+    response_mask <= dc_rsp_mask;
+    response_desc <= desc_table[read_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && dc_rsp_valid) begin
+      assert (dc_rsp_id == 6'(read_slot));
+    end
+  end
+
+  assign dc_rsp_credit = credit && core_rst_n;
+  assign desc_free = response_valid;
+
+  // edge 1: forward merge, rotation by 32, 16 and 8 bytes
+
+  logic         response_contiguous;
+  logic [5:0]   response_rotate;
+  logic [63:0]  merge_select;
+  logic [511:0] merged;
+  logic [511:0] rotate_32;
+  logic [511:0] rotate_16;
+  logic [511:0] rotate_8;
+  logic [63:0]  mask_32;
+  logic [63:0]  mask_16;
+  logic [63:0]  mask_8;
+
+  assign response_contiguous = response_desc.kind == KIND_UNIT || response_desc.kind == KIND_SEGMENT;
+  assign response_rotate = response_contiguous ? response_desc.shape[5:0] : 6'd0;
+
+  assign merge_select = response_desc.fwd ? forward_mask[response_desc.fwd_slot] : 64'd0;
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      merged[8*b +: 8] = merge_select[b] ? forward_data[response_desc.fwd_slot][8*b +: 8] : response_data[8*b +: 8];
+    end
+  end
+
+  assign rotate_32 = response_rotate[5] ? {merged[255:0], merged[511:256]} : merged;
+  assign rotate_16 = response_rotate[4] ? {rotate_32[127:0], rotate_32[511:128]} : rotate_32;
+  assign rotate_8 = response_rotate[3] ? {rotate_16[63:0], rotate_16[511:64]} : rotate_16;
+  assign mask_32 = response_rotate[5] ? {response_mask[31:0], response_mask[63:32]} : response_mask;
+  assign mask_16 = response_rotate[4] ? {mask_32[15:0], mask_32[63:16]} : mask_32;
+  assign mask_8 = response_rotate[3] ? {mask_16[7:0], mask_16[63:8]} : mask_16;
+
+  logic         coarse_valid;
+  logic [511:0] coarse_data;
+  logic [63:0]  coarse_mask;
+  coarse_t       coarse_desc;
+  logic         wake;
+  logic [4:0]   wake_vd;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      coarse_valid <= 1'b0;
+      fwd_free_valid <= 1'b0;
+      wake <= 1'b0;
+    end else begin
+      coarse_valid <= response_valid;
+      fwd_free_valid <= response_valid && response_desc.fwd;
+      wake <= response_valid && response_desc.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coarse_data <= rotate_8;
+    coarse_mask <= mask_8;
+    coarse_desc.kind <= response_desc.kind;
+    coarse_desc.ew <= response_desc.ew;
+    coarse_desc.nf <= response_desc.shape[8:6];
+    coarse_desc.vl <= response_desc.shape[17:9];
+    coarse_desc.vd <= response_desc.vd;
+    coarse_desc.rotate <= response_rotate;
+    coarse_desc.beat <= response_desc.beat;
+    coarse_desc.emit <= response_desc.emit;
+    coarse_desc.merge <= response_desc.merge;
+    coarse_desc.first <= response_desc.shape[18];
+    coarse_desc.last <= response_desc.last;
+    coarse_desc.lane_valid <= response_desc.shape[6*LANES +: LANES];
+    coarse_desc.position <= response_desc.shape[7*LANES +: 6];
+    coarse_desc.lane_offset <= response_desc.shape[6*LANES-1:0];
+    fwd_free_slot <= response_desc.fwd_slot;
+    wake_vd <= response_desc.vd;
+  end
+
+  assign issue_wake_valid = wake && core_rst_n;
+  assign issue_wake_vd = wake_vd;
+
+  // edge 2: rotation by 4, 2 and 1 bytes, or extraction lanes
+
+  logic         coarse_contiguous;
+  logic [511:0] rotate_4;
+  logic [511:0] rotate_2;
+  logic [511:0] rotate_1;
+  logic [63:0]  mask_4;
+  logic [63:0]  mask_2;
+  logic [63:0]  mask_1;
+  logic [511:0] lane_data;
+  logic [63:0]  lane_mask;
+  logic [5:0]   lane_offset [LANES];
+  logic [127:0] word_pair [LANES];
+  logic [15:0]  mask_pair [LANES];
+  logic [63:0]  element [LANES];
+  logic [7:0]   element_mask [LANES];
+  logic [2:0]   repeat_byte;
+  logic [6*LANES-1:0] lane_slots;
+
+  assign coarse_contiguous = coarse_desc.kind == KIND_UNIT || coarse_desc.kind == KIND_SEGMENT;
+  assign rotate_4 = coarse_desc.rotate[2] ? {coarse_data[31:0], coarse_data[511:32]} : coarse_data;
+  assign rotate_2 = coarse_desc.rotate[1] ? {rotate_4[15:0], rotate_4[511:16]} : rotate_4;
+  assign rotate_1 = coarse_desc.rotate[0] ? {rotate_2[7:0], rotate_2[511:8]} : rotate_2;
+  assign mask_4 = coarse_desc.rotate[2] ? {coarse_mask[3:0], coarse_mask[63:4]} : coarse_mask;
+  assign mask_2 = coarse_desc.rotate[1] ? {mask_4[1:0], mask_4[63:2]} : mask_4;
+  assign mask_1 = coarse_desc.rotate[0] ? {mask_2[0], mask_2[63:1]} : mask_2;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_slots[6*l +: 6] = (coarse_desc.position >> coarse_desc.ew) + 6'(l);
+    end
+  end
+
+  // each lane takes the two words that hold its element and shifts them by bytes, then repeats the
+  // element over its 8 bytes so that placement needs no byte select. an element that crosses a line
+  // wraps within its lane, and the next line's request fills the rest.
+  always_comb begin
+    lane_data = '0;
+    lane_mask = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_offset[l] = coarse_desc.lane_offset[6*l +: 6];
+      word_pair[l] = {coarse_data[64*(3'(lane_offset[l][5:3] + 3'd1)) +: 64], coarse_data[64*lane_offset[l][5:3] +: 64]};
+      mask_pair[l] = {coarse_mask[8*(3'(lane_offset[l][5:3] + 3'd1)) +: 8], coarse_mask[8*lane_offset[l][5:3] +: 8]};
+      element[l] = 64'(word_pair[l] >> (8 * lane_offset[l][2:0]));
+      element_mask[l] = 8'(mask_pair[l] >> lane_offset[l][2:0]);
+      for (int j = 0; j < 8; j++) begin
+        case (coarse_desc.ew)
+          2'd0: repeat_byte = 3'd0;
+          2'd1: repeat_byte = 3'(j) & 3'd1;
+          2'd2: repeat_byte = 3'(j) & 3'd3;
+          default: repeat_byte = 3'(j);
+        endcase
+        lane_data[64*l + 8*j +: 8] = element[l][8*repeat_byte +: 8];
+        lane_mask[8*l + j] = element_mask[l][repeat_byte];
+      end
+    end
+  end
+
+  logic         aligned_valid;
+  logic [511:0] aligned_data;
+  logic [63:0]  aligned_mask;
+  aligned_t     aligned_desc;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      aligned_valid <= 1'b0;
+    end else begin
+      aligned_valid <= coarse_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aligned_data <= coarse_contiguous ? rotate_1 : lane_data;
+    aligned_mask <= coarse_contiguous ? mask_1 : lane_mask;
+    aligned_desc.kind <= coarse_desc.kind;
+    aligned_desc.ew <= coarse_desc.ew;
+    aligned_desc.nf <= coarse_desc.nf;
+    aligned_desc.vl <= coarse_desc.vl;
+    aligned_desc.vd <= coarse_desc.vd;
+    aligned_desc.rotate <= coarse_desc.rotate;
+    aligned_desc.beat <= coarse_desc.beat;
+    aligned_desc.emit <= coarse_desc.emit;
+    aligned_desc.merge <= coarse_desc.merge;
+    aligned_desc.first <= coarse_desc.first;
+    aligned_desc.last <= coarse_desc.last;
+    aligned_desc.lane_valid <= coarse_desc.lane_valid;
+    aligned_desc.lane_slot <= lane_slots;
+  end
+
+  // edge 3: beat assembly, or element placement
+
+  logic         aligned_contiguous;
+  logic [511:0] placed_data;
+  logic [63:0]  placed_mask;
+  logic [5:0]   lane_slot [LANES];
+  logic [511:0] current_data;
+  logic [63:0]  current_mask;
+  logic [63:0]  take_current;
+  logic [511:0] beat_data;
+  logic [63:0]  beat_mask;
+  logic [511:0] held_data;
+  logic [63:0]  held_mask;
+
+  assign aligned_contiguous = aligned_desc.kind == KIND_UNIT || aligned_desc.kind == KIND_SEGMENT;
+
+  always_comb begin
+    placed_data = '0;
+    placed_mask = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_slot[l] = aligned_desc.lane_slot[6*l +: 6];
+    end
+    for (int p = 0; p < 64; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (aligned_desc.lane_valid[l] && lane_slot[l] == (6'(p) >> aligned_desc.ew)) begin
+          placed_data[8*p +: 8] = placed_data[8*p +: 8] | aligned_data[64*l + 8*(p % 8) +: 8];
+          placed_mask[p] = placed_mask[p] | aligned_mask[8*l + (p % 8)];
+        end
+      end
+    end
+  end
+
+  assign current_data = aligned_contiguous ? aligned_data : placed_data;
+  assign current_mask = aligned_contiguous ? aligned_mask : placed_mask;
+
+  // a misaligned line closes the held beat with its bytes that wrapped to the top
+  always_comb begin
+    for (int p = 0; p < 64; p++) begin
+      if (!aligned_desc.merge) begin
+        take_current[p] = 1'b1;
+      end else if (aligned_contiguous) begin
+        take_current[p] = 7'(p) >= 7'd64 - 7'(aligned_desc.rotate);
+      end else begin
+        take_current[p] = current_mask[p];
+      end
+      beat_data[8*p +: 8] = take_current[p] ? current_data[8*p +: 8] : held_data[8*p +: 8];
+      beat_mask[p] = take_current[p] ? current_mask[p] : held_mask[p];
+    end
+  end
+
+  logic held_clk;
+
+  vlsu_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (aligned_valid || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= aligned_contiguous ? current_data : beat_data;
+    held_mask <= aligned_contiguous ? current_mask : beat_mask;
+  end
+
+  logic         out_valid;
+  logic         out_segment;
+  logic [511:0] out_data;
+  logic [63:0]  out_mask;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= aligned_valid && aligned_desc.emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_segment <= aligned_desc.kind == KIND_SEGMENT;
+    out_data <= beat_data;
+    out_mask <= beat_mask;
+    lw_reg <= aligned_desc.vd;
+    lw_beat <= aligned_desc.beat;
+    seg_first <= aligned_desc.first;
+    seg_last <= aligned_desc.last;
+    seg_nf <= aligned_desc.nf;
+    seg_ew <= aligned_desc.ew;
+    seg_vl <= aligned_desc.vl;
+  end
+
+  assign lw_valid = out_valid && !out_segment;
+  assign lw_data = out_data;
+  assign lw_be = out_mask;
+  assign seg_valid = out_valid && out_segment;
+  assign seg_data = out_data;
+  assign seg_vd = lw_reg;
+
+endmodule
