@@ -1,0 +1,33 @@
+# tool commands and the recipes that name them
+
+SYNTH := gatesyn
+LAYOUT := laypnr -exit -no_init -no_splash -threads $(THREADS)
+EQUIV := eqcheck
+SIM := poppy
+
+SYNTH_EFFORT ?= medium
+export SYNTH_EFFORT
+
+# synthesis, settings in the environment
+define synthesize
+rm -rf $(SYNTH_DIR)/stages
+mkdir -p $(SYNTH_DIR)
+$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { grep -A3 '^ERROR' $(SYNTH_DIR)/synth.log; exit 1; }
+grep -E '^Note: \[(FLOW-04[0-2]|PROOF-001)\]' $(SYNTH_DIR)/synth.log
+endef
+
+# one layout script: $(call layout,LOG,SCRIPT[,NAME=VALUE ..])
+layout = mkdir -p $(BUILD)/logs && $(3) $(LAYOUT) -log $(BUILD)/logs/$(1).log $(2) > /dev/null
+
+# equivalence of a netlist with the RTL: $(call equivalence,NETLIST,FOLDER)
+define equivalence
+SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/eqcheck_job.sh $(1) $(2)
+endef
+
+# every run of the testbench that the design's description lists
+define simulate
+python3 scripts/bench.py design.json runs | while read -r words; do \
+    echo "bench: $$words"; \
+    $(SIM) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 $$words || exit 1; \
+done
+endef
