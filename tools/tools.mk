@@ -21,7 +21,7 @@ layout = mkdir -p $(BUILD)/logs && $(3) $(LAYOUT) -log $(BUILD)/logs/$(1).log $(
 
 # equivalence of a netlist with the RTL: $(call equivalence,NETLIST,FOLDER)
 define equivalence
-SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/eqcheck_job.sh $(1) $(2)
+SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv_job.sh $(1) $(2)
 endef
 
 # every run of the testbench that the design's description lists

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: eqcheck_job.sh NETLIST FOLDER, from the project's root, with the settings of the Makefile in the environment
+# usage: equiv_job.sh NETLIST FOLDER, from the project's root, with the settings of the Makefile in the environment
 set -euo pipefail
 
 SYNTH=${SYNTH:-gatesyn}
