@@ -34,7 +34,7 @@ export EQUIV_WALL_S
 include tools/tools.mk
 -include tools/xcheck.mk
 
-.PHONY: all synth floorplan pdn place eqcheck early check-floorplan model bench clean FORCE
+.PHONY: all synth floorplan pdn place equiv early check-floorplan model bench clean FORCE
 
 all: place
 
@@ -55,8 +55,8 @@ $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/2_pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
 	    flow/place.tcl $(wildcard flow/scan_*.tcl)
 
-$(STAMPS)/eqcheck: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(NETLIST) $(RTL_FILES) tools/eqcheck_job.sh
+$(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(NETLIST) $(RTL_FILES) tools/equiv_job.sh
 
 # synthesis
 synth: $(NETLIST)
@@ -80,13 +80,13 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 	$(call layout,3_place,flow/place.tcl)
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/passed
+equiv: $(BUILD)/equiv/passed
 
 $(BUILD)/3_place.equiv.v: $(BUILD)/3_place.odb
 	$(call layout,3_place_netlist,scripts/write_netlist.tcl,DB=$< OUT=$@)
 
-$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck $(BUILD)/3_place.equiv.v
-	$(call equivalence,$(BUILD)/3_place.equiv.v,$(BUILD)/eqcheck)
+$(BUILD)/equiv/passed: $(STAMPS)/equiv $(BUILD)/3_place.equiv.v
+	$(call equivalence,$(BUILD)/3_place.equiv.v,$(BUILD)/equiv)
 	touch $@
 
 # constraints and taps of the placed block before routing
