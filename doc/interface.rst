@@ -15,8 +15,8 @@ Name                   Value    Meaning
 ``SDB_ROWS``           128      512-bit rows of the store data buffer
 ``REQ_CREDITS``        8        request credits held by the unit after reset
 ``RSP_CREDITS``        4        response credits held by the cache after reset
-``LOAD_LATENCY``       5        edges from a beat's last response to its write-port register
-``WAKE_TO_WRITE``      4        cycles from ``issue_wake_valid`` to the last write of register vd
+``LOAD_LATENCY``       6        edges from a beat's last response to its write-port register, at most
+``WAKE_TO_WRITE``      5        cycles from ``issue_wake_valid`` to the last write of register vd, at most
 =====================  =======  ====================================================================
 
 Clocks and resets
@@ -91,7 +91,7 @@ Port                     Dir    Bits   Description
 
 An operation transfers at a rising edge where ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` does not depend on ``issue_valid`` in the same cycle. Once offered, an operation and ``issue_valid`` stay unchanged until it transfers. Issue computes ``issue_lo`` and ``issue_hi`` so that every byte that the operation accesses lies between them. For an indexed access they may be a conservative range. A range that does not cover the access leaves its order against other operations undefined, and nothing else.
 
-``issue_ready`` is low in these cycles:
+``issue_ready`` is low at least in these cycles, and may also be low while the address generator still splits earlier loads into line requests or a forwarded load waits for its store data:
 
 * while the core is in reset, and for two edges after release;
 * while the source beats of the last accepted operation are still being requested (see register-file read port);
@@ -233,9 +233,9 @@ Overlap is decided on the byte ranges ``issue_lo`` to ``issue_hi``, inclusive.
 Latency and wake
 ----------------
 
-For every beat that a load writes, the write appears on ``rf_wr_`` no later than the cycle launched by edge ``n + LOAD_LATENCY + q``, where edge n registered the last response that the beat needs and q is the number of cycles that the beat waited at the write port behind earlier beats of the same operation. q is 0 for unit-stride, strided and indexed loads, and at most f for beat b of field f of a segment load. The unit spaces its load requests so that a beat never waits behind another operation's beats.
+For every beat that a load writes, the write appears on ``rf_wr_`` no later than the cycle launched by edge ``n + LOAD_LATENCY + q``. Edge n is the edge that registered the last response that the beat needs, and q is the number of cycles after edge n and before the beat's own write in which ``rf_wr_`` carried other beats of the same operation. q can be non-zero only for segment loads, because one line can complete a beat of every field and the port takes one beat per cycle in field order. With a cache that answers at a fixed latency the unit spaces its load requests so that a beat never waits behind another operation's beats. A cache that returns responses in bursts can make a beat wait behind another operation's beats. The beat is then written later, and never lost.
 
-``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` = vd, in the cycle after the edge that registered the load's last response. Every write to register vd + f of that load appears on ``rf_wr_`` no later than ``WAKE_TO_WRITE + f`` cycles after that cycle.
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` = vd, in the cycle after the edge that registered the load's last response. Every write of that load appears on ``rf_wr_`` no later than ``WAKE_TO_WRITE`` cycles after that cycle for a unit-stride, strided or indexed load, and no later than ``WAKE_TO_WRITE + 2*nf - 1`` cycles after it for a segment load with nf fields. The last line of a segment load can complete two beats of every field, which then leave one per cycle in beat order and, within a beat, in field order.
 
 Throughput
 ----------
