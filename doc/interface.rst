@@ -111,7 +111,7 @@ Port                   Dir    Bits   Description
 ``rf_rd_data``         in     512    beat data, in the second cycle after the request
 =====================  =====  =====  ===========================================================
 
-When an operation transfers at edge n, its source beats are requested in cycles n+1, n+2 and so on, one per cycle with no gap, in this order: for a store, the data beats 0 to 3 of vd (for a segment store, field 0 beats 0 to 3 then field 1 and so on, in registers vd to vd+nf-1); then, for an indexed load or store, beats 0 to 3 of vs. A unit-stride, strided or segment load requests nothing. A request in cycle m is answered by ``rf_rd_data`` in cycle m+2, with the register's value as of cycle m. The next operation can transfer at the edge that ends the cycle of the last request at the earliest, so issue knows exactly when each source register has been read.
+When an operation transfers at edge n, its source beats are requested in cycles n, n+1 and so on, one per cycle with no gap, so the first request is launched by the transfer edge itself. The order is: for a store, the data beats 0 to 3 of vd (for a segment store, field 0 beats 0 to 3 then field 1 and so on, in registers vd to vd+nf-1); then, for an indexed load or store, beats 0 to 3 of vs. A unit-stride, strided or segment load requests nothing. A request in cycle m is answered by ``rf_rd_data`` in cycle m+2, with the register's value as of cycle m. An operation with k source beats holds ``issue_ready`` low in cycles n to n+k-2, so the next operation can transfer at edge n+k at the earliest, the edge that ends the cycle of the last request. Issue therefore knows exactly when each source register has been read, and a stream of unit-stride stores can transfer one register every 4 cycles.
 
 Register-file write port (``rf_wr_``)
 -------------------------------------
