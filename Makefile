@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN := vlsu
-LANES ?= 4
+LANES ?= 2
 THREADS ?= 4
 
 BUILD := build/$(DESIGN)

@@ -40,3 +40,8 @@ The latest paths at LANES = 4, from ``report_estimate``:
 At LANES = 8 the drain's scatter lanes lead (``u_drain.lane_addr[0][9]`` to ``u_drain.p3_data[13]``, -339 ps). At every lane count the core reset synchronizer's output is on the worst port paths. It reaches every register of the core and then passes the gate that closes each handshake output, so its large tree lies on paths with the cache budget of 610 ps. A copy of the synchronized reset for the port gates alone would take those paths off the tree. The port paths here also carry the clock tree latency of the estimate, which the sign-off budget from the mean clock arrival does not.
 
 The LANES = 4 design of the same RTL was then taken through the layout stages. Placement gave 161,997 cells (11,830 of them buffers) at 53% utilization, with 38.6 ps of setup slack under ideal clocks, and the floorplan check passed. The equivalence check proved the placed netlist, with its scan chains stitched, equal to the RTL in 152 s. The netlists of LANES = 2 and 8 were neither placed nor checked.
+
+Decision
+--------
+
+LANES is set to 2, the count nearest the planned size. No locked throughput figure depends on the lane count: the gather figure is measured with one element per line, where a request never holds more than one element. Strided and indexed accesses with several elements per line send more requests than with four lanes, which costs throughput there only.
