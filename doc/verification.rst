@@ -1,0 +1,180 @@
+Springsnail-VLSU verification
+=============================
+
+The unit is verified by one self-checking testbench, ``vlsu_tb``, written from the Springsnail-VLSU interface manual. It holds a single instance of ``vlsu`` and a model of every neighbour on its ports: vector issue, the register file, the L1 data cache and an AHB-Lite master. A reference model takes the operations in issue order and gives the register writes and cache traffic that the manual allows. Every output is checked in every cycle against that model and against the rules of the manual, and nothing inside the unit is observed.
+
+The bench runs in Verilator (``--binary --timing``) and in the four-state simulator, without DPI and without writing files. A run is chosen by plusargs, ends with ``BENCH PASS`` when no check failed, and prints ``BENCH FAIL`` with the reason at the first mismatch. Every run has a watchdog.
+
+Structure
+---------
+
+==============================  ==============================================================================================================================================
+File                            Contents
+==============================  ==============================================================================================================================================
+``tb/vlsu_tb_pkg.sv``           constants of the interface manual, a random generator that gives the same sequence in every simulator, the memory model, the operation record
+``tb/vlsu_ref_model.sv``        reference model: architectural memory and registers, expected writes, the checks on both register-file ports, the request channel and the wake
+``tb/vlsu_issue_driver.sv``     vector issue: offers one operation at a time and holds it until it transfers
+``tb/vlsu_regfile_model.sv``    register file: 32 registers of 4 beats, read answer two cycles after the request, writes under byte enables
+``tb/vlsu_cache_model.sv``      L1 data cache and memory: credits, in-order responses, latency and credit delay set by each run
+``tb/vlsu_ahb_master.sv``       AHB-Lite master: pipelined transfers, narrow writes, idle and busy transfers, wait states of another slave
+``tb/vlsu_tb.sv``               top: clocks, resets, the instance, the monitors of both clock domains and the runs
+==============================  ==============================================================================================================================================
+
+The bench compiles with every file of ``rtl/`` (``rtl/vlsu_pkg.sv`` first) and the macro and cell models in ``models/``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` runs at the period given by ``+period_ns`` (1.111 ns when it is absent) and ``hclk`` at 2.5 ns, with an unrelated phase. Both resets start high, fall together shortly after time zero, stay low for 6 ``hclk`` cycles with both clocks running, and rise at phases that are not aligned to either clock, so that every asynchronous assertion sees an edge. Nothing is judged before the first fall of a domain's reset.
+
+The bench's sequences act on falling clock edges, and its models of the neighbours are clocked processes that sample at the rising edge. This keeps every input change away from the edge at which the unit samples it, in both simulators.
+
+Neighbour models
+~~~~~~~~~~~~~~~~
+
+The issue model behaves as vector issue must. It holds an operation back while a load still has a write to come to one of its source registers (store data or index), and computes ``issue_lo`` and ``issue_hi`` from the architectural state at the time of the offer. The bounds are exact, except for some indexed accesses whose range is widened on purpose. Fields that are not used by the operation carry random values, and all fields carry random values while nothing is offered.
+
+The register-file model answers a read in the second cycle after the request with the value as of the request cycle, and drives random data in every other cycle. Other units of the core are represented by writes of random values into registers that no outstanding read or load write involves. Index vectors are written the same way before an indexed access, so that its addresses stay in a small region.
+
+The cache model handles requests in arrival order, which keeps the order of requests to one line. A store writes its masked bytes at once. A load line is read when it arrives and returned after the run's latency, in request order, with the id and mask echoed and random bytes outside the mask. Request credits come back after the run's credit delay, and can be held back entirely to keep stores in the queue. Lines that were never written hold a hash of their address. The model is reset with ``rst_n``, which drops its pending responses and credits, and keeps its memory.
+
+The AHB master issues NONSEQ and SEQ transfers back to back. Narrow writes carry random data on the byte lanes they do not use. It can insert IDLE and BUSY transfers and transfers to another slave whose data phase is stretched by wait states, during which ``ahb_hready`` is low.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+At every transfer on the issue port the model executes the operation on its own copy of memory and registers. A load records, for each beat of each register it writes, the expected data and byte enables, and which cache lines supply each beat. A store records the final value of every byte it writes and, for bytes written by more than one of its elements, the set of values those elements carry. Element values are read little-endian from the register, element ``i`` occupying bits ``8wi`` to ``8wi+8w-1``.
+
+A core reset drops every operation in the model, as it does in the unit. The model's memory and registers are then taken from the cache and register-file models, which hold what the unit completed before the reset.
+
+Checks
+------
+
+The following rules are checked in every run. Numbers refer to the constants of the interface manual.
+
+Issue and register-file read port
+  * ``issue_ready`` is low from the transfer edge until the cycle before the operation's last source-beat request.
+  * Source beats are requested from the cycle launched by the transfer edge on, one per cycle, in the order of the manual, and in no other cycle.
+
+Register-file write port
+  * Every write belongs to an accepted load, and is matched to the oldest load that still has that register and beat to write. A write that matches none fails.
+  * The byte enable equals the bytes of the load's active elements in that beat, and the enabled bytes equal the model's data.
+  * Every beat with an active element is written exactly once, a beat without one is never written, and every load completes.
+  * Beats of a unit-stride, strided or indexed load are written in beat order. For a segment load, beat ``b`` is written in field order.
+  * The final register contents equal the model's, which also covers two loads writing one register.
+
+Latency and wake
+  * For every written beat, the write cycle ``w``, the edge ``n`` that registered the last response for a line holding any of the beat's bytes, and the queueing ``q`` satisfy ``w - n - q <= LOAD_LATENCY``. ``q`` counts the cycles between ``n`` and ``w`` in which ``rf_wr_`` carried other beats of the same segment load, and is 0 for other loads. While a run lets the cache answer at a varying latency, ``q`` counts the beats of every other operation as well, because the manual allows a beat to wait behind them then.
+  * A wake names the destination of the oldest load without a wake. It comes no later than the cycle after the one launched by the edge that registered the load's last response (the reading that keeps ``WAKE_TO_WRITE`` one below ``LOAD_LATENCY``). Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load, plus the writes of other operations in between while the cache latency varies.
+
+Request channel
+  * A request is sent only with a credit. The bench counts ``REQ_CREDITS`` after reset, one less for each request and one more for each credit cycle, and a request at a count of zero fails. All credits are back at the end.
+  * A store line has id 0 and belongs to the oldest store that is not complete, or to the next one once the oldest is complete. Every masked byte lies in that store's footprint and carries one of the values that its elements write there. A store is complete when the last value written to each of its bytes is the final one, so stores drain one after the other in issue order, and the element with the higher index wins.
+  * A load line carries zero data, and its mask asks only for bytes that a load in flight needs on that line.
+  * No request reaches the cache model while it is in reset.
+  * At the end, the cache model's memory equals the model's memory.
+
+Response channel
+  * The unit returns one credit per response accepted outside reset, within ``2`` cycles, and never more credits than responses. The cache model never exceeds ``RSP_CREDITS``.
+
+Resets
+  * While a domain is in reset, from the fall of its reset input until two rising edges after the rise, every handshake output of that domain is low at every rising edge: ``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit`` for the core, ``ahb_hreadyout`` for the AHB side.
+  * Outside reset, no handshake output is unknown, and no payload field is unknown while its valid is high.
+
+AHB
+  * ``ahb_hresp`` is OKAY in every cycle outside reset, and every transfer completes.
+  * Read data equal the register map. For ``CTRL`` only bits 2 to 0 are compared, because the manual defines no other bits.
+  * Counter reads are taken at least 40 ``hclk`` cycles after the last event, beyond the 32 cycles that a sample may lag, and ``LOAD_OPS``, ``STORE_OPS``, ``LOAD_LINES`` and ``STORE_LINES`` must equal the bench's own counts since a baseline read. ``FORWARDS`` is compared exactly where a run knows the number of forwarded loads, and is otherwise at most the number of loads. ``FULL_CYCLES`` is at most the number of cycles in which an offered store waited, and, in the full-queue cases, at least the number of those cycles that lie after the source-beat window of the previous operation.
+
+Runs
+----
+
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times.
+
+======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Plusargs                Traffic, and what it checks beyond the common rules
+======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``+test=workload``      Sustained streams against a cache with a fixed latency of 4 cycles and immediate credits: unit-stride loads, unit-stride stores, 8-field segment loads, 8-field segment stores, and gathers with one element per line, each stream back to back; then a short random mix that exercises the rest of the datapath for power. Prints the throughput figures.
+``+test=kinds``         Every kind and element width in both directions: full and short ``vl``, aligned and misaligned bases, strides equal to the element width and different from it (twice, width plus one, 64 bytes, 4,104 bytes), zero and negative strides, indexed accesses with exact and conservative ranges, segment accesses with 2, 5 and 8 fields. The stored areas are read back by unit-stride loads, and accesses that wrap at the top of the address space are included.
+``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1`` and ``+seed=2``.
+``+test=order``         One case for each row of the Order table of the interface manual, listed below.
+``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
+``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
+``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
+``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
+======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+
+Cases of the order run
+~~~~~~~~~~~~~~~~~~~~~~
+
+Most cases keep stores in the queue by first spending every request credit on loads while the cache model holds the credits back. Nothing then reaches the cache until the run releases them, so the order in which the unit sends lines afterwards is its own choice.
+
+=========================================  ========================================================================================================================================================================================================================================================================================
+Order row                                  Case and check
+=========================================  ========================================================================================================================================================================================================================================================================================
+load after an older store, no overlap      The load is accepted at the first edge that the store's source beats allow, although the store cannot drain.
+load overlaps only unit-stride stores      One overlapping store: the load is forwarded. Two overlapping stores: no line of the load reaches the cache before the older store has drained, and no further operation is accepted before that. ``FORWARDS`` counts both loads.
+load overlaps any other store              Strided, indexed and segment stores, each behind a unit-stride store: no line of the load before the store's last line.
+``FORWARD_EN`` low                         In the AHB run: the overlapping load sends no line before the store's last line, and ``FORWARDS`` stays unchanged.
+store after an older load                  A strided load whose lines trickle out as credits return one at a time, then a store to the same bytes: no store line before the load's last line, and the load returns the old data.
+store after an older store                 Overlapping unit-stride and strided stores, read back. Store lines follow the order of the store operations.
+two elements of one store on one byte      Strided stores with stride 0 and with a negative stride smaller than the element, and an indexed store with repeated indices.
+two loads writing one register             A slow strided load without coalescing followed by fast loads of the same register.
+queue full                                 ``QUEUE_ENTRIES`` stores are accepted and the next one waits, while nothing drains. By rows: an 8-field segment store and 11 indexed stores of 8 rows, then a unit-stride store is accepted and an indexed store waits. ``FULL_CYCLES`` is checked as above.
+indexed store, index register rewritten    An indexed store waits in the queue while a later load rewrites its index register. Its lines still use the indices it read (design review R3).
+=========================================  ========================================================================================================================================================================================================================================================================================
+
+The order run ends with the cases that the protocol models found, as the protocol model manual gives them.
+
+======  ======================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Rule    Case and check
+======  ======================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Q1      With every credit spent on other store lines, a one-line unit-stride store, then a load of the same bytes once the store's rows are written. One credit comes back so that the store's line leaves in one of the cycles around the load's range check, five cases in all. Stores to other lines then fill the queue before the credits return. The load must be accepted at the edge it was offered for, write the store's data once, and ``FORWARDS`` may count at most one per case.
+Q2      A unit-stride store and a load of its bytes offered back to back, with credits returned at once.
+Q3      A one-line load with no credit, then a store to another line. One credit comes back 1, 3, 5 or 7 cycles after the load transfers, and nothing more is issued. The store's line must still be sent.
+Q4      A 4-line unit-stride load, then a store of new data to the same lines. The load returns the old data.
+M1      ``rst_n`` pulsed with load lines and responses in flight, while the cache model stays in reset until the edge at which ``issue_ready`` first rises. A load offered during the reset transfers then. No request may reach the cache model in reset, no response from before the reset may reach ``rf_wr_``, and the load returns the cache's data.
+======  ======================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+
+Figures
+-------
+
+The workload run prints these lines, which the locked goals read.
+
+===================================  =====================================================================================================
+Line                                 Measurement
+===================================  =====================================================================================================
+``unit_load_lines_per_cycle``        responses accepted over the unit-stride load stream, divided by the cycles from the first to the last
+``unit_store_lines_per_cycle``       store lines sent over the unit-stride store stream, divided in the same way
+``segment_load_lines_per_cycle``     as for unit-stride loads, over the segment load stream
+``segment_store_lines_per_cycle``    as for unit-stride stores, over the segment store stream
+``gather_lines_per_cycle``           as for unit-stride loads, over the gather stream
+``load_latency_cycles``              the largest ``w - n - q`` of the latency check, over the run
+``load_tail_cycles``                 the largest ``w - n`` of the last beat written by each load, over the run
+===================================  =====================================================================================================
+
+``load_latency_cycles`` and ``load_tail_cycles`` are printed by every run that has loads.
+
+All streams use line-aligned bases, so that a register covers 4 lines and a segment access of 8 fields 32, which a store's source beats deliver in as many cycles.
+
+A response counts for every beat that needs bytes of its line, whatever its mask, because the request for a forwarded line may ask for none of the bytes that the forward supplies. Where a line is read by two loads in flight, the bench cannot tell which response served which load, and takes the later response. The measured latency can then be lower than the true one, never higher. The streams of the workload run touch each line once, so their figures are exact.
+
+For a segment load the count runs from the last line holding bytes of that beat's own field register. A beat whose elements end in an earlier line than the same beat of a later field is therefore held to that earlier line.
+
+Not checked
+-----------
+
+* ``scan_out`` and scan shift, which are covered by the scan simulation of the netlist.
+* Throughput outside the workload streams, and the order in which loads and stores that do not overlap reach the cache.
+* The exact cycle of ``CTRL_BUSY`` falling, beyond that it is high right after a ``CTRL`` write and falls within 100 reads.
+* Counter wrap at 2^32, and the age of a counter sample while both clocks run.
+* The internal interfaces of the microarchitecture manual, except through the ports.
+* That ``issue_ready`` does not depend on ``issue_valid`` in the same cycle.
+
+Running
+-------
+
+``make bench`` runs every line of plusargs in the simulator named in ``tools/``. The sign-off bench check builds the same files in Verilator and runs each line with ``+period_ns`` added.
+
+Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator.
+

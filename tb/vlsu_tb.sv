@@ -1,0 +1,1532 @@
+module vlsu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vlsu_tb_pkg::*;
+  import vlsu_ref_model_pkg::*;
+
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+
+  logic         issue_valid;
+  logic         issue_ready;
+  logic         issue_store;
+  logic [1:0]   issue_kind;
+  logic [1:0]   issue_ew;
+  logic [2:0]   issue_nf;
+  logic [8:0]   issue_vl;
+  logic [4:0]   issue_vd;
+  logic [4:0]   issue_vs;
+  logic [47:0]  issue_base;
+  logic [47:0]  issue_stride;
+  logic [47:0]  issue_lo;
+  logic [47:0]  issue_hi;
+  logic         issue_wake_valid;
+  logic [4:0]   issue_wake_vd;
+  logic         rf_rd_valid;
+  logic [4:0]   rf_rd_reg;
+  logic [1:0]   rf_rd_beat;
+  logic [511:0] rf_rd_data;
+  logic         rf_wr_valid;
+  logic [4:0]   rf_wr_reg;
+  logic [1:0]   rf_wr_beat;
+  logic [511:0] rf_wr_data;
+  logic [63:0]  rf_wr_be;
+  logic         dc_req_valid;
+  logic         dc_req_credit;
+  logic         dc_req_write;
+  logic [41:0]  dc_req_addr;
+  logic [5:0]   dc_req_id;
+  logic [511:0] dc_req_data;
+  logic [63:0]  dc_req_mask;
+  logic         dc_rsp_valid;
+  logic         dc_rsp_credit;
+  logic [5:0]   dc_rsp_id;
+  logic [511:0] dc_rsp_data;
+  logic [63:0]  dc_rsp_mask;
+  logic         ahb_hsel;
+  logic [7:0]   ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [41:0]  rsp_line;
+
+  vlsu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .issue_valid(issue_valid),
+    .issue_ready(issue_ready),
+    .issue_store(issue_store),
+    .issue_kind(issue_kind),
+    .issue_ew(issue_ew),
+    .issue_nf(issue_nf),
+    .issue_vl(issue_vl),
+    .issue_vd(issue_vd),
+    .issue_vs(issue_vs),
+    .issue_base(issue_base),
+    .issue_stride(issue_stride),
+    .issue_lo(issue_lo),
+    .issue_hi(issue_hi),
+    .issue_wake_valid(issue_wake_valid),
+    .issue_wake_vd(issue_wake_vd),
+    .rf_rd_valid(rf_rd_valid),
+    .rf_rd_reg(rf_rd_reg),
+    .rf_rd_beat(rf_rd_beat),
+    .rf_rd_data(rf_rd_data),
+    .rf_wr_valid(rf_wr_valid),
+    .rf_wr_reg(rf_wr_reg),
+    .rf_wr_beat(rf_wr_beat),
+    .rf_wr_data(rf_wr_data),
+    .rf_wr_be(rf_wr_be),
+    .dc_req_valid(dc_req_valid),
+    .dc_req_credit(dc_req_credit),
+    .dc_req_write(dc_req_write),
+    .dc_req_addr(dc_req_addr),
+    .dc_req_id(dc_req_id),
+    .dc_req_data(dc_req_data),
+    .dc_req_mask(dc_req_mask),
+    .dc_rsp_valid(dc_rsp_valid),
+    .dc_rsp_credit(dc_rsp_credit),
+    .dc_rsp_id(dc_rsp_id),
+    .dc_rsp_data(dc_rsp_data),
+    .dc_rsp_mask(dc_rsp_mask),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  vlsu_cache_model u_cache (
+    .clk(clk),
+    .rst_n(rst_n),
+    .issue_ready(issue_ready),
+    .dc_req_valid(dc_req_valid),
+    .dc_req_credit(dc_req_credit),
+    .dc_req_write(dc_req_write),
+    .dc_req_addr(dc_req_addr),
+    .dc_req_id(dc_req_id),
+    .dc_req_data(dc_req_data),
+    .dc_req_mask(dc_req_mask),
+    .dc_rsp_valid(dc_rsp_valid),
+    .dc_rsp_credit(dc_rsp_credit),
+    .dc_rsp_id(dc_rsp_id),
+    .dc_rsp_data(dc_rsp_data),
+    .dc_rsp_mask(dc_rsp_mask),
+    .rsp_line(rsp_line)
+  );
+
+  vlsu_regfile_model u_rf (
+    .clk(clk),
+    .rf_rd_valid(rf_rd_valid),
+    .rf_rd_reg(rf_rd_reg),
+    .rf_rd_beat(rf_rd_beat),
+    .rf_rd_data(rf_rd_data),
+    .rf_wr_valid(rf_wr_valid),
+    .rf_wr_reg(rf_wr_reg),
+    .rf_wr_beat(rf_wr_beat),
+    .rf_wr_data(rf_wr_data),
+    .rf_wr_be(rf_wr_be)
+  );
+
+  vlsu_issue_driver u_issue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .issue_valid(issue_valid),
+    .issue_ready(issue_ready),
+    .issue_store(issue_store),
+    .issue_kind(issue_kind),
+    .issue_ew(issue_ew),
+    .issue_nf(issue_nf),
+    .issue_vl(issue_vl),
+    .issue_vd(issue_vd),
+    .issue_vs(issue_vs),
+    .issue_base(issue_base),
+    .issue_stride(issue_stride),
+    .issue_lo(issue_lo),
+    .issue_hi(issue_hi)
+  );
+
+  vlsu_ahb_master u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  vlsu_ref_model model;
+  vlsu_rng rng;
+  string test_name;
+  int seed = 0;
+  longint cycle_limit = 0;
+
+  // clocks
+  real clk_period = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.111;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  initial cycle_count = 0;
+
+  bit [31:0] counter_base [6] = '{0, 0, 0, 0, 0, 0};
+  localparam logic [7:0] COUNTER_ADDR [6] = '{ADDR_LOAD_OPS, ADDR_STORE_OPS, ADDR_LOAD_LINES, ADDR_STORE_LINES, ADDR_FORWARDS, ADDR_FULL_CYCLES};
+  int store_wait_all = 0;
+  int store_wait_outside = 0;
+
+  // a domain is in reset from the fall of its input until two edges after the rise
+  bit checks_on = 0;
+  bit trace_on = 0;
+  bit core_fell = 0;
+  int core_release_edges = 0;
+  bit ahb_checks_on = 0;
+  bit ahb_fell = 0;
+  int ahb_release_edges = 0;
+  int core_resets = 0;
+
+  always @(negedge rst_n) begin
+    core_fell = 1;
+    checks_on = 1;
+    core_resets++;
+    if (model != null) begin
+      model.on_reset(u_cache.memory);
+      for (int vreg = 0; vreg < 32; vreg++) begin
+        for (int beat = 0; beat < BEATS; beat++) model.rf[vreg][beat] = u_rf.regs[vreg][beat];
+      end
+      model.clear_events();
+    end
+    for (int n = 0; n < 6; n++) counter_base[n] = 0;
+    store_wait_all = 0;
+    store_wait_outside = 0;
+  end
+
+  always @(negedge hresetn) begin
+    ahb_fell = 1;
+    ahb_checks_on = 1;
+  end
+
+  // core monitor
+  int unit_credits = 0;
+  longint responses_waiting_credit [$];
+  int stat_responses = 0;
+  longint stat_response_first = 0;
+  longint stat_response_last = 0;
+  int stat_store_lines = 0;
+  longint stat_store_first = 0;
+  longint stat_store_last = 0;
+
+  initial begin
+    unit_credits = REQ_CREDITS;
+    core_release_edges = 2;
+    ahb_release_edges = 2;
+  end
+
+  always @(posedge clk) begin
+    longint cycle;
+    bit in_reset;
+    cycle = cycle_count;
+    if (rst_n !== 1'b1 || core_fell) begin
+      in_reset = 1;
+      core_release_edges = 0;
+      core_fell = 0;
+    end else if (core_release_edges < 2) begin
+      in_reset = 1;
+      core_release_edges++;
+    end else begin
+      in_reset = 0;
+    end
+    if (checks_on) monitor_core(cycle, in_reset);
+    cycle_count <= cycle_count + 1;
+  end
+
+  function automatic void monitor_core(longint cycle, bit in_reset);
+    if (in_reset) begin
+      if (issue_ready !== 1'b0 || issue_wake_valid !== 1'b0 || rf_rd_valid !== 1'b0 || rf_wr_valid !== 1'b0 || dc_req_valid !== 1'b0 || dc_rsp_credit !== 1'b0) begin
+        fail($sformatf("handshake output active in cycle %0d while the core is in reset: issue_ready %b wake %b rf_rd %b rf_wr %b dc_req %b dc_rsp_credit %b",
+                       cycle, issue_ready, issue_wake_valid, rf_rd_valid, rf_wr_valid, dc_req_valid, dc_rsp_credit));
+      end
+      unit_credits = REQ_CREDITS;
+      responses_waiting_credit.delete();
+      return;
+    end
+
+    if ($isunknown({issue_ready, issue_wake_valid, rf_rd_valid, rf_wr_valid, dc_req_valid, dc_rsp_credit})) begin
+      fail($sformatf("unknown handshake output in cycle %0d: issue_ready %b wake %b rf_rd %b rf_wr %b dc_req %b dc_rsp_credit %b",
+                     cycle, issue_ready, issue_wake_valid, rf_rd_valid, rf_wr_valid, dc_req_valid, dc_rsp_credit));
+    end
+
+    if (trace_on) begin
+      if (issue_valid === 1'b1 && issue_ready === 1'b1) $display("trace %0d issue %b", cycle, {issue_store, issue_kind, issue_ew, issue_nf, issue_vl, issue_vd});
+      if (rf_rd_valid === 1'b1) $display("trace %0d rf_rd %0d %0d", cycle, rf_rd_reg, rf_rd_beat);
+      if (rf_wr_valid === 1'b1) $display("trace %0d rf_wr %0d %0d %h %h", cycle, rf_wr_reg, rf_wr_beat, rf_wr_be, rf_wr_data);
+      if (dc_req_valid === 1'b1) $display("trace %0d dc_req %b %h %h %h", cycle, dc_req_write, dc_req_addr, dc_req_mask, dc_req_data);
+      if (dc_rsp_valid === 1'b1) $display("trace %0d dc_rsp %h", cycle, rsp_line);
+      if (issue_wake_valid === 1'b1) $display("trace %0d wake %0d", cycle, issue_wake_vd);
+    end
+
+    // issue port
+    if (issue_ready === 1'b1 && cycle >= model.ready_low_from && cycle <= model.ready_low_until) begin
+      fail($sformatf("issue_ready high in cycle %0d while the source beats of the last operation are requested", cycle));
+    end
+    if (issue_valid === 1'b1 && issue_store === 1'b1 && issue_ready !== 1'b1) begin
+      store_wait_all++;
+      if (cycle > model.ready_low_until && u_issue.offered_cycle < cycle) store_wait_outside++;
+    end
+
+    // register file
+    if (rf_rd_valid === 1'b1 && $isunknown({rf_rd_reg, rf_rd_beat})) fail($sformatf("unknown rf_rd register in cycle %0d", cycle));
+    model.on_rf_read(cycle, rf_rd_valid === 1'b1, rf_rd_reg, rf_rd_beat);
+    if (rf_wr_valid === 1'b1) begin
+      if ($isunknown({rf_wr_reg, rf_wr_beat, rf_wr_be})) fail($sformatf("unknown rf_wr register, beat or enable in cycle %0d", cycle));
+      model.on_rf_write(cycle, rf_wr_reg, rf_wr_beat, rf_wr_data, rf_wr_be);
+    end
+
+    // request channel and its credits
+    if (dc_req_valid === 1'b1) begin
+      if ($isunknown({dc_req_write, dc_req_addr, dc_req_id, dc_req_mask})) fail($sformatf("unknown dc_req field in cycle %0d", cycle));
+      if (unit_credits == 0) fail($sformatf("dc_req in cycle %0d with no request credit", cycle));
+      else unit_credits--;
+      model.on_request(cycle, dc_req_write, dc_req_addr, dc_req_id, dc_req_data, dc_req_mask);
+      if (dc_req_write) begin
+        if (stat_store_lines == 0) stat_store_first = cycle;
+        stat_store_last = cycle;
+        stat_store_lines++;
+      end
+    end
+    if (dc_req_credit === 1'b1) unit_credits++;
+
+    // response channel and its credits
+    if (dc_rsp_valid === 1'b1) begin
+      model.on_response(cycle, rsp_line, dc_rsp_mask);
+      responses_waiting_credit.push_back(cycle);
+      if (stat_responses == 0) stat_response_first = cycle;
+      stat_response_last = cycle;
+      stat_responses++;
+    end
+    if (dc_rsp_credit === 1'b1) begin
+      if (responses_waiting_credit.size() == 0) fail($sformatf("dc_rsp_credit in cycle %0d with no response waiting for one", cycle));
+      else void'(responses_waiting_credit.pop_front());
+    end
+    if (responses_waiting_credit.size() > 0 && cycle - responses_waiting_credit[0] >= CREDIT_RETURN_CYCLES) begin
+      fail($sformatf("response of cycle %0d has no credit back by cycle %0d", responses_waiting_credit[0], cycle));
+      void'(responses_waiting_credit.pop_front());
+    end
+
+    // wake
+    if (issue_wake_valid === 1'b1) begin
+      if ($isunknown(issue_wake_vd)) fail($sformatf("unknown issue_wake_vd in cycle %0d", cycle));
+      model.on_wake(cycle, issue_wake_vd);
+    end
+    model.tick(cycle);
+  endfunction
+
+  // ahb monitor
+  always @(posedge hclk) begin
+    bit in_reset;
+    if (hresetn !== 1'b1 || ahb_fell) begin
+      in_reset = 1;
+      ahb_release_edges = 0;
+      ahb_fell = 0;
+    end else if (ahb_release_edges < 2) begin
+      in_reset = 1;
+      ahb_release_edges++;
+    end else begin
+      in_reset = 0;
+    end
+    if (ahb_checks_on) begin
+      if (in_reset) begin
+        if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout high while the AHB side is in reset");
+      end else begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("unknown ahb_hreadyout or ahb_hresp");
+        if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    #1;
+    wait (cycle_limit > 0);
+    while (cycle_count < cycle_limit) @(posedge clk);
+    fail($sformatf("watchdog: run %s still going after %0d cycles and %0d operations", test_name, cycle_limit, u_issue.accepted_count));
+    report_outstanding();
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // common steps
+
+  // sequences act at falling edges, clear of the logic that the rising edges update
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  function automatic vlsu_op make_op(bit store, bit [1:0] kind, bit [1:0] ew, int vl, int vd, bit [47:0] base,
+                                     bit [47:0] stride = 48'd0, int fields = 1, int vs = 0, string tag = "");
+    vlsu_op op;
+    op = new();
+    op.store = store;
+    op.kind = kind;
+    op.ew = ew;
+    op.vl = vl;
+    op.vd = vd;
+    op.vs = vs;
+    op.base = base;
+    op.stride = stride;
+    op.nf = (kind == KIND_SEGMENT) ? fields - 1 : 0;
+    op.tag = (tag == "") ? test_name : tag;
+    return op;
+  endfunction
+
+  // hand an operation to issue, and with hold set wait for its transfer
+  task automatic issue(vlsu_op op, output bit accepted, input int widen = 0, input bit hold = 1);
+    longint start;
+    op.widen = widen;
+    accepted = 0;
+    u_issue.waiting.push_back(op);
+    start = cycle_count;
+    while (hold ? (op.accept_cycle < 0 && !op.dropped) : (u_issue.waiting.size() > 1)) begin
+      @(negedge clk);
+      if (cycle_count - start > 5000) begin
+        fail($sformatf("%s was not accepted in 5000 cycles", op.describe()));
+        report_outstanding();
+        return;
+      end
+    end
+    accepted = op.accept_cycle >= 0;
+  endtask
+
+  task automatic issue_op(vlsu_op op, input int widen = 0, input bit hold = 1);
+    bit accepted;
+    issue(op, accepted, widen, hold);
+  endtask
+
+  task automatic wait_not_pending(int vreg);
+    int guard;
+    guard = 0;
+    while (!u_issue.idle() || model.register_busy(vreg) || model.register_read_pending(vreg)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 4000) begin
+        fail($sformatf("v%0d stays busy", vreg));
+        return;
+      end
+    end
+  endtask
+
+  // another unit writes a register, in the model and in the register file
+  task automatic scribble(int vreg);
+    bit [511:0] value;
+    wait_not_pending(vreg);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      value = rng.wide();
+      u_rf.regs[vreg][beat] = value;
+      model.rf[vreg][beat] = value;
+    end
+  endtask
+
+  task automatic set_element(int vreg, int element, int width, bit [63:0] value);
+    int position;
+    for (int k = 0; k < width; k++) begin
+      position = element * width + k;
+      u_rf.regs[vreg][position / 64][(position % 64)*8 +: 8] = value[k*8 +: 8];
+      model.rf[vreg][position / 64][(position % 64)*8 +: 8] = value[k*8 +: 8];
+    end
+  endtask
+
+  // index vector with offsets below span, or one element per line when spread is set
+  task automatic set_indices(int vreg, bit [1:0] ew, int span, bit spread = 0, int offset = 0);
+    bit [63:0] value;
+    int width;
+    width = 1 << ew;
+    wait_not_pending(vreg);
+    scribble(vreg);
+    for (int element = 0; element < (256 >> ew); element++) begin
+      if (spread) value = element * 64 + offset;
+      else value = rng.range(0, span - 1);
+      if (ew == 0) value = value & 64'hFF;
+      if (ew == 1) value = value & 64'hFFFF;
+      set_element(vreg, element, width, value);
+    end
+  endtask
+
+  function automatic void report_outstanding();
+    $display("outstanding: %0d loads, %0d stores, %0d reads, cache busy %0d, issue idle %0d", model.loads.size(), model.stores.size(),
+             model.reads.size(), u_cache.busy(), u_issue.idle());
+    if (model.loads.size() > 0) $display("oldest load %s, %0d beats unwritten, wake %0d", model.loads[0].describe(),
+                                         model.loads[0].pending_writes, model.loads[0].wake_seen);
+    foreach (model.stores[n]) begin
+      if (!model.store_complete(model.stores[n])) begin
+        $display("oldest store %s, %0d lines sent%s", model.stores[n].describe(), model.stores[n].lines_sent, model.first_missing(model.stores[n]));
+        break;
+      end
+    end
+  endfunction
+
+  task automatic drain(int limit = 2500);
+    longint start;
+    start = cycle_count;
+    while (!(u_issue.idle() && model.quiet() && !u_cache.busy() && responses_waiting_credit.size() == 0)) begin
+      @(negedge clk);
+      if (cycle_count - start > limit) begin
+        fail($sformatf("drain did not finish in %0d cycles", limit));
+        report_outstanding();
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // ahb access
+  task automatic ahb_write(bit [7:0] addr, bit [31:0] data, bit [2:0] size = 3'd2);
+    bit completed;
+    u_ahb.write(addr, data, size, completed);
+    if (!completed) fail($sformatf("AHB write to %h did not complete", addr));
+  endtask
+
+  task automatic ahb_read(bit [7:0] addr, output bit [31:0] data);
+    bit completed;
+    u_ahb.read(addr, data, completed);
+    if (!completed) fail($sformatf("AHB read of %h did not complete", addr));
+  endtask
+
+  task automatic ahb_expect(bit [7:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("AHB read of %h gives %h, expected %h under mask %h", addr, data, expected, mask));
+  endtask
+
+  task automatic wait_ctrl_idle();
+    bit [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[0] == 1'b0) return;
+    end
+    fail("CTRL_BUSY stays high");
+  endtask
+
+  task automatic set_ctrl(bit [2:0] value);
+    bit [31:0] status;
+    ahb_write(ADDR_CTRL, {29'd0, value});
+    ahb_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("CTRL_BUSY is %b right after a CTRL write", status[0]));
+    wait_ctrl_idle();
+    model.forward_en = value[CTRL_FORWARD_EN];
+    model.coalesce_en = value[CTRL_COALESCE_EN];
+    model.count_en = value[CTRL_COUNT_EN];
+  endtask
+
+  // counters, against a baseline read at a quiet moment
+
+  task automatic read_counters(output bit [31:0] values [6]);
+    for (int n = 0; n < 6; n++) ahb_read(COUNTER_ADDR[n], values[n]);
+  endtask
+
+  task automatic counter_baseline();
+    drain();
+    wait_hclk(40);
+    read_counters(counter_base);
+    model.clear_events();
+    store_wait_all = 0;
+    store_wait_outside = 0;
+  endtask
+
+  // forwards and full_low below zero leave those counters to their upper bounds
+  task automatic check_counters(int forwards = -1, int full_low = -1);
+    bit [31:0] values [6];
+    bit [31:0] expected [4];
+    string names [6] = '{"LOAD_OPS", "STORE_OPS", "LOAD_LINES", "STORE_LINES", "FORWARDS", "FULL_CYCLES"};
+    drain();
+    wait_hclk(40);
+    read_counters(values);
+    expected[0] = counter_base[0] + model.load_ops;
+    expected[1] = counter_base[1] + model.store_ops;
+    expected[2] = counter_base[2] + model.load_lines;
+    expected[3] = counter_base[3] + model.store_lines;
+    for (int n = 0; n < 4; n++) begin
+      if (values[n] !== expected[n]) fail($sformatf("%s is %0d, expected %0d", names[n], values[n], expected[n]));
+    end
+    if (forwards >= 0) begin
+      if (values[4] !== counter_base[4] + forwards) fail($sformatf("FORWARDS is %0d, expected %0d", values[4], counter_base[4] + forwards));
+    end else if (values[4] - counter_base[4] > model.load_ops) begin
+      fail($sformatf("FORWARDS grew by %0d over %0d loads", values[4] - counter_base[4], model.load_ops));
+    end
+    if (model.count_en && full_low >= 0 && values[5] - counter_base[5] < full_low) begin
+      fail($sformatf("FULL_CYCLES grew by %0d, at least %0d stalled cycles expected", values[5] - counter_base[5], full_low));
+    end
+    if (values[5] - counter_base[5] > store_wait_all) begin
+      fail($sformatf("FULL_CYCLES grew by %0d, but an offered store waited only %0d cycles", values[5] - counter_base[5], store_wait_all));
+    end
+  endtask
+
+  // cache behaviour
+  task automatic cache_fixed(int latency);
+    u_cache.latency_min = latency;
+    u_cache.latency_max = latency;
+    u_cache.credit_delay_min = 0;
+    u_cache.credit_delay_max = 0;
+    u_cache.gap_percent = 0;
+    u_cache.hold_credits = 0;
+    model.bursty = 0;
+  endtask
+
+  task automatic cache_random();
+    case (rng.range(0, 3))
+      0: begin u_cache.latency_min = 1; u_cache.latency_max = 3; end
+      1: begin u_cache.latency_min = 2; u_cache.latency_max = 12; end
+      2: begin u_cache.latency_min = 8; u_cache.latency_max = 30; end
+      default: begin u_cache.latency_min = 4; u_cache.latency_max = 4; end
+    endcase
+    case (rng.range(0, 2))
+      0: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 0; end
+      1: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 4; end
+      default: begin u_cache.credit_delay_min = 2; u_cache.credit_delay_max = 8; end
+    endcase
+    u_cache.gap_percent = rng.chance(30) ? 25 : 0;
+    model.bursty = 1;
+  endtask
+
+  // spend every request credit on loads while the cache keeps the credits, so nothing more can reach it
+  task automatic exhaust_credits(bit [47:0] region);
+    u_cache.hold_credits = 1;
+    for (int n = 0; n < REQ_CREDITS / 4; n++) issue_op(make_op(0, KIND_UNIT, 2'd3, 32, 30 + n % 2, region + n * 256));
+    wait_cycles(24);
+    if (unit_credits != 0) fail($sformatf("%0d request credits left after %0d load lines", unit_credits, REQ_CREDITS));
+  endtask
+
+  // random traffic
+
+  localparam logic [47:0] REGION_LOW = 48'h0000_0001_0000;
+  localparam logic [47:0] REGION_MID = 48'h5A3C_7E10_0000;
+  localparam logic [47:0] REGION_HIGH = 48'hFFFF_FFFF_0000;
+
+  int traffic_epoch = 0;
+
+  function automatic bit [47:0] pick_region();
+    case (rng.range(0, 2))
+      0: return REGION_LOW;
+      1: return REGION_MID;
+      default: return REGION_HIGH;
+    endcase
+  endfunction
+
+  task automatic random_op(output vlsu_op op, output int widen, input int pool);
+    bit store;
+    bit [1:0] kind;
+    bit [1:0] ew;
+    int width;
+    int vl;
+    int vd;
+    int fields;
+    int vs;
+    int roll;
+    bit [47:0] region;
+    bit [47:0] base;
+    bit [47:0] stride;
+    longint stride_value;
+    store = rng.chance(50);
+    roll = rng.range(0, 99);
+    kind = roll < 35 ? KIND_UNIT : roll < 60 ? KIND_STRIDED : roll < 78 ? KIND_INDEXED : KIND_SEGMENT;
+    ew = rng.range(0, 3);
+    width = 1 << ew;
+    vl = rng.chance(50) ? (256 >> ew) : rng.range(1, 256 >> ew);
+    fields = 1;
+    vd = rng.range(0, 31);
+    vs = 0;
+    stride = 0;
+    widen = 0;
+    region = pick_region() + 48'd2048;
+    base = region + rng.range(0, pool - 1);
+    case (kind)
+      KIND_STRIDED: begin
+        case (rng.range(0, 7))
+          0: stride_value = width;
+          1: stride_value = 2 * width;
+          2: stride_value = 0;
+          3: stride_value = -width;
+          4: stride_value = width + 1;
+          5: stride_value = 64;
+          6: stride_value = -3 * width;
+          default: stride_value = rng.range(-200, 200);
+        endcase
+        stride = stride_value;
+        if (vl > 64) vl = rng.range(1, 64);
+        if (stride_value > 16 || stride_value < -16) vl = (vl > 24) ? rng.range(1, 24) : vl;
+      end
+      KIND_INDEXED: begin
+        vs = rng.range(0, 31);
+        if (vl > 64) vl = rng.range(1, 64);
+        set_indices(vs, ew, pool);
+        widen = rng.chance(30) ? rng.range(1, 200) : 0;
+      end
+      KIND_SEGMENT: begin
+        fields = rng.range(2, 8);
+        vd = rng.range(0, 32 - fields);
+      end
+      default: ;
+    endcase
+    op = make_op(store, kind, ew, vl, vd, base, stride, fields, vs);
+  endtask
+
+  task automatic random_traffic(int count, int pool, bit scribbles = 1);
+    vlsu_op op;
+    int widen;
+    int epoch;
+    bit accepted;
+    epoch = traffic_epoch;
+    for (int n = 0; n < count; n++) begin
+      if (traffic_epoch != epoch) return;
+      if (scribbles && rng.chance(10)) scribble(rng.range(0, 31));
+      random_op(op, widen, pool);
+      if (traffic_epoch != epoch) return;
+      issue(op, accepted, widen, 0);
+      if (rng.chance(5)) wait_cycles(rng.range(1, 30));
+    end
+  endtask
+
+  // cache settings change while traffic runs, with stretches of held credits that fill the queue
+  bit chaos_on = 0;
+
+  task automatic cache_chaos();
+    while (chaos_on) begin
+      cache_random();
+      wait_cycles(rng.range(50, 250));
+      if (chaos_on && rng.chance(35)) begin
+        u_cache.hold_credits = 1;
+        wait_cycles(rng.range(40, 160));
+        u_cache.hold_credits = 0;
+      end
+    end
+    u_cache.hold_credits = 0;
+  endtask
+
+  // runs
+
+  real figure_unit_load = 0;
+  real figure_unit_store = 0;
+  real figure_segment_load = 0;
+  real figure_segment_store = 0;
+  real figure_gather = 0;
+
+  task automatic start_stats();
+    stat_responses = 0;
+    stat_store_lines = 0;
+  endtask
+
+  function automatic real response_rate();
+    if (stat_responses < 2) return 0.0;
+    return real'(stat_responses) / real'(stat_response_last - stat_response_first + 1);
+  endfunction
+
+  function automatic real store_rate();
+    if (stat_store_lines < 2) return 0.0;
+    return real'(stat_store_lines) / real'(stat_store_last - stat_store_first + 1);
+  endfunction
+
+  // sustained streams against a cache with a fixed latency and immediate credits
+  task automatic test_workload();
+    bit [47:0] region;
+    cache_fixed(4);
+
+    // unit-stride loads
+    region = REGION_MID;
+    start_stats();
+    for (int n = 0; n < 40; n++) issue_op(make_op(0, KIND_UNIT, n % 4, 256 >> (n % 4), n % 24, region + n * 256), 0, 0);
+    drain();
+    figure_unit_load = response_rate();
+
+    // unit-stride stores
+    start_stats();
+    for (int n = 0; n < 30; n++) issue_op(make_op(1, KIND_UNIT, n % 4, 256 >> (n % 4), n % 24, region + 48'h10000 + n * 256), 0, 0);
+    drain();
+    figure_unit_store = store_rate();
+
+    // eight-field segment loads, back to back
+    start_stats();
+    for (int n = 0; n < 6; n++) issue_op(make_op(0, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n % 3) * 8, region + 48'h20000 + n * 2048, 0, 8), 0, 0);
+    drain();
+    figure_segment_load = response_rate();
+
+    // eight-field segment stores, back to back
+    start_stats();
+    for (int n = 0; n < 6; n++) issue_op(make_op(1, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n % 3) * 8, region + 48'h30000 + n * 2048, 0, 8), 0, 0);
+    drain();
+    figure_segment_store = store_rate();
+
+    // gathers with one element per line
+    for (int n = 0; n < 4; n++) set_indices(24 + n, 2'd3, 0, 1, n * 8);
+    start_stats();
+    for (int n = 0; n < 10; n++) issue_op(make_op(0, KIND_INDEXED, 2'd3, 32, n % 16, region + 48'h40000 + n * 2048, 0, 1, 24 + n % 4), 0, 0);
+    drain();
+    figure_gather = response_rate();
+
+    $display("FIGURE unit_load_lines_per_cycle %0.4f", figure_unit_load);
+    $display("FIGURE unit_store_lines_per_cycle %0.4f", figure_unit_store);
+    $display("FIGURE segment_load_lines_per_cycle %0.4f", figure_segment_load);
+    $display("FIGURE segment_store_lines_per_cycle %0.4f", figure_segment_store);
+    $display("FIGURE gather_lines_per_cycle %0.4f", figure_gather);
+
+    // the rest of the datapath, for activity
+    cache_random();
+    random_traffic(40, 1024, 0);
+    drain();
+
+  endtask
+
+  // every kind, width and field count, with the strides that the coalescer must separate
+  task automatic test_kinds();
+    bit [47:0] region;
+    bit [47:0] base;
+    longint strides [8];
+    int width;
+    int vl;
+    int vreg;
+    region = REGION_LOW + 48'h8000;
+    vreg = 0;
+    u_cache.latency_min = 2;
+    u_cache.latency_max = 9;
+    u_cache.credit_delay_min = 0;
+    u_cache.credit_delay_max = 3;
+    model.bursty = 1;
+
+    for (int ew = 0; ew < 4; ew++) begin
+      width = 1 << ew;
+      for (int store = 1; store >= 0; store--) begin
+        // unit stride, full and short, aligned and not
+        issue_op(make_op(store, KIND_UNIT, ew, 256 >> ew, vreg, region + 48'h100 * ew));
+        issue_op(make_op(store, KIND_UNIT, ew, rng.range(1, (256 >> ew) - 1), vreg + 1, region + 48'h400 + 48'h100 * ew + rng.range(1, 63)));
+        vreg = (vreg + 2) % 32;
+
+        // strided
+        strides = '{width, 2 * width, width + 1, 64, 0, -width, 4096 + 8, -(64 + width)};
+        foreach (strides[n]) begin
+          vl = (strides[n] > 64 || strides[n] < -64) ? 12 : rng.chance(50) ? (256 >> ew) : rng.range(1, 256 >> ew);
+          if (vl > 48) vl = 48;
+          if (strides[n] == 64 || strides[n] == -(64 + width)) vl = rng.range(8, 32);
+          base = region + 48'h1000 + 48'h100 * n + rng.range(0, 7) + ((strides[n] < 0) ? 48'h2000 : 48'h0);
+          issue_op(make_op(store, KIND_STRIDED, ew, vl, vreg, base, strides[n]));
+          vreg = (vreg + 1) % 32;
+        end
+
+        // indexed, with a conservative range on every other one
+        set_indices(31, ew, 1024);
+        issue_op(make_op(store, KIND_INDEXED, ew, (ew == 3) ? 32 : 64, vreg, region + 48'h100, 0, 1, 31), 0);
+        set_indices(30, ew, 300);
+        issue_op(make_op(store, KIND_INDEXED, ew, rng.range(1, (ew == 3) ? 32 : 64), vreg + 1, region + 48'h900 + rng.range(0, 63), 0, 1, 30), 64);
+        vreg = (vreg + 2) % 28;
+
+        // segment, short and long records
+        for (int fields = 2; fields <= 8; fields += 3) begin
+          vl = rng.chance(50) ? (256 >> ew) : rng.range(1, 256 >> ew);
+          issue_op(make_op(store, KIND_SEGMENT, ew, vl, rng.range(0, 32 - fields), region + 48'h4000 + 48'h40 * fields + rng.range(0, 9), 0, fields));
+        end
+      end
+    end
+
+    // read back every area through unit-stride loads
+    for (int n = 0; n < 16; n++) issue_op(make_op(0, KIND_UNIT, 2'd0, 256, n, region + n * 512), 0, 0);
+
+    // accesses that wrap at the top of the address space
+    issue_op(make_op(1, KIND_UNIT, 2'd2, 64, 3, ADDRESS_MASK - 48'd99));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 4, ADDRESS_MASK - 48'd127));
+    issue_op(make_op(1, KIND_STRIDED, 2'd3, 8, 5, 48'd24, -48'd16));
+    issue_op(make_op(0, KIND_UNIT, 2'd1, 128, 6, ADDRESS_MASK - 48'd63));
+    drain();
+  endtask
+
+  task automatic test_random();
+    cache_random();
+    chaos_on = 1;
+    fork
+      cache_chaos();
+      begin
+        random_traffic(75, 2048);
+        chaos_on = 0;
+      end
+    join
+  endtask
+
+  // each row of the order table
+  task automatic test_order();
+    vlsu_op store_op;
+    vlsu_op other_op;
+    vlsu_op load_op;
+    vlsu_op next_op;
+    bit [47:0] region;
+    longint earliest;
+    int accepted_before;
+    int stores_accepted;
+    int forwards;
+    int full_low;
+    region = REGION_MID + 48'h100000;
+    cache_fixed(5);
+    counter_baseline();
+    forwards = 0;
+
+    // no overlap, so the load is accepted at once although the store cannot drain
+    exhaust_credits(region + 48'h8000);
+    store_op = make_op(1, KIND_UNIT, 2'd3, 32, 1, region);
+    issue_op(store_op);
+    load_op = make_op(0, KIND_UNIT, 2'd3, 32, 2, region + 48'h1000);
+    issue_op(load_op);
+    earliest = store_op.accept_cycle + store_op.source_beats;
+    if (load_op.accept_cycle > earliest) fail($sformatf("load without overlap accepted at edge %0d, ready from edge %0d", load_op.accept_cycle, earliest));
+    u_cache.hold_credits = 0;
+    drain();
+
+    // one overlapping unit-stride store, from which the load is forwarded without waiting
+    exhaust_credits(region + 48'h8000);
+    issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 3, region + 48'h2000));
+    store_op = make_op(1, KIND_UNIT, 2'd2, 64, 4, region + 48'h3010);
+    issue_op(store_op);
+    load_op = make_op(0, KIND_UNIT, 2'd0, 256, 5, region + 48'h3080);
+    issue_op(load_op, 0, 0);
+    next_op = make_op(0, KIND_UNIT, 2'd3, 32, 6, region + 48'h5000);
+    issue_op(next_op);
+    forwards++;
+    u_cache.hold_credits = 0;
+    drain();
+
+    // two overlapping unit-stride stores, so the load waits for the first and forwards from the second
+    exhaust_credits(region + 48'h8000);
+    other_op = make_op(1, KIND_UNIT, 2'd1, 128, 7, region + 48'h6000);
+    issue_op(other_op);
+    store_op = make_op(1, KIND_UNIT, 2'd0, 256, 8, region + 48'h6040);
+    issue_op(store_op);
+    load_op = make_op(0, KIND_UNIT, 2'd3, 32, 9, region + 48'h6020);
+    issue_op(load_op);
+    next_op = make_op(0, KIND_UNIT, 2'd3, 32, 10, region + 48'h9000);
+    fork
+      issue_op(next_op);
+      begin
+        wait_cycles(30);
+        u_cache.hold_credits = 0;
+      end
+    join
+    drain();
+    if (load_op.first_request_cycle >= 0 && load_op.first_request_cycle <= other_op.last_line_cycle)
+      fail($sformatf("load overlapping two stores sent a line in cycle %0d before the older store drained in cycle %0d",
+                     load_op.first_request_cycle, other_op.last_line_cycle));
+    if (next_op.accept_cycle <= other_op.last_line_cycle)
+      fail($sformatf("issue accepted an operation at edge %0d while a load waited for the store draining until cycle %0d",
+                     next_op.accept_cycle, other_op.last_line_cycle));
+    forwards++;
+
+    // overlap with strided, indexed and segment stores, each of which the load waits for
+    for (int variant = 0; variant < 3; variant++) begin
+      exhaust_credits(region + 48'h8000);
+      case (variant)
+        0: store_op = make_op(1, KIND_STRIDED, 2'd2, 32, 11, region + 48'hA000, 48'd12);
+        1: begin
+          set_indices(12, 2'd1, 512);
+          store_op = make_op(1, KIND_INDEXED, 2'd1, 64, 13, region + 48'hA000, 0, 1, 12);
+        end
+        default: store_op = make_op(1, KIND_SEGMENT, 2'd0, 100, 14, region + 48'hA000, 0, 3);
+      endcase
+      other_op = make_op(1, KIND_UNIT, 2'd3, 32, 15, region + 48'hA100);
+      issue_op(other_op);
+      issue_op(store_op);
+      load_op = make_op(0, KIND_UNIT, 2'd3, 32, 16, region + 48'hA080);
+      issue_op(load_op);
+      wait_cycles(30);
+      u_cache.hold_credits = 0;
+      drain();
+      if (load_op.first_request_cycle <= store_op.last_line_cycle)
+        fail($sformatf("load overlapping %s sent a line in cycle %0d before the store drained in cycle %0d", store_op.describe(),
+                       load_op.first_request_cycle, store_op.last_line_cycle));
+    end
+
+    // store after an older load, which sends no line until the load has sent every line
+    exhaust_credits(region + 48'h8000);
+    load_op = make_op(0, KIND_STRIDED, 2'd2, 40, 17, region + 48'hC000, 48'd68);
+    issue_op(load_op);
+    store_op = make_op(1, KIND_UNIT, 2'd3, 32, 18, region + 48'hC000);
+    issue_op(store_op);
+    for (int n = 0; n < 200 && !model.quiet(); n++) begin
+      u_cache.hold_credits = (n % 3) != 0;
+      wait_cycles(1);
+    end
+    u_cache.hold_credits = 0;
+    drain();
+    if (store_op.first_line_cycle <= load_op.last_request_cycle)
+      fail($sformatf("store line in cycle %0d before the older load's last line in cycle %0d", store_op.first_line_cycle, load_op.last_request_cycle));
+
+    // stores after stores, and elements of one store on one byte
+    issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 19, region + 48'hD000));
+    issue_op(make_op(1, KIND_STRIDED, 2'd0, 200, 20, region + 48'hD010, 48'd1));
+    issue_op(make_op(1, KIND_UNIT, 2'd1, 30, 21, region + 48'hD021));
+    issue_op(make_op(1, KIND_STRIDED, 2'd2, 16, 22, region + 48'hD100, 48'd0));
+    issue_op(make_op(1, KIND_STRIDED, 2'd3, 20, 23, region + 48'hD200, -48'd3));
+    set_indices(24, 2'd1, 40);
+    issue_op(make_op(1, KIND_INDEXED, 2'd1, 128, 25, region + 48'hD300, 0, 1, 24));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 26, region + 48'hD000));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 27, region + 48'hD100));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 28, region + 48'hD200));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 29, region + 48'hD300));
+    drain();
+
+    // two loads writing one register, a slow strided one and then a fast one
+    set_ctrl(3'b101);
+    issue_op(make_op(0, KIND_STRIDED, 2'd3, 32, 9, region + 48'hE000, 48'd200));
+    issue_op(make_op(0, KIND_UNIT, 2'd3, 32, 9, region + 48'hF000));
+    issue_op(make_op(0, KIND_SEGMENT, 2'd2, 64, 8, region + 48'hF400, 0, 2));
+    issue_op(make_op(0, KIND_UNIT, 2'd2, 64, 9, region + 48'hF800));
+    drain();
+    set_ctrl(3'b111);
+
+    // full queue by entries, where the seventeenth store waits at the port
+    exhaust_credits(region + 48'h8000);
+    accepted_before = u_issue.accepted_count;
+    full_low = store_wait_outside;
+    fork
+      for (int n = 0; n < QUEUE_ENTRIES + 1; n++) issue_op(make_op(1, KIND_UNIT, 2'd0, rng.range(1, 256), n, region + 48'h20000 + n * 512));
+      begin
+        wait_cycles(QUEUE_ENTRIES * 5 + 60);
+        stores_accepted = u_issue.accepted_count - accepted_before;
+        if (stores_accepted != QUEUE_ENTRIES) fail($sformatf("%0d stores accepted with no line drained, the queue holds %0d", stores_accepted, QUEUE_ENTRIES));
+        u_cache.hold_credits = 0;
+      end
+    join
+    drain();
+
+    // full queue by rows, with a segment store and indexed stores of eight rows each
+    exhaust_credits(region + 48'h8000);
+    accepted_before = u_issue.accepted_count;
+    for (int n = 0; n < 4; n++) set_indices(28 + n, 2'd2, 2048);
+    fork
+      begin
+        issue_op(make_op(1, KIND_SEGMENT, 2'd3, 32, 0, region + 48'h30000, 0, 8));
+        for (int n = 0; n < 11; n++) issue_op(make_op(1, KIND_INDEXED, 2'd2, 8, 8 + n, region + 48'h31000 + n * 2048, 0, 1, 28 + n % 4));
+        issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 20, region + 48'h40000));
+        issue_op(make_op(1, KIND_INDEXED, 2'd2, 8, 21, region + 48'h41000, 0, 1, 28));
+      end
+      begin
+        wait_cycles(14 * 12 + 60);
+        stores_accepted = u_issue.accepted_count - accepted_before;
+        if (stores_accepted != 13) fail($sformatf("%0d stores accepted into %0d rows, 13 fit", stores_accepted, SDB_ROWS));
+        u_cache.hold_credits = 0;
+      end
+    join
+    drain();
+    full_low = store_wait_outside - full_low;
+
+    check_counters(forwards, full_low > 4 ? full_low - 4 : 0);
+
+    // an indexed store keeps the indices that it read, although a later load rewrites the index register
+    exhaust_credits(region + 48'h8000);
+    issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 1, region + 48'h50000));
+    set_indices(4, 2'd2, 1024);
+    store_op = make_op(1, KIND_INDEXED, 2'd2, 64, 8, region + 48'h51000, 0, 1, 4);
+    issue_op(store_op);
+    issue_op(make_op(0, KIND_UNIT, 2'd3, 32, 4, region + 48'h58000));
+    wait_cycles(20);
+    u_cache.hold_credits = 0;
+    drain();
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 5, region + 48'h51000));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 6, region + 48'h51100));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 7, region + 48'h51200));
+    issue_op(make_op(0, KIND_UNIT, 2'd0, 256, 9, region + 48'h51300));
+    drain();
+
+    test_protocol_cases(region + 48'h60000);
+  endtask
+
+  // cases that the protocol models found, rules Q1 to Q4 and M1 of the model manual
+  task automatic test_protocol_cases(bit [47:0] region);
+    vlsu_op store_op;
+    vlsu_op load_op;
+    bit [31:0] forwards_before;
+    bit [31:0] forwards_after;
+    longint earliest;
+    cache_fixed(4);
+
+    // Q1, the store's only line leaves around the range check of a load that forwards from it
+    drain();
+    wait_hclk(40);
+    ahb_read(ADDR_FORWARDS, forwards_before);
+    // the request path takes some cycles from a credit to a line, so the credits come back 7 to 3 cycles ahead of the load
+    for (int offset = -7; offset <= -3; offset++) begin
+      u_cache.hold_credits = 1;
+      for (int n = 0; n < REQ_CREDITS / 4; n++) issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 20 + n, region + 48'h1000 + n * 256));
+      wait_cycles(20);
+      store_op = make_op(1, KIND_UNIT, 2'd3, 8, 22, region);
+      issue_op(store_op);
+
+      // the load transfers at edge earliest, once the store's rows are written, and one credit comes back around it
+      wait_cycles(20);
+      earliest = cycle_count + 8;
+      u_cache.release_at = earliest + offset;
+      while (cycle_count < earliest - 2) @(negedge clk);
+      load_op = make_op(0, KIND_UNIT, 2'd3, 8, 23, region);
+      issue_op(load_op, 0, 0);
+      fork
+        for (int n = 0; n < QUEUE_ENTRIES + 1; n++) issue_op(make_op(1, KIND_UNIT, 2'd3, 8, n % 20, region + 48'h2000 + n * 64));
+        begin
+          wait_cycles(QUEUE_ENTRIES * 5 + 40);
+          u_cache.hold_credits = 0;
+          u_cache.release_at = -1;
+        end
+      join
+      drain();
+      if (load_op.accept_cycle != earliest) fail($sformatf("Q1 case: load offered for edge %0d accepted at edge %0d", earliest, load_op.accept_cycle));
+    end
+    wait_hclk(40);
+    ahb_read(ADDR_FORWARDS, forwards_after);
+    if (forwards_after - forwards_before > 5) fail($sformatf("Q1 cases: FORWARDS grew by %0d over 5 loads", forwards_after - forwards_before));
+
+    // Q2, a load of a store's bytes at the earliest edge
+    issue_op(make_op(1, KIND_UNIT, 2'd2, 64, 24, region + 48'h3000), 0, 0);
+    issue_op(make_op(0, KIND_UNIT, 2'd2, 64, 25, region + 48'h3000), 0, 0);
+    drain();
+
+    // Q3, a one-line load's request leaves as a store enters the queue, then nothing more is issued
+    for (int offset = 1; offset <= 7; offset += 2) begin
+      exhaust_credits(region + 48'h8000);
+      load_op = make_op(0, KIND_UNIT, 2'd3, 8, 26, region + 48'h4000);
+      issue_op(load_op);
+      u_cache.release_at = load_op.accept_cycle + offset;
+      store_op = make_op(1, KIND_UNIT, 2'd3, 8, 27, region + 48'h4040);
+      issue_op(store_op, 0, 0);
+      wait_cycles(20);
+      u_cache.hold_credits = 0;
+      u_cache.release_at = -1;
+      drain();
+    end
+
+    // Q4, a store to the lines of an older load leaves the old data to the load
+    issue_op(make_op(0, KIND_UNIT, 2'd3, 32, 28, region + 48'h5000), 0, 0);
+    issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 29, region + 48'h5000), 0, 0);
+    drain();
+
+    // M1, the cache leaves a core reset at the latest allowed edge, and a load is issued in that cycle
+    u_cache.late_release = 1;
+    cache_random();
+    for (int n = 0; n < 6; n++) issue_op(make_op(n % 2, KIND_UNIT, 2'd0, 256, 10 + n, region + 48'h6000 + n * 128), 0, 0);
+    wait_cycles(12);
+    #(0.3);
+    traffic_epoch++;
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    load_op = make_op(0, KIND_UNIT, 2'd3, 32, 16, region + 48'h6000);
+    issue_op(load_op);
+    drain();
+    u_cache.late_release = 0;
+  endtask
+
+  // every field count and width, then back-to-back segment streams of both directions
+  task automatic test_segment();
+    bit [47:0] region;
+    int vl;
+    region = REGION_HIGH - 48'h40000;
+    cache_fixed(3);
+    for (int ew = 0; ew < 4; ew++) begin
+      for (int fields = 2; fields <= 8; fields++) begin
+        vl = rng.chance(60) ? (256 >> ew) : rng.range(1, 256 >> ew);
+        issue_op(make_op(1, KIND_SEGMENT, ew, vl, rng.range(0, 32 - fields), region + (ew * 8 + fields) * 2048 + rng.range(0, 15), 0, fields));
+        vl = rng.chance(60) ? (256 >> ew) : rng.range(1, 256 >> ew);
+        issue_op(make_op(0, KIND_SEGMENT, ew, vl, rng.range(0, 32 - fields), region + (ew * 8 + fields) * 2048 + rng.range(0, 15), 0, fields));
+      end
+    end
+    drain();
+
+    // back to back, each direction, then alternating
+    cache_random();
+    for (int n = 0; n < 6; n++) issue_op(make_op(0, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n % 3) * 8, region + n * 2048, 0, 8));
+    for (int n = 0; n < 6; n++) issue_op(make_op(1, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n % 3) * 8, region + 48'h10000 + n * 2048 + n, 0, 8));
+    for (int n = 0; n < 12; n++) begin
+      issue_op(make_op(n % 2, KIND_SEGMENT, rng.range(0, 3), rng.range(1, 32), rng.range(0, 24), region + 48'h20000 + n * 512, 0, rng.range(2, 8)));
+    end
+    drain();
+    for (int n = 0; n < 8; n++) issue_op(make_op(0, KIND_UNIT, 2'd0, 256, n, region + 48'h20000 + n * 256));
+    drain();
+  endtask
+
+  // core reset alone at random phases, in traffic and in the middle of AHB accesses
+  task automatic test_reset_core();
+    vlsu_op first_op;
+    bit [31:0] value;
+    bit [31:0] held;
+    bit accepted;
+    counter_baseline();
+    for (int round = 0; round < 4; round++) begin
+      cache_random();
+      fork
+        random_traffic(1000, 1024);
+        begin
+          wait_cycles(rng.range(60, 300));
+          #(rng.range(1, 1000) * clk_period / 1000.0);
+          traffic_epoch++;
+          rst_n = 1'b0;
+          wait_cycles(rng.range(1, 6));
+          #(rng.range(1, 1000) * clk_period / 1000.0);
+          rst_n = 1'b1;
+        end
+      join
+
+      // the first access after release is offered while the synchronizer still holds the core
+      first_op = make_op(round % 2, KIND_UNIT, 2'd2, 64, 7, REGION_MID + 48'h7000 + round * 256);
+      issue(first_op, accepted);
+      if (!accepted) fail("access after a core reset was not accepted");
+      drain();
+      for (int vreg = 0; vreg < 32; vreg++) scribble(vreg);
+    end
+
+    // counters restart from zero
+    check_counters();
+
+    // counter read during a core reset returns the held value or zero
+    drain();
+    wait_hclk(40);
+    ahb_read(ADDR_LOAD_OPS, held);
+    fork
+      ahb_read(ADDR_LOAD_OPS, value);
+      begin
+        #(0.5);
+        rst_n = 1'b0;
+        wait_cycles(3);
+        #(0.3);
+        rst_n = 1'b1;
+      end
+    join
+    if (value !== held && value !== 0) fail($sformatf("LOAD_OPS read during a core reset gives %0d, held value %0d", value, held));
+    wait_hclk(40);
+    ahb_expect(ADDR_LOAD_OPS, 0);
+
+    // core reset during a CTRL handshake, after which the core takes the AHB value again
+    fork
+      ahb_write(ADDR_CTRL, 32'h5);
+      begin
+        wait_hclk(1);
+        #(0.9);
+        rst_n = 1'b0;
+        wait_cycles(4);
+        rst_n = 1'b1;
+      end
+    join
+    wait_ctrl_idle();
+    wait_hclk(40);
+    model.coalesce_en = 0;
+    coalesce_probe(0);
+    set_ctrl(3'b111);
+    coalesce_probe(1);
+    issue_op(make_op(0, KIND_UNIT, 2'd3, 32, 1, REGION_LOW));
+    check_counters();
+  endtask
+
+  // a strided load and store with four elements in every line
+  task automatic coalesce_probe(bit coalesce);
+    int requests_before;
+    int lines;
+    bit one_element;
+    drain();
+    requests_before = model.requests.size();
+    issue_op(make_op(0, KIND_STRIDED, 2'd2, 32, 2, REGION_LOW + 48'h3000, 48'd16));
+    issue_op(make_op(1, KIND_STRIDED, 2'd2, 32, 3, REGION_LOW + 48'h3400, 48'd16));
+    drain();
+    lines = model.requests.size() - requests_before;
+    one_element = 1;
+    for (int n = requests_before; n < model.requests.size(); n++) begin
+      if ($countones(model.requests[n].mask) != 4) one_element = 0;
+    end
+    if (!coalesce && (lines != 64 || !one_element)) fail($sformatf("COALESCE_EN low: %0d line requests for 64 elements, one element each %0d", lines, one_element));
+    if (coalesce && lines >= 64) fail($sformatf("COALESCE_EN high: %0d line requests for 64 elements, four to a line", lines));
+  endtask
+
+  // AHB reset alone, with core traffic running
+  task automatic test_reset_ahb();
+    bit [31:0] value;
+    bit [31:0] held [6];
+    bit [31:0] after [6];
+    bit completed;
+    cache_random();
+    counter_baseline();
+
+    // in the middle of a CTRL write, with the core busy
+    fork
+      random_traffic(30, 1024);
+      begin
+        wait_cycles(60);
+        fork
+          begin
+            u_ahb.write(ADDR_CTRL, 32'h0, 3'd2, completed);
+          end
+          begin
+            wait_hclk(1);
+            #(0.7);
+            hresetn = 1'b0;
+            wait_hclk(3);
+            #(1.1);
+            hresetn = 1'b1;
+          end
+        join
+        // first access after release, offered while the synchronizer still holds the AHB side
+        ahb_expect(ADDR_CTRL, {29'd0, CTRL_DEFAULT}, 32'h7);
+        wait_ctrl_idle();
+      end
+    join
+    drain();
+    model.forward_en = 1;
+    model.coalesce_en = 1;
+    model.count_en = 1;
+    coalesce_probe(1);
+    counter_baseline();
+    random_traffic(20, 1024);
+    check_counters();
+
+    // in the middle of a counter read, after which the holding registers keep their values
+    drain();
+    wait_hclk(40);
+    read_counters(held);
+    fork
+      u_ahb.read(ADDR_STORE_OPS, value, completed);
+      begin
+        #(0.4);
+        hresetn = 1'b0;
+        wait_hclk(2);
+        #(0.6);
+        hresetn = 1'b1;
+      end
+    join
+    ahb_read(ADDR_STORE_OPS, value);
+    if (value !== held[1] && value !== 0) fail($sformatf("STORE_OPS right after an AHB reset gives %0d, expected %0d or zero", value, held[1]));
+    wait_hclk(40);
+    read_counters(after);
+    foreach (after[n]) if (after[n] !== held[n]) fail($sformatf("counter at %h changed from %0d to %0d over an AHB reset", COUNTER_ADDR[n], held[n], after[n]));
+    ahb_expect(ADDR_CTRL, {29'd0, CTRL_DEFAULT}, 32'h7);
+
+    // traffic during a long AHB reset
+    fork
+      random_traffic(20, 1024);
+      begin
+        wait_cycles(30);
+        hresetn = 1'b0;
+        wait_cycles(120);
+        hresetn = 1'b1;
+      end
+    join
+    drain();
+    wait_hclk(4);
+    ahb_expect(ADDR_ID, ID_VALUE);
+  endtask
+
+  // registers, narrow writes and each control bit
+  task automatic test_ahb();
+    bit [31:0] value;
+    bit completed;
+    int loads_before;
+    cache_fixed(3);
+
+    // reset values
+    ahb_expect(ADDR_ID, ID_VALUE);
+    ahb_expect(ADDR_CTRL, {29'd0, CTRL_DEFAULT}, 32'h7);
+    ahb_expect(ADDR_STATUS, 32'd0, 32'h1);
+    for (int n = 0; n < 6; n++) ahb_expect(COUNTER_ADDR[n], 32'd0);
+
+    // unmapped offsets read zero, and writes to them or to read-only registers change nothing
+    for (int addr = 8'h28; addr < 256; addr += 8'h14) ahb_expect(addr, 32'd0);
+    ahb_expect(8'h0C, 32'd0);
+    ahb_write(8'h0C, 32'hFFFF_FFFF);
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_write(ADDR_LOAD_OPS, 32'h1234);
+    ahb_write(8'h40, 32'hFFFF_FFFF);
+    ahb_expect(ADDR_ID, ID_VALUE);
+    ahb_expect(ADDR_LOAD_OPS, 32'd0);
+    ahb_expect(8'h0C, 32'd0);
+    ahb_expect(8'h40, 32'd0);
+    ahb_expect(ADDR_CTRL, {29'd0, CTRL_DEFAULT}, 32'h7);
+
+    // byte and halfword writes touch only their lanes
+    ahb_write(ADDR_CTRL, 32'h0);
+    wait_ctrl_idle();
+    ahb_write(ADDR_CTRL + 1, 32'hFF, 3'd0);
+    ahb_write(ADDR_CTRL + 2, 32'hFFFF, 3'd1);
+    ahb_write(ADDR_CTRL + 3, 32'hFF, 3'd0);
+    wait_ctrl_idle();
+    ahb_expect(ADDR_CTRL, 32'h0, 32'h7);
+    ahb_write(ADDR_CTRL, 32'h5, 3'd0);
+    wait_ctrl_idle();
+    ahb_expect(ADDR_CTRL, 32'h5, 32'h7);
+    ahb_write(ADDR_CTRL, 32'h2, 3'd1);
+    wait_ctrl_idle();
+    ahb_expect(ADDR_CTRL, 32'h2, 32'h7);
+
+    // a second write while the first is on its way is taken after it
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_write(ADDR_CTRL, 32'h7);
+    ahb_expect(ADDR_CTRL, 32'h7, 32'h7);
+    wait_ctrl_idle();
+    model.forward_en = 1;
+    model.coalesce_en = 1;
+    model.count_en = 1;
+
+    // pipelined and sequential transfers, idle and busy transfers, and another slave's wait states
+    u_ahb.items.delete();
+    u_ahb.add(0, ADDR_ID, 0);
+    u_ahb.add(0, ADDR_CTRL, 0, 3'd2, 2'd3);
+    u_ahb.add(1, ADDR_CTRL, 32'h0, 3'd2, 2'd0);
+    u_ahb.add(1, ADDR_CTRL, 32'h0, 3'd2, 2'd1);
+    u_ahb.add(1, ADDR_CTRL, 32'h0, 3'd2, 2'd2, 1'b0, 3);
+    u_ahb.add(0, ADDR_ID, 0, 3'd2, 2'd2);
+    u_ahb.add(0, ADDR_STATUS, 0, 3'd2, 2'd3);
+    u_ahb.add(0, ADDR_ID, 0, 3'd0, 2'd2);
+    u_ahb.run(completed);
+    if (!completed) fail("AHB burst did not complete");
+    else begin
+      if (u_ahb.results[0] !== ID_VALUE || u_ahb.results[5] !== ID_VALUE) fail("ID read in a burst is wrong");
+      if (u_ahb.results[1][2:0] !== CTRL_DEFAULT) fail("CTRL read in a burst is wrong");
+    end
+    ahb_expect(ADDR_CTRL, 32'h7, 32'h7);
+    ahb_expect(ADDR_STATUS, 32'd0, 32'h1);
+
+    // counters
+    counter_baseline();
+    random_traffic(30, 1024);
+    check_counters();
+
+    // COUNT_EN low stops the counters
+    set_ctrl(3'b011);
+    counter_baseline();
+    random_traffic(12, 1024);
+    check_counters(0, 0);
+    set_ctrl(3'b111);
+
+    // COALESCE_EN
+    coalesce_probe(1);
+    set_ctrl(3'b101);
+    coalesce_probe(0);
+    set_ctrl(3'b111);
+
+    // with FORWARD_EN low the overlapping load waits for the drain
+    for (int forward = 1; forward >= 0; forward--) begin
+      vlsu_op store_op;
+      vlsu_op load_op;
+      set_ctrl({2'b11, forward[0]});
+      counter_baseline();
+      exhaust_credits(REGION_MID + 48'h8000);
+      issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 10, REGION_MID));
+      store_op = make_op(1, KIND_UNIT, 2'd3, 32, 11, REGION_MID + 48'h1000);
+      issue_op(store_op);
+      load_op = make_op(0, KIND_UNIT, 2'd3, 32, 12, REGION_MID + 48'h1040);
+      issue_op(load_op);
+      wait_cycles(30);
+      u_cache.hold_credits = 0;
+      drain();
+      if (!forward && load_op.first_request_cycle <= store_op.last_line_cycle)
+        fail($sformatf("FORWARD_EN low: the load sent a line in cycle %0d before the store drained in cycle %0d", load_op.first_request_cycle, store_op.last_line_cycle));
+      check_counters(forward);
+    end
+    set_ctrl(3'b111);
+  endtask
+
+  // main
+
+  initial begin
+    bit [7:0] name_hash;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    cycle_limit = 0;
+    traffic_epoch = 0;
+    model = new();
+    u_issue.model = model;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("fail_limit=%d", error_limit));
+    trace_on = $test$plusargs("trace");
+    name_hash = 0;
+    for (int n = 0; n < test_name.len(); n++) name_hash = name_hash * 31 + test_name[n];
+    rng = new(seed * 256 + name_hash);
+    cycle_limit = (test_name == "random" || test_name == "order") ? 12000 : 8000;
+
+    // both resets from power-up, held together for 6 hclk cycles and released at different phases
+    #0.2;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_hclk(6);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait_hclk(2);
+    #(0.9);
+    hresetn = 1'b1;
+    wait_cycles(10);
+
+    case (test_name)
+      "workload": test_workload();
+      "kinds": test_kinds();
+      "random": test_random();
+      "order": test_order();
+      "segment": test_segment();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "ahb": test_ahb();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    // final state
+    drain();
+    model.final_check(u_cache.memory);
+    for (int vreg = 0; vreg < 32; vreg++) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        if (u_rf.regs[vreg][beat] !== model.rf[vreg][beat]) begin
+          fail($sformatf("v%0d beat %0d differs from the model at the end", vreg, beat));
+          break;
+        end
+      end
+    end
+    if (test_name != "ahb" && test_name != "reset_ahb" && test_name != "reset_core") check_counters();
+    if (unit_credits != REQ_CREDITS) fail($sformatf("the unit holds %0d request credits at the end", unit_credits));
+    if (model.max_latency >= 0) begin
+      $display("FIGURE load_latency_cycles %0d", model.max_latency);
+      $display("FIGURE load_tail_cycles %0d", model.max_tail);
+    end
+    $display("run %s: %0d cycles, %0d operations, %0d core resets", test_name, cycle_count, u_issue.accepted_count, core_resets);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
