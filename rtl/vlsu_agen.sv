@@ -79,7 +79,7 @@ module vlsu_agen
     logic               fwd;
     logic [3:0]         fwd_entry;
     logic [3:0]         gap;
-    logic [3:0]         tail;
+    logic [3:0]         read_tail;
     logic [LANES-1:0]   lane_valid;
     logic [6*LANES-1:0] lane_offset;
     logic [5:0]         position;
@@ -242,10 +242,10 @@ module vlsu_agen
   logic [3:0]  head_gap;
   logic [1:0]  head_last_beat;
   logic [4:0]  head_stream_last;
-  logic [4:0]  head_field_end;
-  logic [5:0]  head_tail_end;
-  logic [5:0]  head_tail_full;
-  logic [3:0]  head_tail;
+  logic [11:0] head_field_byte;
+  logic [3:0]  head_read_tail_end;
+  logic [5:0]  head_read_tail_full;
+  logic [3:0]  head_read_tail;
   logic [47:0] head_multiple [1:LANES];
 
   assign head_op = queue[queue_rd];
@@ -259,21 +259,22 @@ module vlsu_agen
   assign head_split = head_op.base[5:0] != 6'd0 && head_lines == head_beats && head_beats >= 7'd2;
   assign head_per_beat = 7'd64 >> head_op.ew;
 
-  // gap: lines before the first completed register beat of a segment load, plus one
+  // gap: stream beats before the first completed register beat of a segment load
   assign head_record_last = (head_op.vl < 9'(head_per_beat)) ? 6'(head_op.vl - 9'd1) : 6'(head_per_beat - 7'd1);
   assign head_record_bytes = (12'(head_record_last) * 12'(head_fields)) << head_op.ew;
   assign head_record_lines = 4'(head_record_bytes >> 6);
-  assign head_gap = head_segment ? head_record_lines : 4'd0;
+  assign head_gap = head_segment ? head_record_lines : 4'd1;
 
-  // tail: transposer reads after the last response of a segment load, beats read one per cycle
-  // and each once the line holding its last byte is in. Field 0 of the last register beat gives
-  // one bound, and when the last beat is short the full beat before it can still be reading.
+  // read tail: transposer reads after the last stream beat. The transposer reads one beat per
+  // cycle, each once the stream beat with its last byte is in, so field 0 of the last register beat
+  // gives one bound. When the last register beat is short, the full beat before it can still be
+  // reading, which gives the other.
   assign head_last_beat = 2'(((12'(head_op.vl) << head_op.ew) - 12'd1) >> 6);
   assign head_stream_last = 5'((head_bytes - 12'd1) >> 6);
-  assign head_field_end = 5'(((((12'(head_op.vl) - 12'd1) * 12'(head_fields) + 12'd1) << head_op.ew) - 12'd1) >> 6);
-  assign head_tail_end = 6'(head_field_end) + 6'(head_fields) - 6'd1 - 6'(head_stream_last);
-  assign head_tail_full = 6'(head_fields) * (6'(head_last_beat) + 6'd2) - 6'd2 - 6'(head_stream_last);
-  assign head_tail = (head_last_beat != 2'd0 && head_tail_full > head_tail_end) ? 4'(head_tail_full) : 4'(head_tail_end);
+  assign head_field_byte = (((12'(head_op.vl) - 12'd1) * 12'(head_fields) + 12'd1) << head_op.ew) - 12'd1;
+  assign head_read_tail_end = 4'(head_field_byte >> 6) + head_fields - 4'd1 - 4'(head_stream_last);
+  assign head_read_tail_full = 6'(head_fields) * (6'(head_last_beat) + 6'd2) - 6'd2 - 6'(head_stream_last);
+  assign head_read_tail = (head_last_beat != 2'd0 && head_read_tail_full > 6'(head_read_tail_end)) ? 4'(head_read_tail_full) : head_read_tail_end;
 
   always_comb begin
     for (int l = 1; l <= LANES; l++) begin
@@ -293,7 +294,7 @@ module vlsu_agen
   logic        current_fwd;
   logic [3:0]  current_entry;
   logic [3:0]  current_gap;
-  logic [3:0]  current_tail;
+  logic [3:0]  current_read_tail;
   logic        current_op_first;
   logic        current_buffer;
 
@@ -460,7 +461,7 @@ module vlsu_agen
     item.fwd = current_fwd;
     item.fwd_entry = current_entry;
     item.gap = current_gap;
-    item.tail = current_tail;
+    item.read_tail = current_read_tail;
     item.op_first = current_op_first;
     if (contiguous) begin
       item.line = {current_line_carry ? current_line_high_next : current_line_high, current_line_low};
@@ -517,7 +518,7 @@ module vlsu_agen
       current_entry <= head_op.entry;
       current_buffer <= head_op.buffer;
       current_gap <= head_gap;
-      current_tail <= head_tail;
+      current_read_tail <= head_read_tail;
       current_op_first <= 1'b1;
       current_line_low <= head_op.base[11:6];
       current_line_high <= head_op.base[47:12];
@@ -846,7 +847,7 @@ module vlsu_agen
     end
   end
 
-  // spacing behind segment loads
+  // spacing at the write port
 
   logic [3:0] gap_timer;
   logic       spacing_ok;
@@ -856,8 +857,8 @@ module vlsu_agen
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       gap_timer <= 4'd0;
-    end else if (send && outgoing.last && outgoing.kind == KIND_SEGMENT) begin
-      gap_timer <= outgoing.tail;
+    end else if (send && outgoing.last) begin
+      gap_timer <= outgoing.kind == KIND_SEGMENT ? outgoing.read_tail : 4'd1;
     end else if (gap_timer != 4'd0) begin
       gap_timer <= gap_timer - 4'd1;
     end

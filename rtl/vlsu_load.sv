@@ -82,15 +82,11 @@ module vlsu_load
   typedef struct packed {
     logic [1:0]         kind;
     logic [1:0]         ew;
-    logic [2:0]         nf;
-    logic [8:0]         vl;
     logic [4:0]         vd;
     logic [5:0]         rotate;
     logic [1:0]         beat;
     logic               emit;
     logic               merge;
-    logic               first;
-    logic               last;
     logic [LANES-1:0]   lane_valid;
     logic [6*LANES-1:0] lane_slot;
   } aligned_t;
@@ -357,6 +353,7 @@ module vlsu_load
   logic [511:0] aligned_data;
   logic [63:0]  aligned_mask;
   aligned_t     aligned_desc;
+  logic         aligned_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -366,23 +363,75 @@ module vlsu_load
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the segment merge below reads the previous line here, so the register holds through gaps
+  vlsu_clock_gate u_aligned_gate (
+    .clk     (clk),
+    .enable  (coarse_valid || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk) begin
     aligned_data <= coarse_contiguous ? rotate_1 : lane_data;
     aligned_mask <= coarse_contiguous ? mask_1 : lane_mask;
     aligned_desc.kind <= coarse_desc.kind;
     aligned_desc.ew <= coarse_desc.ew;
-    aligned_desc.nf <= coarse_desc.nf;
-    aligned_desc.vl <= coarse_desc.vl;
     aligned_desc.vd <= coarse_desc.vd;
     aligned_desc.rotate <= coarse_desc.rotate;
     aligned_desc.beat <= coarse_desc.beat;
     aligned_desc.emit <= coarse_desc.emit;
     aligned_desc.merge <= coarse_desc.merge;
-    aligned_desc.first <= coarse_desc.first;
-    aligned_desc.last <= coarse_desc.last;
     aligned_desc.lane_valid <= coarse_desc.lane_valid;
     aligned_desc.lane_slot <= lane_slots;
   end
+
+  // edge 2: stream beat of a segment load
+
+  logic         coarse_segment;
+  logic [511:0] stream_data;
+  logic         stream_valid;
+
+  assign coarse_segment = coarse_desc.kind == KIND_SEGMENT;
+
+  // a misaligned line closes the stream beat of the line before it with its bytes that wrapped to the top
+  always_comb begin
+    for (int p = 0; p < 64; p++) begin
+      if (!coarse_desc.merge || 7'(p) >= 7'd64 - 7'(coarse_desc.rotate)) begin
+        stream_data[8*p +: 8] = rotate_1[8*p +: 8];
+      end else begin
+        stream_data[8*p +: 8] = aligned_data[8*p +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stream_valid <= 1'b0;
+    end else begin
+      stream_valid <= coarse_valid && coarse_segment && coarse_desc.emit;
+    end
+  end
+
+  logic stream_clk;
+
+  vlsu_clock_gate u_stream_gate (
+    .clk     (clk),
+    .enable  ((coarse_valid && coarse_segment) || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    seg_data <= stream_data;
+    seg_first <= coarse_desc.first;
+    seg_last <= coarse_desc.last;
+    seg_nf <= coarse_desc.nf;
+    seg_ew <= coarse_desc.ew;
+    seg_vd <= coarse_desc.vd;
+    seg_vl <= coarse_desc.vl;
+  end
+
+  assign seg_valid = stream_valid;
 
   // edge 3: beat assembly, or element placement
 
@@ -448,37 +497,23 @@ module vlsu_load
     held_mask <= aligned_contiguous ? current_mask : beat_mask;
   end
 
-  logic         out_valid;
-  logic         out_segment;
-  logic [511:0] out_data;
-  logic [63:0]  out_mask;
+  logic out_valid;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= aligned_valid && aligned_desc.emit;
+      out_valid <= aligned_valid && aligned_desc.emit && aligned_desc.kind != KIND_SEGMENT;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_segment <= aligned_desc.kind == KIND_SEGMENT;
-    out_data <= beat_data;
-    out_mask <= beat_mask;
+    lw_data <= beat_data;
+    lw_be <= beat_mask;
     lw_reg <= aligned_desc.vd;
     lw_beat <= aligned_desc.beat;
-    seg_first <= aligned_desc.first;
-    seg_last <= aligned_desc.last;
-    seg_nf <= aligned_desc.nf;
-    seg_ew <= aligned_desc.ew;
-    seg_vl <= aligned_desc.vl;
   end
 
-  assign lw_valid = out_valid && !out_segment;
-  assign lw_data = out_data;
-  assign lw_be = out_mask;
-  assign seg_valid = out_valid && out_segment;
-  assign seg_data = out_data;
-  assign seg_vd = lw_reg;
+  assign lw_valid = out_valid;
 
 endmodule

@@ -1,6 +1,4 @@
-module vlsu_wb #(
-  parameter int DEPTH = 4
-) (
+module vlsu_wb (
   input  logic         clk,
   input  logic         core_rst_n,
 
@@ -26,20 +24,14 @@ module vlsu_wb #(
   input  logic         scan_en
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
-
-  typedef struct packed {
-    logic [4:0]   vreg;
-    logic [1:0]   beat;
-    logic [511:0] data;
-    logic [63:0]  be;
-  } beat_t;
-
   // edge 4: load beat stage
 
-  logic  stage_valid;
-  beat_t stage;
-  logic  stage_clk;
+  logic         stage_valid;
+  logic [4:0]   stage_reg;
+  logic [1:0]   stage_beat;
+  logic [511:0] stage_data;
+  logic [63:0]  stage_be;
+  logic         stage_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -57,105 +49,57 @@ module vlsu_wb #(
   );
 
   always_ff @(posedge stage_clk) begin
-    stage <= {lw_reg, lw_beat, lw_data, lw_be};
+    stage_reg <= lw_reg;
+    stage_beat <= lw_beat;
+    stage_data <= lw_data;
+    stage_be <= lw_be;
   end
 
-  // load beats waiting behind transposer beats
-
-  beat_t                   waiting [DEPTH];
-  logic [POINTER_BITS-1:0] wait_head;
-  logic [POINTER_BITS-1:0] wait_tail;
-  logic [POINTER_BITS:0]   wait_count;
-  logic                    waiting_any;
-  logic                    push;
-  logic                    pop;
-
-  assign waiting_any = wait_count != '0;
-  assign push = stage_valid & (xw_valid | waiting_any);
-  assign pop = ~xw_valid & waiting_any;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      wait_head <= '0;
-      wait_tail <= '0;
-      wait_count <= '0;
-    end else begin
-      if (push) begin
-        wait_tail <= wait_tail + 1'b1;
-      end
-      if (pop) begin
-        wait_head <= wait_head + 1'b1;
-      end
-      wait_count <= wait_count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
-    end
-  end
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_wait
-    logic  entry_clk;
-    beat_t entry;
-
-    vlsu_clock_gate u_gate (
-      .clk     (clk),
-      .enable  ((push && wait_tail == POINTER_BITS'(i)) || !core_rst_n),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= stage;
-    end
-
-    assign waiting[i] = entry;
-  end
-
-  // The transposer holds its beat reads while the queue is nearly full. Its hold reaches xw_valid one
-  // edge later, so one more beat can still arrive, which the last entry takes.
-  assign xw_hold = wait_count >= (POINTER_BITS + 1)'(DEPTH - 1);
+  // A load beat reaches the write-port register two edges after lw_valid, and so would a transposer
+  // read of this cycle. The transposer holds its read instead, and its beat waits in the banks,
+  // because the load path has nowhere to keep a beat.
+  assign xw_hold = lw_valid;
 
   // edge 5: write-port register
 
-  logic  valid_q;
-  beat_t out_beat;
-  logic  payload_clk;
-  logic  any_beat;
-
-  assign any_beat = xw_valid | waiting_any | stage_valid;
+  logic valid_q;
+  logic payload_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= any_beat;
+      valid_q <= stage_valid | xw_valid;
     end
   end
 
   vlsu_clock_gate u_payload_gate (
     .clk     (clk),
-    .enable  (any_beat | ~core_rst_n),
+    .enable  (stage_valid | xw_valid | ~core_rst_n),
     .test_en (scan_en),
     .gclk    (payload_clk)
   );
 
   always_ff @(posedge payload_clk) begin
-    if (xw_valid) begin
-      out_beat <= {xw_reg, xw_beat, xw_data, xw_be};
-    end else if (waiting_any) begin
-      out_beat <= waiting[wait_head];
+    if (stage_valid) begin
+      rf_wr_reg <= stage_reg;
+      rf_wr_beat <= stage_beat;
+      rf_wr_data <= stage_data;
+      rf_wr_be <= stage_be;
     end else begin
-      out_beat <= stage;
+      rf_wr_reg <= xw_reg;
+      rf_wr_beat <= xw_beat;
+      rf_wr_data <= xw_data;
+      rf_wr_be <= xw_be;
     end
   end
 
   // the port closes as soon as the synchronized reset asserts
   assign rf_wr_valid = valid_q & core_rst_n;
-  assign rf_wr_reg = out_beat.vreg;
-  assign rf_wr_beat = out_beat.beat;
-  assign rf_wr_data = out_beat.data;
-  assign rf_wr_be = out_beat.be;
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(push && !pop && wait_count == (POINTER_BITS + 1)'(DEPTH)));
+      assert (!(stage_valid && xw_valid));
     end
   end
 

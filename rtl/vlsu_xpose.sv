@@ -321,7 +321,7 @@ module vlsu_xpose
   logic [7:0] stream_late;
   logic [2:0][2:0] stream_rot;
 
-  // chunk offsets shared by both directions, and which window byte each chunk byte matches
+  // chunk offsets used by both directions, and which window byte each chunk byte matches
   base_t  form_base;
   delta_t form_delta;
   logic [2:0][7:0][7:0][127:0] hit;
@@ -1083,7 +1083,7 @@ module vlsu_xpose
     xs_row_last <= middle_group == {1'b0, middle_lines};
   end
 
-  // shared chunk offsets: a load step loads the next step's, a store shift the middle group's
+  // chunk offsets of both directions: a load step loads the next step's, a store shift the middle group's
   logic form_clk;
 
   vlsu_clock_gate u_form_gate (

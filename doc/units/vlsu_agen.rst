@@ -82,19 +82,28 @@ The head of the request queue is sent (``lreq_valid`` high) when all of these ho
 
 * its forward slot has been written, for a forwarded load;
 * an entry of the load path's descriptor table is free. An entry is taken when a request is sent and returned by ``desc_free``. ``lreq_id`` is the entry number, counting up through the table and wrapping;
-* for the first request of a load, the segment spacing below allows it.
+* for the first request of a load, the spacing below allows it.
 
 ``lreq_valid``, ``fwd_valid`` and ``ld_ready`` are low while ``core_rst_n`` is low. ``ld_done`` is high for one cycle, one cycle after the last request of the load is taken.
 
-Segment spacing
----------------
+Spacing at the write port
+-------------------------
 
-A segment line can complete one register beat of every field, and the transposer writes those beats one per cycle in field order. To avoid beats of the next load waiting behind them, the first request of a load waits until ``F + 1 - g`` cycles after the last request of the segment load before it, where F is that segment load's field count and g is:
+The write port takes one beat per cycle. A beat of a unit-stride, strided or indexed load reaches the write-port register 5 edges after the response that completes it, and a beat of a segment load 4 edges after the response whose stream beat makes it readable, plus the cycles it waits for earlier beats of its own load. The address generator spaces requests so that, with a fixed cache latency, no beat waits behind a beat of another load. The rule uses these figures of a segment load with F fields, element width w and S stream beats:
 
-* 0 when the next load is unit-stride, strided or indexed;
-* ``1 + floor(((min(vl, 64 / w) - 1) * F' * w) / 64)`` when the next load is a segment load with F' fields, which is one more than the number of lines of its run before its first register beat can complete.
+* the gap g, the stream beat that completes the first register beat, ``floor(((min(vl, 64 / w) - 1) * F * w) / 64)``;
+* the read tail t, the transposer reads after the stream beat of the last response. With ``e = floor((((vl - 1) * F + 1) * w - 1) / 64)``, the stream beat that completes field 0 of the last register beat B, t is ``e + F - 1 - (S - 1)``. When B is not 0, t is the larger of this and ``F * (B + 2) - 2 - (S - 1)``, because the F reads of register beat B - 1 can still be pending when beat B is short. t is at most 14.
 
-With a fixed cache latency this keeps a segment load's first completed beat after the last beat of the segment load before it, and the first write-port beat of any other load after that beat. A stream of segment loads with the same field count and full vl never waits, and neither does any load that does not follow a segment load.
+The first request of a load is sent k cycles after the last request of the load before it, where k is at least:
+
+=====================  =========================  =========================
+Previous load          Next load not segment      Next load segment
+=====================  =========================  =========================
+not segment            1                          ``2 - g``
+segment                t                          ``t + 1 - g``
+=====================  =========================  =========================
+
+A stream of segment loads with the same field count and full vl has t = F - 1 and g = F - 1, so it never waits, and neither do loads that follow a load of another kind apart from a segment load whose first line completes a register beat.
 
 Descriptor
 ----------

@@ -47,7 +47,7 @@ Descriptors and credits
 
 The descriptor table has 32 entries, one for each request in flight. The address generator writes entry ``desc_id`` when it sends a request, and stops sending while all 32 are in use. With one line per cycle this covers a round trip of up to about 30 cycles from the request port to the response register. Because the cache returns responses in request order, the table is read in order from a head pointer. The head entry is read ahead, so it is registered at edge 0 together with the response, and ``desc_free`` returns the entry in the next cycle. ``dc_rsp_id`` is only compared with the head pointer in an assertion.
 
-The response register takes ``dc_rsp_valid`` in every cycle, and ``dc_rsp_credit`` is high in the cycle after each response it registers. No stage waits: the write port takes a beat in every cycle in which the address generator's spacing lets one through, and the transposer takes a stream beat in every cycle. The pipeline itself is therefore the response buffer, and a credited response is always accepted. The credit comes back one cycle after the response register, well within the 2 cycles of the interface.
+The response register takes ``dc_rsp_valid`` in every cycle, and ``dc_rsp_credit`` is high in the cycle after each response it registers. No stage waits: the write port takes every beat, and the transposer takes a stream beat in every cycle. The pipeline itself is therefore the response buffer, and a credited response is always accepted. The credit comes back one cycle after the response register, well within the 2 cycles of the interface.
 
 While ``core_rst_n`` is low the response register discards ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers and every valid bit of the pipeline.
 
@@ -61,17 +61,19 @@ Edge   Unit-stride                                   Strided and indexed        
 =====  ============================================  ============================================  ============================================
 0      response register, descriptor                 response register, descriptor                 response register, descriptor
 1      forward merge, rotator shifts 32, 16, 8       forward merge (the rotator passes the line)   forward merge, rotator shifts 32, 16, 8
-2      rotator shifts 4, 2, 1                        extraction lanes                              rotator shifts 4, 2, 1
-3      beat assembly, ``lw_*``                       element placement, ``lw_*``                   beat assembly, ``seg_*``
+2      rotator shifts 4, 2, 1                        extraction lanes                              rotator shifts 4, 2, 1, stream beat ``seg_*``
+3      beat assembly, ``lw_*``                       element placement, ``lw_*``
 =====  ============================================  ============================================  ============================================
 
-``vlsu_wb`` loads its write-port register from ``lw_*`` at edge 4, which is within ``LOAD_LATENCY``. The transposer takes ``seg_*`` from edge 3 on.
+``vlsu_wb`` stages ``lw_*`` at edge 4 and loads its write-port register at edge 5, which is ``LOAD_LATENCY``. The extra stage splits the long wires from the load path to the write port. The transposer takes ``seg_*`` from edge 2 on, and its beats reach the write-port register at edge 4.
 
 Edge 1. The forward merge replaces every byte that the slot's ``fwd_wr_mask`` marks with the store's byte, so store bytes win over cache bytes. The slot is read only when the descriptor's ``desc_fwd`` is set, and ``fwd_free_valid`` returns it in the next cycle. The rotator turns the line down by ``desc_rotate`` bytes, so that the byte at line offset ``o`` lands in beat byte 0. The response mask is turned with the data.
 
-Edge 2. Each extraction lane takes the element at its line offset: it selects the two 8-byte words that hold the element and shifts them by the offset's low three bits. An element that crosses into the next line wraps around within its lane, and the request for the next line fills the bytes that the first line did not have. The lane repeats its element over its 8 bytes, so that the placement can take byte ``p mod 8`` for beat byte p.
+Edge 2, segment. The stream beat is formed beside the last rotator shifts. For a response whose descriptor has ``desc_merge`` set, it takes the bytes below ``64 - o`` from the previous line, held rotated in the edge-2 register, and the bytes from ``64 - o`` up from the new line. Otherwise it takes the new line. A stream beat goes out on ``seg_*`` when the descriptor has ``desc_emit`` set. Because the edge-2 register is clocked only with a response, it still holds the previous line after a gap in the responses.
 
-Edge 3. The assembly register holds the beat under construction. For a unit-stride or segment response whose descriptor has ``desc_merge`` set, the beat takes the held bytes below ``64 - o`` and the new line's bytes from ``64 - o`` up. Otherwise it takes the new line. The held register is then loaded with the new line. For a strided or indexed response, each lane places its element at beat byte ``desc_position + l * w``. The beat takes the placed bytes that the response returned and keeps the held bytes elsewhere, unless ``desc_merge`` is clear, which starts a new beat. The held register is then loaded with the beat. A beat goes out when the descriptor has ``desc_emit`` set.
+Edge 2, strided and indexed. Each extraction lane takes the element at its line offset: it selects the two 8-byte words that hold the element and shifts them by the offset's low three bits. An element that crosses into the next line wraps around within its lane, and the request for the next line fills the bytes that the first line did not have. The lane repeats its element over its 8 bytes, so that the placement can take byte ``p mod 8`` for beat byte p.
+
+Edge 3. The assembly register holds the beat under construction. For a unit-stride response whose descriptor has ``desc_merge`` set, the beat takes the held bytes below ``64 - o`` and the new line's bytes from ``64 - o`` up. Otherwise it takes the new line. The held register is then loaded with the new line. For a strided or indexed response, each lane places its element at beat byte ``desc_position + l * w``. The beat takes the placed bytes that the response returned and keeps the held bytes elsewhere, unless ``desc_merge`` is clear, which starts a new beat. The held register is then loaded with the beat. A beat goes out on ``lw_*`` when the descriptor has ``desc_emit`` set.
 
 Byte enables are the response mask, turned, extracted and placed with the data. Because the address generator asks only for the bytes of active elements, a beat enables exactly those bytes, and a beat without an active element never goes out. The beats of one load go out in beat order, one per cycle at most.
 
@@ -88,6 +90,8 @@ Store                             Size           Written
 ================================  =============  ==========================================================
 descriptor table                  32 entries     by ``desc_valid``, one clock gate per entry
 forward buffer                    4 slots        by ``fwd_wr_valid``, one clock gate per slot
+edge-2 register                   576 bits       in every cycle with a response at edge 1, behind a clock gate
+stream beat                       533 bits       in every cycle with a segment response at edge 1, behind a clock gate
 assembly register                 576 bits       in every cycle with a response at edge 2, behind a clock gate
 ================================  =============  ==========================================================
 

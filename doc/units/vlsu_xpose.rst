@@ -24,6 +24,7 @@ Port               Dir    Bits    Description
 ``xw_beat``        out    2       beat
 ``xw_data``        out    512     beat data
 ``xw_be``          out    64      byte enable, active elements only
+``xw_hold``        in     1       no beat read in this cycle, a load beat takes the write port
 ``xs_op_valid``    in     1       a segment store was accepted
 ``xs_op``          in     op_t    the store (``nf``, ``ew`` and ``vl`` are used)
 ``src_valid``      in     1       a source beat
@@ -66,16 +67,18 @@ Every stream beat (line n) is one step. A chunk with all its bytes present is co
 =======  ======================================================================================
 Edge     Step
 =======  ======================================================================================
-3        line n registered by the load path (``seg_*``)
-3 to 4   chunk forming from line n and line n-1: the chunks of group n-1 that line n completes, the complete chunks of group n, and partial chunks of group n+1 that hold the last active records
-4        group n-1 (chunks formed now, and chunks staged by line n-1) written to row n-1 of the eight banks. The complete chunks of group n are staged and the partial chunks of group n+1 are kept. The first register beat that line n completes reads the banks
-4 to 5   each bank's word is taken from the bank, the group written at edge 4, the staged group or the kept partial chunks. The bank-select multiplexer places each bank's word in its lane
-5        write-port register in ``vlsu_wb``
+2        line n registered by the load path (``seg_*``)
+2 to 3   chunk forming from line n and line n-1: the chunks of group n-1 that line n completes, the complete chunks of group n, and partial chunks of group n+1 that hold the last active records
+3        group n-1 (chunks formed now, and chunks staged by line n-1) written to row n-1 of the eight banks. The complete chunks of group n are staged and the partial chunks of group n+1 are kept. The first register beat that line n completes reads the banks
+3 to 4   each bank's word is taken from the bank, the group written at edge 3, the staged group or the kept partial chunks. The bank-select multiplexer places each bank's word in its lane
+4        write-port register in ``vlsu_wb``
 =======  ======================================================================================
 
-Register beats leave in beat order and, within a beat, in field order, one per cycle. A beat is read in the step of the stream beat that holds the last byte of its active elements. The first register beat that a stream beat completes reaches the write-port register 5 edges after the response register of that stream beat's last line, and a beat that waits behind q earlier beats of the same operation at the port reaches it 5 + q edges after. When the base is not line-aligned, a stream beat spans two cache lines, so a register beat whose last byte lies in the first of them is counted from the second line's response. A beat with no active element is not written, and ``xw_be`` enables only the bytes of active elements. In the cycle after the last line the staged group n is written. That write never meets a bank write of the next load, because the first line of an operation writes no group.
+Register beats leave in beat order and, within a beat, in field order, one per cycle. A beat is read in the step of the stream beat that holds the last byte of its active elements, or later while earlier beats are read. The first register beat that a stream beat completes reaches the write-port register 4 edges after the response register of that stream beat's last line, and a beat that waits behind q earlier beats of the same operation reaches it 4 + q edges after. While ``xw_hold`` is high no beat is read, and the beats wait in the banks. With a fixed cache latency the address generator's spacing keeps the hold and the reads apart. A beat with no active element is not written, and ``xw_be`` enables only the bytes of active elements. In the cycle after the last line the staged group n is written. That write never meets a bank write of the next load, because the first line of an operation writes no group.
 
-The unit must keep one condition: a beat of the next segment load completes only when every beat of the previous one has been read. This is the spacing rule of the interface, and the transposer relies on it for the kept partial chunks and for the reuse of a half.
+When the base is not line-aligned, a stream beat spans two cache lines, and a register beat whose last byte lies in the first of them is read only after the second line has arrived. With back-to-back responses such a beat reaches the write-port register 5 edges after its last response, which is ``LOAD_LATENCY``. A gap in the responses between the two lines delays it by the length of the gap, and it then misses the bound. Meeting the bound for any gap needs chunk completion at line boundaries instead of stream-beat boundaries. The window would then be two cache lines, every chunk offset would include the base offset, and a write group could complete over three lines instead of two, which needs a second staging register.
+
+The unit must keep one condition: a beat of the next segment load completes only when every beat of the previous one has been read. This is the spacing rule of the interface, which the address generator keeps for a fixed cache latency, and the transposer relies on it for the kept partial chunks and for the reuse of a half. A cache whose latency varies can bunch two segment loads closer than that, and a hold of the reads (``xw_hold``) can delay the reads of the previous one, so this condition is not guaranteed for every cache timing.
 
 Segment store
 -------------
@@ -96,6 +99,8 @@ The large register groups sit behind ``vlsu_clock_gate``: the previous line, the
 
 Sizes
 -----
+
+The chunk former and the row former of the store direction are byte selectors over a 128-byte and a 192-byte window. Each output byte has one input for every window byte that any field count, width and group phase can place there, selected by comparing the chunk's offset with the input's position. They come to about 29,000 selector inputs, which makes the transposer about 50,000 cells. A cheaper exact structure is a whole-element rotation of the window to a record boundary followed by one fixed wiring per field count and width, which de-interleaves the fields. The rotation is a 7-level log shifter, and after it the group phase no longer moves the bytes, so each output byte selects only among the wirings of the field counts and widths, against about 110 inputs today. That structure has not been built, because the group staging and the bank rotation would have to be derived again for it.
 
 =====================================  ===========
 Item                                   Bits
