@@ -9,7 +9,7 @@ Parameters and constants
 =====================  =======  ====================================================================
 Name                   Value    Meaning
 =====================  =======  ====================================================================
-``LANES``              4        gather and scatter element lanes (legal 2 to 8)
+``LANES``              2        gather and scatter element lanes (legal 2 to 8)
 ``VLEN``               2048     register length in bits, 4 beats of 512 bits
 ``QUEUE_ENTRIES``      16       store operations held in the load-store queue
 ``SDB_ROWS``           128      512-bit rows of the store data buffer

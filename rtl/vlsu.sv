@@ -1,7 +1,7 @@
 module vlsu
   import vlsu_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -180,6 +180,7 @@ module vlsu
   logic [8:0]  fwd_vl;
   logic [1:0]  fwd_ew;
   logic [6:0]  fwd_row;
+  logic [QUEUE_ENTRIES-1:0] rows_ready;
   logic        fwd_wr_valid;
   logic [1:0]  fwd_wr_slot;
   logic [511:0] fwd_wr_data;
@@ -219,6 +220,7 @@ module vlsu
   logic [1:0]  xw_beat;
   logic [511:0] xw_data;
   logic [63:0] xw_be;
+  logic        xw_hold;
 
   // handshake outputs before the reset gate
   logic        issue_ready_unit;
@@ -228,14 +230,32 @@ module vlsu
   logic        dc_req_unit;
   logic        dc_rsp_credit_unit;
 
-  // Each port closes as soon as the synchronizer asserts, one edge before the
-  // registers behind it see the reset.
-  assign issue_ready = issue_ready_unit && core_rst_n;
-  assign issue_wake_valid = issue_wake_unit && core_rst_n;
-  assign rf_rd_valid = rf_rd_unit && core_rst_n;
-  assign rf_wr_valid = rf_wr_unit && core_rst_n;
-  assign dc_req_valid = dc_req_unit && core_rst_n;
-  assign dc_rsp_credit = dc_rsp_credit_unit && core_rst_n;
+  // port gates
+  // Each edge of the block has its own copy of the core reset synchronizer for
+  // the output gates, so the gates do not wait on the core's reset tree. A copy
+  // asserts with the core's, and the register behind each gate is held by the
+  // core reset until the core's copy releases, so no port opens early.
+  logic        north_rst_n;
+  logic        south_rst_n;
+
+  vlsu_reset_sync u_north_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (north_rst_n)
+  );
+
+  vlsu_reset_sync u_south_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (south_rst_n)
+  );
+
+  assign issue_ready = issue_ready_unit && north_rst_n;
+  assign issue_wake_valid = issue_wake_unit && north_rst_n;
+  assign rf_rd_valid = rf_rd_unit && north_rst_n;
+  assign rf_wr_valid = rf_wr_unit && north_rst_n;
+  assign dc_req_valid = dc_req_unit && south_rst_n;
+  assign dc_rsp_credit = dc_rsp_credit_unit && south_rst_n;
 
   vlsu_lsq u_lsq (
     .clk             (clk),
@@ -302,6 +322,7 @@ module vlsu
     .fwd_vl          (fwd_vl),
     .fwd_ew          (fwd_ew),
     .fwd_row         (fwd_row),
+    .rows_ready      (rows_ready),
     .ev_load_op      (ev_load_op),
     .ev_store_op     (ev_store_op),
     .ev_forward      (ev_forward),
@@ -430,6 +451,7 @@ module vlsu
     .xw_beat       (xw_beat),
     .xw_data       (xw_data),
     .xw_be         (xw_be),
+    .xw_hold       (xw_hold),
     .xs_op_valid   (xs_op_valid),
     .xs_op         (xs_op),
     .src_valid     (src_valid),
@@ -443,7 +465,8 @@ module vlsu
     .xs_row_last   (xs_row_last),
     .xp_load_busy  (xp_load_busy),
     .xp_store_busy (xp_store_busy),
-    .xp_store_full (xp_store_full)
+    .xp_store_full (xp_store_full),
+    .scan_en       (scan_en)
   );
 
   vlsu_wb u_wb (
@@ -459,11 +482,13 @@ module vlsu
     .xw_beat     (xw_beat),
     .xw_data     (xw_data),
     .xw_be       (xw_be),
+    .xw_hold     (xw_hold),
     .rf_wr_valid (rf_wr_unit),
     .rf_wr_reg   (rf_wr_reg),
     .rf_wr_beat  (rf_wr_beat),
     .rf_wr_data  (rf_wr_data),
-    .rf_wr_be    (rf_wr_be)
+    .rf_wr_be    (rf_wr_be),
+    .scan_en     (scan_en)
   );
 
   vlsu_sdb u_sdb (
@@ -515,6 +540,8 @@ module vlsu
     .fwd_ready        (fwd_ready),
     .fwd_line         (fwd_line),
     .fwd_slot         (fwd_slot),
+    .fwd_entry        (fwd_entry),
+    .rows_ready       (rows_ready),
     .fwd_base         (fwd_base),
     .fwd_vl           (fwd_vl),
     .fwd_ew           (fwd_ew),

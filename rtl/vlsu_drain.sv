@@ -1,7 +1,7 @@
 module vlsu_drain
   import vlsu_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,6 +41,8 @@ module vlsu_drain
   output logic         fwd_ready,
   input  logic [41:0]  fwd_line,
   input  logic [1:0]   fwd_slot,
+  input  logic [3:0]   fwd_entry,
+  input  logic [QUEUE_ENTRIES-1:0] rows_ready,
   input  logic [47:0]  fwd_base,
   input  logic [8:0]   fwd_vl,
   input  logic [1:0]   fwd_ew,
@@ -182,9 +184,9 @@ module vlsu_drain
   assign load_port = lreq_valid && !store_port && room;
   assign lreq_ready = load_port;
 
-  // Load requests win the port over store lines; the order rules already hold
-  // back every load that could see a store's line out of order. A store line is
-  // launched only with a credit reserved for it, so it never stalls in flight.
+  // Load requests win the port over store lines, because the order rules already
+  // hold back every load that could see a store line out of order. A store line
+  // is launched only with a credit reserved for it and never stalls in flight.
   logic        line_room;
 
   assign line_room = room && !lreq_valid;
@@ -266,7 +268,7 @@ module vlsu_drain
     end
   end
 
-  // forward line requests, filled in below
+  // forward line requests
   logic        forward_want;
   logic [1:0]  forward_need;
   logic [5:0]  forward_addr [2];
@@ -347,8 +349,9 @@ module vlsu_drain
       slot_launch.high = slot_last ? end_offset : 6'd63;
       dr_valid[unit_row[0]] = slot_row;
     end
-    launch = (forward_want || fetch_want || unit_want) && ((dr_valid == 2'b00) || dr_ready);
   end
+
+  assign launch = (forward_want || fetch_want || unit_want) && ((dr_valid == 2'b00) || dr_ready);
 
   assign finish = (launch && unit_want && slot_last) || (group_launch && group_last);
 
@@ -424,6 +427,8 @@ module vlsu_drain
   end
 
   // lane addresses, one cycle ahead of the group
+  // Elements are picked from both banks and the bank is chosen last, which keeps
+  // data_bank off the select lines of the 512-bit rows.
   logic [LANES-1:0] lane_valid;
   logic [47:0] lane_addr [LANES];
   logic [47:0] lane_after;
@@ -443,7 +448,7 @@ module vlsu_drain
       number = {1'b0, element_index} + 10'(l);
       byte_index = {3'd0, number} << element_ew;
       lane_position[l] = byte_index[5:0];
-      index_value = element_at(rd_data[!data_bank], byte_index[5:0]);
+      index_value = data_bank ? element_at(rd_data[0], byte_index[5:0]) : element_at(rd_data[1], byte_index[5:0]);
       for (int k = 0; k < 8; k++) begin
         index_value[8*k +: 8] = index_value[8*k +: 8] & {8{element_mask[k]}};
       end
@@ -503,7 +508,7 @@ module vlsu_drain
   always_comb begin
     logic [63:0] covered;
     for (int l = 0; l < LANES; l++) begin
-      lane_line[l] = place_bytes(element_at(rd_data[data_bank], lane_position[l]), lane_addr[l][5:0]);
+      lane_line[l] = place_bytes(data_bank ? element_at(rd_data[1], lane_position[l]) : element_at(rd_data[0], lane_position[l]), lane_addr[l][5:0]);
       lane_mask[l] = place_mask(element_mask, lane_addr[l][5:0]) & {64{in_group[l]}};
     end
     if (part_low) begin
@@ -513,7 +518,7 @@ module vlsu_drain
       lane_mask[0] = lane_mask[0] & ~bytes_from(lane_addr[0][5:0]);
     end
 
-    // the higher element wins a shared byte
+    // higher element wins a common byte
     covered = '0;
     group_data = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
@@ -697,9 +702,18 @@ module vlsu_drain
   logic [8:0]  forward_vl;
   logic [1:0]  forward_ew;
   logic [6:0]  forward_row;
+  logic [3:0]  forward_entry;
+  logic        forward_rows_q;
+
+  // A load can dispatch before its store's last rows are written, so the line
+  // waits here for them. The flag is taken a cycle late to keep the entry
+  // select off the launch path, which is safe because it only rises.
+  always_ff @(posedge clk) begin
+    forward_rows_q <= rows_ready[forward_entry];
+  end
 
   assign fwd_ready = forward_state == FORWARD_IDLE;
-  assign forward_want = (forward_state == FORWARD_LAUNCH) && !scatter_hold;
+  assign forward_want = (forward_state == FORWARD_LAUNCH) && !scatter_hold && forward_rows_q;
 
   always_ff @(posedge clk) begin
     if (fwd_valid && fwd_ready) begin
@@ -709,6 +723,7 @@ module vlsu_drain
       forward_vl <= fwd_vl;
       forward_ew <= fwd_ew;
       forward_row <= fwd_row;
+      forward_entry <= fwd_entry;
     end
   end
 
@@ -726,7 +741,7 @@ module vlsu_drain
           forward_state <= FORWARD_LAUNCH;
         end
         default: begin
-          if (launch) begin
+          if (launch && forward_want) begin
             forward_state <= FORWARD_IDLE;
           end
         end

@@ -82,6 +82,7 @@ module vlsu_lsq
   output logic [8:0]   fwd_vl,
   output logic [1:0]   fwd_ew,
   output logic [6:0]   fwd_row,
+  output logic [QUEUE_ENTRIES-1:0] rows_ready,
 
   // events
   output logic         ev_load_op,
@@ -100,6 +101,18 @@ module vlsu_lsq
       default: rows = 6'd4;
     endcase
     return rows;
+  endfunction
+
+  // two or more bits set, without a carry chain
+  function automatic logic several(input logic [QUEUE_ENTRIES-1:0] bits);
+    logic result;
+    result = 1'b0;
+    for (int a = 0; a < QUEUE_ENTRIES; a++) begin
+      for (int b = a + 1; b < QUEUE_ENTRIES; b++) begin
+        result = result | (bits[a] & bits[b]);
+      end
+    end
+    return result;
   endfunction
 
   // issue register
@@ -225,11 +238,11 @@ module vlsu_lsq
     assign is_unit[e] = value.kind == KIND_UNIT;
   end
 
-  // dispatch decision, filled in below
+  // dispatch decision
   logic        fwd_go;
   logic [3:0]  youngest_q;
 
-  // source beat routing, filled in below
+  // source beat routing
   logic        beat_done;
   logic [3:0]  beat_entry;
   logic        seg_rows_done;
@@ -346,12 +359,14 @@ module vlsu_lsq
 
   logic [ENTRIES-1:0] overlap_q;
   logic        all_unit_q;
+  logic        forward_en_q;
 
   always_ff @(posedge clk) begin
     if (op_valid_q && !checked_q) begin
       overlap_q <= overlap;
       youngest_q <= youngest;
       all_unit_q <= all_unit;
+      forward_en_q <= ctrl_forward_en;
     end
   end
 
@@ -367,11 +382,23 @@ module vlsu_lsq
   assign live = overlap_q & pending;
   assign youngest_only = ENTRIES'(1) << youngest_q;
   assign plain_go = live == '0;
-  assign fwd_go = !plain_go && ctrl_forward_en && all_unit_q && (live == youngest_only) && data_ready[youngest_q];
+  assign fwd_go = !plain_go && forward_en_q && all_unit_q && (live == youngest_only);
   assign order_go = plain_go || fwd_go;
   assign unit_go = (op_q.kind != KIND_SEGMENT) || !xp_store_busy;
 
   assign ld_valid = op_valid_q && checked_q && order_go && unit_go && (outstanding != 5'd31);
+
+  // dispatch decided in the range check cycle
+  // The load then dispatches in the next cycle for certain, because until it
+  // does, pending bits, the load count and xp_store_busy can only fall and
+  // ld_ready stays high. issue_ready can therefore rise one cycle earlier.
+  logic        plain_now;
+  logic        forward_now;
+  logic        early_go;
+
+  assign plain_now = overlap == '0;
+  assign forward_now = !plain_now && ctrl_forward_en && all_unit && !several(overlap);
+  assign early_go = op_valid_q && !checked_q && (plain_now || forward_now) && unit_go && (outstanding != 5'd31) && ld_ready;
   assign ld_op = op_q;
   assign ld_fwd = fwd_go;
   assign ld_fwd_entry = youngest_q;
@@ -386,9 +413,15 @@ module vlsu_lsq
     end
   end
 
-  assign segment_load_active = xp_load_busy || (segment_loads != 5'd0) || (dispatch && (op_q.kind == KIND_SEGMENT));
+  assign segment_load_active = xp_load_busy || (segment_loads != 5'd0) || (op_valid_q && (op_q.kind == KIND_SEGMENT));
 
   // source beat requests
+  // The first request is loaded straight from the issue port at the transfer
+  // edge, the rest from the registers below.
+  logic [3:0]  issue_groups;
+  logic        issue_indexed;
+  logic [5:0]  issue_total;
+  logic        first_launch;
   logic [5:0]  request_left;
   logic [5:0]  request_left_next;
   logic [5:0]  request_index;
@@ -400,33 +433,31 @@ module vlsu_lsq
   logic [4:0]  request_vs;
   logic [3:0]  request_entry;
   logic [6:0]  request_row;
-  logic [5:0]  request_total;
-  logic [3:0]  data_groups;
-  logic        index_group;
   logic        launch;
   logic [5:0]  launch_index;
 
   always_comb begin
-    data_groups = 4'd0;
-    if (op_q.store) begin
-      data_groups = (op_q.kind == KIND_SEGMENT) ? ({1'b0, op_q.nf} + 4'd1) : 4'd1;
+    issue_groups = 4'd0;
+    if (issue_store) begin
+      issue_groups = (issue_kind == KIND_SEGMENT) ? ({1'b0, issue_nf} + 4'd1) : 4'd1;
     end
-    index_group = op_q.kind == KIND_INDEXED;
-    request_total = {data_groups + {3'd0, index_group}, 2'b00};
+    issue_indexed = issue_kind == KIND_INDEXED;
+    issue_total = {issue_groups + {3'd0, issue_indexed}, 2'b00};
   end
+
+  assign first_launch = transfer && (issue_total != 6'd0);
 
   always_comb begin
     request_left_next = request_left;
     launch = 1'b0;
-    launch_index = request_index;
-    if (accepted_q && (request_total != 6'd0)) begin
-      request_left_next = request_total - 6'd1;
+    launch_index = request_index + 6'd1;
+    if (first_launch) begin
+      request_left_next = issue_total - 6'd1;
       launch = 1'b1;
       launch_index = 6'd0;
     end else if (request_left != 6'd0) begin
       request_left_next = request_left - 6'd1;
       launch = 1'b1;
-      launch_index = request_index + 6'd1;
     end
   end
 
@@ -439,13 +470,13 @@ module vlsu_lsq
   end
 
   always_ff @(posedge clk) begin
-    if (accepted_q) begin
-      request_data_groups <= data_groups;
-      request_store <= op_q.store;
-      request_segment <= op_q.kind == KIND_SEGMENT;
-      request_indexed <= op_q.kind == KIND_INDEXED;
-      request_vd <= op_q.vd;
-      request_vs <= op_q.vs;
+    if (first_launch) begin
+      request_data_groups <= issue_groups;
+      request_store <= issue_store;
+      request_segment <= issue_kind == KIND_SEGMENT;
+      request_indexed <= issue_indexed;
+      request_vd <= issue_vd;
+      request_vs <= issue_vs;
       request_entry <= alloc_ptr;
       request_row <= row_tail;
     end
@@ -457,45 +488,18 @@ module vlsu_lsq
   // request and its routing tag
   logic [3:0]  launch_group;
   logic        launch_is_index;
-  logic [3:0]  launch_data_groups;
-  logic        launch_store;
-  logic        launch_segment;
-  logic        launch_indexed;
   logic [5:0]  launch_offset;
-  logic [4:0]  launch_vd;
-  logic [4:0]  launch_vs;
-  logic [3:0]  launch_entry;
-  logic [6:0]  launch_row;
   logic        launch_last;
 
   always_comb begin
-    if (accepted_q) begin
-      launch_data_groups = data_groups;
-      launch_store = op_q.store;
-      launch_segment = op_q.kind == KIND_SEGMENT;
-      launch_indexed = op_q.kind == KIND_INDEXED;
-      launch_vd = op_q.vd;
-      launch_vs = op_q.vs;
-      launch_entry = alloc_ptr;
-      launch_row = row_tail;
-    end else begin
-      launch_data_groups = request_data_groups;
-      launch_store = request_store;
-      launch_segment = request_segment;
-      launch_indexed = request_indexed;
-      launch_vd = request_vd;
-      launch_vs = request_vs;
-      launch_entry = request_entry;
-      launch_row = request_row;
-    end
     launch_group = launch_index[5:2];
-    launch_is_index = launch_group >= launch_data_groups;
+    launch_is_index = launch_group >= request_data_groups;
     launch_last = request_left_next == 6'd0;
 
     // An indexed store puts each index beat in the row after its data beat,
     // so a data row and its index row lie in opposite banks.
     launch_offset = launch_index;
-    if (launch_indexed) begin
+    if (request_indexed) begin
       launch_offset = {3'd0, launch_index[1:0], launch_index[2]};
     end
   end
@@ -512,19 +516,30 @@ module vlsu_lsq
     logic [6:0] row;
   } tag_t;
 
-  tag_t tag_launch;
+  tag_t tag_first;
+  tag_t tag_next;
   tag_t tag_q [4];
 
   always_comb begin
-    tag_launch.valid = launch;
-    tag_launch.beat = launch_index[1:0];
-    tag_launch.field = launch_is_index ? 3'd0 : launch_group[2:0];
-    tag_launch.to_agen = !launch_store;
-    tag_launch.to_xpose = launch_store && launch_segment;
-    tag_launch.to_buffer = launch_store && !launch_segment;
-    tag_launch.last = launch_last;
-    tag_launch.entry = launch_entry;
-    tag_launch.row = launch_row + {1'b0, launch_offset};
+    tag_first.valid = 1'b1;
+    tag_first.beat = 2'd0;
+    tag_first.field = 3'd0;
+    tag_first.to_agen = !issue_store;
+    tag_first.to_xpose = issue_store && (issue_kind == KIND_SEGMENT);
+    tag_first.to_buffer = issue_store && (issue_kind != KIND_SEGMENT);
+    tag_first.last = 1'b0;
+    tag_first.entry = alloc_ptr;
+    tag_first.row = row_tail;
+
+    tag_next.valid = launch;
+    tag_next.beat = launch_index[1:0];
+    tag_next.field = launch_is_index ? 3'd0 : launch_group[2:0];
+    tag_next.to_agen = !request_store;
+    tag_next.to_xpose = request_store && request_segment;
+    tag_next.to_buffer = request_store && !request_segment;
+    tag_next.last = launch_last;
+    tag_next.entry = request_entry;
+    tag_next.row = request_row + {1'b0, launch_offset};
   end
 
   always_ff @(posedge clk) begin
@@ -536,7 +551,7 @@ module vlsu_lsq
       tag_q[3].valid <= 1'b0;
     end else begin
       rf_rd_valid <= launch;
-      tag_q[0] <= tag_launch;
+      tag_q[0] <= first_launch ? tag_first : tag_next;
       tag_q[1] <= tag_q[0];
       tag_q[2] <= tag_q[1];
       tag_q[3] <= tag_q[2];
@@ -544,8 +559,11 @@ module vlsu_lsq
   end
 
   always_ff @(posedge clk) begin
-    if (launch) begin
-      rf_rd_reg <= launch_is_index ? launch_vs : launch_vd + {1'b0, launch_group};
+    if (first_launch) begin
+      rf_rd_reg <= issue_store ? issue_vd : issue_vs;
+      rf_rd_beat <= 2'd0;
+    end else if (launch) begin
+      rf_rd_reg <= launch_is_index ? request_vs : request_vd + {1'b0, launch_group};
       rf_rd_beat <= launch_index[1:0];
     end
   end
@@ -631,6 +649,7 @@ module vlsu_lsq
   assign fwd_vl = entry[fwd_entry].vl;
   assign fwd_ew = entry[fwd_entry].ew;
   assign fwd_row = entry[fwd_entry].row;
+  assign rows_ready = data_ready;
 
   // The address generator counts an index buffer as taken from the first index
   // beat on, so an indexed load is counted here until that beat is delivered.
@@ -647,8 +666,8 @@ module vlsu_lsq
   end
 
   // issue_ready for the next cycle
-  // The operation offered now is the one offered next cycle unless it transfers,
-  // so its own needs are checked; with nothing offered the largest store is assumed.
+  // The operation offered now stays offered until it transfers, so its own needs
+  // are checked. With nothing offered the largest store is assumed.
   logic [5:0]  offered_rows;
   logic [8:0]  rows_after;
   logic        entry_free;
@@ -681,7 +700,7 @@ module vlsu_lsq
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !transfer && (request_left_next == 6'd0) && !op_valid_next && offer_ok;
+      ready_q <= !transfer && (request_left_next == 6'd0) && (!op_valid_next || early_go) && offer_ok;
     end
   end
 

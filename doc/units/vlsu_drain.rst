@@ -1,7 +1,7 @@
 vlsu_drain
 ==========
 
-``vlsu_drain`` sends the stores' lines to the cache, oldest store first, and owns the cache request port. It also forms the forwarded lines that a load takes from a unit-stride store. The parameter ``LANES`` (2 to 8, default 4) sets the number of scatter lanes.
+``vlsu_drain`` sends the stores' lines to the cache, oldest store first, and owns the cache request port. It also forms the forwarded lines that a load takes from a unit-stride store. The parameter ``LANES`` (2 to 8, default 2) sets the number of scatter lanes.
 
 Ports
 -----
@@ -34,6 +34,8 @@ Port                   Dir    Bits        Description
 ``fwd_ready``          out    1           the request is taken
 ``fwd_line``           in     42
 ``fwd_slot``           in     2
+``fwd_entry``          in     4           queue entry of the store, held with the request
+``rows_ready``         in     16          the rows of each queue entry are written, from the queue
 ``fwd_base``           in     48          entry fields looked up by the queue
 ``fwd_vl``             in     9
 ``fwd_ew``             in     2
@@ -62,8 +64,8 @@ Stage             Work
 ================  ==========================================================================
 launch            read request to the buffer, credit check
 P1                macro read
-P2                row registered in the buffer; rotation by 32, 16 and 8 bytes; byte mask
-P3                rotation by 4, 2 and 1 bytes; bytes below ``o`` from the previous row
+P2                row registered in the buffer, rotation by 32, 16 and 8 bytes, byte mask
+P3                rotation by 4, 2 and 1 bytes, bytes below ``o`` from the previous row
 port              request registers
 ================  ==========================================================================
 
@@ -74,17 +76,17 @@ Strided and indexed stores
 
 Element i of a strided store is written at ``base + i * stride``, and of an indexed store at ``base + zext(index[i])``. The data and index rows of one register beat are read in one cycle from both banks and stay in the buffer's output registers while their elements are sent. Each line request then takes two cycles. In the first, the addresses of elements i to i + ``LANES`` - 1 are formed and registered. In the second, a group is chosen and placed into the line:
 
-* the group starts at element i and takes the following elements while each lies in the same register beat and in the same line as element i, up to ``LANES`` elements;
-* with ``COALESCE_EN`` low, the group is element i alone;
-* an element that crosses a line boundary is sent alone, its lower bytes in one line request and its upper bytes in the next;
-* where two elements of a group write one byte, the element with the higher index wins.
+* The group starts at element i and takes the following elements while each lies in the same register beat and in the same line as element i, up to ``LANES`` elements.
+* With ``COALESCE_EN`` low, the group is element i alone.
+* An element that crosses a line boundary is sent alone, its lower bytes in one line request and its upper bytes in the next.
+* Where two elements of a group write one byte, the element with the higher index wins.
 
 A line is placed by one insertion lane per element: the element is taken from its row at byte ``(i * w)`` modulo 64 and moved to its offset in the line.
 
 Forwarded lines
 ---------------
 
-A forward request is taken when the former is idle. The line's distance j from the store's first line gives the rows j - 1 and j, which lie in opposite banks and are read together. In P2 the bytes below ``64 - o`` come from row j and the rest from row j - 1, and the result takes the same two rotation stages as a store line. It leaves P3 on ``fwd_wr_*`` instead of the request port, with the store's bytes in that line as the mask. A line outside the store gives an empty mask. Forward reads go ahead of store reads, except while a strided or indexed store holds its rows in the buffer's output registers.
+A forward request is taken when the former is idle. Its load can be dispatched before the store's last rows are written, so the former holds the line until ``rows_ready`` of the request's entry is high. The line's distance j from the store's first line gives the rows j - 1 and j, which lie in opposite banks and are read together. In P2 the bytes below ``64 - o`` come from row j and the rest from row j - 1, and the result takes the same two rotation stages as a store line. It leaves P3 on ``fwd_wr_*`` instead of the request port, with the store's bytes in that line as the mask. A line outside the store gives an empty mask. Forward reads go ahead of store reads, except while a strided or indexed store holds its rows in the buffer's output registers.
 
 Request port
 ------------
@@ -96,4 +98,12 @@ The credit count starts at ``REQ_CREDITS`` after reset, falls by one with each r
 Sizes
 -----
 
-At ``LANES`` = 4, synthesis at the slow corner gives about 26,600 cells, 2,960 of them registers, and meets 1,111 ps with the internal ports budgeted at 300 ps (estimate, without layout). Each scatter lane adds about 3,500 cells.
+Synthesis at the slow corner, with the internal ports budgeted at 300 ps, gives these figures (estimates, without layout):
+
+==========  =======  ==========  ==============================
+``LANES``   Cells    Registers   Worst path against 1,111 ps
+==========  =======  ==========  ==============================
+2           19,100   2,770       met
+4           26,600   2,960       met
+8           39,900   3,350       195 ps late, group to P3
+==========  =======  ==========  ==============================

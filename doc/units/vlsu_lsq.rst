@@ -19,7 +19,7 @@ Port                   Dir    Bits        Description
 ``rf_rd_data``         in     512         returned beat, registered here
 ``ctrl_forward_en``    in     1           ``CTRL.FORWARD_EN``
 ``ld_valid``           out    1           load dispatch, with ``ld_op``, ``ld_fwd`` and ``ld_fwd_entry``
-``ld_ready``           in     1           the address generator takes the load
+``ld_ready``           in     1           the address generator takes the load; once high, stays high until a load is dispatched
 ``ld_op``              out    op_t        the operation as registered at the issue port
 ``ld_fwd``             out    1           forward from entry ``ld_fwd_entry``
 ``ld_fwd_entry``       out    4           youngest older overlapping store
@@ -56,6 +56,7 @@ Port                   Dir    Bits        Description
 ``fwd_vl``             out    9           element count of that entry
 ``fwd_ew``             out    2           element width code of that entry
 ``fwd_row``            out    7           first buffer row of that entry
+``rows_ready``         out    16          data ready flag of every entry, for the forward line former
 ``ev_load_op``         out    1           a load was accepted
 ``ev_store_op``        out    1           a store was accepted
 ``ev_forward``         out    1           a load was dispatched with forwarding
@@ -65,13 +66,13 @@ Port                   Dir    Bits        Description
 Issue register
 --------------
 
-``issue_ready`` comes from a register. It is computed in each cycle for the next one from the queue state and from the operation offered now, which stays offered until it transfers. With nothing offered, the largest store (32 rows and an entry) is assumed, so an operation offered after an idle cycle may see one cycle of ``issue_ready`` low that its own needs would not have caused. ``issue_ready`` is low in the cycle after every transfer, while the source beats of the last operation are requested (up to the cycle of the last request), while a load sits in the issue register, and in the cases that the interface manual lists:
+``issue_ready`` comes from a register. It is computed in each cycle for the next one from the queue state and from the operation offered now, which stays offered until it transfers. With nothing offered, the largest store (32 rows and an entry) is assumed, so an operation offered after an idle cycle may see one cycle of ``issue_ready`` low that its own needs would not have caused. ``issue_ready`` is low in the cycle after every transfer, while source beats of the last operation remain to be requested after the current cycle (it is high again in the cycle of the last request), while a load sits in the issue register and will not be dispatched in the next cycle, and in the cases that the interface manual lists:
 
-* a store needs an entry and rows that are not free;
-* a segment store meets a segment load that is dispatched but whose last stream beat has not yet reached the transposer, or a segment load in the transposer, or a transposer with both halves holding stores;
-* an indexed load meets an address generator without a free index buffer, or an earlier indexed load whose first index beat has not yet been delivered.
+* A store needs an entry and rows that are not free.
+* A segment store meets a segment load that sits in the issue register or is dispatched but whose last stream beat has not yet reached the transposer, or a segment load in the transposer, or a transposer with both halves holding stores.
+* An indexed load meets an address generator without a free index buffer, or an earlier indexed load whose first index beat has not yet been delivered.
 
-A store leaves the issue register at once. Its entry and rows are allocated at the edge after acceptance. A load stays in the issue register until it is dispatched.
+A store leaves the issue register at once. Its entry and rows are allocated at the edge after acceptance. A load stays in the issue register until it is dispatched. A load that can go at once is dispatched in the cycle after its range check, and the next operation can transfer at the edge of that dispatch, two edges after the load's own transfer.
 
 Range check and dispatch
 ------------------------
@@ -80,10 +81,12 @@ In the cycle after a load is registered, its bounds ``lo`` and ``hi`` are compar
 
 From the next cycle on, the registered overlap vector is masked with the entries still undrained, since no store can be allocated while a load waits. The load is dispatched as soon as one of these holds:
 
-* no overlapping store is left;
-* forwarding is enabled, every overlapping store was unit-stride, only the youngest is left, and its rows have been written. The load goes with ``ld_fwd`` set and ``ld_fwd_entry`` set to that entry.
+* No overlapping store is left.
+* Forwarding was enabled in the range check cycle, every overlapping store was unit-stride, and only the youngest is left. The load goes with ``ld_fwd`` set and ``ld_fwd_entry`` set to that entry. Its rows may still be in flight, because the last beat of a store arrives three cycles after its request. The drain holds each forward line until the entry's ``rows_ready`` flag is set.
 
 A segment load also waits while ``xp_store_busy`` is high. At most 31 loads can be dispatched and not yet done.
+
+The same decision is also made in the range check cycle itself, from the comparison results before they are registered. When it allows the load, ``issue_ready`` rises for the next cycle. The load is then sure to be dispatched in that cycle, because until a dispatch the pending flags, the load count and ``xp_store_busy`` can only fall and ``ld_ready`` stays high.
 
 Store queue
 -----------
@@ -112,14 +115,14 @@ The 128 buffer rows are allocated circularly from a row pointer, and freed in th
 Source beats
 ------------
 
-When an operation transfers at edge n, its beats are requested in cycles n + 1, n + 2 and so on, in the order of the interface manual. ``rf_rd_data`` is registered at the port, so a beat requested in cycle m appears on ``src_*`` in cycle m + 3 with the routing tag that followed its request:
+When an operation transfers at edge n, its beats are requested in cycles n, n + 1 and so on, in the order of the interface manual. The request register takes the first request (beat 0 of ``issue_vd`` for a store, of ``issue_vs`` for an indexed load) straight from the issue port at edge n, together with the first routing tag. The following requests come from a count of beats left and a copy of the operation's registers and row, made at the same edge. An operation with k beats therefore holds ``issue_ready`` low in cycles n to n + k - 2, and a stream of unit-stride stores transfers one every four cycles. ``rf_rd_data`` is registered at the port, so a beat requested in cycle m appears on ``src_*`` in cycle m + 3 with the routing tag that followed its request:
 
 ====================  ===========================================================
 Beat                  Route
 ====================  ===========================================================
 load index beat       ``src_to_agen``
 segment store beat    ``src_to_xpose``
-other store beat      ``bw_valid``, written into the store data buffer that cycle
+other store beat      ``bw_valid``, written into the store data buffer that cycle or the next
 ====================  ===========================================================
 
 The last beat written into the buffer sets the entry's data ready flag. For a segment store the flag is set by the row that the transposer marks last.
@@ -127,4 +130,4 @@ The last beat written into the buffer sets the entry's data ready flag. For a se
 Sizes
 -----
 
-The queue holds 16 entries of 222 bits of fields each. Synthesis at the slow corner gives about 12,400 cells, 4,770 of them registers, and meets 1,111 ps with the ports budgeted at 300 ps (estimate, without layout).
+The queue holds 16 entries of 222 bits of fields each. Synthesis at the slow corner gives about 12,500 cells, 4,770 of them registers, and meets 1,111 ps with the issue ports budgeted at 500 ps, the register-file ports at 445 ps and the internal ports at 300 ps (estimate, without layout). The range check into ``issue_ready`` is the closest internal path.

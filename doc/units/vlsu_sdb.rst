@@ -28,20 +28,23 @@ Port                   Dir    Bits        Description
 Arbitration
 -----------
 
-Each bank is given to one request per cycle, in this order:
+A register beat cannot be refused, because its latency from the register-file request is fixed. It can wait one cycle in a skid register of 519 bits (row and data). Each bank is given to one request per cycle, in this order:
 
-#. a register beat write, because its latency is fixed;
-#. a transposer row write;
-#. a drain read. A drain read of two banks is granted only when both are free.
+#. The beat in the skid.
+#. A transposer row write, which otherwise waits with ``xs_row_ready`` low.
+#. A drain read. A drain read of two banks is granted only when both are free.
+#. The register beat arriving in this cycle. If its bank is taken, it goes into the skid.
 
-The grant is combinational, and the macro inputs are driven in the cycle of the grant. A drain read that loses is repeated by the drain in the next cycle. Register beats and transposer rows come one row per cycle in row order, and so do the drain's reads of a unit-stride or segment store, so each stream alternates banks. After one lost cycle the drain's reads fall on the bank that the writes left, and both streams then run at one row per cycle.
+The skid is always emptied in the cycle after it is loaded, so it can take the next beat in that same cycle. ``xs_row_ready`` depends only on the skid, and ``dr_ready`` only on the skid and the transposer row, so neither waits on the other requests. The grant is combinational, and the macro inputs are driven in the cycle of the grant. A drain read that loses is repeated by the drain in the next cycle.
+
+Register beats come one row per cycle in row order, and so do the drain's reads of a unit-stride or segment store, so each stream alternates banks. When a beat meets a read or a transposer row on its bank, it and the beats behind it are written one cycle late, on the bank that the read left, and the drain keeps one row per cycle. A store whose base is not line-aligned has one more line than rows, so its drain reads leave one cycle free per store, in which the skid catches up. A skidded beat is written one cycle after its store may be marked ready. A read of that row in the same cycle cannot be granted, because the skid takes its bank first.
 
 Read data
 ---------
 
-A read granted in cycle t is done by the macro at edge t + 1, and the macro output is registered beside the macros at edge t + 2. ``rd_data`` of a bank therefore holds the row in cycle t + 2 and keeps it until the next read of that bank. The drain relies on this to keep a scatter store's data and index rows in place while it forms their lines. A write leaves ``rd_data`` unchanged. The two output registers are behind clock gates that open in the cycle after a read.
+A read granted in cycle t is done by the macro at edge t + 1, and the macro output is registered beside the macros at edge t + 2. ``rd_data`` of a bank therefore holds the row in cycle t + 2 and keeps it until the next read of that bank. The drain relies on this to keep a scatter store's data and index rows in place while it forms their lines. A write leaves ``rd_data`` unchanged. The two output registers and the skid are behind clock gates that open in the cycle after a read and in the cycle of a skid load.
 
 Sizes
 -----
 
-Synthesis at the slow corner gives about 3,100 cells, of them 1,024 output registers, besides the four macros (estimate, typical-only macro view).
+Synthesis at the slow corner gives about 5,200 cells, of them 1,024 output registers and 519 skid registers, besides the four macros (estimate, typical-only macro view).
