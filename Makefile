@@ -33,6 +33,9 @@ export EQUIV_WALL_S
 
 include tools/tools.mk
 -include tools/xcheck.mk
+include scripts/layout_reports.mk
+include tests/floorplan.mk
+include eco/kit_update/kit_update.mk
 
 .PHONY: all synth floorplan pdn place equiv early check-floorplan model bench clean FORCE
 

@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $threads
+read_db $build_dir/2_pdn.odb
+read_libs $setup_corner
+read_sdc $func_sdc
+source $rc_tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $build_dir/3_1_global_place.odb
+
+# scan chains by location
+source $flow_dir/scan_stitch.tcl
+
+# repair
+# Slew and load keep a tenth in hand for the wires that routing adds.
+# scan_en is held low in this mode, so it is freed for the first pass
+# alone, which gives it a buffer tree without timing the shift paths here.
+# The second pass mends what setup repair left. Setup repair keeps in hand
+# what the kit-update trial takes from the worst path group.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# Legalization moved a repaired path by up to 19 um and cost it 190 ps,
+# so setup repair runs once more on the legal placement.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+
+# reports
+set report $report_dir/3_place.rpt
+set block [ord::get_db_block]
+set cells 0
+set taps 0
+set slvt 0
+set flops 0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  if {[string match TAPCELL* $name]} {
+    incr taps
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+  if {[regexp {^(S?DFF|SDF)} $name]} {
+    incr flops
+  }
+  if {[regexp {^(BUF|HB)} $name]} {
+    incr buffers
+  }
+}
+set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+
+set file [open $report w]
+puts $file "cells (no taps)      $cells"
+puts $file "tap cells            $taps"
+puts $file "flops                $flops"
+puts $file "buffers              $buffers"
+puts $file [format "SLVT share           %.1f %%" [expr {100.0 * $slvt / $cells}]]
+puts $file "scan_en port loads   $scan_enable_loads"
+close $file
+sta::redirect_file_append_begin $report
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+
+# failing endpoints by the units at both ends of their paths
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^([^./]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+set units {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {![dict exists $units $key]} {
+    dict set units $key [list 0 $slack]
+  }
+  lassign [dict get $units $key] count worst
+  dict set units $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+set file [open $report_dir/3_place_units.rpt w]
+puts $file [format "%-40s %9s %10s" "from -> to" endpoints "worst ps"]
+foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
+  puts $file [format "%-40s %9d %10.1f" $key {*}$value]
+}
+close $file
+puts [exec cat $report]

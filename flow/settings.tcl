@@ -1,0 +1,127 @@
+# paths
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project_dir/build/vlsu"}]
+set report_dir $build_dir/reports
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/vlsu.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$project_dir/constraints/vlsu_func.sdc"}]
+set shift_sdc $project_dir/constraints/vlsu_shift.sdc
+set top vlsu
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+file mkdir $report_dir
+
+# kit
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
+set rc_tcl $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# liberty by corner: SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C
+proc corner_libs {corner} {
+  global lib_dir macro_masters
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set pattern $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*
+      lappend files [lindex [lsort [glob $pattern]] 0]
+    }
+  }
+  # the macros have one typical view
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+set setup_corner SS
+
+proc read_libs {corner} {
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+proc read_kit {} {
+  global tech_lef cell_lefs macro_lefs setup_corner
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_libs $setup_corner
+}
+
+# cells that repair may not add: scan flops and clock gates come from
+# their own steps, and x1p cells have poor pin access
+set dont_use_cells {
+  *x1p*_ASAP7_75t_*
+  SDF*_ASAP7_75t_* DFF*_ASAP7_75t_* ICG*_ASAP7_75t_*
+}
+
+# floorplan
+set core_utilization 0.50
+set aspect_ratio 2.0
+set core_margin 1.08
+set keepout_fraction {0.75 0.0 1.0 0.40}
+set keepout_layers {M1 M2 M3 M4}
+# macro origins on the site grid, the rows and the M4 tracks of their pins
+set placement_grid_x 0.432
+set placement_grid_y 2.16
+set outline_grid 0.54
+
+# pins
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M6
+set pin_pitch_min 0.096
+set pin_depth 0.096
+set issue_span_fraction 0.11
+set cache_pin_limit_fraction 0.72
+
+# macros
+set macro_channel 7.02
+set macro_halo 1.08
+set sdb_master fakeram7_64x256
+set sdb_south_margin 15.12
+set sdb_pair_gap 21.6
+set xpose_master fakeregfile_64x64
+set xpose_north_margin 19.44
+set xpose_pair_gap 4.32
+
+# taps, 30 um rule with margin
+set tap_distance 25
+set row_min_width 3.0
+
+# power grid
+set rail_width 0.018
+set strap_pitch 10.8
+set m5_strap_width 0.12
+set m6_strap_width 0.544
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set mesh_strap_width 1.6
+set edge_strap_clearance 0.54
+
+# routing layers, signals below M8
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set power_layer_max M9
+
+# placement
+set place_density 0.62
+set setup_margin 30
+set scan_chain_count 16
+set reset_ports {rst_n hresetn}
+set sync_first_stage_pattern {*first_stage*}

@@ -1,0 +1,12 @@
+# the floorplan check refuses a placed layout with one store data macro turned
+
+FLOORPLAN_TESTS := $(BUILD)/tests/floorplan
+
+.PHONY: test-check-floorplan
+
+test-check-floorplan: $(BUILD)/3_place.def
+	mkdir -p $(FLOORPLAN_TESTS)
+	tclsh tests/cases/floorplan_rotated_macro.tcl $< $(FLOORPLAN_TESTS)/rotated_macro.def
+	! LAYOUT_DEF=$(FLOORPLAN_TESTS)/rotated_macro.def $(LAYOUT) scripts/check_floorplan.tcl > $(FLOORPLAN_TESTS)/rotated_macro.log 2>&1
+	grep -q '^MISS  fakeram7_64x256 only R0 or MY' $(FLOORPLAN_TESTS)/rotated_macro.log
+	@echo "floorplan check refused the rotated macro"
