@@ -19,6 +19,9 @@ endef
 # one layout script: $(call layout,LOG,SCRIPT[,NAME=VALUE ..])
 layout = mkdir -p $(BUILD)/logs && $(3) $(LAYOUT) -log $(BUILD)/logs/$(1).log $(2) > /dev/null
 
+# a stage log in which a constraint matched no object fails the stage
+unmatched = ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/logs/$(1).log
+
 # equivalence of a netlist with the RTL: $(call equivalence,NETLIST,FOLDER)
 define equivalence
 SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv_job.sh $(1) $(2)
