@@ -37,7 +37,7 @@ include scripts/layout_reports.mk
 include tests/floorplan.mk
 include eco/kit_update/kit_update.mk
 
-.PHONY: all synth floorplan pdn place equiv early check-floorplan model bench clean FORCE
+.PHONY: all synth floorplan pdn place equiv early check-floorplan model bench ci clean FORCE
 
 all: place
 
@@ -75,12 +75,14 @@ place: $(BUILD)/3_place.def
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout,1_floorplan,flow/floorplan.tcl)
+	$(call unmatched,1_floorplan)
 
 $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 	$(call layout,2_pdn,flow/pdn.tcl)
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 	$(call layout,3_place,flow/place.tcl)
+	$(call unmatched,3_place)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv/passed
@@ -116,6 +118,14 @@ BENCH_FILES = $(shell python3 scripts/bench.py design.json files $(sort $(wildca
 
 bench: design.json
 	$(simulate)
+
+# the continuous-integration run: function checks, the flow through placement, equivalence,
+# the floorplan and scan targets, the four-state reset run and the early sign-off
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) place
+	$(MAKE) equiv check-floorplan test-check-floorplan xcheck
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD)

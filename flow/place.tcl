@@ -35,6 +35,11 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 optimize_mirroring
+
+# every endpoint constrained, every register clocked
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  error "the placed design has unconstrained endpoints or clocking faults"
+}
 estimate_parasitics -placement
 
 write_db $build_dir/3_place.odb
