@@ -78,9 +78,57 @@ Checked and found sound: die and macro areas fit 50% utilization, pin counts use
 Later changes
 -------------
 
-=========================================================  =========  ========================================================================  ===========================
-Change and its case                                        Severity   Reason                                                                    Covered by
-=========================================================  =========  ========================================================================  ===========================
-Index buffer of two 4-beat halves instead of one           moderate   back-to-back indexed loads of 64-bit elements give 32 lines in 38 cycles  ``test=workload`` (``gather_lines_per_cycle``)
-Segment beats reach the write port at edge 5, not 4        minor      the chunk former takes assembled stream beats; the bound of 6 holds       ``test=segment``
-=========================================================  =========  ========================================================================  ===========================
+Changes to the architecture made during the design were reviewed in the same way. Each row gives the change with the case that made it necessary, its severity, the reason for the form it takes, and the testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Change and its case
+     - Severity
+     - Reason
+     - Covered by
+   * - Two index buffers of 4 beats instead of one. With one buffer, back-to-back indexed loads of 64-bit elements give 32 lines in 38 cycles.
+     - moderate
+     - The next indexed load's index beats arrive while the previous load still sends requests, which the gather bound of 0.97 lines per cycle needs.
+     - ``test=workload`` (``gather_lines_per_cycle``)
+   * - The first source beat is requested by the transfer edge itself. With the first request one cycle after the transfer, aligned unit-stride stores took 5 cycles for every 4 lines (0.80 lines per cycle).
+     - moderate
+     - The request register takes the first request straight from the issue port, so an operation with k source beats holds ``issue_ready`` low for k - 1 cycles and unit-stride stores transfer one register every 4 cycles.
+     - ``test=workload`` (``unit_store_lines_per_cycle``); every run checks that requests start in the cycle launched by the transfer edge
+   * - Skid register in the store data buffer. A register beat can meet a drain read or a transposer row on its bank, and it cannot be refused, because its latency from the register-file request is fixed.
+     - moderate
+     - The beat waits one cycle in a 519-bit skid register, which has the first claim on its bank in the next cycle. Beats and drain reads both keep one row per cycle, and a store whose base is not line-aligned leaves the drain one free cycle in which the skid catches up.
+     - ``test=workload`` (``unit_store_lines_per_cycle``); ``test=random``
+   * - Separate reset synchronizers for the port gates. The core reset reached every register of the core and then the gate of each handshake output, and synthesis at ``LANES`` = 4 put it on the worst port paths: -76.8 ps into ``dc_rsp_credit`` and -70.4 ps into ``dc_req_valid``, against the cache budget of 610 ps.
+     - moderate
+     - Two more synchronizers of ``rst_n`` drive only the gates of the north and south outputs. They assert with the core reset, and a gate that opens one cycle early opens nothing, because the register behind it is still held by the core reset.
+     - ``test=reset_core`` (no handshake output high in reset); Synthesis trial over LANES; First placement (worst placed paths start in the address generator and at the issue port)
+   * - Load beats take the write port first and the transposer holds its read. The request spacing allowed for F transposer reads after the last line of a segment load with F fields, but when its last register beat is short the F reads of the beat before it can still be pending, so a load beat and a transposer beat could reach the write-port register at one edge.
+     - serious
+     - The address generator's read tail counts those reads (at most 14 cycles). The write port gives priority to ``lw_*``, because the load path cannot hold a beat, and ``xw_hold`` makes the transposer skip its read, so the two never meet. A cache that returns responses in bursts can still make a held segment beat be written after a younger load's beat of the same register (transposer description, section Limits with a bursty cache).
+     - ``test=segment`` (every field count and width, write-port assertion); ``test=random`` (varying cache latency)
+   * - Segment stream beats leave the load path at edge 2, and the start of the next stream beat goes ahead as a part. As first built, the chunk former took assembled stream beats at edge 3, so segment beats reached the write port at edge 5. With a base that is not line-aligned, a register beat that ends in the first of the two lines of its stream beat waited for the second line, and a gap in the responses delayed it beyond ``LOAD_LATENCY``.
+     - serious
+     - The stream beat is formed beside the last rotator shifts. A segment beat reaches the write-port register 4 edges after the line that closes its stream beat, and 5 edges after its line when it ends in a part, whatever the gaps between the responses.
+     - ``test=segment``; ``test=kinds`` (misaligned bases); ``test=random`` (response gaps); latency checked per beat in every run
+   * - Beats of unit-stride, strided and indexed loads are staged once in the write port and reach the write-port register at edge 5 instead of 4. On the trial route of the first netlist, paths from the load path into the write port missed by 583 ps.
+     - minor
+     - The stage gives the long wires from the load path to the write-port registers at the north edge a cycle of their own. The bound of 6 edges holds with one to spare.
+     - ``test=kinds`` (latency per beat); First placement
+   * - ``LANES`` = 2 instead of 4. At 4 lanes the synthesized netlist has 135,756 cells against the planned 50,000 and misses setup by 77 ps, and at 8 lanes it has 160,931 cells, above the 150,000 that sign-off allows.
+     - moderate
+     - 2 lanes come nearest the planned size (125,703 cells, setup met). No throughput bound depends on the lane count, because the gather figure is measured with one element per line. Strided and indexed accesses with several elements per line send more requests.
+     - Synthesis trial over LANES; ``test=workload`` (``gather_lines_per_cycle``)
+   * - Outline of 332.64 x 166.32 um instead of 270 x 135 um. The transposer synthesizes to about 52,000 cells against the planned 10,000, mainly in the byte selectors of its chunk and row formers, and the store data buffer to about 5,200 against 1,000, including its 1,024 read data registers and 519 skid registers. The netlist of the full RTL has 125,671 cells.
+     - moderate
+     - The outline is sized from the netlist at the same 50% utilization, and every floorplan rule still holds. A cheaper exact transposer (a whole-element rotation followed by one fixed wiring per field count and width) has not been built, because its group staging and bank rotation would have to be derived again.
+     - First placement (outline, floorplan check); Synthesis trial over LANES (cells per unit)
+   * - Transposer pairs 4.32 um apart, which makes the row 109.4 um wide instead of about 100 um. At 2.16 um, the width of the two halos, no routes but those over the macros passed between the pairs, and the trial route had its worst slack (-742 ps) and its densest area at that row.
+     - moderate
+     - The wider gap gave -241 ps on the trial route of the same netlist. Each gap was tried in one run only, and the spread between such runs is large.
+     - First placement
+   * - Power straps on M5 to M7 between the rails and the mesh, with M6 at 0.544 um and M7 at a pitch of 10.8 um. With M6 at 0.288 um and M7 at 21.6 um, current into the transposer row ran along the narrow M6 straps and the banks dropped 4.58%.
+     - moderate
+     - The wider M6 straps and the halved M7 pitch bring the banks to 1.78%. Before the clock tree, rows of adjacent clock gates still read up to 5.59%, which must be analysed again after the clock tree.
+     - Power grid sizing and first drop estimate; sign-off ``ir`` (limit 3% per rail)

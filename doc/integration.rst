@@ -43,4 +43,4 @@ The port budgets are those of the specification's timing budget, measured outsid
 Scan
 ----
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain and stitched by placement. Chains made of the ASAP7 scan flip-flops invert, because those cells have only an inverted output, so the chip's test pattern generator must read the chain map in ``build/vlsu/reports/scan_chains.txt``. The two flip-flops of each reset synchronizer are the only ones outside scan.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain and stitched by placement. Chains made of the ASAP7 scan flip-flops invert, because those cells have only an inverted output, so the chip's test pattern generator must read the chain map in ``build/vlsu/reports/3_scan_chains.rpt``, which ``make place`` writes. The two flip-flops of each reset synchronizer are the only ones outside scan.

@@ -95,7 +95,7 @@ An operation transfers at a rising edge where ``issue_valid`` and ``issue_ready`
 
 * while the core is in reset, and for two edges after release;
 * while the source beats of the last accepted operation are still being requested (see register-file read port);
-* while a store cannot get a queue entry and its store data rows (4 for unit, strided and segment per field, 4 times the field count for segment, 8 for indexed);
+* while a store cannot get a queue entry and its store data rows (4 for a unit-stride or strided store, 4 per field for a segment store, 8 for an indexed store);
 * while a load waits for an older overlapping store to drain (see Order);
 * while a segment operation of the other direction (load against store) still uses the transposer.
 

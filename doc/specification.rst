@@ -1,32 +1,46 @@
 Springsnail-VLSU specification
 ==============================
 
-Springsnail-VLSU is the vector load-store unit of one core of a 16-core vector processor with HBM3 memory. It takes decoded vector memory operations from vector issue, moves their data between the 2,048-bit vector register file and the L1 data cache at one 64-byte line per cycle, and holds up to 16 store operations until they drain. It is implemented and signed off as one flat block on the ASAP7 PDK at 900 MHz. The ports, registers, order rules and latencies that can be seen from outside are given in the Springsnail-VLSU interface manual, and the units and their internal interfaces in the Springsnail-VLSU microarchitecture manual.
+Springsnail-VLSU is the vector load-store unit of one core of a 16-core vector processor with HBM3 memory. It takes decoded vector memory operations from vector issue, moves their data between the 2,048-bit vector register file and the L1 data cache at one 64-byte line per cycle, and holds up to 16 store operations until they drain. It is implemented and signed off as one flat block on the ASAP7 PDK at 900 MHz. The ports, registers, order rules and latencies that can be seen from outside are given in the Springsnail-VLSU interface manual, and the signals between the units in the Springsnail-VLSU microarchitecture manual. Each unit is described in section Units below.
 
 Operation
 ---------
 
-Vector issue offers one operation at a time on a valid and ready port. An operation is a unit-stride, strided, indexed or segment access with 8, 16, 32 or 64-bit elements, and moves one register, or one register per field for a segment access. Source beats (store data, then the index vector) are requested from the register file in the cycles right after the operation is accepted, one 512-bit beat per cycle, and the next operation is accepted only after the last of them has been requested. Issue therefore knows when every source register has been read.
+Vector issue offers one operation at a time on a valid and ready port. An operation is a unit-stride, strided, indexed or segment access with 8, 16, 32 or 64-bit elements, and moves one register, or one register per field for a segment access. Source beats (store data, then the index vector) are requested from the register file one 512-bit beat per cycle, the first of them launched by the edge that transfers the operation. The next operation can be accepted at the earliest at the edge that ends the cycle of the last request. Issue therefore knows when every source register has been read, and a stream of unit-stride stores transfers one register every 4 cycles. With the first request one cycle after the transfer, as first built, such a stream took 5 cycles for every 4 lines (0.80 lines per cycle).
 
 Stores. An accepted store takes a queue entry and its store data rows: 4 for one register, 4 per field for a segment store, and 8 for an indexed store, which keeps its index beats beside its data. Beats are written into the store data buffer in register order. Segment store beats pass through the transposer first, so that the buffer holds the records in memory order. The drain sends the oldest store's lines to the cache one per cycle, rotating the rows to line alignment and forming the byte mask. Strided and indexed stores fill each line through the scatter lanes, up to ``LANES`` elements per line. A store sends no line before every older load has sent all of its line requests.
 
-Loads. A load is registered at the issue port and, in the next cycle, its byte range is checked against all 16 queue entries with the youngest older overlapping store selected. A load that overlaps nothing goes to the address generator. A load whose overlapping stores are all unit-stride waits until one of them is left and is then forwarded from it: that store's rows are read and rotated into a forward buffer before the line request is sent, and the line is merged with the cache's response. Any other overlap waits for the drain. The address generator splits each load into line requests and coalesces up to ``LANES`` strided or indexed elements that fall in one line. Indexed loads keep their index beats in an index buffer of two 4-beat halves, so that the next indexed load's indices are read while the previous load still sends requests. This buffer is twice the planned 4 beats, because the gather throughput bound of 0.97 lines per cycle cannot be met with one.
+Loads. A load is registered at the issue port and, in the next cycle, its byte range is checked against all 16 queue entries with the youngest older overlapping store selected. A load that overlaps nothing goes to the address generator. A load whose overlapping stores are all unit-stride waits until one of them is left and is then forwarded from it: that store's rows are read and rotated into a forward buffer before the line request is sent, and the line is merged with the cache's response. Any other overlap waits for the drain. The address generator splits each load into line requests and coalesces up to ``LANES`` strided or indexed elements that fall in one line. Indexed loads keep their index beats in two index buffers of 4 beats each, so that the next indexed load's indices are read while the previous load still sends requests. The plan has one buffer of 4 beats, with which back-to-back indexed loads miss the gather throughput bound of 0.97 lines per cycle.
 
-Responses. The cache returns load lines in request order with the request's id. Each response is registered (edge 0) and passes a fixed pipeline with no stall, so the response buffer is the pipeline itself and each response's credit is returned at once.
+``LANES`` is 2, where the plan has 4. The synthesized netlist is 125,703 cells at ``LANES`` = 2 and 135,756 cells at 4, against the 50,000 of the plan, and the setup estimate is met only at 2 (Synthesis trial over LANES). No throughput bound of the specification depends on the lane count, because the gather figure is measured with one element per line. Strided and indexed accesses with more than two elements per line send more requests than with four lanes.
 
-=====  =================================  =============================  ===================================================
-Edge   Unit-stride                        Strided and indexed            Segment
-=====  =================================  =============================  ===================================================
-1      forward merge, shifts 32, 16, 8    forward merge                  forward merge, shifts 32, 16, 8
-2      shifts 4, 2, 1                     extraction lanes               shifts 4, 2, 1
-3      beat assembly                      element placement              stream beat assembly
-4      write-port register                write-port register            chunk former, bank write, early bank read
-5                                                                        first completed beat to the write-port register
-=====  =================================  =============================  ===================================================
+Responses
+---------
 
-A segment line can complete one beat of every field at once. The single write port takes them one per cycle in field order, so beat b of field f is written f cycles after the first. The interface manual gives the resulting bound (``LOAD_LATENCY`` of 5 edges plus that queueing) and the wake counts. The plan's segment pipeline reached the write port at edge 4. One edge is added because the chunk former takes assembled stream beats rather than raw rotated lines, which keeps the transposer free of partial-line bookkeeping. The bound of 6 edges still holds.
+The cache returns load lines in request order with the request's id. Each response is registered together with its descriptor (edge 0) and passes a fixed pipeline with no stall. The pipeline itself is therefore the response buffer, and each response's credit is returned in the next cycle. The descriptor table holds 32 requests in flight, which covers a round trip of about 30 cycles at one line per cycle.
+
+=====  =================================  =================================  ======================================================
+Edge   Unit-stride                        Strided and indexed                Segment
+=====  =================================  =================================  ======================================================
+1      forward merge, shifts 32, 16, 8    forward merge                      forward merge, shifts 32, 16, 8
+2      shifts 4, 2, 1                     extraction lanes                   shifts 4, 2, 1, stream beat to the transposer
+3      beat assembly                      element placement                  chunk former, bank write, bank read of the first readable beat
+4      stage register of the write port   stage register of the write port   bank-select muxes, write-port register
+5      write-port register                write-port register
+=====  =================================  =================================  ======================================================
+
+A beat of a unit-stride, strided or indexed load reaches the write-port register 5 edges after the response that completes it. A beat of a segment load reaches it 4 edges after the response whose line closes the stream beat that makes it readable, and 5 edges after it when the beat ends in a part (see below). A segment line can complete one beat of every field at once, and the single write port takes them one per cycle in field order, so beat b of field f is written f cycles after the first. The bound of the interface manual, ``LOAD_LATENCY`` of 6 edges plus that queueing, therefore holds with one edge to spare for every kind.
+
+The plan brings all three columns to the write port at edge 4. The built pipeline differs in two ways:
+
+* Beats on ``lw_*`` wait one cycle in a stage register of the write port, which gives the long wires from the load path to the write-port registers at the north edge a cycle of their own. On the trial route of the first netlist, paths from the load path into the write port missed by up to 583 ps (First placement).
+* The segment stream beat is formed at edge 2, beside the last rotator shifts, and the transposer forms chunks from whole stream beats. When the base is not line-aligned, a stream beat spans two lines, and a register beat that ends in the first of them would wait for the second. A gap in the responses would then delay it beyond the bound. The load path therefore sends the start of the next stream beat ahead as a part, which makes such a beat readable one cycle after its own line.
+
+The transposer and the load path share the write port. Load beats have priority, because the load path cannot hold a beat, and a transposer read is skipped in every cycle in which a load beat enters the stage register. The address generator spaces the first request of each load after the last request of the previous one so that, with a fixed cache latency, no beat ever waits behind a beat of another load. The spacing allows for the transposer reads of the last two register beats, which a segment load can still have pending after its last line when its last register beat is short (see vlsu_agen, Spacing at the write port).
 
 Segment transposition. A chunk is 8 bytes of one field register, holding 8/w elements of one field from consecutive records (w is the element width in bytes). Completed chunks are written 8 per cycle into eight 64x64 banks. Each chunk's bank comes from a table indexed by field count, field and row modulo 8, chosen so that every 8 chunks written together and every 8 chunks of one register beat lie in 8 different banks. Such a table exists for every field count, because the write groups and the register beats form a regular bipartite graph of degree 8, which is 8-edge-colourable. The banks are split into two halves of 32 rows, each holding one segment operation, so the next operation fills one half while the last beats of the previous one are read from the other.
+
+A cache that returns responses in bursts can undo the request spacing, because the unit returns every credit within 2 cycles and cannot hold responses back. Two faults then remain possible. A beat of an older segment load that waits in the transposer can be written after a beat of a younger load to the same register and beat, which reverses the order that the interface manual gives for two loads writing one register. The next segment load can also complete its beats while the previous one is still read, and then read stale partial chunks or, for a third load, write into the half that is being read. Neither fault occurs with a fixed cache latency. Both are described in section Units, under vlsu_xpose, Limits with a bursty cache.
 
 Memories
 --------
@@ -38,7 +52,7 @@ fakeram7_64x256      4      store data buffer    single port, 33.25 x 46.8 um; b
 fakeregfile_64x64    8      transposer banks     1R1W, both ports on ``clk``, 8.36 x 28 um; one 64-bit bank each
 ===================  =====  ===================  ===================================================================
 
-The PDK ships no usable simulation model for either macro, so the project has its own behavioural models. Their Liberty views are typical only, so every timing figure that depends on them is an estimate and carries a 10% derate. In each cycle one bank of the store data buffer serves either a write or a read. Register-file writes and drain reads alternate banks when both stream, so both run at one row per cycle.
+The PDK ships no usable simulation model for either macro, so the project has its own behavioural models. Their Liberty views are typical only, so every timing figure that depends on them is an estimate and carries a 10% derate. In each cycle one bank of the store data buffer serves either a write or a read. Register-file writes and drain reads alternate banks when both stream, so both run at one row per cycle. A register beat cannot be refused, because its latency from the register-file request is fixed. When it meets a drain read or a transposer row on its bank, it waits one cycle in a skid register of 519 bits, and it and the beats behind it are written one cycle late on the bank that the read left. The plan has no skid register. The read data of each bank are registered beside the macros and held until the next read of that bank, so that a scatter store's data and index rows stay in place while its lines are formed.
 
 Clocks, resets and test
 -----------------------
@@ -53,16 +67,33 @@ both      10 ns       scan shift, same pins
 
 The modes are ``func`` (900 MHz and 400 MHz) and ``shift`` (both clocks at 100 MHz). The core clock runs at half the HBM3 command clock, so the memory-side queues keep a fixed ratio. Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation derates on cells and nets.
 
-Every register has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset synchronizer asserts at once and releases after two edges. Its two flip-flops have an asynchronous clear and stay out of scan. The handshake outputs are gated by the synchronized reset, so every port closes as soon as its domain enters reset and opens only after the logic behind it has left reset. Clock gates are held open while their domain is in reset, so that every register with a reset sees an edge.
+Every register has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset synchronizer asserts at once and releases after two edges. Its two flip-flops have an asynchronous clear and stay out of scan. The handshake outputs are gated by a synchronized reset, so every port closes as soon as its domain enters reset and opens only after the logic behind it has left reset. Clock gates are held open while their domain is in reset, so that every register with a reset sees an edge.
+
+The core has three synchronizers of ``rst_n``. One drives the reset of every core register, and the other two drive only the gates of the north and the south handshake outputs. In the plan one synchronized reset does both. Its tree reaches every register of the core, and the synthesis trial put it on the worst port paths at ``LANES`` = 4, 77 ps late into ``dc_rsp_credit`` and 70 ps into ``dc_req_valid`` against the cache budget of 610 ps (Synthesis trial over LANES). All three assert together, and a gate that opens one cycle early opens nothing, because the register behind it is still held by the core reset.
 
 Control registers cross from ``hclk`` to ``clk`` by a request and acknowledge handshake whose data are held stable. Counters live in the ``clk`` domain and are sampled into a holding register on a synchronized request. The held-data registers of both directions have no reset and load only while their handshake is idle, so a reset of one domain in the middle of a handshake cannot change data that the other domain is sampling. Every crossing has a maximum delay of one destination period and no hold check.
 
-Full scan uses 16 chains of about equal length, each in one clock domain, stitched by location after the first placement. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
+Full scan uses 16 chains, each in one clock domain, stitched by location after placement. There are 15 chains of 1,836 or 1,837 flip-flops on ``clk`` and one of 252 on ``hclk`` (First placement). The plan asks for chains of about equal length, but the bus side has only 252 registers, and a longer chain would mix the clock domains. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
+
+The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a chain passes that output to the next one. The values along a chain therefore alternate in polarity, and a chain of an odd number of flip-flops inverts from ``scan_in`` to ``scan_out``. Test patterns must be generated from the stitched netlist, which holds the order of every chain. The chain report of the build (``build/vlsu/reports/3_scan_chains.rpt``) gives each chain's clock, length and end flip-flops.
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, W wide and H high. It is sized by the first synthesis so that cells and macros fill 50% of the core less the keep-out.
+The outline is a 2:1 rectangle, W wide and H high. It is sized from the synthesized netlist so that cells and macros fill 50% of the core less the keep-out. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of the full RTL are these (First placement, floorplan area report):
+
+===================================  ==================
+Item                                 Value
+===================================  ==================
+standard cell area                   16,404 um2
+macro area, 4 + 8 macros             8,097 um2
+needed at 50%                        49,003 um2
+outline W x H                        332.64 x 166.32 um
+core less keep-out                   48,880 um2
+starting utilization                 50.1%
+===================================  ==================
+
+The core less the keep-out is ``(W - 2.16) * (H - 2.16) - (0.25 W - 1.08) * (0.40 H - 1.08)`` in um2. The plan's outline of 270 x 135 um assumed 50,000 cells. The netlist of the full RTL has 125,671 cells (First placement), about 2.5 times that. The transposer alone is about 50,000 cells, mainly in the byte selectors of its chunk and row formers (see vlsu_xpose, Sizes).
 
 .. code-block:: text
 
@@ -81,12 +112,30 @@ The thermal sensor and droop detector of the core need a keep-out of one tenth o
 
 The cache pins are confined west of the keep-out, and the lane pins span the north edge. The store and forward rotators have their line side toward the cache, so they sit with the cache port registers and the four store data macros in the south band west of the keep-out. The load rotator and the extraction lanes take the full-width band above the keep-out, about 0.55 H high, where the response data fan out to the lanes.
 
-Both macro types have every signal pin on the left edge, on M4. They are placed as mirrored pairs (R0 and MY) facing a shared pin channel of 6 to 8 um and are never rotated. The transposer pairs form a row of about 100 um at the centre of the north band, so the bank-select muxes span one row rather than the die.
+Both macro types have every signal pin on the left edge, on M4. They are placed as mirrored pairs (MY to the west, R0 to the east) facing one pin channel of 7.02 um between them, and are never rotated. A soft blockage keeps the channel free of logic for the pin buffers that timing repair adds. The transposer pairs form a row at the centre of the north band, so the bank-select muxes span one row rather than the die. The pairs are 4.32 um apart, which makes the row 109.4 um wide against the plan's 100 um. At a gap of 2.16 um, the width of the two halos, no routes but those over the macros passed between the pairs, and the trial route put the worst slack and the densest area at that row. With the wider gap the worst slack on the trial route of the same netlist rose from -742 ps to -241 ps, in one run of each (First placement).
 
 Power
 -----
 
-The M1 and M2 followpin rails connect through via stacks to a mesh on M8 and M9. The mesh pitch and width are set by the static drop budget of 3% of the supply per rail. Signals stay on M1 to M7. A VDD and VSS strap pair runs just outside each edge of the keep-out and of each macro group, because rows that end there are fed from one side only. Macros are strapped from above. For drop analysis each fakeram7_64x256 draws 3.0 mW and each fakeregfile_64x64 1.5 mW. At chip level the drop limit is shared between this block and the chip grid above it, because their drops add. The block keeps the full 3% that its specification gives it, and the chip integration notes state it.
+The M1 and M2 followpin rails connect through via stacks to straps on M5 to M7 and a mesh on M8 and M9. The pitches and widths are set by the static drop budget of 3% of the 0.70 V typical supply per rail, which is 21 mV. Signals stay on M1 to M7. A VDD and VSS strap pair runs just outside each edge of the keep-out and of each macro group, because rows that end there are fed from one side only. Macros are strapped from above. For drop analysis each fakeram7_64x256 draws 3.0 mW and each fakeregfile_64x64 1.5 mW.
+
+=======  ===============  ==========  ==========  ============================
+Layer    Use              Width (um)  Pitch (um)  Joined to
+=======  ===============  ==========  ==========  ============================
+M1, M2   followpin rails  0.018       0.54        each other, M5 by via stacks
+M5       straps           0.12        10.8        M2, M6
+M6       straps           0.544       10.8        M5, M7
+M7       straps           0.544       10.8        M6, M8
+M8       mesh             1.6         10.8        M7, M9
+M9       mesh, pins       1.6         10.8        M8
+M5       macro straps     0.12        2.16        macro pins on M4, core M6
+=======  ===============  ==========  ==========  ============================
+
+Pitches are per VDD and VSS pair. The straps take about 3% of the M5 tracks and 10% of the M6 and M7 tracks from signal routing. The plan names only the rails and the M8 and M9 mesh. The intermediate straps carry the current from the via stacks to the mesh, and M6 is 0.544 um wide with M7 at a 10.8 um pitch because the first grid, with M6 at 0.288 um and M7 at 21.6 um, dropped 4.58% at the transposer banks (Power grid sizing and first drop estimate).
+
+The placed design draws about 83 mW at TT with an activity of 0.2, about 2.1 uA per um2. The rails, the stacks to M5, the M5 straps and the M6 and M7 straps then drop about 0.5, 0.6, 1.3 and 0.5 mV, and M8 and M9 less, about 3 mV or 0.4% in all. The static analysis of the placed layout of the full RTL gives a mean of 0.30% on VDD and 0.28% on VSS, and at most 1.89% at the transposer banks. Before the clock tree is built, each clock gate draws the switching current of all its registers, and a row of adjacent gates of the index buffer and the load stream reads up to 5.59% on VSS (Power grid sizing and first drop estimate). The limit is therefore not yet shown to be met, and the drop must be analysed again after the clock tree and at sign-off.
+
+At chip level the drop limit is divided between this block and the chip grid above it, because their drops add. The block keeps the full 3% that its specification gives it, and the chip integration notes state it.
 
 Timing budget
 -------------
@@ -109,3 +158,30 @@ Kit update
 ----------
 
 After the first full sign-off the PDK release bans the x1-drive variants of every scan flip-flop and of every three- and four-input AOI and OAI gate in all threshold voltages, and raises wire capacitance per unit length by 12% on M1 to M4 and 6% on M5 to M7. Both are built from the installed PDK by script and applied as an ECO to the signed-off database, with the outline, pins, macros and power grid frozen. The PDK has no larger AOI21, AOI22, AOI211, OAI21 or OAI22 than x1, so the legal replacements are the weaker xp5 and xp33 cells or a restructured gate. The update is therefore tried on the first placed database, and the design keeps at least the setup slack that the trial costs each path group.
+
+The flow keeps the banned cells out from the start, so the placed database of the full RTL holds none, and the update costs only the raised capacitance. On placement wire estimates that costs at most 21 ps, on the paths into and out of the macros, and every path group keeps positive slack (Kit-update trial on the placed database).
+
+Units
+-----
+
+.. include:: units/vlsu.rst
+
+.. include:: units/vlsu_lsq.rst
+
+.. include:: units/vlsu_agen.rst
+
+.. include:: units/vlsu_load.rst
+
+.. include:: units/vlsu_xpose.rst
+
+.. include:: units/vlsu_wb.rst
+
+.. include:: units/vlsu_sdb.rst
+
+.. include:: units/vlsu_drain.rst
+
+.. include:: units/vlsu_ahb.rst
+
+.. include:: units/vlsu_csr.rst
+
+.. include:: units/wrappers.rst

@@ -1,10 +1,10 @@
 vlsu
-====
+~~~~
 
 ``vlsu`` is the top of the block. Its ports are exactly those of the interface manual, with the parameter ``LANES`` (default 2, legal 2 to 8). It holds the reset synchronizers, the units and their wiring, and the gating of the handshake outputs.
 
 Resets
-------
+^^^^^^
 
 ``u_core_reset`` synchronizes ``rst_n`` to ``clk`` and gives ``core_rst_n``, the synchronous reset of every unit in the core domain. ``u_bus_reset`` synchronizes ``hresetn`` to ``hclk`` and feeds ``vlsu_ahb``. Every synchronizer asserts at once and releases two edges after its input rises.
 
@@ -20,7 +20,7 @@ Instance               Reset            Gated outputs
 ``core_rst_n`` fans out to every register of the core, so a gate driven by it would put the whole reset tree in front of the cache ports, which have only 610 ps outside the block. The separate copies keep the gates on short nets. They are safe because all copies assert together as soon as ``rst_n`` falls, so every port closes before the registers behind it take their reset at the next edge. On release, a copy that lets its gate open a cycle before ``core_rst_n`` opens nothing, because the register behind the gate is still held in reset by ``core_rst_n`` until that copy releases too. ``vlsu_ahb`` gates ``ahb_hreadyout`` itself. Every synchronizer is an instance of ``vlsu_reset_sync``, which the constraints and the scan insertion find by its module name and keep out of the chains.
 
 Units
------
+^^^^^
 
 ===============  =================  ====================================================================
 Instance         Module             Connections
@@ -39,6 +39,6 @@ Instance         Module             Connections
 The queue's ``src_data`` register feeds the address generator, the transposer and the store data buffer. The forward request ``fwd_entry`` of the address generator goes to the queue, which looks up the entry's fields for the drain, and to the drain, which waits on the queue's ``rows_ready`` flag of that entry before it reads the rows. ``ctrl_forward_en`` goes to the queue and ``ctrl_coalesce_en`` to the address generator and the drain. ``ctrl_count_en`` is used inside ``vlsu_csr`` only.
 
 Scan
-----
+^^^^
 
 ``scan_en`` is the test enable of every clock gate. ``scan_out`` is tied to zero and ``scan_in`` is left open in the RTL, because the chains are stitched after placement.

@@ -1,10 +1,10 @@
 vlsu_ahb
-========
+~~~~~~~~
 
 ``vlsu_ahb`` is the AHB-Lite slave of the unit. It runs on ``hclk`` and holds the ``CTRL`` register, the ``STATUS`` bit, the counter copies that bus reads return, and the bus side of both crossings to the core. ``vlsu_csr`` holds the other side. The register map and the bus behaviour seen from outside are given in the interface manual, section AHB-Lite slave.
 
 Ports
------
+^^^^^
 
 =================  =====  ==========  ==============================================================
 Port               Dir    Bits        Description
@@ -24,26 +24,26 @@ Port               Dir    Bits        Description
 =================  =====  ==========  ==============================================================
 
 Bus transfers
--------------
+^^^^^^^^^^^^^
 
 A transfer is accepted in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high and the bus side is out of reset. Every transfer takes one data phase. ``ahb_hreadyout`` is the synchronized ``hresetn`` itself, so it falls as soon as the bus side enters reset and rises on the edge that releases it. ``ahb_hresp`` is tied to OKAY.
 
 The read data register is loaded at the edge that ends the address phase. A read of ``CTRL`` or ``STATUS`` that directly follows a write to ``CTRL`` returns the values after that write, because the write's data are forwarded into the read. A write takes effect at the edge that ends its data phase. Only byte lane 0 holds writable bits, so a write changes ``CTRL`` when it covers that lane (a byte at offset 0x04, a halfword at 0x04 or a word).
 
 Control handshake
------------------
+^^^^^^^^^^^^^^^^^
 
 A write to ``CTRL`` sets a pending flag. While the handshake is idle (``ctrl_req`` low and the synchronized ``ctrl_ack`` low) and either the pending flag or the synchronized ``ctrl_reload`` is high, the bus side loads ``ctrl_data`` from ``CTRL``, clears the pending flag and raises ``ctrl_req``. It lowers ``ctrl_req`` when the acknowledge arrives, and the handshake is idle again once the acknowledge has fallen. This is a four-phase level handshake. ``ctrl_data`` loads only at the start of a handshake and is not reset, so it is stable for as long as the core can sample it. A write during a handshake updates ``CTRL`` and the pending flag, and the new value goes in the next handshake.
 
 ``STATUS.CTRL_BUSY`` is high while the pending flag, ``ctrl_req``, the synchronized acknowledge or the synchronized ``ctrl_reload`` is high.
 
 Counter sampling
-----------------
+^^^^^^^^^^^^^^^^
 
 The bus side requests a counter sample whenever the sampling handshake is idle, so sampling runs without a break. When the synchronized ``count_ack`` rises while ``count_req`` is high, the six words of ``count_data`` are copied and ``count_req`` falls. A counter read returns the copy of the last completed sample. Each of the four phases waits for one synchronizer, so a round takes at most about six ``hclk`` and six ``clk`` cycles, and a copy is at most about twelve ``hclk`` cycles old at the functional clocks.
 
 Reset
------
+^^^^^
 
 ``hresetn`` returns ``CTRL`` to its default, sets the pending flag, and clears the write data phase. The defaults therefore go to the core in a fresh handshake once ``hresetn`` is released. A counter copy becomes readable only when a sample requested after the release completes, and until then reads return zero. The copy itself has no reset.
 

@@ -1,10 +1,10 @@
 vlsu_csr
-========
+~~~~~~~~
 
 ``vlsu_csr`` holds the core's copy of the control register and the six event counters. It runs on ``clk`` and forms the core side of both crossings with ``vlsu_ahb``.
 
 Ports
------
+^^^^^
 
 ====================  =====  ==========  ==============================================================
 Port                  Dir    Bits        Description
@@ -32,24 +32,24 @@ Port                  Dir    Bits        Description
 ====================  =====  ==========  ==============================================================
 
 Control copy
-------------
+^^^^^^^^^^^^
 
 When the synchronized ``ctrl_req`` is high, ``ctrl_ack`` is low and the core is out of reset, the copy loads ``ctrl_data``, ``ctrl_reload`` falls and ``ctrl_ack`` rises. ``ctrl_ack`` falls when the synchronized request has fallen. The ``ctrl_*`` outputs come straight from the copy, so a new value takes effect in the cycle after the load.
 
 Counters
---------
+^^^^^^^^
 
 Each counter adds one in every cycle in which its event pulse is high and ``COUNT_EN`` is set in the copy. Counters are 32 bits wide and wrap. When the synchronized ``count_req`` is high, ``count_ack`` is low and the core is out of reset, all six counters are copied into ``count_data`` at one edge and ``count_ack`` rises. ``count_data`` has no reset and loads only there, so it stays stable until the bus side has taken it and lowered its request.
 
 Reset
------
+^^^^^
 
 ``core_rst_n`` returns the copy to 0x7, raises ``ctrl_reload`` and clears the counters. The bus side sees ``ctrl_reload`` and sends its current ``CTRL`` in a fresh handshake. Because ``ctrl_reload`` stays high until a word is loaded, a core reset of any length is seen. While the core is in reset it acknowledges nothing, so the bus side keeps its last counter copy until a sample taken after the release completes.
 
 ``ctrl_ack`` and ``count_ack`` are not cleared by ``core_rst_n`` alone. They are cleared only while the bus side is also in reset (``hclk_active`` low), so a core reset never cuts an acknowledge short and the bus side never takes a sample while ``count_data`` changes. The synchronizers for ``ctrl_req``, ``count_req`` and ``hclk_active`` have no reset.
 
 Crossings
----------
+^^^^^^^^^
 
 Every signal that crosses between ``hclk`` and ``clk`` leaves a register and enters either a two-flop synchronizer or a register that is qualified by a synchronized handshake.
 
@@ -70,6 +70,6 @@ Signal               From         To           Scheme
 Each qualified path carries a maximum delay of one destination period, which is less than the two destination edges that the qualifying synchronizer adds.
 
 Reset of both domains
----------------------
+^^^^^^^^^^^^^^^^^^^^^
 
 The handshake registers on each side are cleared when their own domain and the other domain are in reset together, as at power-up. Each side learns of the other's reset through a synchronizer, so both resets must overlap by at least four ``hclk`` cycles for both sides to clear. A reset of one domain that starts less than four ``hclk`` cycles after the other domain left reset may be taken as a reset of both. After a reset of both, the core copy holds the defaults and loads ``CTRL`` again by a fresh handshake, and counter reads return zero until a fresh sample completes, so a sample cut by such a reset is never read.

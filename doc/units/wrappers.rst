@@ -1,10 +1,10 @@
 Wrappers
-========
+~~~~~~~~
 
 Memories, clock gates and synchronizers are reached only through these wrappers, so that a change of kit or cell touches one file each.
 
 Memories
---------
+^^^^^^^^
 
 ``vlsu_sram_sdb`` wraps one ``fakeram7_64x256`` (single port, 64 rows of 256 bits). ``vlsu_sram_xp`` wraps one ``fakeregfile_64x64`` (one read and one write port, 64 rows of 64 bits) with both port clocks on ``clk`` and the bit write mask tied high, so every write writes a whole row.
 
@@ -34,12 +34,12 @@ Wrapper port    Macro pin                    Behaviour
 The PDK provides abstract and timing views of both macros but no simulation model. The behavioural models in ``models/`` carry the macros' own module and pin names and are read only by simulation. Synthesis takes the macros as black boxes from their timing views.
 
 Clock gate
-----------
+^^^^^^^^^^
 
 ``vlsu_clock_gate`` places one ``ICGx1_ASAP7_75t_R``. Its enable (``ENA``) is ``enable`` and its test enable (``SE``) is ``test_en``. The cell latches their OR while ``clk`` is low and gives ``gclk`` as ``clk`` AND the latched value, so ``gclk`` has no glitch. Callers put their domain's reset into ``enable`` so that every register with a reset sees edges during reset, and ``scan_en`` into ``test_en``. ``models/ICGx1_ASAP7_75t_R.sv`` is a behavioural model of the cell, so that RTL simulation needs none of the PDK's cell models.
 
 Synchronizers
--------------
+^^^^^^^^^^^^^
 
 ``vlsu_sync`` is a two-flop synchronizer of ``WIDTH`` independent bits with a synchronous reset. Its first stage is named ``first_stage``, which the constraints use to find every crossing. Bits that must keep following the far side through a local reset tie ``rst_n`` high.
 
