@@ -1,7 +1,7 @@
 Springsnail-VLSU integration notes
 ==================================
 
-The unit is delivered as a hard block for each core of the chip. Its hand-off views are built by ``make handoff`` from a checkout of this repository and the installed tools, and are written to ``build/vlsu/handoff/``.
+The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database, one set before and one after the kit update. The flow of this revision ends at placement, so none of the views below can be built yet, and the table states what each will hold.
 
 Views
 -----
@@ -17,7 +17,6 @@ SPEF                 ``vlsu_SS.spef``, ...                   extracted parasitic
 SDC                  ``vlsu_func.sdc``, ``vlsu_shift.sdc``   the block's constraints, one file per mode
 ===================  ======================================  ====================================================================
 
-The same set is built for the database before and after the kit update, under ``handoff/`` and ``handoff_eco/``.
 
 Placement and pins
 ------------------

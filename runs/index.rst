@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on placement wire estimates with ideal clocks unless the stage says otherwise. Hold, DRC and routed overflow are given once a run reaches the stage that has them.
+
+==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
+Run (record)                        RTL and flow                 Stage reached   WNS (ps)     TNS     Hold    Overflow           DRC    Area
+==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
+Synthesis trial over LANES          snapshot before bb78049      synthesis       -156 to      n/a     n/a     n/a                n/a    126,349 to 164,985
+                                                                                 -361 (est.)                                              cells
+First placement                     snapshot before bb78049,     placement and   +52;         0       n/a     0 edges;           n/a    29,438 um2 of cells
+                                    LANES = 4                    trial route     -742 routed                  34% of die over                 and macros, 53%
+                                                                                                              detailed capacity
+Kit-update trial                    as the run above             placement       see record   n/a     n/a     n/a                n/a    n/a
+Placement at LANES = 2              c76fe92 RTL, 893291a flow    placement and   +101;        0       n/a     0 edges;           n/a    28,787 um2 of cells
+                                                                 trial route     -233 routed                  36% of die over                 and macros, 53%
+                                                                                                              detailed capacity
+==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
+
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate).
