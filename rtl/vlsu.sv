@@ -128,6 +128,7 @@ module vlsu
   logic [511:0] seg_data;
   logic        seg_first;
   logic        seg_last;
+  logic [6:0]  seg_bytes;
   logic [2:0]  seg_nf;
   logic [1:0]  seg_ew;
   logic [4:0]  seg_vd;
@@ -427,6 +428,7 @@ module vlsu
     .seg_data         (seg_data),
     .seg_first        (seg_first),
     .seg_last         (seg_last),
+    .seg_bytes        (seg_bytes),
     .seg_nf           (seg_nf),
     .seg_ew           (seg_ew),
     .seg_vd           (seg_vd),
@@ -442,6 +444,7 @@ module vlsu
     .seg_data      (seg_data),
     .seg_first     (seg_first),
     .seg_last      (seg_last),
+    .seg_bytes     (seg_bytes),
     .seg_nf        (seg_nf),
     .seg_ew        (seg_ew),
     .seg_vd        (seg_vd),

@@ -50,6 +50,7 @@ module vlsu_load
   output logic [511:0]         seg_data,
   output logic                 seg_first,
   output logic                 seg_last,
+  output logic [6:0]           seg_bytes,
   output logic [2:0]           seg_nf,
   output logic [1:0]           seg_ew,
   output logic [4:0]           seg_vd,
@@ -388,15 +389,33 @@ module vlsu_load
   // edge 2: stream beat of a segment load
 
   logic         coarse_segment;
+  logic         coarse_line;
   logic [511:0] stream_data;
   logic         stream_valid;
+  logic         part_pending;
+  logic         part_late;
 
   assign coarse_segment = coarse_desc.kind == KIND_SEGMENT;
+  assign coarse_line = coarse_valid && coarse_segment;
+
+  // a misaligned line also starts the next stream beat. That part goes to the transposer on its own in
+  // the next cycle, so that register beats which end in it do not wait for the following line, and the
+  // following line replaces it when the two meet. The first of the two requests for a last line does not ask
+  // for the part's bytes, which its mask shows at byte 0 after the rotation.
+  assign part_late = part_pending && !coarse_line;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      part_pending <= 1'b0;
+    end else begin
+      part_pending <= coarse_line && coarse_desc.emit && !coarse_desc.last && coarse_desc.rotate != 6'd0 && mask_1[0];
+    end
+  end
 
   // a misaligned line closes the stream beat of the line before it with its bytes that wrapped to the top
   always_comb begin
     for (int p = 0; p < 64; p++) begin
-      if (!coarse_desc.merge || 7'(p) >= 7'd64 - 7'(coarse_desc.rotate)) begin
+      if (!part_late && (!coarse_desc.merge || 7'(p) >= 7'd64 - 7'(coarse_desc.rotate))) begin
         stream_data[8*p +: 8] = rotate_1[8*p +: 8];
       end else begin
         stream_data[8*p +: 8] = aligned_data[8*p +: 8];
@@ -408,7 +427,7 @@ module vlsu_load
     if (!core_rst_n) begin
       stream_valid <= 1'b0;
     end else begin
-      stream_valid <= coarse_valid && coarse_segment && coarse_desc.emit;
+      stream_valid <= coarse_line || part_late;
     end
   end
 
@@ -416,15 +435,23 @@ module vlsu_load
 
   vlsu_clock_gate u_stream_gate (
     .clk     (clk),
-    .enable  ((coarse_valid && coarse_segment) || !core_rst_n),
+    .enable  (coarse_line || part_late || !core_rst_n),
     .test_en (scan_en),
     .gclk    (stream_clk)
   );
 
+  // the first line of a misaligned load emits no beat and goes out as the part of beat 0
   always_ff @(posedge stream_clk) begin
     seg_data <= stream_data;
-    seg_first <= coarse_desc.first;
-    seg_last <= coarse_desc.last;
+    if (part_late) begin
+      seg_first <= 1'b0;
+      seg_last <= 1'b0;
+      seg_bytes <= 7'd64 - 7'(aligned_desc.rotate);
+    end else begin
+      seg_first <= coarse_desc.first || !coarse_desc.emit;
+      seg_last <= coarse_desc.last;
+      seg_bytes <= coarse_desc.emit ? 7'd64 : 7'd64 - 7'(coarse_desc.rotate);
+    end
     seg_nf <= coarse_desc.nf;
     seg_ew <= coarse_desc.ew;
     seg_vd <= coarse_desc.vd;

@@ -8,6 +8,7 @@ module vlsu_xpose
   input  logic [511:0] seg_data,
   input  logic         seg_first,
   input  logic         seg_last,
+  input  logic [6:0]   seg_bytes,
   input  logic [2:0]   seg_nf,
   input  logic [1:0]   seg_ew,
   input  logic [4:0]   seg_vd,
@@ -307,11 +308,15 @@ module vlsu_xpose
 
   // segment load: chunk forming and bank writes
 
-  // seg_first and seg_last count only with seg_valid
+  // seg_first, seg_last and seg_bytes count only with seg_valid
   logic [3:0] seg_fields;
   logic       seg_start;
+  logic       seg_part;
+  logic       seg_advance;
   assign seg_fields = {1'b0, seg_nf} + 4'd1;
   assign seg_start = seg_valid & seg_first;
+  assign seg_part = ~seg_bytes[6];
+  assign seg_advance = seg_valid & ~seg_part;
 
   logic       stream_half;
   logic [4:0] stream_line;
@@ -355,19 +360,19 @@ module vlsu_xpose
       stream_half <= 1'b1;
       stream_line <= 5'd0;
       stream_residue <= 3'd0;
-    end else if (seg_valid) begin
+    end else if (seg_advance) begin
       stream_half <= step_half;
       stream_line <= step_line + 5'd1;
       stream_residue <= residue_step(step_fields, step_residue, 1'b1);
     end
   end
 
-  // registers that load with every stream beat
+  // registers that load with every whole stream beat
   logic line_clk;
 
   vlsu_clock_gate u_line_gate (
     .clk     (clk),
-    .enable  (seg_valid | ~core_rst_n),
+    .enable  (seg_advance | ~core_rst_n),
     .test_en (scan_en),
     .gclk    (line_clk)
   );
@@ -442,16 +447,23 @@ module vlsu_xpose
   logic [511:0] load_wdata;
   logic         line_write;
 
+  // a part of a stream beat writes group n-1 and stages group n like a whole beat, and the whole beat
+  // that follows repeats the step. Its early chunks of group n-1 are then taken from the written group,
+  // because the part has already replaced the staged one.
+  logic         after_part;
+  logic [511:0] early_group;
+
   assign line_write = seg_valid & ~seg_first;
   assign load_wen = line_write | flush_pending;
   assign load_waddr = flush_pending ? flush_tag : {step_half, step_line - 5'd1};
+  assign early_group = after_part ? written : staged;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       if (!flush_pending && late_flags[bank]) begin
         load_wdata[64 * bank +: 64] = late_banked[64 * bank +: 64];
       end else begin
-        load_wdata[64 * bank +: 64] = staged[64 * bank +: 64];
+        load_wdata[64 * bank +: 64] = early_group[64 * bank +: 64];
       end
     end
   end
@@ -469,9 +481,11 @@ module vlsu_xpose
       tail_valid <= 1'b0;
       written_valid <= 1'b0;
       flush_pending <= 1'b0;
+      after_part <= 1'b0;
     end else begin
       if (seg_valid) begin
         staged_valid <= 1'b1;
+        after_part <= seg_part;
       end
       if (load_wen) begin
         written_valid <= 1'b1;
@@ -485,7 +499,16 @@ module vlsu_xpose
     end
   end
 
-  always_ff @(posedge line_clk) begin
+  logic stage_clk;
+
+  vlsu_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (seg_valid | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     staged <= early_banked;
     staged_tag <= {step_half, step_line};
     if (seg_last) begin
@@ -528,6 +551,8 @@ module vlsu_xpose
   logic [1:0][4:0] load_op_vd;
   logic [1:0][8:0] load_op_vl;
   logic [1:0][5:0] load_op_lines;
+  logic [1:0]      load_op_part;
+  logic [1:0][5:0] load_op_room;
   logic [1:0]      load_op_complete;
   logic [1:0][3:0][10:0] load_op_end;
 
@@ -544,6 +569,8 @@ module vlsu_xpose
   logic [4:0] read_vd;
   logic [8:0] read_vl;
   logic [5:0] read_lines;
+  logic       read_part;
+  logic [5:0] read_room;
   logic       read_complete;
   logic       read_now_arriving;
 
@@ -565,10 +592,14 @@ module vlsu_xpose
     end
     read_fields = {1'b0, read_nf} + 4'd1;
     if (read_now_arriving) begin
-      read_lines = {1'b0, step_line} + 6'd1;
+      read_lines = {1'b0, step_line} + {5'd0, ~seg_part};
+      read_part = seg_part;
+      read_room = seg_bytes[5:0];
       read_complete = seg_last;
     end else begin
       read_lines = load_op_lines[read_half];
+      read_part = load_op_part[read_half];
+      read_room = load_op_room[read_half];
       read_complete = load_op_complete[read_half];
     end
   end
@@ -640,7 +671,15 @@ module vlsu_xpose
                                                : {4'd0, ~first_in_line(read_fields, read_ew, read_vl)};
   assign head_last_byte = load_op_end[read_half][head_beat] + (11'(head_field) << load_op_ew[read_half]);
   assign read_need = head_fresh ? fresh_need : 5'(head_last_byte >> 6);
-  assign head_ready = read_complete | ({1'b0, read_need} < read_lines);
+  // a part of stream beat n holds its first read_room bytes. The head's last byte is known once the
+  // operation is recorded, which costs a fresh head one cycle on a part of line 0.
+  logic part_ready;
+
+  assign part_ready = read_part
+                    & (~head_fresh | load_op_valid[read_half])
+                    & ({1'b0, head_last_byte[10:6]} == read_lines)
+                    & (head_last_byte[5:0] < read_room);
+  assign head_ready = read_complete | ({1'b0, read_need} < read_lines) | part_ready;
   assign read_fire = read_op_valid & head_ready & ~xw_hold;
 
   always_comb begin
@@ -699,7 +738,9 @@ module vlsu_xpose
 
   always_ff @(posedge clk) begin
     if (seg_valid) begin
-      load_op_lines[step_half] <= {1'b0, step_line} + 6'd1;
+      load_op_lines[step_half] <= {1'b0, step_line} + {5'd0, ~seg_part};
+      load_op_part[step_half] <= seg_part;
+      load_op_room[step_half] <= seg_bytes[5:0];
       load_op_complete[step_half] <= seg_last;
       if (seg_first) begin
         load_op_nf[step_half] <= seg_nf;
@@ -1088,7 +1129,7 @@ module vlsu_xpose
 
   vlsu_clock_gate u_form_gate (
     .clk     (clk),
-    .enable  (seg_valid | advance | ~core_rst_n),
+    .enable  (seg_advance | advance | ~core_rst_n),
     .test_en (scan_en),
     .gclk    (form_clk)
   );
@@ -1165,7 +1206,7 @@ module vlsu_xpose
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(xs_op_valid && &store_op_valid));
-      assert (!(seg_start && load_op_valid[step_half]));
+      assert (!(seg_start && !after_part && load_op_valid[step_half]));
       assert (!(store_beat && (src_field != write_field || src_beat != write_beat)));
       assert (!((load_wen || read_fire) && (store_beat || fetch_fire)));
       assert (!(flush_pending && line_write));

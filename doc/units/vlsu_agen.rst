@@ -1,10 +1,10 @@
 vlsu_agen
-=========
+~~~~~~~~~
 
 ``vlsu_agen`` is the load address generator. It takes dispatched loads in issue order, splits each one into 64-byte line requests for the request port in ``vlsu_drain``, and writes one descriptor per request into the load path, which uses it to place the returned bytes. It sends at most one request per cycle. An indexed load keeps its index register in the unit's own index buffers, and a forwarded load asks the drain to form each of its lines in a forward slot before the line's cache request is sent.
 
 Ports
------
+^^^^^
 
 =======================  =====  =============  ==============================================================
 Port                     Dir    Bits           Description
@@ -43,7 +43,7 @@ Port                     Dir    Bits           Description
 =======================  =====  =============  ==============================================================
 
 Structure
----------
+^^^^^^^^^
 
 A load passes through four registers:
 
@@ -55,14 +55,14 @@ A load passes through four registers:
 The window register is loaded when it is empty or hands its last request to the request queue in the same cycle. The request queue takes a request whenever it has a free entry, so one line per cycle flows through with the queue holding one entry.
 
 Unit-stride and segment loads
------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A segment load is read as one contiguous run of ``n = vl * nf * w`` bytes from base, where nf is the field count. A unit-stride load is the same run with one field. The run takes the lines from ``base / 64`` to ``(base + n - 1) / 64``. The first line needs the bytes from the base offset ``o = base mod 64`` up, the last line the bytes up to ``(o + n - 1) mod 64``, and every other line all 64 bytes.
 
 The load path builds 64-byte beats of the run (register beats of a unit-stride load, stream beats of a segment load). With ``o`` = 0 every line is one beat. Otherwise line k holds the end of beat k-1 in its bytes 0 to ``o - 1`` and the start of beat k above them, so line k completes beat k-1. When the last beat is shorter than 64 bytes and ends in the same line as the beat before it, that line would complete two beats, and the second would wait at the write port. The line is therefore requested twice, first with its bytes below ``o`` and then with the rest, so that no response completes more than one beat. Such a load sends one request more than it has lines (for example, 96 bytes from line offset 32).
 
 Strided and indexed loads
--------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Elements are taken in windows of up to ``LANES`` consecutive elements. The windows of a register beat start at its first element and at every ``LANES`` elements after it, and end at the beat's last element or at vl. The window's lane addresses are ``base + i * stride`` for a strided load, kept as a running address and the products ``l * stride`` formed at set-up, and ``base + zext(index[i])`` for an indexed load.
 
@@ -71,12 +71,12 @@ The requests of a window are formed one per cycle. Each takes the first element 
 The index register of an indexed load arrives on ``src_*`` with ``src_to_agen`` high, beats 0 to 3 on consecutive cycles. Two index buffers of four beats each are kept, so the index beats of the next indexed load can arrive while the previous load is still generating requests. The plan calls for one 4-beat buffer. The second is needed to reach the gather throughput of one line per cycle across back-to-back indexed loads. The buffers are filled in turn. A buffer counts as taken from the cycle in which beat 0 of its index arrives, and it is freed when its load issues its last item. ``idx_buf_free`` is high while at least one buffer is neither taken nor being taken in the current cycle. The queue accepts an indexed load only while ``idx_buf_free`` is high, and must not accept a second one before the first one's beat 0 has arrived. The current beat of the index is copied into a shift register, which moves by ``LANES`` elements for each window. Each buffer beat and the shift register are written through their own ``vlsu_clock_gate``, whose enable is the write condition or reset, with ``scan_en`` on its test enable.
 
 Forwarding
-----------
+^^^^^^^^^^
 
 For a load dispatched with ``ld_fwd`` high, every request first takes a free forward slot. The slots are used in turn. ``fwd_valid`` is raised with the request's line and ``ld_fwd_entry``, and the cache request is held until ``fwd_wr_valid`` reports that slot. The slot stays taken until ``fwd_free_valid`` returns it, which the load path raises after the response has passed its merge. Any kind of load can be forwarded.
 
 Sending a request
------------------
+^^^^^^^^^^^^^^^^^
 
 The head of the request queue is sent (``lreq_valid`` high) when all of these hold:
 
@@ -87,9 +87,9 @@ The head of the request queue is sent (``lreq_valid`` high) when all of these ho
 ``lreq_valid``, ``fwd_valid`` and ``ld_ready`` are low while ``core_rst_n`` is low. ``ld_done`` is high for one cycle, one cycle after the last request of the load is taken.
 
 Spacing at the write port
--------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The write port takes one beat per cycle. A beat of a unit-stride, strided or indexed load reaches the write-port register 5 edges after the response that completes it, and a beat of a segment load 4 edges after the response whose stream beat makes it readable, plus the cycles it waits for earlier beats of its own load. The address generator spaces requests so that, with a fixed cache latency, no beat waits behind a beat of another load. The rule uses these figures of a segment load with F fields, element width w and S stream beats:
+The write port takes one beat per cycle. A beat of a unit-stride, strided or indexed load reaches the write-port register 5 edges after the response that completes it, and a beat of a segment load 4 edges after the response whose stream beat makes it readable, or 5 edges when the part of a stream beat makes it readable, plus the cycles it waits for earlier beats of its own load. A part is never readable sooner than the whole beat could be with back-to-back responses, so the figures below hold with parts. The address generator spaces requests so that, with a fixed cache latency, no beat waits behind a beat of another load. The rule uses these figures of a segment load with F fields, element width w and S stream beats:
 
 * the gap g, the stream beat that completes the first register beat, ``floor(((min(vl, 64 / w) - 1) * F * w) / 64)``;
 * the read tail t, the transposer reads after the stream beat of the last response. With ``e = floor((((vl - 1) * F + 1) * w - 1) / 64)``, the stream beat that completes field 0 of the last register beat B, t is ``e + F - 1 - (S - 1)``. When B is not 0, t is the larger of this and ``F * (B + 2) - 2 - (S - 1)``, because the F reads of register beat B - 1 can still be pending when beat B is short. t is at most 14.
@@ -106,7 +106,7 @@ segment                t                          ``t + 1 - g``
 A stream of segment loads with the same field count and full vl has t = F - 1 and g = F - 1, so it never waits, and neither do loads that follow a load of another kind apart from a segment load whose first line completes a register beat.
 
 Descriptor
-----------
+^^^^^^^^^^
 
 One descriptor is written into the load path with each request sent, at the edge where ``lreq_valid`` and ``lreq_ready`` are both high.
 

@@ -1,10 +1,10 @@
 vlsu_load
-=========
+~~~~~~~~~
 
 ``vlsu_load`` is the load path. It owns the response channel of the cache port. Each response is registered, merged with the store bytes of its forward slot, aligned by the load rotator or by the extraction lanes, and assembled into register beats. Beats of unit-stride, strided and indexed loads go to the write port on ``lw_*``, and stream beats of segment loads go to the transposer on ``seg_*``. Every stage advances in every cycle, so the path never holds a response back.
 
 Ports
------
+^^^^^
 
 =======================  =====  =============  ==============================================================
 Port                     Dir    Bits           Description
@@ -34,6 +34,7 @@ Port                     Dir    Bits           Description
 ``seg_data``             out    512            memory bytes ``base + 64k`` to ``base + 64k + 63``
 ``seg_first``            out    1              first stream beat of the load
 ``seg_last``             out    1              last stream beat of the load
+``seg_bytes``            out    7              bytes of the stream beat present from its start, 64 for a whole beat
 ``seg_nf``               out    3              field count less one
 ``seg_ew``               out    2              element width code
 ``seg_vd``               out    5              first register
@@ -43,7 +44,7 @@ Port                     Dir    Bits           Description
 =======================  =====  =============  ==============================================================
 
 Descriptors and credits
------------------------
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The descriptor table has 32 entries, one for each request in flight. The address generator writes entry ``desc_id`` when it sends a request, and stops sending while all 32 are in use. With one line per cycle this covers a round trip of up to about 30 cycles from the request port to the response register. Because the cache returns responses in request order, the table is read in order from a head pointer. The head entry is read ahead, so it is registered at edge 0 together with the response, and ``desc_free`` returns the entry in the next cycle. ``dc_rsp_id`` is only compared with the head pointer in an assertion.
 
@@ -52,7 +53,7 @@ The response register takes ``dc_rsp_valid`` in every cycle, and ``dc_rsp_credit
 While ``core_rst_n`` is low the response register discards ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers and every valid bit of the pipeline.
 
 Pipeline
---------
+^^^^^^^^
 
 Edges are counted from the response register (edge 0).
 
@@ -65,11 +66,13 @@ Edge   Unit-stride                                   Strided and indexed        
 3      beat assembly, ``lw_*``                       element placement, ``lw_*``
 =====  ============================================  ============================================  ============================================
 
-``vlsu_wb`` stages ``lw_*`` at edge 4 and loads its write-port register at edge 5, which is ``LOAD_LATENCY``. The extra stage splits the long wires from the load path to the write port. The transposer takes ``seg_*`` from edge 2 on, and its beats reach the write-port register at edge 4.
+``vlsu_wb`` stages ``lw_*`` at edge 4 and loads its write-port register at edge 5, within the ``LOAD_LATENCY`` bound of 6. The extra stage splits the long wires from the load path to the write port. The transposer takes ``seg_*`` from edge 2 on, and its beats reach the write-port register at edge 4.
 
 Edge 1. The forward merge replaces every byte that the slot's ``fwd_wr_mask`` marks with the store's byte, so store bytes win over cache bytes. The slot is read only when the descriptor's ``desc_fwd`` is set, and ``fwd_free_valid`` returns it in the next cycle. The rotator turns the line down by ``desc_rotate`` bytes, so that the byte at line offset ``o`` lands in beat byte 0. The response mask is turned with the data.
 
-Edge 2, segment. The stream beat is formed beside the last rotator shifts. For a response whose descriptor has ``desc_merge`` set, it takes the bytes below ``64 - o`` from the previous line, held rotated in the edge-2 register, and the bytes from ``64 - o`` up from the new line. Otherwise it takes the new line. A stream beat goes out on ``seg_*`` when the descriptor has ``desc_emit`` set. Because the edge-2 register is clocked only with a response, it still holds the previous line after a gap in the responses.
+Edge 2, segment. The stream beat is formed beside the last rotator shifts. For a response whose descriptor has ``desc_merge`` set, it takes the bytes below ``64 - o`` from the previous line, held rotated in the edge-2 register, and the bytes from ``64 - o`` up from the new line. Otherwise it takes the new line. A whole stream beat goes out on ``seg_*`` when the descriptor has ``desc_emit`` set, with ``seg_bytes`` = 64. Because the edge-2 register is clocked only with a response, it still holds the previous line after a gap in the responses.
+
+When the base offset o is not zero, a line also holds the first ``64 - o`` bytes of the next stream beat, and the unit sends them ahead as a part, with ``seg_bytes`` = ``64 - o`` and the bytes beyond undefined. This lets the transposer write the register beats that end in those bytes without waiting for the next line. The first line of the load sends its part at once, with ``seg_first`` set, because it emits no whole beat. Any later line that is not the load's last sends its part in the next cycle from the edge-2 register, unless the response is the first of the two requests for a last line, which does not ask for those bytes and shows it by a clear bit 0 of its turned mask, or unless the next line of the load reaches edge 2 in that cycle, in which case the whole beat replaces the part. A part is never the last stream beat, and the whole beat of the same stream position always follows it.
 
 Edge 2, strided and indexed. Each extraction lane takes the element at its line offset: it selects the two 8-byte words that hold the element and shifts them by the offset's low three bits. An element that crosses into the next line wraps around within its lane, and the request for the next line fills the bytes that the first line did not have. The lane repeats its element over its 8 bytes, so that the placement can take byte ``p mod 8`` for beat byte p.
 
@@ -78,12 +81,12 @@ Edge 3. The assembly register holds the beat under construction. For a unit-stri
 Byte enables are the response mask, turned, extracted and placed with the data. Because the address generator asks only for the bytes of active elements, a beat enables exactly those bytes, and a beat without an active element never goes out. The beats of one load go out in beat order, one per cycle at most.
 
 Wake
-----
+^^^^
 
 ``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set. The register is loaded at edge 1 and ANDed with ``core_rst_n``.
 
 Storage
--------
+^^^^^^^
 
 ================================  =============  ==========================================================
 Store                             Size           Written
@@ -91,7 +94,7 @@ Store                             Size           Written
 descriptor table                  32 entries     by ``desc_valid``, one clock gate per entry
 forward buffer                    4 slots        by ``fwd_wr_valid``, one clock gate per slot
 edge-2 register                   576 bits       in every cycle with a response at edge 1, behind a clock gate
-stream beat                       533 bits       in every cycle with a segment response at edge 1, behind a clock gate
+stream beat                       540 bits       in every cycle with a segment response at edge 1 or a part sent late, behind a clock gate
 assembly register                 576 bits       in every cycle with a response at edge 2, behind a clock gate
 ================================  =============  ==========================================================
 

@@ -1,10 +1,10 @@
 vlsu_xpose
-==========
+~~~~~~~~~~
 
 ``vlsu_xpose`` is the segment transposer. It turns the memory-order records of a segment load into the field registers vd to vd+nf-1, and the field registers of a segment store back into memory-order rows for the store data buffer. It holds eight ``fakeregfile_64x64`` banks behind ``vlsu_sram_xp``, each 64 rows of 64 bits. Rows 0 to 31 of every bank form half 0 and rows 32 to 63 form half 1. A segment operation takes one half, and successive operations of one direction take the halves in turn, so one operation can be written while the previous one is still being read. Loads and stores never use the transposer at the same time.
 
 Ports
------
+^^^^^
 
 =================  =====  ======  ==============================================================
 Port               Dir    Bits    Description
@@ -15,6 +15,7 @@ Port               Dir    Bits    Description
 ``seg_data``       in     512     memory bytes ``base + 64k`` to ``base + 64k + 63``
 ``seg_first``      in     1       first beat of the operation
 ``seg_last``       in     1       last beat of the operation
+``seg_bytes``      in     7       bytes present from the beat's start, 64 for a whole beat
 ``seg_nf``         in     3       field count less one, sampled with ``seg_first``
 ``seg_ew``         in     2       element width code, sampled with ``seg_first``
 ``seg_vd``         in     5       first register, sampled with ``seg_first``
@@ -43,7 +44,7 @@ Port               Dir    Bits    Description
 =================  =====  ======  ==============================================================
 
 Chunks and banks
-----------------
+^^^^^^^^^^^^^^^^
 
 A chunk is 8 bytes of one field register, that is, lane ``c mod 8`` of beat ``c / 8`` of register vd+f, holding ``8/w`` elements of field f from consecutive records. Chunk ``(c, f)`` gets the number ``j = c * nf + f``, which is the order in which the chunks complete in memory. Write group g is the eight chunks ``8g`` to ``8g + 7``. It is written in one cycle to row g of the operation's half, one chunk per bank:
 
@@ -60,9 +61,9 @@ Field count    r
 A write group is a rotation, so its chunks lie in eight banks. The eight chunks of one register beat (``c = 8b`` to ``8b + 7``, one field) also lie in eight banks for every field count, so a beat is read, or written from the register file, in one cycle. The rows of the eight chunks differ, so each bank has its own read and write row.
 
 Segment load
-------------
+^^^^^^^^^^^^
 
-Every stream beat (line n) is one step. A chunk with all its bytes present is complete, and because a chunk spans at most 57 bytes, the chunks that line n completes are formed from line n and the line before it. They belong to groups n-1 and n, and on the last line also to partial chunks of group n+1. Edges are counted from the response register (edge 0), as in the load response pipeline.
+Every whole stream beat (line n) is one step. A chunk with all its bytes present is complete, and because a chunk spans at most 57 bytes, the chunks that line n completes are formed from line n and the line before it. They belong to groups n-1 and n, and on the last line also to partial chunks of group n+1. Edges are counted from the response register (edge 0), as in the load response pipeline.
 
 =======  ======================================================================================
 Edge     Step
@@ -74,31 +75,40 @@ Edge     Step
 4        write-port register in ``vlsu_wb``
 =======  ======================================================================================
 
-Register beats leave in beat order and, within a beat, in field order, one per cycle. A beat is read in the step of the stream beat that holds the last byte of its active elements, or later while earlier beats are read. The first register beat that a stream beat completes reaches the write-port register 4 edges after the response register of that stream beat's last line, and a beat that waits behind q earlier beats of the same operation reaches it 4 + q edges after. While ``xw_hold`` is high no beat is read, and the beats wait in the banks. With a fixed cache latency the address generator's spacing keeps the hold and the reads apart. A beat with no active element is not written, and ``xw_be`` enables only the bytes of active elements. In the cycle after the last line the staged group n is written. That write never meets a bank write of the next load, because the first line of an operation writes no group.
+A stream beat with ``seg_bytes`` below 64 is a part. Its first ``seg_bytes`` bytes are present and the rest are undefined, and the whole beat of the same stream position always follows it. A part runs the step of its position like a whole beat: it writes group n-1, stages group n and keeps the partial chunks of group n+1. It leaves the stream position, the previous line and the next step's chunk offsets alone, so the whole beat repeats the step. By then the staged group holds group n, and the whole beat takes the early chunks of group n-1 from the written group instead, where the part put them one cycle or more before. A chunk that a part forms from absent bytes is wrong in the banks until the whole beat writes it again, and no beat that needs it is readable before then.
 
-When the base is not line-aligned, a stream beat spans two cache lines, and a register beat whose last byte lies in the first of them is read only after the second line has arrived. With back-to-back responses such a beat reaches the write-port register 5 edges after its last response, which is ``LOAD_LATENCY``. A gap in the responses between the two lines delays it by the length of the gap, and it then misses the bound. Meeting the bound for any gap needs chunk completion at line boundaries instead of stream-beat boundaries. The window would then be two cache lines, every chunk offset would include the base offset, and a write group could complete over three lines instead of two, which needs a second staging register.
+Register beats leave in beat order and, within a beat, in field order, one per cycle. The head beat is readable once the last byte of its active elements is present, in a whole stream beat or in the present bytes of a part. A head that belongs to a load not yet recorded is not tested against a part, so a beat that the part of line 0 completes is read one cycle after that part. The first register beat that a whole stream beat makes readable reaches the write-port register 4 edges after the response register of that stream beat's last line, and a beat that waits behind q earlier beats of the same operation reaches it 4 + q edges after. While ``xw_hold`` is high no beat is read, and the beats wait in the banks. With a fixed cache latency the address generator's spacing keeps the hold and the reads apart. A beat with no active element is not written, and ``xw_be`` enables only the bytes of active elements. In the cycle after the last line the staged group n is written. That write never meets a bank write of the next load, because the first line of an operation, whole or part, writes no group.
 
-The unit must keep one condition: a beat of the next segment load completes only when every beat of the previous one has been read. This is the spacing rule of the interface, which the address generator keeps for a fixed cache latency, and the transposer relies on it for the kept partial chunks and for the reuse of a half. A cache whose latency varies can bunch two segment loads closer than that, and a hold of the reads (``xw_hold``) can delay the reads of the previous one, so this condition is not guaranteed for every cache timing.
+When the base is not line-aligned, every line but the last closes one stream beat and starts the next, and ``vlsu_load`` sends the start as a part. A register beat therefore waits only for the line that holds its own last byte, whatever the gaps between the responses. Counted from that line's response register, it reaches the write-port register after 4 edges when the line closes the stream beat, and after 5 edges when the beat ends in a part, which leaves one cycle after its line or, for line 0, is tested one cycle late. 5 edges is within the ``LOAD_LATENCY`` bound of 6. Beats of a load read before its last line closes the stream can end the reads before ``seg_last``, and the queue's count of segment loads covers the transposer until then.
+
+Limits with a bursty cache
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interface lets the cache return responses in bursts, and it makes the unit return each credit within 2 cycles, so the unit cannot hold responses back to keep the spacing that its requests had. Two faults remain possible. Neither occurs with a fixed cache latency.
+
+Write order. ``vlsu_wb`` gives the write port to ``lw_*``, and while ``xw_hold`` is high the transposer reads nothing. If the cache returns the responses of a younger unit-stride, strided or indexed load early enough that one of its beats is written while a beat of an older segment load to the same register and beat still waits in the transposer, the segment beat is written after it and replaces the younger load's bytes. This needs the cache to answer the younger load's first requests sooner, relative to the segment load's last ones, than the spacing that the address generator put between them, which is at most 14 cycles.
+
+Halves and kept chunks. The transposer needs every beat of a segment load to be read before any beat of the next segment load is complete, which is the spacing rule of the address generator. A cache that returns the next load's lines sooner than its requests were spaced, or a run of ``xw_hold`` that delays the reads, can break it in two ways. If the last line of the next load arrives while the previous load is still read, the next load's kept partial chunks are not stored, because the kept register still serves the previous load, and its last beats read stale chunks. If a third segment load starts while the first is still read, it writes into the half that is being read. An assertion flags the second case in simulation.
 
 Segment store
--------------
+^^^^^^^^^^^^^
 
 ``xs_op_valid`` takes the next half for the store. Its source beats follow at least one cycle later, field 0 beats 0 to 3 first, one per cycle. Each beat writes its eight chunks at once, lane l to ``bank(j)``, row ``j / 8``. Groups below ``nf * (b + 1)`` are complete once beat b of the last field is written, and from then on groups are read in order, one per cycle, each read rotated back into chunk order. Row k of the store is formed from groups k-1, k and k+1 and registered on ``xs_row_data``. A low ``xs_row_ready`` holds the group reads. The last row may be partial, and its bytes beyond the store are undefined.
 
 A half is free again when all beats of its store are written and its last group has been read, because the row registers hold what is left. ``xp_store_full`` is high while both halves are taken, and the queue must not accept a segment store while it is high. With back-to-back stores of one field count the transposer gives one row per cycle.
 
 Busy outputs
-------------
+^^^^^^^^^^^^
 
 ``xp_load_busy`` is high from the edge that registers the first beat of a segment load until its last register beat has left for the write port. The queue covers the cycles from dispatch to the first beat itself. ``xp_store_busy`` is high from ``xs_op_valid`` until the last row has been taken.
 
 Clock gating
-------------
+^^^^^^^^^^^^
 
-The large register groups sit behind ``vlsu_clock_gate``: the previous line, the staged group and the next step's chunk offsets (clocked with each stream beat), the kept partial chunks, the written group, the two store groups and the store row. Each gate is enabled by its load condition or by reset, and ``scan_en`` drives its test enable.
+The large register groups sit behind ``vlsu_clock_gate``: the previous line and the next step's chunk offsets (clocked with each whole stream beat), the staged group (clocked with every stream beat and part), the kept partial chunks, the written group, the two store groups and the store row. Each gate is enabled by its load condition or by reset, and ``scan_en`` drives its test enable.
 
 Sizes
------
+^^^^^
 
 The chunk former and the row former of the store direction are byte selectors over a 128-byte and a 192-byte window. Each output byte has one input for every window byte that any field count, width and group phase can place there, selected by comparing the chunk's offset with the input's position. They come to about 29,000 selector inputs, which makes the transposer about 50,000 cells. A cheaper exact structure is a whole-element rotation of the window to a record boundary followed by one fixed wiring per field count and width, which de-interleaves the fields. The rotation is a 7-level log shifter, and after it the group phase no longer moves the bytes, so each output byte selects only among the wirings of the field counts and widths, against about 110 inputs today. That structure has not been built, because the group staging and the bank rotation would have to be derived again for it.
 
