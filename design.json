@@ -62,6 +62,7 @@
       "+test=kinds",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=54",
       "+test=order",
       "+test=segment",
       "+test=reset_core",
