@@ -15,6 +15,11 @@ Kit-update trial                    as the run above             placement      
 Placement at LANES = 2              c76fe92 RTL, 893291a flow    placement and   +101;        0       n/a     0 edges;           n/a    28,787 um2 of cells
                                                                  trial route     -233 routed                  36% of die over                 and macros, 53%
                                                                                                               detailed capacity
+Placement at LANES = 2, second run  af1fa2f RTL, e5acf3a clone   placement and   +103;        0       n/a     6 edges;           n/a    28,700 um2 of cells
+                                    by the CI command            trial route     -179 routed                  32% of die over                 and macros, 53%
+                                                                                                              detailed capacity
+Kit-update trial, second run        as the run above             placement       clk -54,     0       n/a     n/a                n/a    n/a
+                                                                                 +50 left
 ==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
 
 The power grid was sized on the first placement (record: Power grid sizing and first drop estimate).

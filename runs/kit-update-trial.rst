@@ -8,7 +8,7 @@ Both parts of the update are built from the installed kit by the scripts in ``ec
 Result on the placement at LANES = 2
 ------------------------------------
 
-The trial was run on the placement of the run Placement at LANES = 2 (RTL c76fe92, flow 893291a), in which synthesis, repair and the scan swap use the kit as installed. Every banned instance was swapped and legalized, and none is left::
+The trial was run on both placements of the run Placement at LANES = 2, in which synthesis, repair and the scan swap use the kit as installed. Every banned instance was swapped and legalized, and none is left. On the c76fe92 placement::
 
     SDFHx1_ASAP7_75t_R            27348 -> SDFHx2_ASAP7_75t_R
     SDFHx1_ASAP7_75t_L              384 -> SDFHx2_ASAP7_75t_L
@@ -18,27 +18,29 @@ The trial was run on the placement of the run Placement at LANES = 2 (RTL c76fe9
     ...
     banned instances left: 0
 
-The flip-flops take the x2 scan cell of the same flavour, and the gates the xp5 cell of the same function, which is the only legal one. 27,766 flip-flops and 441 gates were swapped.
+The flip-flops take the x2 scan cell of the same flavour, and the gates the xp5 cell of the same function, which is the only legal one. 27,766 flip-flops and 441 gates were swapped there, and 28,287 instances in all on the af1fa2f placement.
 
-==============  ==========  =========  =======
-path group      WNS before  WNS after  change
-==============  ==========  =========  =======
-issue           119.3       120.7      +1.4
-register_file   189.4       172.7      -16.7
-cache           137.3       127.7      -9.6
-ahb             797.0       786.1      -10.9
-scan            344.3       324.4      -19.8
-macros          110.2       67.6       -42.6
-clk             100.8       44.4       -56.4
-hclk            1687.1      1676.2     -10.9
-==============  ==========  =========  =======
+==============  ==========  =========  =======  ==========  =========  =======
+run             c76fe92                         af1fa2f (e5acf3a)
+--------------  ------------------------------  ------------------------------
+path group      WNS before  WNS after  change   WNS before  WNS after  change
+==============  ==========  =========  =======  ==========  =========  =======
+issue           119.3       120.7      +1.4     103.2       101.5      -1.7
+register_file   189.4       172.7      -16.7    221.4       207.2      -14.1
+cache           137.3       127.7      -9.6     136.4       125.8      -10.6
+ahb             797.0       786.1      -10.9    739.8       729.6      -10.2
+scan            344.3       324.4      -19.8    324.3       323.3      -1.0
+macros          110.2       67.6       -42.6    106.4       59.0       -47.3
+clk             100.8       44.4       -56.4    104.7       50.5       -54.1
+hclk            1687.1      1676.2     -10.9    1797.0      1783.2     -13.8
+==============  ==========  =========  =======  ==========  =========  =======
 
 Slack is in ps at SS with the 5% derates, on placement wire estimates with ideal clocks. The total negative slack stays 0 in every group. The groups are those of the trial script: paths from and to each port group, paths into and out of the macros, and the remaining register-to-register paths of each clock.
 
 Consequence
 -----------
 
-The update costs the core clock's register paths 56 ps and the macro paths 43 ps. The trial applies the swap and the raised capacitance together, so it does not split the cost between them. The earlier trial below measured the capacitance alone at up to 24 ps. The placed design keeps more than that in every group, so the trial closes at placement. Setup repair keeps 30 ps in hand today (``setup_margin`` in the flow settings), less than the 56 ps that the clk group needs. The routing stages must keep at least the change of each group above until the trial is run again on the routed database with extraction.
+The update costs the core clock's register paths 54 to 56 ps and the macro paths 43 to 47 ps. The trial applies the swap and the raised capacitance together, so it does not split the cost between them. The earlier trial below measured the capacitance alone at up to 24 ps. The placed design keeps more than that in every group, so the trial closes at placement. Setup repair keeps 30 ps in hand today (``setup_margin`` in the flow settings), less than the 56 ps that the clk group needs, so the margin must rise to about 60 ps before the routing stages. The routing stages must keep at least the change of each group above until the trial is run again on the routed database with extraction.
 
 Earlier trial
 -------------

@@ -1,29 +1,30 @@
 Placement at LANES = 2
 ======================
 
-The RTL of commit c76fe92 (first source request at the transfer edge, reset copies for the port gates, load beats first at the write port) was synthesized at LANES = 2 and taken through the floorplan, grid and placement stages with the flow of commit 893291a, eight threads for synthesis and four for layout. It is the run that the figures of the README come from.
+The RTL was synthesized at LANES = 2 and taken through the floorplan, grid and placement stages twice: first with the RTL of commit c76fe92 (first source request at the transfer edge, reset copies for the port gates, load beats first at the write port) and the flow of commit 893291a, then with the RTL of commit af1fa2f (segment chunks completed at line boundaries) from a fresh clone of commit e5acf3a by the CI command, eight threads throughout. The second run gives the figures of the README.
 
 Results
 -------
 
-===========================================  ====================  ====================
-figure                                        first placement       this run
-===========================================  ====================  ====================
-LANES                                         4                     2
-synthesized cells (macros aside)              135,768               126,713
-placed cells, taps aside                      161,963               156,137
-tap and end cells                             6,476                 6,381
-registers                                     27,108                27,812
-buffers                                       11,836                13,327
-outline (um)                                  336.96 x 168.48       332.64 x 166.32
-starting utilization                          50.0%                 50.1%
-cells and macros over the core after repair   53%                   53%
-SLVT share of placed cells                    10.5%                 12.3%
-worst setup slack at SS, placement wires      +52 ps                +101 ps
-total negative slack                          0                     0
-worst setup slack on trial global route       -742 ps               -233 ps
-gcell edges short of tracks, final            0                     0
-===========================================  ====================  ====================
+===========================================  ====================  ====================  ====================
+figure                                        first placement       c76fe92               af1fa2f (e5acf3a)
+===========================================  ====================  ====================  ====================
+LANES                                         4                     2                     2
+synthesized cells (macros aside)              135,768               126,713               126,171
+placed cells, taps aside                      161,963               156,137               155,493
+tap and end cells                             6,476                 6,381                 6,381
+registers                                     27,108                27,812                27,835
+buffers                                       11,836                13,327                13,207
+outline (um)                                  336.96 x 168.48       332.64 x 166.32       332.64 x 166.32
+starting utilization                          50.0%                 50.1%                 50.1%
+cells and macros over the core after repair   53%                   53%                   53%
+SLVT share of placed cells                    10.5%                 12.3%                 13.9%
+worst setup slack at SS, placement wires      +52 ps                +101 ps               +103 ps
+total negative slack                          0                     0                     0
+worst setup slack on trial global route       -742 ps               -233 ps               -179 ps
+gcell edges short of tracks, final            0                     0                     6
+equivalence with the RTL                      proved, 152 s         not run               proved, 82 s
+===========================================  ====================  ====================  ====================
 
 Setup repair keeps 30 ps in hand for the kit update. The floorplan and scan check (``make check-floorplan``) passes every rule, and the early sign-off run passes lock, placement taps, exceptions, constrained and sdc in both modes::
 
@@ -35,22 +36,29 @@ Setup repair keeps 30 ps in hand for the kit update. The floorplan and scan chec
 Trial global route
 ------------------
 
-The trial route (``make route-trial``) ends with no gcell edge short of tracks, after 14 edges overflowed during its iterations. The router warns that 36% of the die asks for more than detailed routing can fill, up to 147% near (81, 25) um, in the channel between the west pair of store data macros. On the routed wires, before any repair on them, the worst paths are in the drain:
+On the c76fe92 placement the trial route (``make route-trial``) ended with no gcell edge short of tracks, after 14 edges overflowed during its iterations. On the af1fa2f placement 6 edges stay short at the end::
 
-====================  =========  ========
-from -> to            endpoints  worst ps
-====================  =========  ========
-u_drain -> u_drain    147        -232.9
-u_drain -> u_load     37         -196.5
-u_sdb -> u_drain      221        -179.2
-u_xpose -> u_xpose    7          -151.4
-u_lsq -> u_xpose      6          -96.9
-u_load -> u_xpose     120        -81.9
-u_xpose -> u_wb       10         -60.8
-u_agen -> u_agen      1          -2.9
-====================  =========  ========
+    [WARNING GRT-9012] 32% of the die asks for more than detailed routing can fill, up to 152% near (80.9, 25.1) um.
+    With 10475 tracks over 115% and 6 gcell edges short of free tracks (0.2 tracks a crowded gcell), most such dies close.
 
-The worst path spends 291 ps in an INVx1 that placement repair inserted to drive 40 fF of routed wire with a 626 ps slew::
+Both runs crowd the same spot, the pin channel between the west pair of store data macros, where the two macros' 1,042 signal pins face each other. Widening that channel, or a soft blockage that keeps logic out of its mouth, is the first change to try before detailed routing. On the routed wires, before any repair on them, the worst paths are in the drain:
+
+====================  =========  ========  =========  ========
+run                   c76fe92              af1fa2f
+--------------------  -------------------  -------------------
+from -> to            endpoints  worst ps  endpoints  worst ps
+====================  =========  ========  =========  ========
+u_drain -> u_drain    147        -232.9    32         -179.2
+u_sdb -> u_drain      221        -179.2    172        -174.8
+u_drain -> u_load     37         -196.5    32         -160.9
+u_lsq -> u_xpose      6          -96.9     5          -152.4
+u_xpose -> u_wb       10         -60.8     19         -109.3
+u_load -> u_xpose     120        -81.9     86         -84.8
+u_xpose -> u_xpose    7          -151.4    2          -4.1
+u_agen -> u_agen      1          -2.9      0          met
+====================  =========  ========  =========  ========
+
+In the c76fe92 run the worst path spends 291 ps in an INVx1 that placement repair inserted to drive 40 fF of routed wire with a 626 ps slew::
 
      2    9.3  122.7  134.9  134.9 v u_drain.p3_data[329]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
      1   39.6  625.9  291.4  426.3 ^ rebuffer43368/Y (INVx1_ASAP7_75t_R)
@@ -61,4 +69,4 @@ Such a driver is sized on placement wire estimates, which miss the detours of th
 Not checked
 -----------
 
-Hold, the clock tree, detailed routing, extraction and the full sign-off are later stages. The static drop was estimated on the placement before this one (``runs/power-grid.rst``), not on this one.
+Hold, the clock tree, detailed routing, extraction and the full sign-off are later stages. The static drop was estimated on the first placement (record: Power grid sizing and first drop estimate), not on these.
