@@ -106,7 +106,7 @@ Changes to the architecture made during the design were reviewed in the same way
      - ``test=reset_core`` (no handshake output high in reset); Synthesis trial over LANES; First placement (worst placed paths start in the address generator and at the issue port)
    * - Load beats take the write port first and the transposer holds its read. The request spacing allowed for F transposer reads after the last line of a segment load with F fields, but when its last register beat is short the F reads of the beat before it can still be pending, so a load beat and a transposer beat could reach the write-port register at one edge.
      - serious
-     - The address generator's read tail counts those reads (at most 14 cycles). The write port gives priority to ``lw_*``, because the load path cannot hold a beat, and ``xw_hold`` makes the transposer skip its read, so the two never meet. A cache that returns responses in bursts can still make a held segment beat be written after a younger load's beat of the same register (transposer description, section Limits with a bursty cache).
+     - The address generator's read tail counts those reads (at most 14 cycles). The write port gives priority to ``lw_*``, because the load path cannot hold a beat, and ``xw_hold`` makes the transposer skip its read, so the two never meet. So that a cache that returns responses in bursts cannot make a held segment beat be written after a younger load's beat of the same register, the address generator holds the first request of a load to a field register of a segment load until the transposer has read that load out (address generator description, section Registers of segment loads).
      - ``test=segment`` (every field count and width, write-port assertion); ``test=random`` (varying cache latency)
    * - Segment stream beats leave the load path at edge 2, and the start of the next stream beat goes ahead as a part. As first built, the chunk former took assembled stream beats at edge 3, so segment beats reached the write port at edge 5. With a base that is not line-aligned, a register beat that ends in the first of the two lines of its stream beat waited for the second line, and a gap in the responses delayed it beyond ``LOAD_LATENCY``.
      - serious

@@ -40,7 +40,7 @@ The transposer and the load path share the write port. Load beats have priority,
 
 Segment transposition. A chunk is 8 bytes of one field register, holding 8/w elements of one field from consecutive records (w is the element width in bytes). Completed chunks are written 8 per cycle into eight 64x64 banks. Each chunk's bank comes from a table indexed by field count, field and row modulo 8, chosen so that every 8 chunks written together and every 8 chunks of one register beat lie in 8 different banks. Such a table exists for every field count, because the write groups and the register beats form a regular bipartite graph of degree 8, which is 8-edge-colourable. The banks are split into two halves of 32 rows, each holding one segment operation, so the next operation fills one half while the last beats of the previous one are read from the other.
 
-A cache that returns responses in bursts can undo the request spacing, because the unit returns every credit within 2 cycles and cannot hold responses back. Two faults then remain possible. A beat of an older segment load that waits in the transposer can be written after a beat of a younger load to the same register and beat, which reverses the order that the interface manual gives for two loads writing one register. The next segment load can also complete its beats while the previous one is still read, and then read stale partial chunks or, for a third load, write into the half that is being read. Neither fault occurs with a fixed cache latency. Both are described in section Units, under vlsu_xpose, Limits with a bursty cache.
+A cache that returns responses in bursts can undo the request spacing, because the unit returns every credit within 2 cycles and cannot hold responses back. A beat of an older segment load could then wait in the transposer while a beat of a younger load to the same register reaches the write port. The address generator therefore holds the first request of a unit-stride, strided or indexed load while its register is a field register of a segment load that the transposer has not read out, which keeps the order that the interface manual gives for two loads writing one register. One fault remains possible: the next segment load can complete its beats while the previous one is still read, and then read stale partial chunks or, for a third load, write into the half that is being read. It does not occur with a fixed cache latency. It is described in section Units, under vlsu_xpose, Limits with a bursty cache.
 
 Memories
 --------

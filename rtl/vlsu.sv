@@ -141,6 +141,7 @@ module vlsu
   logic        xs_row_last;
   logic [6:0]  xs_row_addr;
   logic        xp_load_busy;
+  logic        xp_load_done;
   logic        xp_store_busy;
   logic        xp_store_full;
 
@@ -380,7 +381,8 @@ module vlsu
     .desc_lane_valid  (desc_lane_valid),
     .desc_lane_offset (desc_lane_offset),
     .desc_position    (desc_position),
-    .desc_free        (desc_free)
+    .desc_free        (desc_free),
+    .xp_load_done     (xp_load_done)
   );
 
   vlsu_load #(
@@ -467,6 +469,7 @@ module vlsu
     .xs_row_data   (xs_row_data),
     .xs_row_last   (xs_row_last),
     .xp_load_busy  (xp_load_busy),
+    .xp_load_done  (xp_load_done),
     .xp_store_busy (xp_store_busy),
     .xp_store_full (xp_store_full),
     .scan_en       (scan_en)

@@ -55,7 +55,9 @@ module vlsu_agen
   output logic [LANES-1:0]     desc_lane_valid,
   output logic [6*LANES-1:0]   desc_lane_offset,
   output logic [5:0]           desc_position,
-  input  logic                 desc_free
+  input  logic                 desc_free,
+
+  input  logic                 xp_load_done
 );
 
   localparam int DESC_DEPTH = 32;
@@ -847,12 +849,48 @@ module vlsu_agen
     end
   end
 
+  // registers of segment loads not yet read out of the transposer. A cache that bunches responses can
+  // hold a segment beat in the transposer past a younger load's beat to the same register, so the first
+  // request of a load to one of these registers waits until they are all read.
+  logic [31:0] seg_regs;
+  logic [5:0]  seg_count;
+  logic        seg_start_sent;
+  logic [31:0] seg_fields_mask;
+  logic        seg_reg_wait;
+
+  assign seg_start_sent = send && outgoing.op_first && outgoing.kind == KIND_SEGMENT;
+  assign seg_reg_wait = outgoing.kind != KIND_SEGMENT && seg_regs[outgoing.vd];
+
+  always_comb begin
+    for (int r = 0; r < 32; r++) begin
+      seg_fields_mask[r] = 6'(r) >= {1'b0, outgoing.vd} && 6'(r) <= {1'b0, outgoing.vd} + {3'd0, outgoing.nf};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      seg_count <= 6'd0;
+      seg_regs <= 32'd0;
+    end else begin
+      if (seg_start_sent && !xp_load_done) begin
+        seg_count <= seg_count + 6'd1;
+      end else if (!seg_start_sent && xp_load_done) begin
+        seg_count <= seg_count - 6'd1;
+      end
+      if (seg_start_sent) begin
+        seg_regs <= seg_regs | seg_fields_mask;
+      end else if (xp_load_done && seg_count == 6'd1) begin
+        seg_regs <= 32'd0;
+      end
+    end
+  end
+
   // spacing at the write port
 
   logic [3:0] gap_timer;
   logic       spacing_ok;
 
-  assign spacing_ok = !outgoing.op_first || gap_timer <= outgoing.gap;
+  assign spacing_ok = !outgoing.op_first || (gap_timer <= outgoing.gap && !seg_reg_wait);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

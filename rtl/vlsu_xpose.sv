@@ -37,6 +37,7 @@ module vlsu_xpose
   output logic         xs_row_last,
 
   output logic         xp_load_busy,
+  output logic         xp_load_done,
   output logic         xp_store_busy,
   output logic         xp_store_full,
 
@@ -1200,6 +1201,7 @@ module vlsu_xpose
   end
 
   assign xp_load_busy = |load_op_valid | flush_pending | xw_valid;
+  assign xp_load_done = read_fire & head_end;
   assign xp_store_busy = |store_op_valid | current_valid | middle_valid | xs_row_valid;
   assign xp_store_full = &store_op_valid;
 

@@ -40,6 +40,7 @@ Port                     Dir    Bits           Description
 ``fwd_free_slot``        in     2              that slot
 ``desc_*``               out    see below      descriptor of the request taken at this edge
 ``desc_free``            in     1              the load path has taken one descriptor out of its table
+``xp_load_done``         in     1              pulse: the transposer has read the last register beat of a segment load
 =======================  =====  =============  ==============================================================
 
 Structure
@@ -82,7 +83,8 @@ The head of the request queue is sent (``lreq_valid`` high) when all of these ho
 
 * its forward slot has been written, for a forwarded load;
 * an entry of the load path's descriptor table is free. An entry is taken when a request is sent and returned by ``desc_free``. ``lreq_id`` is the entry number, counting up through the table and wrapping;
-* for the first request of a load, the spacing below allows it.
+* for the first request of a load, the spacing below allows it;
+* for the first request of a unit-stride, strided or indexed load, its register vd is not a field register of a segment load that the transposer has not yet read out (see Registers of segment loads).
 
 ``lreq_valid``, ``fwd_valid`` and ``ld_ready`` are low while ``core_rst_n`` is low. ``ld_done`` is high for one cycle, one cycle after the last request of the load is taken.
 
@@ -104,6 +106,11 @@ segment                t                          ``t + 1 - g``
 =====================  =========================  =========================
 
 A stream of segment loads with the same field count and full vl has t = F - 1 and g = F - 1, so it never waits, and neither do loads that follow a load of another kind apart from a segment load whose first line completes a register beat.
+
+Registers of segment loads
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spacing keeps the write order only with a fixed cache latency. A cache that bunches responses can return a younger load's lines while beats of an older segment load still wait in the transposer, and the write port, which gives load beats priority, would then write the younger load's beat first. The address generator therefore counts segment loads from their first request until ``xp_load_done`` reports their last register beat read, and keeps the field registers of the counted loads, vd to ``vd + nf - 1``, in a 32-bit mask. The mask is cleared when the count returns to zero. The first request of a unit-stride, strided or indexed load waits while its vd is in the mask, so none of its beats can reach the write port before the older segment load's beats to that register. A load to other registers does not wait, and neither does a segment load, because the transposer reads segment loads in order.
 
 Descriptor
 ^^^^^^^^^^

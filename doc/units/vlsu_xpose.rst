@@ -38,6 +38,7 @@ Port               Dir    Bits    Description
 ``xs_row_data``    out    512     row k holds store bytes ``base + 64k`` on
 ``xs_row_last``    out    1       last row of the store
 ``xp_load_busy``   out    1       a segment load is in the transposer
+``xp_load_done``   out    1       pulse: the last register beat of a segment load is read
 ``xp_store_busy``  out    1       a segment store is in the transposer
 ``xp_store_full``  out    1       both halves hold segment stores
 ``scan_en``        in     1       test enable of the clock gates
@@ -84,9 +85,11 @@ When the base is not line-aligned, every line but the last closes one stream bea
 Limits with a bursty cache
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The interface lets the cache return responses in bursts, and it makes the unit return each credit within 2 cycles, so the unit cannot hold responses back to keep the spacing that its requests had. Two faults remain possible. Neither occurs with a fixed cache latency.
+The interface lets the cache return responses in bursts, and it makes the unit return each credit within 2 cycles, so the unit cannot hold responses back to keep the spacing that its requests had.
 
-Write order. ``vlsu_wb`` gives the write port to ``lw_*``, and while ``xw_hold`` is high the transposer reads nothing. If the cache returns the responses of a younger unit-stride, strided or indexed load early enough that one of its beats is written while a beat of an older segment load to the same register and beat still waits in the transposer, the segment beat is written after it and replaces the younger load's bytes. This needs the cache to answer the younger load's first requests sooner, relative to the segment load's last ones, than the spacing that the address generator put between them, which is at most 14 cycles.
+Write order. ``vlsu_wb`` gives the write port to ``lw_*``, and while ``xw_hold`` is high the transposer reads nothing. A burst can therefore bring a beat of a younger unit-stride, strided or indexed load to the write port while a beat of an older segment load to the same register still waits in the transposer. The address generator prevents this: such a load sends no request until ``xp_load_done`` has reported the last register beat of every older segment load that writes its register (``vlsu_agen``, Registers of segment loads). ``xp_load_done`` is high in the cycle in which that beat is read, one edge before it reaches the write-port register.
+
+The following limit remains. It does not arise with a fixed cache latency.
 
 Halves and kept chunks. The transposer needs every beat of a segment load to be read before any beat of the next segment load is complete, which is the spacing rule of the address generator. A cache that returns the next load's lines sooner than its requests were spaced, or a run of ``xw_hold`` that delays the reads, can break it in two ways. If the last line of the next load arrives while the previous load is still read, the next load's kept partial chunks are not stored, because the kept register still serves the previous load, and its last beats read stale chunks. If a third segment load starts while the first is still read, it writes into the half that is being read. An assertion flags the second case in simulation.
 
