@@ -63,6 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=54",
+      "+test=random +seed=233",
       "+test=order",
       "+test=segment",
       "+test=reset_core",
