@@ -20,6 +20,11 @@ Placement at LANES = 2, second run  af1fa2f RTL, e5acf3a clone   placement and  
                                                                                                               detailed capacity
 Kit-update trial, second run        as the run above             placement       clk -54,     0       n/a     n/a                n/a    n/a
                                                                                  +50 left
+Placement at LANES = 2, third run   b5c5f96 RTL, 6b5e815 clone   placement and   +83;         0       n/a     4 edges;           n/a    28,798 um2 of cells
+                                    by the CI command            trial route     -221 routed                  35% of die over                 and macros, 53%
+                                                                                                              detailed capacity
+Kit-update trial, third run         as the run above             placement       clk -50,     0       n/a     n/a                n/a    n/a
+                                                                                 +67 left
 ==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
 
 The power grid was sized on the first placement (record: Power grid sizing and first drop estimate).
