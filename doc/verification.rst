@@ -96,7 +96,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``+test=workload``      Sustained streams against a cache with a fixed latency of 4 cycles and immediate credits: unit-stride loads, unit-stride stores, 8-field segment loads, 8-field segment stores, and gathers with one element per line, each stream back to back; then a short random mix that exercises the rest of the datapath for power. Prints the throughput figures.
 ``+test=kinds``         Every kind and element width in both directions: full and short ``vl``, aligned and misaligned bases, strides equal to the element width and different from it (twice, width plus one, 64 bytes, 4,104 bytes), zero and negative strides, indexed accesses with exact and conservative ranges, segment accesses with 2, 5 and 8 fields. The stored areas are read back by unit-stride loads, and accesses that wrap at the top of the address space are included.
-``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1`` and ``+seed=2``.
+``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Seed 233 still fails and is listed in the pending file.
 ``+test=order``         One case for each row of the Order table of the interface manual, listed below.
 ``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
