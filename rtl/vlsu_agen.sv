@@ -851,15 +851,18 @@ module vlsu_agen
 
   // registers of segment loads not yet read out of the transposer. A cache that bunches responses can
   // hold a segment beat in the transposer past a younger load's beat to the same register, so the first
-  // request of a load to one of these registers waits until they are all read.
+  // request of a load to one of these registers waits until they are all read. The transposer has two
+  // halves, so the first request of a third segment load waits until the oldest one is read.
   logic [31:0] seg_regs;
   logic [5:0]  seg_count;
   logic        seg_start_sent;
   logic [31:0] seg_fields_mask;
   logic        seg_reg_wait;
+  logic        seg_half_wait;
 
   assign seg_start_sent = send && outgoing.op_first && outgoing.kind == KIND_SEGMENT;
   assign seg_reg_wait = outgoing.kind != KIND_SEGMENT && seg_regs[outgoing.vd];
+  assign seg_half_wait = outgoing.kind == KIND_SEGMENT && seg_count >= 6'd2;
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
@@ -890,7 +893,7 @@ module vlsu_agen
   logic [3:0] gap_timer;
   logic       spacing_ok;
 
-  assign spacing_ok = !outgoing.op_first || (gap_timer <= outgoing.gap && !seg_reg_wait);
+  assign spacing_ok = !outgoing.op_first || (gap_timer <= outgoing.gap && !seg_reg_wait && !seg_half_wait);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

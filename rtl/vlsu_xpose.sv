@@ -429,14 +429,14 @@ module vlsu_xpose
   assign tail_banked = formed[2];
   assign late_flags = rotate_flags(step_late, step_rot[0]);
 
-  // staged chunks of group n and the tail of group n+1
+  // staged chunks of group n and the tail of group n+1, one tail per half
   logic [511:0] staged;
-  logic [511:0] tail;
+  logic [1:0][511:0] tail;
   logic [511:0] written;
   logic         staged_valid;
   logic [5:0]   staged_tag;
-  logic         tail_valid;
-  logic [5:0]   tail_tag;
+  logic [1:0]   tail_valid;
+  logic [1:0][4:0] tail_tag;
   logic         written_valid;
   logic [5:0]   written_tag;
 
@@ -469,17 +469,16 @@ module vlsu_xpose
     end
   end
 
-  // A partial chunk of group n+1 can be complete at line n, so every step keeps group n+1 here.
-  // The step skips it while the previous load is still being read, whose last beats may need their own.
-  // The staged and written groups need no such guard, because a load's beats after its flush read them
-  // from the banks.
-  logic tail_clear;
-  logic tail_update;
+  // A partial chunk of group n+1 can be complete at line n, so every step keeps group n+1 in the tail
+  // of its half. The previous load, still read from the other half, keeps its own tail. The staged and
+  // written groups need no copy per half, because a load's beats after its flush read them from the banks.
+  logic [1:0] tail_clear;
+  logic [1:0] tail_update;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       staged_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      tail_valid <= 2'b00;
       written_valid <= 1'b0;
       flush_pending <= 1'b0;
       after_part <= 1'b0;
@@ -491,10 +490,12 @@ module vlsu_xpose
       if (load_wen) begin
         written_valid <= 1'b1;
       end
-      if (tail_update) begin
-        tail_valid <= 1'b1;
-      end else if (tail_clear) begin
-        tail_valid <= 1'b0;
+      for (int half = 0; half < 2; half++) begin
+        if (tail_update[half]) begin
+          tail_valid[half] <= 1'b1;
+        end else if (tail_clear[half]) begin
+          tail_valid[half] <= 1'b0;
+        end
       end
       flush_pending <= seg_valid & seg_last;
     end
@@ -517,15 +518,28 @@ module vlsu_xpose
     end
   end
 
-  logic tail_clk;
   logic written_clk;
 
-  vlsu_clock_gate u_tail_gate (
-    .clk     (clk),
-    .enable  (tail_update | ~core_rst_n),
-    .test_en (scan_en),
-    .gclk    (tail_clk)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_tail
+    logic         tail_clk;
+    logic [511:0] kept;
+    logic [4:0]   kept_tag;
+
+    vlsu_clock_gate u_tail_gate (
+      .clk     (clk),
+      .enable  (tail_update[half] | ~core_rst_n),
+      .test_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      kept <= tail_banked;
+      kept_tag <= step_line + 5'd1;
+    end
+
+    assign tail[half] = kept;
+    assign tail_tag[half] = kept_tag;
+  end
 
   vlsu_clock_gate u_written_gate (
     .clk     (clk),
@@ -533,11 +547,6 @@ module vlsu_xpose
     .test_en (scan_en),
     .gclk    (written_clk)
   );
-
-  always_ff @(posedge tail_clk) begin
-    tail <= tail_banked;
-    tail_tag <= {step_half, step_line + 5'd1};
-  end
 
   always_ff @(posedge written_clk) begin
     written <= load_wdata;
@@ -695,8 +704,12 @@ module vlsu_xpose
     end
   end
 
-  assign tail_clear = read_fire & head_end & (tail_tag[5] == read_half);
-  assign tail_update = seg_valid & (step_half == read_half);
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      tail_clear[half] = read_fire & head_end & (read_half == 1'(half));
+      tail_update[half] = seg_valid & (step_half == 1'(half));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -753,20 +766,20 @@ module vlsu_xpose
     end
   end
 
-  // source of each bank's chunk after this edge: bank, written group, staged group or tail
+  // source of each bank's chunk after this edge: bank, written group, staged group or a tail
   logic [5:0] written_tag_next;
   logic [5:0] staged_tag_next;
-  logic [5:0] tail_tag_next;
+  logic [4:0] tail_tag_next;
   logic       written_valid_next;
   logic       staged_valid_next;
   logic       tail_valid_next;
 
   assign written_tag_next = load_wen ? load_waddr : written_tag;
   assign staged_tag_next = seg_valid ? {step_half, step_line} : staged_tag;
-  assign tail_tag_next = tail_update ? {step_half, step_line + 5'd1} : tail_tag;
+  assign tail_tag_next = tail_update[read_half] ? step_line + 5'd1 : tail_tag[read_half];
   assign written_valid_next = load_wen | written_valid;
   assign staged_valid_next = seg_valid | staged_valid;
-  assign tail_valid_next = tail_update | tail_valid;
+  assign tail_valid_next = tail_update[read_half] | tail_valid[read_half];
 
   logic [7:0][4:0] read_group;
   logic [7:0][7:0] read_lane_of_bank;
@@ -783,22 +796,22 @@ module vlsu_xpose
     end
   end
 
-  logic [7:0][3:0] source_next;
+  logic [7:0][4:0] source_next;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      source_next[bank] = 4'b0001;
+      source_next[bank] = 5'b00001;
       if (written_valid_next && written_tag_next == {read_half, read_group[bank]}) begin
-        source_next[bank] = 4'b0010;
+        source_next[bank] = 5'b00010;
       end else if (staged_valid_next && staged_tag_next == {read_half, read_group[bank]}) begin
-        source_next[bank] = 4'b0100;
-      end else if (tail_valid_next && tail_tag_next == {read_half, read_group[bank]}) begin
-        source_next[bank] = 4'b1000;
+        source_next[bank] = 5'b00100;
+      end else if (tail_valid_next && tail_tag_next == read_group[bank]) begin
+        source_next[bank] = read_half ? 5'b10000 : 5'b01000;
       end
     end
   end
 
-  logic [7:0][3:0] bank_source;
+  logic [7:0][4:0] bank_source;
   logic [7:0][7:0] lane_bank;
 
   always_ff @(posedge clk) begin
@@ -829,7 +842,8 @@ module vlsu_xpose
       bank_chunk[bank] = ({64{bank_source[bank][0]}} & bank_rdata[bank])
                        | ({64{bank_source[bank][1]}} & written[64 * bank +: 64])
                        | ({64{bank_source[bank][2]}} & staged[64 * bank +: 64])
-                       | ({64{bank_source[bank][3]}} & tail[64 * bank +: 64]);
+                       | ({64{bank_source[bank][3]}} & tail[0][64 * bank +: 64])
+                       | ({64{bank_source[bank][4]}} & tail[1][64 * bank +: 64]);
     end
     for (int lane = 0; lane < 8; lane++) begin
       xw_data[64 * lane +: 64] = 64'd0;

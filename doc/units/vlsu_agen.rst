@@ -84,7 +84,8 @@ The head of the request queue is sent (``lreq_valid`` high) when all of these ho
 * its forward slot has been written, for a forwarded load;
 * an entry of the load path's descriptor table is free. An entry is taken when a request is sent and returned by ``desc_free``. ``lreq_id`` is the entry number, counting up through the table and wrapping;
 * for the first request of a load, the spacing below allows it;
-* for the first request of a unit-stride, strided or indexed load, its register vd is not a field register of a segment load that the transposer has not yet read out (see Registers of segment loads).
+* for the first request of a unit-stride, strided or indexed load, its register vd is not a field register of a segment load that the transposer has not yet read out (see Registers of segment loads);
+* for the first request of a segment load, fewer than two segment loads are counted (see Registers of segment loads).
 
 ``lreq_valid``, ``fwd_valid`` and ``ld_ready`` are low while ``core_rst_n`` is low. ``ld_done`` is high for one cycle, one cycle after the last request of the load is taken.
 
@@ -110,7 +111,7 @@ A stream of segment loads with the same field count and full vl has t = F - 1 an
 Registers of segment loads
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The spacing keeps the write order only with a fixed cache latency. A cache that bunches responses can return a younger load's lines while beats of an older segment load still wait in the transposer, and the write port, which gives load beats priority, would then write the younger load's beat first. The address generator therefore counts segment loads from their first request until ``xp_load_done`` reports their last register beat read, and keeps the field registers of the counted loads, vd to ``vd + nf - 1``, in a 32-bit mask. The mask is cleared when the count returns to zero. The first request of a unit-stride, strided or indexed load waits while its vd is in the mask, so none of its beats can reach the write port before the older segment load's beats to that register. A load to other registers does not wait, and neither does a segment load, because the transposer reads segment loads in order.
+The spacing keeps the write order only with a fixed cache latency. A cache that bunches responses can return a younger load's lines while beats of an older segment load still wait in the transposer, and the write port, which gives load beats priority, would then write the younger load's beat first. The address generator therefore counts segment loads from their first request until ``xp_load_done`` reports their last register beat read, and keeps the field registers of the counted loads, vd to ``vd + nf - 1``, in a 32-bit mask. The mask is cleared when the count returns to zero. The first request of a unit-stride, strided or indexed load waits while its vd is in the mask, so none of its beats can reach the write port before the older segment load's beats to that register. A load to other registers does not wait, and a segment load does not wait for its registers, because the transposer reads segment loads in order. The transposer holds two segment loads, one in each half, and a third one writes into the half of the first. The first request of a segment load therefore waits while two segment loads are counted, so its lines cannot reach the transposer before the oldest load's last register beat is read.
 
 Descriptor
 ^^^^^^^^^^

@@ -71,8 +71,8 @@ Edge     Step
 =======  ======================================================================================
 2        line n registered by the load path (``seg_*``)
 2 to 3   chunk forming from line n and line n-1: the chunks of group n-1 that line n completes, the complete chunks of group n, and partial chunks of group n+1 that hold the last active records
-3        group n-1 (chunks formed now, and chunks staged by line n-1) written to row n-1 of the eight banks. The complete chunks of group n are staged and the partial chunks of group n+1 are kept. The first register beat that line n completes reads the banks
-3 to 4   each bank's word is taken from the bank, the group written at edge 3, the staged group or the kept partial chunks. The bank-select multiplexer places each bank's word in its lane
+3        group n-1 (chunks formed now, and chunks staged by line n-1) written to row n-1 of the eight banks. The complete chunks of group n are staged and the partial chunks of group n+1 are kept for the half of the load. The first register beat that line n completes reads the banks
+3 to 4   each bank's word is taken from the bank, the group written at edge 3, the staged group or the kept partial chunks of the half being read. The bank-select multiplexer places each bank's word in its lane
 4        write-port register in ``vlsu_wb``
 =======  ======================================================================================
 
@@ -89,9 +89,7 @@ The interface lets the cache return responses in bursts, and it makes the unit r
 
 Write order. ``vlsu_wb`` gives the write port to ``lw_*``, and while ``xw_hold`` is high the transposer reads nothing. A burst can therefore bring a beat of a younger unit-stride, strided or indexed load to the write port while a beat of an older segment load to the same register still waits in the transposer. The address generator prevents this: such a load sends no request until ``xp_load_done`` has reported the last register beat of every older segment load that writes its register (``vlsu_agen``, Registers of segment loads). ``xp_load_done`` is high in the cycle in which that beat is read, one edge before it reaches the write-port register.
 
-The following limit remains. It does not arise with a fixed cache latency.
-
-Halves and kept chunks. The transposer needs every beat of a segment load to be read before any beat of the next segment load is complete, which is the spacing rule of the address generator. A cache that returns the next load's lines sooner than its requests were spaced, or a run of ``xw_hold`` that delays the reads, can break it in two ways. If the last line of the next load arrives while the previous load is still read, the next load's kept partial chunks are not stored, because the kept register still serves the previous load, and its last beats read stale chunks. If a third segment load starts while the first is still read, it writes into the half that is being read. An assertion flags the second case in simulation.
+Halves and kept chunks. Each half has its own kept partial chunks, and every step of a load keeps its chunks in the register of the load's half. A cache that returns the next load's lines sooner than its requests were spaced, or a run of ``xw_hold`` that delays the reads, can bring every line of the next load, its last line included, while the previous load is still read. The previous load's beats then read their own kept chunks, and the next load's beats find theirs once its half is read. A third segment load writes into the half of the first. The address generator sends no request of a third segment load until ``xp_load_done`` has reported the last register beat of the first (``vlsu_agen``, Registers of segment loads), so its lines cannot reach a half that is still read, whatever the cache's bursts. An assertion checks this in simulation.
 
 Segment store
 ^^^^^^^^^^^^^
@@ -108,7 +106,7 @@ Busy outputs
 Clock gating
 ^^^^^^^^^^^^
 
-The large register groups sit behind ``vlsu_clock_gate``: the previous line and the next step's chunk offsets (clocked with each whole stream beat), the staged group (clocked with every stream beat and part), the kept partial chunks, the written group, the two store groups and the store row. Each gate is enabled by its load condition or by reset, and ``scan_en`` drives its test enable.
+The large register groups sit behind ``vlsu_clock_gate``: the previous line and the next step's chunk offsets (clocked with each whole stream beat), the staged group (clocked with every stream beat and part), the kept partial chunks of each half (clocked with every stream beat and part of a load in that half), the written group, the two store groups and the store row. Each gate is enabled by its load condition or by reset, and ``scan_en`` drives its test enable.
 
 Sizes
 ^^^^^
@@ -120,6 +118,7 @@ Item                                   Bits
 =====================================  ===========
 banks                                  8 x 64 x 64
 previous line                          512
-staged, written and kept chunks        3 x 512
+staged and written chunks              2 x 512
+kept chunks, one set per half          2 x 512
 store rows (two groups and the row)    3 x 512
 =====================================  ===========
