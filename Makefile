@@ -119,10 +119,10 @@ BENCH_FILES = $(shell python3 scripts/bench.py design.json files $(sort $(wildca
 bench: design.json
 	$(simulate)
 
-# the continuous-integration run: function checks, the flow through placement, equivalence,
+# the continuous-integration run: function checks with mutants, the flow through placement, equivalence,
 # the floorplan and scan targets, the four-state reset run and the early sign-off
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) equiv check-floorplan test-check-floorplan xcheck
 	$(MAKE) early
