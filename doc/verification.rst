@@ -96,7 +96,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``+test=workload``      Sustained streams against a cache with a fixed latency of 4 cycles and immediate credits: unit-stride loads, unit-stride stores, 8-field segment loads, 8-field segment stores, and gathers with one element per line, each stream back to back; then a short random mix that exercises the rest of the datapath for power. Prints the throughput figures.
 ``+test=kinds``         Every kind and element width in both directions: full and short ``vl``, aligned and misaligned bases, strides equal to the element width and different from it (twice, width plus one, 64 bytes, 4,104 bytes), zero and negative strides, indexed accesses with exact and conservative ranges, segment accesses with 2, 5 and 8 fields. The stored areas are read back by unit-stride loads, and accesses that wrap at the top of the address space are included.
-``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Seed 233 still fails and is listed in the pending file.
+``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Both pass since the transposer keeps partial chunks for each half and the address generator holds loads off the registers of segment loads in flight. The same sweep still fails seed 269, because the bench's end-of-run drain wait is shorter than a stride-0 store of 24 lines needs, so the bench judges the memory before the last line arrives. That run is not in the list.
 ``+test=order``         One case for each row of the Order table of the interface manual, listed below.
 ``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
@@ -177,4 +177,23 @@ Running
 ``make bench`` runs every line of plusargs in the simulator named in ``tools/``. The sign-off bench check builds the same files in Verilator and runs each line with ``+period_ns`` added.
 
 Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator.
+
+Mutants
+-------
+
+The sign-off mutant check drew 30 mutants over all modules and 20 more in control logic, and the runs caught 26 and 17 of them (bars 26 and 14), on commit d8c096d. These survive and need better tests:
+
+=====  ================================================================================================
+Draw   Mutant
+=====  ================================================================================================
+15     ``vlsu_xpose``: bit 0 of the constant in ``start + 11`` inverted, in the logic of ``xw_be``
+17     ``vlsu_agen``: bit 1 of a constant inverted in the range check of ``seg_fields_mask``
+22     ``vlsu_agen``: bit 3 of a constant inverted in ``b >= current_offset``, in the logic of ``line_mask``
+26     ``vlsu_xpose``: bit 323 of the kept chunks of half 1 inverted
+94     ``vlsu_lsq``: ``overlap[15]`` stuck at 0 in the logic of ``forward_now``
+101    ``vlsu_sdb``: the transposer-bank term stuck at 1 in the logic of ``bw_direct``
+108    ``vlsu_lsq``: the overlap pair term stuck at 1 in the logic of ``forward_now``
+=====  ================================================================================================
+
+Coverage has not been measured yet.
 
