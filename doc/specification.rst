@@ -159,7 +159,7 @@ Kit update
 
 After the first full sign-off the PDK release bans the x1-drive variants of every scan flip-flop and of every three- and four-input AOI and OAI gate in all threshold voltages, and raises wire capacitance per unit length by 12% on M1 to M4 and 6% on M5 to M7. Both are built from the installed PDK by script and applied as an ECO to the signed-off database, with the outline, pins, macros and power grid frozen. The PDK has no larger AOI21, AOI22, AOI211, OAI21 or OAI22 than x1, so the legal replacements are the weaker xp5 and xp33 cells or a restructured gate. The update is therefore tried on the first placed database, and the design keeps at least the setup slack that the trial costs each path group.
 
-The flow before the update uses the PDK as installed, so the placed database holds the cells that the update bans. On the placement of commit e5acf3a the trial swaps 28,287 instances (almost all of them x1 scan flip-flops, which take the x2 cell) and leaves none banned. The clk path group loses 54 ps and keeps +50 ps, the macro paths lose 47 ps and keep +59 ps, and every other group loses less (Kit-update trial on the placed database). Setup repair must therefore keep at least 60 ps in hand through the routing stages, twice the 30 ps that it keeps at placement.
+The flow before the update uses the PDK as installed, so the placed database holds the cells that the update bans. On the placement of commit e5acf3a the trial swaps 28,287 instances (almost all of them x1 scan flip-flops, which take the x2 cell) and leaves none banned. The clk path group loses 54 ps and keeps +50 ps, the macro paths lose 47 ps and keep +59 ps, and every other group loses less (Kit-update trial on the placed database). On the placement of commit d8c096d the clk group loses 66 ps and keeps +38 ps. Setup repair must therefore keep about 70 ps in hand through the routing stages, more than twice the 30 ps that it keeps at placement.
 
 Units
 -----

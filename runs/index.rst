@@ -25,6 +25,11 @@ Placement at LANES = 2, third run   b5c5f96 RTL, 6b5e815 clone   placement and  
                                                                                                               detailed capacity
 Kit-update trial, third run         as the run above             placement       clk -50,     0       n/a     n/a                n/a    n/a
                                                                                  +67 left
+Placement at LANES = 2, fourth run  72cbf50 RTL, d8c096d clone   placement and   +104;        0       n/a     3 edges;           n/a    28,929 um2 of cells
+                                    by the CI command            trial route     -324 routed                  32% of die over                 and macros, 53%
+                                                                                                              detailed capacity
+Kit-update trial, fourth run        as the run above             placement       clk -66,     0       n/a     n/a                n/a    n/a
+                                                                                 +38 left
 ==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
 
 The power grid was sized on the first placement (record: Power grid sizing and first drop estimate).

@@ -18,29 +18,29 @@ The trial was run on both placements of the run Placement at LANES = 2, in which
     ...
     banned instances left: 0
 
-The flip-flops take the x2 scan cell of the same flavour, and the gates the xp5 cell of the same function, which is the only legal one. 27,766 flip-flops and 441 gates were swapped there, 28,287 instances in all on the af1fa2f placement and 28,380 on the b5c5f96 placement.
+The flip-flops take the x2 scan cell of the same flavour, and the gates the xp5 cell of the same function, which is the only legal one. 27,766 flip-flops and 441 gates were swapped there, 28,287 instances in all on the af1fa2f placement, 28,380 on the b5c5f96 placement and 28,927 on the 72cbf50 placement.
 
-==============  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======
-run             c76fe92                         af1fa2f (e5acf3a)               b5c5f96 (6b5e815)
---------------  ------------------------------  ------------------------------  ------------------------------
-path group      WNS before  WNS after  change   WNS before  WNS after  change   WNS before  WNS after  change
-==============  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======
-issue           119.3       120.7      +1.4     103.2       101.5      -1.7     82.7        74.0       -8.7
-register_file   189.4       172.7      -16.7    221.4       207.2      -14.1    174.3       165.8      -8.6
-cache           137.3       127.7      -9.6     136.4       125.8      -10.6    146.7       136.9      -9.8
-ahb             797.0       786.1      -10.9    739.8       729.6      -10.2    779.1       768.1      -11.1
-scan            344.3       324.4      -19.8    324.3       323.3      -1.0     342.7       339.7      -3.1
-macros          110.2       67.6       -42.6    106.4       59.0       -47.3    105.6       60.4       -45.2
-clk             100.8       44.4       -56.4    104.7       50.5       -54.1    117.0       67.2       -49.8
-hclk            1687.1      1676.2     -10.9    1797.0      1783.2     -13.8    1736.0      1720.0     -16.0
-==============  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======
+==============  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======
+run             c76fe92                         af1fa2f (e5acf3a)               b5c5f96 (6b5e815)               72cbf50 (d8c096d)
+--------------  ------------------------------  ------------------------------  ------------------------------  ------------------------------
+path group      WNS before  WNS after  change   WNS before  WNS after  change   WNS before  WNS after  change   WNS before  WNS after  change
+==============  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======
+issue           119.3       120.7      +1.4     103.2       101.5      -1.7     82.7        74.0       -8.7     107.9       106.9      -1.0
+register_file   189.4       172.7      -16.7    221.4       207.2      -14.1    174.3       165.8      -8.6     232.7       216.6      -16.1
+cache           137.3       127.7      -9.6     136.4       125.8      -10.6    146.7       136.9      -9.8     144.4       134.0      -10.4
+ahb             797.0       786.1      -10.9    739.8       729.6      -10.2    779.1       768.1      -11.1    767.4       757.5      -9.9
+scan            344.3       324.4      -19.8    324.3       323.3      -1.0     342.7       339.7      -3.1     310.7       310.4      -0.2
+macros          110.2       67.6       -42.6    106.4       59.0       -47.3    105.6       60.4       -45.2    105.7       66.9       -38.8
+clk             100.8       44.4       -56.4    104.7       50.5       -54.1    117.0       67.2       -49.8    103.6       37.6       -66.0
+hclk            1687.1      1676.2     -10.9    1797.0      1783.2     -13.8    1736.0      1720.0     -16.0    1782.9      1765.2     -17.6
+==============  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======  ==========  =========  =======
 
 Slack is in ps at SS with the 5% derates, on placement wire estimates with ideal clocks. The total negative slack stays 0 in every group. The groups are those of the trial script: paths from and to each port group, paths into and out of the macros, and the remaining register-to-register paths of each clock.
 
 Consequence
 -----------
 
-The update costs the core clock's register paths 50 to 56 ps and the macro paths 43 to 47 ps. The trial applies the swap and the raised capacitance together, so it does not split the cost between them. The earlier trial below measured the capacitance alone at up to 24 ps. The placed design keeps more than that in every group, so the trial closes at placement. Setup repair keeps 30 ps in hand today (``setup_margin`` in the flow settings), less than the 56 ps that the clk group needs, so the margin must rise to about 60 ps before the routing stages. The routing stages must keep at least the change of each group above until the trial is run again on the routed database with extraction.
+The update costs the core clock's register paths 50 to 66 ps and the macro paths 39 to 47 ps. The trial applies the swap and the raised capacitance together, so it does not split the cost between them. The earlier trial below measured the capacitance alone at up to 24 ps. The placed design keeps more than that in every group, so the trial closes at placement. Setup repair keeps 30 ps in hand today (``setup_margin`` in the flow settings), less than the 66 ps that the clk group needs on the latest placement, so the margin must rise to about 70 ps before the routing stages. The routing stages must keep at least the change of each group above until the trial is run again on the routed database with extraction.
 
 Earlier trial
 -------------
