@@ -132,3 +132,11 @@ Changes to the architecture made during the design were reviewed in the same way
      - moderate
      - The wider M6 straps and the halved M7 pitch bring the banks to 1.78%. Before the clock tree, rows of adjacent clock gates still read up to 5.59%, which must be analysed again after the clock tree.
      - Power grid sizing and first drop estimate; sign-off ``ir`` (limit 3% per rail)
+   * - A load waits while its register is a field register of a segment load in flight. Under the random cache timing of seed 54 a younger unit-stride load's lines returned before the older segment load's last beats were read, and because load beats take the write port first, its beat to v29 was written before the older segment beat.
+     - serious
+     - The address generator keeps the field registers of segment loads in flight in a mask until the transposer reports their last beat read, and holds the first request of a unit-stride, strided or indexed load whose register is in it. Loads to other registers do not wait.
+     - ``test=random +seed=54``
+   * - Partial chunks kept for each transposer half, and a third segment load held. Under the random cache timing of seed 233 a segment load completed while the previous one was still read, and its last partial chunks were dropped, because the one kept register served only the half being read.
+     - serious
+     - Each half keeps its own partial chunks (about 512 flip-flops), and the address generator holds the first request of a segment load while two are in flight, so a third cannot write into a half that is still read.
+     - ``test=random +seed=233``; a sweep over seeds 7 to 300 of ``test=random``
