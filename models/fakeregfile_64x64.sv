@@ -11,6 +11,8 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] memory [64];
+  logic [63:0] new_word;
+  logic [63:0] corrupted;
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -22,10 +24,24 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read of the row written at the same edge sees the old data
+  // The macro does not define a read of the row that is written at the same edge. The model returns a
+  // word unlike both the old and the new row, so that a design relying on either fails in two-state
+  // simulation as well.
+  always_comb begin
+    new_word = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    corrupted = ~new_word;
+    if (corrupted == memory[waddr_in]) begin
+      corrupted[0] = ~corrupted[0];
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= corrupted;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
     end
   end
 

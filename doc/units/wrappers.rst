@@ -16,7 +16,7 @@ Wrapper port    Macro pin                    Behaviour
 ``we``          ``we_in``                    active high, with ``ce``
 ``addr``        ``addr_in[5:0]``
 ``wdata``       ``wd_in[255:0]``
-``rdata``       ``rd_out[255:0]``            a read gives the row after the edge and holds it until the next read; a write leaves it unchanged
+``rdata``       ``rd_out[255:0]``            a read gives the row after the edge and holds it until the next access; after a write it is undefined
 ==============  ===========================  ============================================================
 
 ==============  ===========================  ============================================================
@@ -28,10 +28,10 @@ Wrapper port    Macro pin                    Behaviour
 ``wdata``       ``wdata_in[63:0]``           ``wmask_in[63:0]`` is all ones
 ``ren``         ``ren_in``                   active high
 ``raddr``       ``raddr_in[5:0]``
-``rdata``       ``rdata_out[63:0]``          a read gives the row after the edge and holds it until the next read; a read of the row written at the same edge returns the old data
+``rdata``       ``rdata_out[63:0]``          a read gives the row after the edge and holds it until the next read; a read of the row written at the same edge is undefined
 ==============  ===========================  ============================================================
 
-The PDK provides abstract and timing views of both macros but no simulation model. The behavioural models in ``models/`` carry the macros' own module and pin names and are read only by simulation. Synthesis takes the macros as black boxes from their timing views.
+The PDK provides abstract and timing views of both macros but no simulation model. The behavioural models in ``models/`` carry the macros' own module and pin names and are read only by simulation. Synthesis takes the macros as black boxes from their timing views. Where the behaviour above is undefined, the models return a word that differs from both the old and the new row (the inverse of the new row, with bit 0 flipped where that equals the old one), in two-state simulation as well as in four-state. A design that relied on either value would then fail in every simulator. The store data buffer takes read data only in the cycle after a read, and the transposer bypasses a read of the row it writes.
 
 Clock gate
 ^^^^^^^^^^
