@@ -12,7 +12,7 @@ Module                 Job
 ``vlsu``               top: ports, four reset synchronizers, the reset gates of the core handshake outputs, wiring
 ``vlsu_lsq``           issue register, range check with youngest-older select, 16-entry store queue, store data row allocation, source beat requests and routing, load dispatch, full stall
 ``vlsu_agen``          load line requests: unit-stride and segment lines, strided and indexed coalescing over ``LANES`` elements, two 4-beat index buffers, forward requests, request spacing, load descriptors
-``vlsu_load``          response port register and credits, 32-entry descriptor table, forward buffer and merge, load rotator, beat assembly, extraction lanes and element placement, segment stream beats and parts, wake
+``vlsu_load``          response buffer, response port register and credits, write-port schedule of segment loads, 32-entry descriptor table, forward buffer and merge, load rotator, beat assembly, extraction lanes and element placement, segment stream beats and parts, wake
 ``vlsu_xpose``         segment transposer: chunk former and its inverse, eight 64x64 banks in two halves, bank table, bank-select muxes, selection of written, staged and kept chunks
 ``vlsu_wb``            register-file write port: stage register for load beats, write-port register, priority of load beats over transposer beats
 ``vlsu_sdb``           store data buffer: four 64x256 macros as two row-interleaved banks of 512-bit rows, bank arbitration, skid register, read data registers
@@ -226,7 +226,7 @@ Signal                Bits    From   To     Meaning
 ``xw_hold``           1       wb     xpose  no transposer read in this cycle
 ====================  ======  =====  =====  ==============================================================
 
-The write port stages ``lw_*`` for one cycle and loads its write-port register at edge 5. A transposer beat goes straight into the write-port register. ``xw_hold`` is ``lw_valid`` itself, because a transposer read in that cycle would reach the write-port register at the same edge as the staged load beat. The load path cannot hold a beat, so load beats have priority and the transposer beat waits in its banks. An assertion checks that the two sources never meet at the register.
+The write port stages ``lw_*`` for one cycle and loads its write-port register at edge 5. A transposer beat goes straight into the write-port register. ``xw_hold`` is ``lw_valid`` itself, because a transposer read in that cycle would reach the write-port register at the same edge as the staged load beat. The load path cannot hold a beat, so load beats have priority and the transposer beat waits in its banks. An assertion checks that the two sources never meet at the register. The load path also takes ``xw_valid``, which counts the transposer's reads for its write-port schedule.
 
 Control and events
 ~~~~~~~~~~~~~~~~~~

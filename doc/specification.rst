@@ -17,7 +17,7 @@ Loads. A load is registered at the issue port and, in the next cycle, its byte r
 Responses
 ---------
 
-The cache returns load lines in request order with the request's id. Each response is registered together with its descriptor (edge 0) and passes a fixed pipeline with no stall. The pipeline itself is therefore the response buffer, and each response's credit is returned in the next cycle. The descriptor table holds 32 requests in flight, which covers a round trip of about 30 cycles at one line per cycle.
+The cache returns load lines in request order with the request's id. Each response is registered together with its descriptor (edge 0) and passes a fixed pipeline with no stall. Ahead of the response register, a response buffer holds ``RSP_CREDITS`` lines, as in the plan. A line passes it in the cycle in which it arrives and waits there only to keep the wake count of a segment load (see below). Each credit is returned in the cycle after its line is registered. The descriptor table holds 32 requests in flight, which covers a round trip of about 30 cycles at one line per cycle.
 
 =====  =================================  =================================  ======================================================
 Edge   Unit-stride                        Strided and indexed                Segment
@@ -40,7 +40,9 @@ The transposer and the load path share the write port. Load beats have priority,
 
 Segment transposition. A chunk is 8 bytes of one field register, holding 8/w elements of one field from consecutive records (w is the element width in bytes). Completed chunks are written 8 per cycle into eight 64x64 banks. Each chunk's bank comes from a table indexed by field count, field and row modulo 8, chosen so that every 8 chunks written together and every 8 chunks of one register beat lie in 8 different banks. Such a table exists for every field count, because the write groups and the register beats form a regular bipartite graph of degree 8, which is 8-edge-colourable. The banks are split into two halves of 32 rows, each holding one segment operation, so the next operation fills one half while the last beats of the previous one are read from the other.
 
-A cache that returns responses in bursts can undo the request spacing, because the unit returns every credit within 2 cycles and cannot hold responses back. A beat of an older segment load could then wait in the transposer while a beat of a younger load to the same register reaches the write port. The address generator therefore holds the first request of a unit-stride, strided or indexed load while its register is a field register of a segment load that the transposer has not read out, which keeps the order that the interface manual gives for two loads writing one register. One fault remains possible: the next segment load can complete its beats while the previous one is still read, and then read stale partial chunks or, for a third load, write into the half that is being read. It does not occur with a fixed cache latency. It is described in section Units, under vlsu_xpose, Limits with a bursty cache.
+A cache that returns responses in bursts can undo the request spacing. When the last line of a segment load misses and the lines of younger loads hit, they arrive right behind it, and their beats take the write port first while the segment beats wait in the transposer. The segment load's writes would then come later than its wake promised, and a dependent operation would read the old register. The first RTL had no response buffer and returned every credit in the next cycle, so it could not hold the younger lines back. The load path therefore keeps a schedule of the write slots that each segment load needs up to the edge that its wake promises (vlsu_load, Write-port schedule). It raises a segment load's wake only when its remaining beats fit, and it holds a line of a unit-stride, strided or indexed load in the response buffer while its beat would take one of those slots. A held line returns its credit late, so the cache stops after ``RSP_CREDITS`` lines. With a fixed cache latency no line is held and no wake is delayed, so the figures of the workload run are unchanged.
+
+A beat of an older segment load can also wait in the transposer while a beat of a younger load to the same register reaches the write port. The address generator therefore holds the first request of a unit-stride, strided or indexed load while its register is a field register of a segment load that the transposer has not read out, which keeps the order that the interface manual gives for two loads writing one register. The transposer keeps the partial chunks of each half apart, and a third segment load sends no request until the first has been read out, so a burst cannot make one segment load read or overwrite the chunks of another (vlsu_xpose, Limits with a bursty cache).
 
 Memories
 --------

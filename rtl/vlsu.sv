@@ -435,6 +435,7 @@ module vlsu
     .seg_ew           (seg_ew),
     .seg_vd           (seg_vd),
     .seg_vl           (seg_vl),
+    .xw_valid         (xw_valid),
     .issue_wake_valid (issue_wake_unit),
     .issue_wake_vd    (issue_wake_vd)
   );

@@ -55,6 +55,7 @@ module vlsu_load
   output logic [1:0]           seg_ew,
   output logic [4:0]           seg_vd,
   output logic [8:0]           seg_vl,
+  input  logic                 xw_valid,
 
   output logic                 issue_wake_valid,
   output logic [4:0]           issue_wake_vd
@@ -180,6 +181,79 @@ module vlsu_load
     assign forward_mask[i] = slot_mask;
   end
 
+  // response buffer
+
+  // A line waits here only while its load beat would take a write slot that a segment load needs to
+  // keep its wake count. Otherwise it passes to the response register in the cycle in which it arrives.
+  localparam int BUFFER_DEPTH = RSP_CREDITS;
+  localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);
+
+  logic [511:0] buffer_data [BUFFER_DEPTH];
+  logic [63:0]  buffer_mask [BUFFER_DEPTH];
+  logic [5:0]   buffer_id [BUFFER_DEPTH];
+  logic [POINTER_BITS-1:0] buffer_head;
+  logic [POINTER_BITS:0]   buffer_count;
+  logic [POINTER_BITS-1:0] buffer_tail;
+  logic         buffer_empty;
+  logic         line_offered;
+  logic         admit;
+  logic         push;
+  logic         pop;
+  descriptor_t  head_desc;
+  logic         head_takes_slot;
+  logic         slot_blocked;
+
+  assign head_desc = desc_table[read_slot];
+  assign head_takes_slot = head_desc.kind != KIND_SEGMENT && head_desc.emit;
+  assign buffer_empty = buffer_count == '0;
+  assign buffer_tail = buffer_head + buffer_count[POINTER_BITS-1:0];
+  assign line_offered = !buffer_empty || dc_rsp_valid;
+  assign admit = line_offered && !(head_takes_slot && slot_blocked);
+  assign pop = !buffer_empty && admit;
+  assign push = dc_rsp_valid && !(buffer_empty && admit);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      buffer_head <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (pop) begin
+        buffer_head <= buffer_head + 1'b1;
+      end
+      buffer_count <= buffer_count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+    end
+  end
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
+    logic         entry_clk;
+    logic [511:0] entry_data;
+    logic [63:0]  entry_mask;
+    logic [5:0]   entry_id;
+
+    vlsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((push && buffer_tail == POINTER_BITS'(i)) || !core_rst_n),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= dc_rsp_data;
+      entry_mask <= dc_rsp_mask;
+      entry_id <= dc_rsp_id;
+    end
+
+    assign buffer_data[i] = entry_data;
+    assign buffer_mask[i] = entry_mask;
+    assign buffer_id[i] = entry_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(push && buffer_count == (POINTER_BITS + 1)'(BUFFER_DEPTH)));
+    end
+  end
+
   // edge 0: response register
 
   logic                 response_valid;
@@ -187,6 +261,7 @@ module vlsu_load
   logic [63:0]          response_mask;
   descriptor_t          response_desc;
   logic                 credit;
+  logic [5:0]           offered_id;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -194,24 +269,26 @@ module vlsu_load
       credit <= 1'b0;
       read_slot <= '0;
     end else begin
-      response_valid <= dc_rsp_valid;
-      credit <= dc_rsp_valid;
-      if (dc_rsp_valid) begin
+      response_valid <= admit;
+      credit <= admit;
+      if (admit) begin
         read_slot <= read_slot + 1'b1;
       end
     end
   end
 
-  // the head descriptor is read ahead, so the port input goes straight to its register
+  // the head descriptor is read ahead, so an unbuffered line goes straight to its register
   always_ff @(posedge clk) begin
-    response_data <= dc_rsp_data;
-    response_mask <= dc_rsp_mask;
-    response_desc <= desc_table[read_slot];
+    response_data <= buffer_empty ? dc_rsp_data : buffer_data[buffer_head];
+    response_mask <= buffer_empty ? dc_rsp_mask : buffer_mask[buffer_head];
+    response_desc <= head_desc;
   end
 
+  assign offered_id = buffer_empty ? dc_rsp_id : buffer_id[buffer_head];
+
   always_ff @(posedge clk) begin
-    if (core_rst_n && dc_rsp_valid) begin
-      assert (dc_rsp_id == 6'(read_slot));
+    if (core_rst_n && admit) begin
+      assert (offered_id == 6'(read_slot));
     end
   end
 
@@ -253,18 +330,14 @@ module vlsu_load
   logic [511:0] coarse_data;
   logic [63:0]  coarse_mask;
   coarse_t       coarse_desc;
-  logic         wake;
-  logic [4:0]   wake_vd;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       coarse_valid <= 1'b0;
       fwd_free_valid <= 1'b0;
-      wake <= 1'b0;
     end else begin
       coarse_valid <= response_valid;
       fwd_free_valid <= response_valid && response_desc.fwd;
-      wake <= response_valid && response_desc.last;
     end
   end
 
@@ -286,11 +359,7 @@ module vlsu_load
     coarse_desc.position <= response_desc.shape[7*LANES +: 6];
     coarse_desc.lane_offset <= response_desc.shape[6*LANES-1:0];
     fwd_free_slot <= response_desc.fwd_slot;
-    wake_vd <= response_desc.vd;
   end
-
-  assign issue_wake_valid = wake && core_rst_n;
-  assign issue_wake_vd = wake_vd;
 
   // edge 2: rotation by 4, 2 and 1 bytes, or extraction lanes
 
@@ -542,5 +611,243 @@ module vlsu_load
   end
 
   assign lw_valid = out_valid;
+
+  // write-port schedule of segment loads
+
+  // Each segment load whose last line has been registered keeps an entry until the transposer has read
+  // all its beats. Its slack counts the write slots up to the edge that its wake promises, less the load
+  // beats already in the pipeline and the beats still to be read for it and for older segment loads.
+  // Reads and load beats leave the slack unchanged, while an idle slot or a load line admitted into the
+  // window takes one. The wake waits for enough slack, and a load line that would take the last spare
+  // slot waits in the response buffer. The transposer's reads arrive one cycle late on xw_valid, so
+  // slot c + 1 is already settled in cycle c.
+
+  localparam int ENTRIES = 2;
+
+  logic        lw_sent;
+  logic [2:0]  committed_early;
+  logic [2:0]  committed_all;
+  logic        slot_idle;
+  logic        load_start;
+  logic        load_close;
+  logic [3:0]  response_fields;
+  logic [5:0]  load_beats;
+  logic [6:0]  unread;
+  logic [6:0]  close_reads;
+  logic signed [7:0] close_slack;
+  logic        lw_admitted;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lw_sent <= 1'b0;
+    end else begin
+      lw_sent <= out_valid;
+    end
+  end
+
+  assign committed_early = 3'(out_valid)
+                         + 3'(aligned_valid && aligned_desc.emit && aligned_desc.kind != KIND_SEGMENT)
+                         + 3'(coarse_valid && coarse_desc.emit && coarse_desc.kind != KIND_SEGMENT);
+  assign committed_all = committed_early + 3'(response_valid && response_desc.emit && response_desc.kind != KIND_SEGMENT);
+  assign slot_idle = !xw_valid && !lw_sent;
+  assign lw_admitted = admit && head_takes_slot;
+
+  // A misaligned load starts with a line that emits no stream beat, and its first whole stream beat
+  // comes with the next line, which merges.
+  assign load_start = response_valid && response_desc.kind == KIND_SEGMENT
+                   && (!response_desc.emit || (response_desc.shape[18] && !response_desc.merge));
+  assign load_close = response_valid && response_desc.kind == KIND_SEGMENT && response_desc.last;
+  assign response_fields = {1'b0, response_desc.shape[8:6]} + 4'd1;
+  assign load_beats = 6'(response_fields) * (6'(((11'(response_desc.shape[17:9]) << response_desc.ew) - 11'd1) >> 6) + 6'd1);
+  assign close_reads = unread - 7'(xw_valid) + (load_start ? 7'(load_beats) : 7'd0);
+  assign close_slack = 8'sd4 + 8'(2 * response_fields) - 8'(close_reads) - 8'(committed_early);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      unread <= 7'd0;
+    end else begin
+      unread <= close_reads;
+    end
+  end
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_woken;
+  logic [4:0]         entry_vd [ENTRIES];
+  logic [3:0]         entry_fields [ENTRIES];
+  logic [6:0]         entry_reads [ENTRIES];
+  logic signed [7:0]  entry_slack [ENTRIES];
+  logic signed [5:0]  entry_window [ENTRIES];
+  logic [1:0]         entry_age [ENTRIES];
+
+  // counts without slot c + 1
+  logic [6:0]         reads_now [ENTRIES];
+  logic signed [7:0]  slack_now [ENTRIES];
+  logic               idle_ahead [ENTRIES];
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      reads_now[j] = entry_reads[j] - 7'(xw_valid && entry_reads[j] != 7'd0);
+      slack_now[j] = entry_slack[j] - 8'(slot_idle && entry_reads[j] != 7'd0);
+      // slot e + 3 can still be idle in cycle e + 1
+      idle_ahead[j] = entry_age[j] == 2'd0;
+    end
+  end
+
+  // the oldest entry without a wake, and the slack that a wake now would leave it
+  logic              deferred;
+  logic              deferred_index;
+  logic signed [7:0] deferred_slack;
+  logic              deferred_fire;
+  logic              close_wake;
+  logic              natural_wake;
+  logic              window_full;
+
+  always_comb begin
+    deferred = 1'b0;
+    deferred_index = 1'b0;
+    for (int j = ENTRIES - 1; j >= 0; j--) begin
+      if (entry_valid[j] && !entry_woken[j]) begin
+        deferred = 1'b1;
+        deferred_index = 1'(j);
+      end
+    end
+  end
+
+  assign deferred_slack = 8'sd4 + 8'(2 * entry_fields[deferred_index]) - 8'(reads_now[deferred_index]) - 8'(committed_all);
+  assign close_wake = load_close && !deferred && close_slack >= 8'sd2;
+  assign natural_wake = response_valid && response_desc.last && (response_desc.kind != KIND_SEGMENT || close_wake);
+  assign deferred_fire = deferred && !natural_wake && deferred_slack >= $signed({7'd0, idle_ahead[deferred_index]});
+
+  always_comb begin
+    window_full = 1'b0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (entry_valid[j] && entry_woken[j] && entry_window[j] >= 6'sd0
+          && slack_now[j] < 8'sd1 + $signed({7'd0, idle_ahead[j]})) begin
+        window_full = 1'b1;
+      end
+    end
+  end
+
+  // a load line admitted now writes at edge c + 6, inside the window of a segment load that closes now
+  assign slot_blocked = deferred || window_full || (load_close && (!close_wake || close_slack < 8'sd3));
+
+  logic [ENTRIES-1:0] keep;
+  logic [ENTRIES-1:0] next_valid;
+  logic [ENTRIES-1:0] next_woken;
+  logic [4:0]         next_vd [ENTRIES];
+  logic [3:0]         next_fields [ENTRIES];
+  logic [6:0]         next_reads [ENTRIES];
+  logic signed [7:0]  next_slack [ENTRIES];
+  logic signed [5:0]  next_window [ENTRIES];
+  logic [1:0]         next_age [ENTRIES];
+  logic signed [7:0]  slack_left [ENTRIES];
+  logic signed [5:0]  window_left [ENTRIES];
+  logic               woken_left [ENTRIES];
+  int                 fill;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      slack_left[j] = slack_now[j] - 8'(lw_admitted && entry_window[j] >= 6'sd0);
+      window_left[j] = (entry_window[j] >= 6'sd0) ? entry_window[j] - 6'sd1 : entry_window[j];
+      woken_left[j] = entry_woken[j];
+      if (deferred_fire && deferred_index == 1'(j)) begin
+        woken_left[j] = 1'b1;
+        slack_left[j] = deferred_slack;
+        window_left[j] = 6'(2 * entry_fields[j]) - 6'sd2;
+      end
+      keep[j] = entry_valid[j] && !(woken_left[j] && reads_now[j] == 7'd0);
+    end
+
+    next_valid = '0;
+    next_woken = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      next_vd[j] = entry_vd[j];
+      next_fields[j] = entry_fields[j];
+      next_reads[j] = entry_reads[j];
+      next_slack[j] = entry_slack[j];
+      next_window[j] = entry_window[j];
+      next_age[j] = entry_age[j];
+    end
+
+    fill = 0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (keep[j] && fill < ENTRIES) begin
+        next_valid[fill] = 1'b1;
+        next_woken[fill] = woken_left[j];
+        next_vd[fill] = entry_vd[j];
+        next_fields[fill] = entry_fields[j];
+        next_reads[fill] = reads_now[j];
+        next_slack[fill] = slack_left[j];
+        next_window[fill] = window_left[j];
+        next_age[fill] = (entry_age[j] != 2'd3) ? entry_age[j] + 2'd1 : 2'd3;
+        fill = fill + 1;
+      end
+    end
+
+    if (load_close && fill < ENTRIES) begin
+      next_valid[fill] = 1'b1;
+      next_woken[fill] = close_wake;
+      next_vd[fill] = response_desc.vd;
+      next_fields[fill] = response_fields;
+      next_reads[fill] = close_reads;
+      next_slack[fill] = close_slack - 8'(lw_admitted);
+      next_window[fill] = 6'(2 * response_fields) - 6'sd2;
+      next_age[fill] = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_valid <= '0;
+      entry_woken <= '0;
+    end else begin
+      entry_valid <= next_valid;
+      entry_woken <= next_woken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      entry_vd[j] <= next_vd[j];
+      entry_fields[j] <= next_fields[j];
+      entry_reads[j] <= next_reads[j];
+      entry_slack[j] <= next_slack[j];
+      entry_window[j] <= next_window[j];
+      entry_age[j] <= next_age[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(load_close && fill == ENTRIES));
+      assert (!(xw_valid && unread == 7'd0));
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (entry_valid[j] && entry_woken[j]) begin
+          assert (slack_now[j] >= 8'sd0);
+          assert (!(entry_age[j] >= 2'd2 && entry_reads[j] != 7'd0 && slot_idle));
+        end
+      end
+    end
+  end
+
+  // wake
+
+  logic       wake;
+  logic [4:0] wake_vd;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wake <= 1'b0;
+    end else begin
+      wake <= natural_wake || deferred_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wake_vd <= natural_wake ? response_desc.vd : entry_vd[deferred_index];
+  end
+
+  assign issue_wake_valid = wake && core_rst_n;
+  assign issue_wake_vd = wake_vd;
 
 endmodule

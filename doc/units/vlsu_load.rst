@@ -1,7 +1,7 @@
 vlsu_load
 ~~~~~~~~~
 
-``vlsu_load`` is the load path. It owns the response channel of the cache port. Each response is registered, merged with the store bytes of its forward slot, aligned by the load rotator or by the extraction lanes, and assembled into register beats. Beats of unit-stride, strided and indexed loads go to the write port on ``lw_*``, and stream beats of segment loads go to the transposer on ``seg_*``. Every stage advances in every cycle, so the path never holds a response back.
+``vlsu_load`` is the load path. It owns the response channel of the cache port. Each response is registered, merged with the store bytes of its forward slot, aligned by the load rotator or by the extraction lanes, and assembled into register beats. Beats of unit-stride, strided and indexed loads go to the write port on ``lw_*``, and stream beats of segment loads go to the transposer on ``seg_*``. From the response register on, every stage advances in every cycle. A response buffer ahead of it holds lines back only to keep the wake count of a segment load, which needs responses in bursts.
 
 Ports
 ^^^^^
@@ -39,7 +39,8 @@ Port                     Dir    Bits           Description
 ``seg_ew``               out    2              element width code
 ``seg_vd``               out    5              first register
 ``seg_vl``               out    9              records
-``issue_wake_valid``     out    1              a load's last response has been registered
+``xw_valid``             in     1              a transposer beat reaches the write-port register at the next edge
+``issue_wake_valid``     out    1              a load's last response has entered the pipeline, or a delayed segment wake
 ``issue_wake_vd``        out    5              destination register of that load
 =======================  =====  =============  ==============================================================
 
@@ -48,9 +49,31 @@ Descriptors and credits
 
 The descriptor table has 32 entries, one for each request in flight. The address generator writes entry ``desc_id`` when it sends a request, and stops sending while all 32 are in use. With one line per cycle this covers a round trip of up to about 30 cycles from the request port to the response register. Because the cache returns responses in request order, the table is read in order from a head pointer. The head entry is read ahead, so it is registered at edge 0 together with the response, and ``desc_free`` returns the entry in the next cycle. ``dc_rsp_id`` is only compared with the head pointer in an assertion.
 
-The response register takes ``dc_rsp_valid`` in every cycle, and ``dc_rsp_credit`` is high in the cycle after each response it registers. No stage waits: the write port takes every beat, and the transposer takes a stream beat in every cycle. The pipeline itself is therefore the response buffer, and a credited response is always accepted. The credit comes back one cycle after the response register, well within the 2 cycles of the interface.
+A line enters the pipeline at the response register, and ``dc_rsp_credit`` is high in the cycle after each line it registers. No stage after the response register waits: the write port takes every beat, and the transposer takes a stream beat in every cycle.
 
-While ``core_rst_n`` is low the response register discards ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers and every valid bit of the pipeline.
+While ``core_rst_n`` is low the response buffer and the response register discard ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers, the buffer and every valid bit of the pipeline.
+
+Response buffer
+^^^^^^^^^^^^^^^
+
+The buffer holds ``RSP_CREDITS`` lines with their mask and id, in arrival order. While it is empty, a response goes straight to the response register in the cycle in which it arrives, so the pipeline keeps its latency. The line at its head, or the arriving line when it is empty, enters the pipeline unless it would give a load beat (a unit-stride, strided or indexed line with ``desc_emit`` set) and the write-port schedule blocks such beats. A blocked line waits, and the lines behind it wait with it. Because each credit returns only when its line enters the pipeline, the cache can send at most ``RSP_CREDITS`` lines that have not entered, so the buffer never overflows. With a fixed cache latency no line ever waits. After a wait, the buffer drains only in a cycle without a response, so the lines of a continuous stream stay a few cycles behind until the cache leaves a gap.
+
+Write-port schedule
+^^^^^^^^^^^^^^^^^^^
+
+Load beats take the write port before transposer beats (``vlsu_wb``), and the beats of a segment load wait in the transposer. A cache that returns the lines of younger loads right behind the last line of a segment load would therefore push the segment load's writes past the bound that its wake promises, which is edge ``e + 2F + 5`` for F fields, e being the edge that registered its last line. The schedule prevents this.
+
+Every segment load whose last line has been registered keeps an entry until the transposer has read all its beats. There are at most two, one per transposer half, kept oldest first. An entry holds the beats still to be read for it and for the older segment load, and its slack: the write slots up to its promised edge, less the load beats already in the pipeline and the beats still to be read. A transposer read or a load beat uses one slot and one unit of demand, so it leaves the slack unchanged. An idle slot and a load line admitted with its beat inside the window each lower it by one. The unread beats of all segment loads are counted from the first line of each load, which adds F times the beats of one field register, and fall with each ``xw_valid``.
+
+=====================================  ===================================================================================
+Event                                  Rule
+=====================================  ===================================================================================
+last line of a segment load            the wake is raised at once if the slack is at least 2, else the entry waits for it
+entry without a wake                   its wake is raised once the slack that a wake would leave covers the idle slots still possible; no load line is admitted meanwhile
+load line with a beat                  waits in the buffer while any entry whose window holds the beat's slot (edge c + 6) has no slack above the idle slots still possible
+=====================================  ===================================================================================
+
+Idle slots can only occur in the two cycles after the last line of an entry is registered, before its last beats become readable. From then on the transposer reads in every slot that a load beat leaves free, which an assertion checks, together with a slack that never falls below zero. Each wait ends: the window of a woken entry closes within 2F cycles, and an entry without a wake loses one beat to read in every cycle once the load beats already in the pipeline have been written, because no load line is admitted meanwhile. Wakes keep the order of the loads, because a delayed wake also holds the lines of every younger load. The transposer reports its reads one cycle late on ``xw_valid``, so the counts are kept for slot c + 1 onward in cycle c. The decisions take only registered values, apart from ``dc_rsp_valid`` for a line that passes straight through.
 
 Pipeline
 ^^^^^^^^
@@ -83,7 +106,7 @@ Byte enables are the response mask, turned, extracted and placed with the data. 
 Wake
 ^^^^
 
-``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set. The register is loaded at edge 1 and ANDed with ``core_rst_n``.
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, unless the write-port schedule delays the wake of a segment load. A delayed wake is raised in a cycle without such a response. The register is loaded at edge 1 and ANDed with ``core_rst_n``.
 
 Storage
 ^^^^^^^
@@ -92,6 +115,8 @@ Storage
 Store                             Size           Written
 ================================  =============  ==========================================================
 descriptor table                  32 entries     by ``desc_valid``, one clock gate per entry
+response buffer                   4 x 582 bits   by a response that does not enter the pipeline, one clock gate per entry
+write-port schedule               2 x 34 bits    in every cycle
 forward buffer                    4 slots        by ``fwd_wr_valid``, one clock gate per slot
 edge-2 register                   576 bits       in every cycle with a response at edge 1, behind a clock gate
 stream beat                       540 bits       in every cycle with a segment response at edge 1 or a part sent late, behind a clock gate

@@ -76,6 +76,8 @@ Edge     Step
 4        write-port register in ``vlsu_wb``
 =======  ======================================================================================
 
+The macro does not define a read of the row that it writes at the same edge. A bank whose read row is the row written at that edge, by a line, a part or the write of the staged group after the last line, therefore always takes its word from the written group, for every register beat and not only the first. The store direction never meets this case, because a group is read only once the beat that completes it has been written at an earlier edge.
+
 A stream beat with ``seg_bytes`` below 64 is a part. Its first ``seg_bytes`` bytes are present and the rest are undefined, and the whole beat of the same stream position always follows it. A part runs the step of its position like a whole beat: it writes group n-1, stages group n and keeps the partial chunks of group n+1. It leaves the stream position, the previous line and the next step's chunk offsets alone, so the whole beat repeats the step. By then the staged group holds group n, and the whole beat takes the early chunks of group n-1 from the written group instead, where the part put them one cycle or more before. A chunk that a part forms from absent bytes is wrong in the banks until the whole beat writes it again, and no beat that needs it is readable before then.
 
 Register beats leave in beat order and, within a beat, in field order, one per cycle. The head beat is readable once the last byte of its active elements is present, in a whole stream beat or in the present bytes of a part. A head that belongs to a load not yet recorded is not tested against a part, so a beat that the part of line 0 completes is read one cycle after that part. The first register beat that a whole stream beat makes readable reaches the write-port register 4 edges after the response register of that stream beat's last line, and a beat that waits behind q earlier beats of the same operation reaches it 4 + q edges after. While ``xw_hold`` is high no beat is read, and the beats wait in the banks. With a fixed cache latency the address generator's spacing keeps the hold and the reads apart. A beat with no active element is not written, and ``xw_be`` enables only the bytes of active elements. In the cycle after the last line the staged group n is written. That write never meets a bank write of the next load, because the first line of an operation, whole or part, writes no group.
@@ -85,7 +87,7 @@ When the base is not line-aligned, every line but the last closes one stream bea
 Limits with a bursty cache
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The interface lets the cache return responses in bursts, and it makes the unit return each credit within 2 cycles, so the unit cannot hold responses back to keep the spacing that its requests had.
+The interface lets the cache return responses in bursts. The load path holds a response back only to keep a segment load's wake count (``vlsu_load``, Write-port schedule), not to restore the spacing that the requests had.
 
 Write order. ``vlsu_wb`` gives the write port to ``lw_*``, and while ``xw_hold`` is high the transposer reads nothing. A burst can therefore bring a beat of a younger unit-stride, strided or indexed load to the write port while a beat of an older segment load to the same register still waits in the transposer. The address generator prevents this: such a load sends no request until ``xp_load_done`` has reported the last register beat of every older segment load that writes its register (``vlsu_agen``, Registers of segment loads). ``xp_load_done`` is high in the cycle in which that beat is read, one edge before it reaches the write-port register.
 
