@@ -33,7 +33,9 @@ Port         Dir    Description
 
 At power-up both resets must be asserted together for at least 4 ``hclk`` cycles with both clocks running, because the handshake registers of the clock-domain crossings are cleared only while both domains are in reset.
 
-Each reset is synchronized to its own clock. Its synchronizer asserts at once and releases two rising edges after the reset input rises. Every handshake output of a domain (``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid``, ``dc_rsp_credit`` and ``ahb_hreadyout``'s transfer acceptance) is forced inactive by the synchronized reset, so no port of a domain completes a transfer while that domain is in reset. The first transfer after a reset may happen in the first cycle in which ``issue_ready`` (core) or ``ahb_hreadyout`` (AHB) is high again.
+Each reset is synchronized to its own clock. Its synchronizer asserts at once and releases two rising edges after the reset input rises. The core handshake outputs (``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit``) are forced low by the synchronized reset, so no core port completes a transfer while the core is in reset. The first operation after a core reset may transfer in the first cycle in which ``issue_ready`` is high again.
+
+``ahb_hreadyout`` is high while the AHB side is in reset, as AHB-Lite asks of a slave, and it is known from the second ``hclk`` edge of the power-up reset. An AHB-Lite slave cannot refuse an address phase, and the unit takes every transfer whose address phase ends at a rising edge of ``hclk`` after ``hresetn`` has risen, the first edge included. When that edge comes before the synchronizer has released, the data phase is extended with ``ahb_hreadyout`` low and ends at the first edge after the release, so it has at most one wait state. A write then takes effect, and a read returns the register values after reset. The master must drive ``ahb_htrans`` IDLE while ``hresetn`` is low, as AHB-Lite requires.
 
 Reset of the core alone (``rst_n`` low, ``hresetn`` high):
 
@@ -43,7 +45,9 @@ Reset of the core alone (``rst_n`` low, ``hresetn`` high):
 * the cache must leave reset no later than the unit, because the unit's first request after release would otherwise be lost with its credit;
 * a store line sent before ``rst_n`` fell may or may not have been written;
 * the event counters return to zero. The AHB side keeps answering counter reads with the last sampled values until a sample taken after the reset completes;
-* the control registers held in the core return to their defaults and are then loaded again from the AHB side by a fresh handshake.
+* the control registers held in the core return to their defaults and are then loaded again from the AHB side by a fresh handshake. ``issue_ready`` stays low until that copy is in, so no operation after the reset runs under defaults that ``CTRL`` no longer holds. At the functional clocks the copy is in within about 25 cycles of the release, the longest wait being for a handshake that was under way when ``rst_n`` fell;
+* while the AHB side is in reset, the core does not wait. It runs on the defaults and takes ``CTRL`` by the handshake that follows the AHB release, which carries the defaults unless ``CTRL`` is written first;
+* if no copy has arrived 64 cycles after the core leaves reset (``hclk`` stopped, for example), ``issue_ready`` rises with the defaults in force, and the copy is loaded when the handshake completes.
 
 Reset of the AHB side alone (``hresetn`` low, ``rst_n`` high):
 
@@ -94,6 +98,7 @@ An operation transfers at a rising edge where ``issue_valid`` and ``issue_ready`
 ``issue_ready`` is low at least in these cycles, and may also be low while the address generator still splits earlier loads into line requests or a forwarded load waits for its store data:
 
 * while the core is in reset, and for two edges after release;
+* after a core reset, until the control registers have been copied in (see Clocks and resets);
 * while the source beats of the last accepted operation are still being requested (see register-file read port);
 * while a store cannot get a queue entry and its store data rows (4 for a unit-stride or strided store, 4 per field for a segment store, 8 for an indexed store);
 * while a load waits for an older overlapping store to drain (see Order);
@@ -160,7 +165,7 @@ Port                   Dir    Bits   Description
 ``dc_rsp_mask``        in     64     bytes returned, equal to the request's mask
 =====================  =====  =====  ===========================================================
 
-Only load lines get responses. The cache returns them in the order of their requests, with the id echoed. It holds ``RSP_CREDITS`` credits after reset, spends one per response and gains one for each cycle with ``dc_rsp_credit`` high. The unit can always accept a credited response. Every response that the unit accepts outside reset returns its credit within 2 cycles.
+Only load lines get responses. The cache returns them in the order of their requests, with the id echoed. It holds ``RSP_CREDITS`` credits after reset, spends one per response and gains one for each cycle with ``dc_rsp_credit`` high. The unit can always accept a credited response, because it holds up to ``RSP_CREDITS`` lines in a response buffer. A line enters the load pipeline at the edge that ends the cycle in which it arrives, unless it waits in that buffer, and its credit is returned in the cycle after it enters. A line waits only behind an earlier line that waits, or while its load beat would take a write slot that a segment load needs to keep its wake count (see Latency and wake). With a cache that answers at a fixed latency no line waits, and every credit is returned in the cycle after its response.
 
 AHB-Lite slave (``ahb_``)
 -------------------------
@@ -225,17 +230,20 @@ store after an older load                       the store sends no line until ev
 store after an older store                      stores drain in issue order, one operation after the other
 two elements of one store on one byte          the element with the higher index wins
 two loads writing one register                  the younger load's write of each beat comes last
+segment load and segment store                  they never use the transposer together: a segment store is not accepted before every older segment load has written its last beat, and a segment load sends no line request before every older segment store has passed its last row to the store data buffer
 queue full                                      the store waits at the issue port; ``FULL_CYCLES`` counts the cycles
 =============================================  ==============================================================================
 
 Overlap is decided on the byte ranges ``issue_lo`` to ``issue_hi``, inclusive.
 
+A forwarded load takes the bytes of the store that it forwards from, also where that store sends its last line before the load's last line request and younger stores are accepted in the meantime. The store's queue entry and data rows therefore stay taken until every load that forwards from it has sent all its line requests. Entries are released in issue order, so the entries of younger stores behind it stay taken too. A store offered in that time can wait at the issue port for rows whose data have already reached the cache, and ``FULL_CYCLES`` counts those cycles. An indexed load that forwards with one element per line holds the rows in this way for several hundred cycles.
+
 Latency and wake
 ----------------
 
-For every beat that a load writes, the write appears on ``rf_wr_`` no later than the cycle launched by edge ``n + LOAD_LATENCY + q``. Edge n is the edge that registered the last response that the beat needs, and q is the number of cycles after edge n and before the beat's own write in which ``rf_wr_`` carried other beats of the same operation. q can be non-zero only for segment loads, because one line can complete a beat of every field and the port takes one beat per cycle in field order. With a cache that answers at a fixed latency the unit spaces its load requests so that a beat never waits behind another operation's beats. A cache that returns responses in bursts can make a beat wait behind another operation's beats. The beat is then written later, and never lost.
+For every beat that a load writes, the write appears on ``rf_wr_`` no later than the cycle launched by edge ``n + LOAD_LATENCY + q``. Edge n is the edge at which the last response that the beat needs enters the load pipeline, which launches the cycle in which that response's credit is returned. q is the number of cycles after edge n and before the beat's own write in which ``rf_wr_`` carried other beats of the same operation. q can be non-zero only for segment loads, because one line can complete a beat of every field and the port takes one beat per cycle in field order. With a cache that answers at a fixed latency, no response waits in the response buffer, and the unit spaces its load requests so that a beat never waits behind another operation's beats. A cache that returns responses in bursts can make a beat of a segment load wait behind the beats of younger loads. The beat is then written later, within the wake bound below, and never lost.
 
-``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` = vd, in the cycle after the edge that registered the load's last response. Every write of that load appears on ``rf_wr_`` no later than ``WAKE_TO_WRITE`` cycles after that cycle for a unit-stride, strided or indexed load, and no later than ``WAKE_TO_WRITE + 2*nf - 1`` cycles after it for a segment load with nf fields. The last line of a segment load can complete two beats of every field, which then leave one per cycle in beat order and, within a beat, in field order.
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` = vd, in the cycle after the edge at which the load's last response enters the load pipeline, which is also the cycle in which that response's credit is returned. The wake of a segment load comes later when the beats that the write port still owes to it and to an older segment load could not all be written within the bound below. This needs a cache that returns responses in bursts. Wakes come in the order of the loads. Every write of the load appears on ``rf_wr_`` no later than ``WAKE_TO_WRITE`` cycles after the wake cycle for a unit-stride, strided or indexed load, and no later than ``WAKE_TO_WRITE + 2*nf - 1`` cycles after it for a segment load with nf fields, whatever the cache latency. The last line of a segment load can complete two beats of every field, which then leave one per cycle in beat order and, within a beat, in field order. A write in cycle m is seen by a register-file read requested in cycle m + 1 or later, so an operation that depends on the load may request its first source beat in the cycle after the bound.
 
 Throughput
 ----------

@@ -259,9 +259,15 @@ module vlsu
   assign dc_req_valid = dc_req_unit && south_rst_n;
   assign dc_rsp_credit = dc_rsp_credit_unit && south_rst_n;
 
+  // the queue stays in reset until the core has its control word
+  logic        ctrl_ready;
+  logic        queue_rst_n;
+
+  assign queue_rst_n = core_rst_n && ctrl_ready;
+
   vlsu_lsq u_lsq (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (queue_rst_n),
     .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_ready     (issue_ready_unit),
@@ -615,6 +621,7 @@ module vlsu
     .count_ack        (count_ack),
     .count_data       (count_data),
     .clk_active       (clk_active),
+    .ctrl_ready       (ctrl_ready),
     .ev_load_op       (ev_load_op),
     .ev_store_op      (ev_store_op),
     .ev_load_line     (ev_load_line),

@@ -68,8 +68,6 @@ module vlsu_ahb (
     end
   end
 
-  // transfers
-  assign ahb_hreadyout = hresetn;
   assign ahb_hresp = 1'b0;
 
   // bits that no register needs
@@ -80,7 +78,7 @@ module vlsu_ahb (
   logic transfer;
   logic transfer_low_lane;
 
-  assign transfer = hresetn && ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
   // byte lane 0 holds every writable bit
   always_comb begin
@@ -91,32 +89,52 @@ module vlsu_ahb (
     endcase
   end
 
-  // data phase of a write
-  logic       write_valid;
-  logic [5:0] write_addr;
-  logic       write_low_lane;
+  // address phase
+  // no reset, so that a transfer in the first cycle after hresetn rises is
+  // taken while the synchronizer still holds the rest of this side. Masters
+  // drive IDLE in reset.
+  logic       addr_valid;
+  logic       addr_early;
+  logic       addr_waiting;
+  logic       addr_write;
+  logic [5:0] addr_word;
+  logic       addr_low_lane;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= transfer && ahb_hwrite;
-    end
+    addr_valid <= transfer;
+    addr_early <= transfer && !hresetn;
+    addr_waiting <= addr_early && !hresetn;
   end
 
   always_ff @(posedge hclk) begin
     if (transfer) begin
-      write_addr <= ahb_haddr[7:2];
-      write_low_lane <= transfer_low_lane;
+      addr_write <= ahb_hwrite;
+      addr_word <= ahb_haddr[7:2];
+      addr_low_lane <= transfer_low_lane;
     end
   end
+
+  // transfers
+  // hreadyout is high in reset, as AHB-Lite asks of a slave, except for a
+  // transfer taken before the release, whose data phase waits for it. A
+  // transfer in its data phase when hresetn falls is dropped.
+  assign ahb_hreadyout = hresetn || !(addr_early || addr_waiting);
+
+  // data phase
+  // addr_waiting carries a transfer taken before the release over the
+  // stalled edge.
+  logic data_valid;
+  logic write_valid;
+
+  assign data_valid = hresetn && (addr_valid || addr_waiting);
+  assign write_valid = data_valid && addr_write;
 
   // control register
   logic [2:0] ctrl;
   logic [2:0] ctrl_next;
   logic       ctrl_write;
 
-  assign ctrl_write = write_valid && write_addr == ADDR_CTRL && write_low_lane;
+  assign ctrl_write = write_valid && addr_word == ADDR_CTRL && addr_low_lane;
   assign ctrl_next = ctrl_write ? ahb_hwdata[2:0] : ctrl;
 
   always_ff @(posedge hclk) begin

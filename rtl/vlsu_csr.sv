@@ -12,6 +12,7 @@ module vlsu_csr (
   output logic             count_ack,
   output logic [5:0][31:0] count_data,
   output logic             clk_active,
+  output logic             ctrl_ready,
 
   // events
   input  logic             ev_load_op,
@@ -28,6 +29,7 @@ module vlsu_csr (
 );
 
   localparam logic [2:0] CTRL_DEFAULT = 3'b111;
+  localparam int RELOAD_LIMIT = 64;
 
   // far-side handshake signals
   // these synchronizers have no reset so that they keep following the bus
@@ -83,6 +85,23 @@ module vlsu_csr (
     end else if (ctrl_load) begin
       ctrl <= ctrl_data;
       ctrl_reload <= 1'b0;
+    end
+  end
+
+  // issue waits for the copy
+  // after a core reset the queue stays closed until the bus side has sent
+  // CTRL again. It opens on the defaults at once while the bus side is in
+  // reset, and after RELOAD_LIMIT cycles if hclk has stopped, so that a core
+  // reset never waits on the bus side. A late copy is still loaded.
+  logic [5:0] reload_wait;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ctrl_ready <= 1'b0;
+      reload_wait <= '0;
+    end else if (!ctrl_ready) begin
+      ctrl_ready <= ctrl_load || !hclk_active_sync || reload_wait == 6'(RELOAD_LIMIT - 1);
+      reload_wait <= reload_wait + 6'd1;
     end
   end
 

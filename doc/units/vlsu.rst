@@ -19,6 +19,8 @@ Instance               Reset            Gated outputs
 
 ``core_rst_n`` fans out to every register of the core, so a gate driven by it would put the whole reset tree in front of the cache ports, which have only 610 ps outside the block. The separate copies keep the gates on short nets. They are safe because all copies assert together as soon as ``rst_n`` falls, so every port closes before the registers behind it take their reset at the next edge. On release, a copy that lets its gate open a cycle before ``core_rst_n`` opens nothing, because the register behind the gate is still held in reset by ``core_rst_n`` until that copy releases too. ``vlsu_ahb`` gates ``ahb_hreadyout`` itself. Every synchronizer is an instance of ``vlsu_reset_sync``, which the constraints and the scan insertion find by its module name and keep out of the chains.
 
+The queue (``u_lsq``) takes ``core_rst_n`` ANDed with ``ctrl_ready`` from ``vlsu_csr`` as its reset, so after a core reset it stays in reset until the core holds the control word again. ``issue_ready`` and ``rf_rd_valid`` come from the queue, so issue stays closed in that time while the other units are already out of reset and idle.
+
 Units
 ^^^^^
 

@@ -26,9 +26,11 @@ Port               Dir    Bits        Description
 Bus transfers
 ^^^^^^^^^^^^^
 
-A transfer is accepted in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high and the bus side is out of reset. Every transfer takes one data phase. ``ahb_hreadyout`` is the synchronized ``hresetn`` itself, so it falls as soon as the bus side enters reset and rises on the edge that releases it. ``ahb_hresp`` is tied to OKAY.
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. The address-phase registers have no reset. ``addr_valid`` samples that condition at every edge, and ``addr_write``, ``addr_word`` and ``addr_low_lane`` load with each transfer. The bus side therefore takes a transfer in the first cycle after ``hresetn`` rises, while the synchronizer still holds the rest of it. ``ahb_hresp`` is tied to OKAY.
 
-The read data register is loaded at the edge that ends the address phase. A read of ``CTRL`` or ``STATUS`` that directly follows a write to ``CTRL`` returns the values after that write, because the write's data are forwarded into the read. A write takes effect at the edge that ends its data phase. Only byte lane 0 holds writable bits, so a write changes ``CTRL`` when it covers that lane (a byte at offset 0x04, a halfword at 0x04 or a word).
+``ahb_hreadyout`` is high in reset, because AHB-Lite asks that of a slave, and low only while a transfer taken before the release waits for it. The address-phase registers have no reset, so it is known from the second ``hclk`` edge of the power-up reset. Outside reset every transfer has one data phase with no wait state. A transfer taken at one of the two edges before the release waits in its data phase until the release. ``addr_waiting`` is set for a transfer that was taken while the synchronized reset was low and is still in its data phase, and carries it over the stalled edge. The data phase ends at an edge where the bus side is out of reset and ``addr_valid`` or ``addr_waiting`` is high.
+
+The read data register is loaded at the edge that ends the address phase, also before the release, when every register that a read can return still holds its reset value. A read of ``CTRL`` or ``STATUS`` that directly follows a write to ``CTRL`` returns the values after that write, because the write's data are forwarded into the read. A write takes effect at the edge that ends its data phase. Only byte lane 0 holds writable bits, so a write changes ``CTRL`` when it covers that lane (a byte at offset 0x04, a halfword at 0x04 or a word).
 
 Control handshake
 ^^^^^^^^^^^^^^^^^
@@ -45,8 +47,10 @@ The bus side requests a counter sample whenever the sampling handshake is idle, 
 Reset
 ^^^^^
 
-``hresetn`` returns ``CTRL`` to its default, sets the pending flag, and clears the write data phase. The defaults therefore go to the core in a fresh handshake once ``hresetn`` is released. A counter copy becomes readable only when a sample requested after the release completes, and until then reads return zero. The copy itself has no reset.
+``hresetn`` returns ``CTRL`` to its default and sets the pending flag. The defaults therefore go to the core in a fresh handshake once ``hresetn`` is released. A write whose data phase has not ended when ``hresetn`` falls is dropped, because its data phase can only end outside reset. A counter copy becomes readable only when a sample requested after the release completes, and until then reads return zero. The copy itself has no reset.
 
 ``ctrl_req`` and ``count_req`` are not cleared by ``hresetn`` alone. They are cleared only while the core is also in reset (``clk_active`` low). A handshake that was under way when ``hresetn`` fell therefore completes by the usual four phases, with its data held, and no request is cut short. A cut request could leave an acknowledge on its way that the next handshake would take for its own, while the held data were changing. Starting a new handshake waits for the release.
 
 The synchronizers that bring ``ctrl_ack``, ``ctrl_reload``, ``count_ack`` and ``clk_active`` into ``hclk`` have no reset, so they follow the core side through a bus reset.
+
+The address-phase registers are not reset and are known from the first edge of a reset on, because the master drives IDLE while ``hresetn`` is low (``addr_waiting`` from the second edge). After a power-up reset of the required length every output of the unit is known.

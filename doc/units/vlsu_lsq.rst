@@ -105,6 +105,8 @@ pin count         loads dispatched up to the last one that forwards from the ent
 
 Both counts fall by one on each ``ld_done``. Loads finish in dispatch order, so a count reaches zero exactly when the last load it covers is done. The oldest entry is freed, with its rows, when it is no longer pending and its pin count is zero. Entries are freed in queue order, one per cycle.
 
+A store can drain while a load that forwards from it is still split into line requests, because the load is younger and does not hold the drain back. The pin count keeps the store's rows until that load's ``ld_done``. This is late enough because a forward line's request waits until the line is written into its slot in the load unit, so the last forward read of the buffer comes before the last request. Without the pin, a younger store accepted into the freed rows would overwrite them and the load would merge its data.
+
 The drain sees the oldest pending store on ``st_*``. ``st_valid`` requires the store's rows to be written and its older load count to be zero, which keeps every store behind the line requests of the loads issued before it.
 
 Store data rows
