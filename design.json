@@ -68,7 +68,13 @@
       "+test=segment",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=review_1",
+      "+test=review_2",
+      "+test=review_3",
+      "+test=review_4",
+      "+test=review_5",
+      "+test=review_6"
     ],
     "seconds": 10
   },

@@ -75,6 +75,44 @@ The plan was reviewed against the requirements before design work started, by wo
 
 Checked and found sound: die and macro areas fit 50% utilization, pin counts use under a third of the M5 tracks on each edge, the port budgets, the range check (about 600 ps of the 940 ps available) and the first rotator edge (about 530 ps), and bank tables for field counts 2 to 8.
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan found six more cases, each worked by hand. Every case held for the plan as written. Each now has a directed testbench run, and the table gives what the RTL did with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - A wake raised at a fixed count after the last line is not kept when responses arrive back to back. A segment load whose last line misses is followed by younger loads whose lines hit, and their beats take the write port first, so the segment beats are written after the promised edge and a dependent operation reads the old register.
+     - serious
+     - Fixed. The response path has a buffer of ``RSP_CREDITS`` lines and a schedule of the segment beats still to be written. A line of another load waits in the buffer while its beat would take a write slot that a segment load needs, and a segment wake is held back while its beats cannot be written in time. With a fixed cache latency nothing waits, so the load latency is unchanged.
+     - ``test=review_1`` (a wake-to-write assertion in every run); ``test=workload``
+   * - A store that drains while a younger load still forwards from it frees its store-data rows, and a store issued after the load overwrites them before the load's last forward read.
+     - serious
+     - Already handled. A drained store keeps its queue entry and rows until every load that forwards from it has sent its last line request (rule Q1 of the queue model). The interface manual, section Order, now states it.
+     - ``test=review_2``
+   * - A segment load and a segment store in the two transposer halves need the same bank write ports in one cycle, and neither side can wait.
+     - serious
+     - Already handled. A segment store is not accepted while a segment load is in flight, and a segment load is not dispatched while a segment store uses the transposer. The interface manual, section Order, now states it.
+     - ``test=review_3``
+   * - A transposer bank is read at the edge at which the same row is written, which a 1R1W macro need not answer with the new data.
+     - serious
+     - Already handled. Every chunk whose write meets its read is taken from the write register. The macro models now return a corrupted word on a read of the row being written, so a missing bypass fails in every run.
+     - ``test=review_4``; ``test=segment``
+   * - After a reset of the core alone, the core's copy of ``CTRL`` is back at its defaults while the AHB side holds the programmed value.
+     - serious
+     - Partly handled. The copy was loaded again by a fresh handshake, but operations were accepted before it arrived. The queue now stays closed until the copy is in, opens at once on the defaults while the AHB side is in reset, and opens after 64 cycles if ``hclk`` has stopped.
+     - ``test=review_5``
+   * - A transfer whose address phase ends at the first ``hclk`` edge after ``hresetn`` rises is lost, because the address-phase registers are still held by the synchronized reset.
+     - serious
+     - Fixed. The address-phase registers have no reset and sample the bus at every edge, and the data phase of a transfer taken before the release waits with ``ahb_hreadyout`` low until the release.
+     - ``test=review_6``; four-state reset run
+
 Later changes
 -------------
 

@@ -1,7 +1,7 @@
 Springsnail-VLSU verification
 =============================
 
-The unit is verified by one self-checking testbench, ``vlsu_tb``, written from the Springsnail-VLSU interface manual. It holds a single instance of ``vlsu`` and a model of every neighbour on its ports: vector issue, the register file, the L1 data cache and an AHB-Lite master. A reference model takes the operations in issue order and gives the register writes and cache traffic that the manual allows. Every output is checked in every cycle against that model and against the rules of the manual, and nothing inside the unit is observed.
+The unit is verified by one self-checking testbench, ``vlsu_tb``, written from the Springsnail-VLSU interface manual. It holds a single instance of ``vlsu`` and a model of every neighbour on its ports: vector issue, the register file, the L1 data cache and an AHB-Lite master. A reference model takes the operations in issue order and gives the register writes and cache traffic that the manual allows. Every output is checked in every cycle against that model and against the rules of the manual. Nothing inside the unit is judged. One probe is bound to the model of the transposer macro and only counts the edges at which a bank reads the row that it writes, so that the run ``review_4`` can show that it reaches that case.
 
 The bench runs in Verilator (``--binary --timing``) and in the four-state simulator, without DPI and without writing files. A run is chosen by plusargs, ends with ``BENCH PASS`` when no check failed, and prints ``BENCH FAIL`` with the reason at the first mismatch. Every run has a watchdog.
 
@@ -32,13 +32,13 @@ The bench's sequences act on falling clock edges, and its models of the neighbou
 Neighbour models
 ~~~~~~~~~~~~~~~~
 
-The issue model behaves as vector issue must. It holds an operation back while a load still has a write to come to one of its source registers (store data or index), and computes ``issue_lo`` and ``issue_hi`` from the architectural state at the time of the offer. The bounds are exact, except for some indexed accesses whose range is widened on purpose. Fields that are not used by the operation carry random values, and all fields carry random values while nothing is offered.
+The issue model behaves as vector issue must. It holds an operation back while a load still has a write to come to one of its source registers (store data or index), and computes ``issue_lo`` and ``issue_hi`` from the architectural state at the time of the offer. The bounds are exact, except for some indexed accesses whose range is widened on purpose. Fields that are not used by the operation carry random values, and all fields carry random values while nothing is offered. A run can also mark an operation as dependent on a load. Such an operation is offered on the load's wake alone, as issue does with its fixed count, and requests its first source beat in the cycle after the last write that the wake promises.
 
 The register-file model answers a read in the second cycle after the request with the value as of the request cycle, and drives random data in every other cycle. Other units of the core are represented by writes of random values into registers that no outstanding read or load write involves. Index vectors are written the same way before an indexed access, so that its addresses stay in a small region.
 
-The cache model handles requests in arrival order, which keeps the order of requests to one line. A store writes its masked bytes at once. A load line is read when it arrives and returned after the run's latency, in request order, with the id and mask echoed and random bytes outside the mask. Request credits come back after the run's credit delay, and can be held back entirely to keep stores in the queue. Lines that were never written hold a hash of their address. The model is reset with ``rst_n``, which drops its pending responses and credits, and keeps its memory.
+The cache model handles requests in arrival order, which keeps the order of requests to one line. A store writes its masked bytes at once. A load line is read when it arrives and returned after the run's latency, in request order, with the id and mask echoed and random bytes outside the mask. Request credits come back after the run's credit delay, and can be held back entirely to keep stores in the queue. A run can give single lines a latency of their own, such as a miss on the last line of a load while the lines behind it hit. Responses still leave in request order, so the hits then follow the miss back to back. Lines that were never written hold a hash of their address. The model is reset with ``rst_n``, which drops its pending responses and credits, and keeps its memory.
 
-The AHB master issues NONSEQ and SEQ transfers back to back. Narrow writes carry random data on the byte lanes they do not use. It can insert IDLE and BUSY transfers and transfers to another slave whose data phase is stretched by wait states, during which ``ahb_hready`` is low.
+The AHB master issues NONSEQ and SEQ transfers back to back. Narrow writes carry random data on the byte lanes they do not use. It can insert IDLE and BUSY transfers and transfers to another slave whose data phase is stretched by wait states, during which ``ahb_hready`` is low. Outside a data phase of another slave, ``ahb_hready`` follows ``ahb_hreadyout`` by default. A run can instead have the bus drive it high while no data phase is pending, as a default slave does, so that an address phase can end while the unit holds ``ahb_hreadyout`` low.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -64,8 +64,8 @@ Register-file write port
   * The final register contents equal the model's, which also covers two loads writing one register.
 
 Latency and wake
-  * For every written beat, the write cycle ``w``, the edge ``n`` that registered the last response for a line holding any of the beat's bytes, and the queueing ``q`` satisfy ``w - n - q <= LOAD_LATENCY``. ``q`` counts the cycles between ``n`` and ``w`` in which ``rf_wr_`` carried other beats of the same segment load, and is 0 for other loads. While a run lets the cache answer at a varying latency, ``q`` counts the beats of every other operation as well, because the manual allows a beat to wait behind them then.
-  * A wake names the destination of the oldest load without a wake. It comes no later than the cycle after the one launched by the edge that registered the load's last response (the reading that keeps ``WAKE_TO_WRITE`` one below ``LOAD_LATENCY``). Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load, plus the writes of other operations in between while the cache latency varies.
+  * For every written beat, the write cycle ``w``, the edge ``n`` at which the last response for a line holding any of the beat's bytes entered the load pipeline, and the queueing ``q`` satisfy ``w - n - q <= LOAD_LATENCY``. Responses and credits keep their order, so edge ``n`` is the edge that launches the cycle in which that response's credit comes back. ``q`` counts the cycles between ``n`` and ``w`` in which ``rf_wr_`` carried other beats of the same segment load, and is 0 for other loads. While a run lets the cache answer at a varying latency, ``q`` counts the beats of every other operation as well, because the manual allows a beat to wait behind them then.
+  * A wake names the destination of the oldest load without a wake. It comes no later than the cycle in which the credit of the load's last response comes back (the reading that keeps ``WAKE_TO_WRITE`` one below ``LOAD_LATENCY``). While the cache latency varies, a segment load may wake later. Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
 
 Request channel
   * A request is sent only with a credit. The bench counts ``REQ_CREDITS`` after reset, one less for each request and one more for each credit cycle, and a request at a count of zero fails. All credits are back at the end.
@@ -75,7 +75,7 @@ Request channel
   * At the end, the cache model's memory equals the model's memory.
 
 Response channel
-  * The unit returns one credit per response accepted outside reset, within ``2`` cycles, and never more credits than responses. The cache model never exceeds ``RSP_CREDITS``.
+  * The unit returns one credit per response accepted outside reset, in response order, and never more credits than responses. While the cache answers at a fixed latency, each credit comes back within ``2`` cycles. The cache model never exceeds ``RSP_CREDITS``.
 
 Resets
   * While a domain is in reset, from the fall of its reset input until two rising edges after the rise, every handshake output of that domain is low at every rising edge: ``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit`` for the core, ``ahb_hreadyout`` for the AHB side.
@@ -102,6 +102,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
+``+test=review_N``      One run for each case of the plan review listed under Review cases, with N from 1 to 6.
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Cases of the order run
@@ -135,6 +136,24 @@ Q3      A one-line load with no credit, then a store to another line. One credit
 Q4      A 4-line unit-stride load, then a store of new data to the same lines. The load returns the old data.
 M1      ``rst_n`` pulsed with load lines and responses in flight, while the cache model stays in reset until the edge at which ``issue_ready`` first rises. A load offered during the reset transfers then. No request may reach the cache model in reset, no response from before the reset may reach ``rf_wr_``, and the load returns the cache's data.
 ======  ======================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+
+Review cases
+~~~~~~~~~~~~
+
+A review of the plan worked the cases below through the design. Each has a run of its own in the design description, whether it passes or not.
+
+=====================================  ============  ==========================================================================================================================================================================================================================================================================================================================================
+Case                                   Run           Traffic and check
+=====================================  ============  ==========================================================================================================================================================================================================================================================================================================================================
+Wake count and write-port contention   ``review_1``  An 8-field segment load whose last line misses (40 cycles), then unit-stride loads whose lines hit and so return right behind it, in five variants of width, field count, base offset and number of loads. A store of each loaded register is offered on the wake count alone. The common wake check fails any write after the promised cycle, and the store must carry the loaded data.
+Forward source freed during a forward  ``review_2``  All 128 store data rows taken, the oldest store a unit-stride store of 4 rows, and an indexed load of 256 bytes that alternate between two of its lines, so that it forwards over 256 line requests at a cache latency of 12. A store issued after the load needs the oldest store's rows and must not be accepted before the load's last line request. The load must return the forwarded bytes.
+Segment load and store together        ``review_3``  A segment load whose lines return 4 to 40 cycles late, with a segment store offered right behind it, and the reverse order, for several field counts and widths. Both must give the model's data, and a store behind a load must not be accepted before the load's last write.
+Bank read of a row being written       ``review_4``  Segment loads of every field count and element width, aligned and at a random offset, then back-to-back streams at fixed and varying latency. The probe counts the edges at which a bank reads the row that it writes, and every beat must carry the model's data.
+Core reset with ``CTRL`` programmed    ``review_5``  ``CTRL`` programmed with ``COALESCE_EN`` or ``FORWARD_EN`` low, then a core reset of half a cycle to four cycles, with a strided load of four elements per line, or a store and an overlapping load, offered as the core leaves reset. Each line request must hold one element, and the load must wait for the drain with ``FORWARDS`` at zero. Then a core reset inside an AHB reset, after which the core must accept a load within 40 cycles and run it on the defaults.
+First AHB transfer after ``hresetn``   ``review_6``  ``hresetn`` rises in the cycle in which a NONSEQ write of ``CTRL`` or a read of ``ID`` is driven, with ``ahb_hready`` high from the bus because no data phase is pending. The data phase may have one wait state at most. The write must take effect and reach the core, and the read must return ``ID``.
+=====================================  ============  ==========================================================================================================================================================================================================================================================================================================================================
+
+On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there.
 
 Figures
 -------

@@ -44,7 +44,13 @@ module vlsu_ahb_master
   logic other_phase;
   logic other_busy;
 
-  assign ahb_hready = other_phase ? !other_busy : ahb_hreadyout;
+  // with idle_ready set, the bus drives hready high while no data phase is pending, as a default slave does,
+  // so an address phase can end while the unit still holds ahb_hreadyout low after a reset
+  bit idle_ready;
+  logic own_phase;
+  int own_waits;
+
+  assign ahb_hready = other_phase ? !other_busy : (idle_ready && !own_phase) ? 1'b1 : ahb_hreadyout;
 
   initial begin
     seed = 1;
@@ -54,6 +60,9 @@ module vlsu_ahb_master
     active = 0;
     other_phase = 1'b0;
     other_busy = 1'b0;
+    idle_ready = 0;
+    own_phase = 1'b0;
+    own_waits = 0;
     ahb_hsel = 1'b0;
     ahb_haddr = '0;
     ahb_htrans = 2'd0;
@@ -62,7 +71,12 @@ module vlsu_ahb_master
     ahb_hwdata = '0;
   end
 
-  always @(negedge hresetn) reset_epoch++;
+  // An AHB-Lite master drives IDLE as soon as hresetn falls.
+  always @(negedge hresetn) begin
+    reset_epoch++;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'd0;
+  end
 
   function void drive_address(int index);
     if (index < items.size()) begin
@@ -85,6 +99,7 @@ module vlsu_ahb_master
   function void start();
     results.delete();
     completed = 0;
+    own_waits = 0;
     address_index = 0;
     data_index = -1;
     wait_left = 0;
@@ -99,6 +114,7 @@ module vlsu_ahb_master
     ahb_htrans <= 2'd0;
     other_phase <= 1'b0;
     other_busy <= 1'b0;
+    own_phase <= 1'b0;
   endfunction
 
   always @(posedge hclk) begin
@@ -115,8 +131,9 @@ module vlsu_ahb_master
         data_index = (address_index < items.size()) ? address_index : -1;
         if (address_index <= items.size()) address_index++;
         wait_left = (data_index >= 0 && !items[data_index].sel) ? items[data_index].other_wait : 0;
-      end else if (wait_left > 0) begin
-        wait_left--;
+      end else begin
+        if (own_phase) own_waits++;
+        if (wait_left > 0) wait_left--;
       end
       if (data_index < 0 && address_index > items.size()) begin
         completed = 1;
@@ -127,6 +144,7 @@ module vlsu_ahb_master
         else ahb_hwdata <= rng.next();
         other_phase <= data_index >= 0 && !items[data_index].sel;
         other_busy <= data_index >= 0 && !items[data_index].sel && wait_left > 0;
+        own_phase <= data_index >= 0 && items[data_index].sel;
       end
     end
   end

@@ -45,6 +45,9 @@ module vlsu_cache_model
   bit late_release;
   bit released;
 
+  // directed latency of single lines, which overrides the range above for every load request to them
+  int line_latency [bit [41:0]];
+
   longint cycle;
   response_t responses [$];
   longint credit_due [$];
@@ -75,6 +78,14 @@ module vlsu_cache_model
     dc_rsp_mask = '0;
     rsp_line = '0;
   end
+
+  function void set_line_latency(bit [41:0] line, int latency);
+    line_latency[line] = latency;
+  endfunction
+
+  function void clear_line_latency();
+    line_latency.delete();
+  endfunction
 
   function bit busy();
     return responses.size() > 0 || credit_due.size() > 0 || credits_owed > 0;
@@ -116,7 +127,8 @@ module vlsu_cache_model
           for (int k = 0; k < 64; k++) begin
             if (!dc_req_mask[k]) line_data[k*8 +: 8] = junk[k*8 +: 8];
           end
-          response.due = cycle + rng.range(latency_min, latency_max);
+          if (line_latency.exists(dc_req_addr)) response.due = cycle + line_latency[dc_req_addr];
+          else response.due = cycle + rng.range(latency_min, latency_max);
           response.id = dc_req_id;
           response.line = dc_req_addr;
           response.data = line_data;

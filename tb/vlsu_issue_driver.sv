@@ -70,6 +70,16 @@ module vlsu_issue_driver
     return 0;
   endfunction
 
+  // a dependent operation goes on the wake count alone, as issue does, and not on the writes seen so far. Its
+  // first source beat is requested in the cycle after the promised write.
+  function bit may_offer(vlsu_op op);
+    longint promise;
+    if (op.wake_source == null) return !sources_busy(op);
+    if (!op.wake_source.wake_seen) return 0;
+    promise = op.wake_source.wake_cycle + model.wake_promise(op.wake_source);
+    return cycle_count + 2 >= promise + 1;
+  endfunction
+
   // vector issue is reset with the core, which withdraws every operation not yet transferred
   always @(negedge rst_n) begin
     reset_epoch++;
@@ -92,9 +102,25 @@ module vlsu_issue_driver
       offered = 0;
     end
     if (current == null && waiting.size() > 0) begin
-      if (!sources_busy(waiting[0])) current = waiting.pop_front();
+      if (may_offer(waiting[0])) current = waiting.pop_front();
     end
-    if (current != null && current.accept_cycle < 0 && !offered) begin
+    // nested, so that no member of a null handle is evaluated
+    if (current == null) begin
+      offered = 0;
+      // fields carry noise while nothing is offered
+      issue_valid <= 1'b0;
+      issue_store <= rng.next();
+      issue_kind <= rng.next();
+      issue_ew <= rng.next();
+      issue_nf <= rng.next();
+      issue_vl <= rng.next();
+      issue_vd <= rng.next();
+      issue_vs <= rng.next();
+      issue_base <= {rng.next(), rng.next()};
+      issue_stride <= {rng.next(), rng.next()};
+      issue_lo <= {rng.next(), rng.next()};
+      issue_hi <= {rng.next(), rng.next()};
+    end else if (current.accept_cycle < 0 && !offered) begin
       offered = 1;
       model.exact_range(current);
       if (current.widen > 0) begin
@@ -114,21 +140,6 @@ module vlsu_issue_driver
       issue_stride <= (current.kind == KIND_STRIDED) ? current.stride : 48'({rng.next(), rng.next()});
       issue_lo <= current.lo;
       issue_hi <= current.hi;
-    end else if (current == null) begin
-      offered = 0;
-      // fields carry noise while nothing is offered
-      issue_valid <= 1'b0;
-      issue_store <= rng.next();
-      issue_kind <= rng.next();
-      issue_ew <= rng.next();
-      issue_nf <= rng.next();
-      issue_vl <= rng.next();
-      issue_vd <= rng.next();
-      issue_vs <= rng.next();
-      issue_base <= {rng.next(), rng.next()};
-      issue_stride <= {rng.next(), rng.next()};
-      issue_lo <= {rng.next(), rng.next()};
-      issue_hi <= {rng.next(), rng.next()};
     end
   end
 

@@ -305,8 +305,9 @@ package vlsu_ref_model_pkg;
         end
         if (op.pending_writes == 1 && int'(cycle - response_edge) > max_tail) max_tail = int'(cycle - response_edge);
       end
-      if (op.wake_seen && cycle > op.wake_cycle + wake_allowance(op)) begin
-        fail($sformatf("rf_wr v%0d beat %0d in cycle %0d for %s: wake was in cycle %0d", vreg, beat, cycle, op.describe(), op.wake_cycle));
+      if (op.wake_seen && cycle > op.wake_cycle + wake_promise(op)) begin
+        fail($sformatf("rf_wr v%0d beat %0d in cycle %0d for %s: wake was in cycle %0d, which promised the write by cycle %0d", vreg, beat, cycle,
+                       op.describe(), op.wake_cycle, op.wake_cycle + wake_promise(op)));
         op.wake_late_reported = 1;
       end
 
@@ -314,7 +315,6 @@ package vlsu_ref_model_pkg;
       op.write_cycles.push_back(cycle);
       write_history.push_back(cycle);
       if (write_history.size() > 64) void'(write_history.pop_front());
-      foreach (loads[n]) if (loads[n] != op && loads[n].wake_seen) loads[n].other_writes_after_wake++;
       op.pending_writes--;
       retire_loads();
     endfunction
@@ -339,11 +339,12 @@ package vlsu_ref_model_pkg;
       end
     endfunction
 
+    // wakes come in the order of the loads
     function void on_wake(longint cycle, int vreg);
       vlsu_op op;
       op = null;
       foreach (loads[n]) begin
-        if (loads[n].vd == vreg && !loads[n].wake_seen) begin
+        if (!loads[n].wake_seen) begin
           op = loads[n];
           break;
         end
@@ -352,22 +353,27 @@ package vlsu_ref_model_pkg;
         fail($sformatf("wake for v%0d in cycle %0d matches no load", vreg, cycle));
         return;
       end
+      if (op.vd != vreg) begin
+        fail($sformatf("wake for v%0d in cycle %0d, while the oldest load without a wake is %s", vreg, cycle, op.describe()));
+        return;
+      end
       op.wake_seen = 1;
       op.wake_cycle = cycle;
-      // the edge after the one that registered the last response raises the wake, which keeps WAKE_TO_WRITE one below LOAD_LATENCY
-      if (op.last_response_any >= 0 && cycle > op.last_response_any + 2) begin
+      // the wake comes in the cycle in which the last response's credit returns, which keeps WAKE_TO_WRITE one below
+      // LOAD_LATENCY. A segment load may wake later in bursts, so that the write port can keep its bound.
+      if (op.last_response_any >= 0 && cycle > op.last_response_any + 2 && !(bursty && op.kind == KIND_SEGMENT)) begin
         fail($sformatf("wake for %s in cycle %0d, its last response was in cycle %0d", op.describe(), cycle, op.last_response_any));
       end
       retire_loads();
     endfunction
 
-    // cycles from the wake to the last write, with the writes of other operations that a varying cache latency can put ahead
-    function int wake_allowance(vlsu_op op);
-      int allowance;
-      allowance = WAKE_TO_WRITE;
-      if (op.kind == KIND_SEGMENT) allowance += 2 * op.field_count() - 1;
-      if (bursty) allowance += op.other_writes_after_wake;
-      return allowance;
+    // cycles from the wake to the last write. Issue reads the register on this count whatever the cache latency,
+    // so the bound holds in bursts as well.
+    function int wake_promise(vlsu_op op);
+      int promise;
+      promise = WAKE_TO_WRITE;
+      if (op.kind == KIND_SEGMENT) promise += 2 * op.field_count() - 1;
+      return promise;
     endfunction
 
     // deadlines that pass without an event
@@ -375,9 +381,9 @@ package vlsu_ref_model_pkg;
       foreach (loads[n]) begin
         if (loads[n].wake_seen && !loads[n].wake_late_reported) begin
           for (int slot = 0; slot < 32; slot++) begin
-            if (loads[n].expected_enable[slot] != 0 && !loads[n].written[slot] && cycle > loads[n].wake_cycle + wake_allowance(loads[n])) begin
+            if (loads[n].expected_enable[slot] != 0 && !loads[n].written[slot] && cycle > loads[n].wake_cycle + wake_promise(loads[n])) begin
               fail($sformatf("%s: v%0d beat %0d not written %0d cycles after its wake in cycle %0d", loads[n].describe(),
-                             loads[n].vd + slot / 4, slot % 4, wake_allowance(loads[n]), loads[n].wake_cycle));
+                             loads[n].vd + slot / 4, slot % 4, wake_promise(loads[n]), loads[n].wake_cycle));
               loads[n].wake_late_reported = 1;
               break;
             end

@@ -220,6 +220,8 @@ module vlsu_tb;
   int core_release_edges = 0;
   bit ahb_checks_on = 0;
   bit ahb_fell = 0;
+  bit ahb_data_phase = 0;
+  int ahb_edges = 0;
   int ahb_release_edges = 0;
   int core_resets = 0;
 
@@ -247,6 +249,8 @@ module vlsu_tb;
   // core monitor
   int unit_credits = 0;
   longint responses_waiting_credit [$];
+  bit [41:0] lines_waiting_credit [$];
+  bit [63:0] masks_waiting_credit [$];
   int stat_responses = 0;
   longint stat_response_first = 0;
   longint stat_response_last = 0;
@@ -286,6 +290,8 @@ module vlsu_tb;
       end
       unit_credits = REQ_CREDITS;
       responses_waiting_credit.delete();
+      lines_waiting_credit.delete();
+      masks_waiting_credit.delete();
       return;
     end
 
@@ -336,19 +342,27 @@ module vlsu_tb;
 
     // response channel and its credits
     if (dc_rsp_valid === 1'b1) begin
-      model.on_response(cycle, rsp_line, dc_rsp_mask);
       responses_waiting_credit.push_back(cycle);
+      lines_waiting_credit.push_back(rsp_line);
+      masks_waiting_credit.push_back(dc_rsp_mask);
       if (stat_responses == 0) stat_response_first = cycle;
       stat_response_last = cycle;
       stat_responses++;
     end
+    // a response enters the load pipeline at the edge that launches the cycle of its credit, and is counted from there
     if (dc_rsp_credit === 1'b1) begin
-      if (responses_waiting_credit.size() == 0) fail($sformatf("dc_rsp_credit in cycle %0d with no response waiting for one", cycle));
-      else void'(responses_waiting_credit.pop_front());
+      if (responses_waiting_credit.size() == 0) begin
+        fail($sformatf("dc_rsp_credit in cycle %0d with no response waiting for one", cycle));
+      end else begin
+        void'(responses_waiting_credit.pop_front());
+        model.on_response(cycle - 1, lines_waiting_credit.pop_front(), masks_waiting_credit.pop_front());
+      end
     end
-    if (responses_waiting_credit.size() > 0 && cycle - responses_waiting_credit[0] >= CREDIT_RETURN_CYCLES) begin
+    if (!model.bursty && responses_waiting_credit.size() > 0 && cycle - responses_waiting_credit[0] >= CREDIT_RETURN_CYCLES) begin
       fail($sformatf("response of cycle %0d has no credit back by cycle %0d", responses_waiting_credit[0], cycle));
       void'(responses_waiting_credit.pop_front());
+      void'(lines_waiting_credit.pop_front());
+      void'(masks_waiting_credit.pop_front());
     end
 
     // wake
@@ -372,14 +386,25 @@ module vlsu_tb;
     end else begin
       in_reset = 0;
     end
-    if (ahb_checks_on) begin
+    // AHB-Lite wants a slave's hreadyout high in reset. Only a transfer taken
+    // in the first cycle after hresetn rises may hold it low until release.
+    // The address-phase registers have no reset, so the first two edges are skipped.
+    // A transfer in its data phase when hresetn falls is abandoned.
+    if (hresetn !== 1'b1) ahb_data_phase = 0;
+    if (ahb_checks_on && ahb_edges >= 2) begin
       if (in_reset) begin
-        if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout high while the AHB side is in reset");
+        if (!ahb_data_phase && ahb_hreadyout !== 1'b1)
+          fail("ahb_hreadyout not high in reset with no transfer in its data phase");
+        if (ahb_data_phase && ahb_hreadyout !== 1'b0)
+          fail("a transfer taken before the AHB side left reset ended before the release");
       end else begin
         if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("unknown ahb_hreadyout or ahb_hresp");
         if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
       end
     end
+    if (ahb_edges < 2) ahb_edges++;
+    if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 0;
+    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1;
   end
 
   // watchdog
@@ -1463,6 +1488,346 @@ module vlsu_tb;
     set_ctrl(3'b111);
   endtask
 
+  // review cases
+
+  function automatic bit [41:0] last_line_of(vlsu_op op);
+    bit [47:0] last_byte;
+    last_byte = op.base + op.vl * op.field_count() * op.width() - 1;
+    return last_byte[47:6];
+  endfunction
+
+  function automatic longint last_write_of(vlsu_op op);
+    longint last;
+    last = -1;
+    foreach (op.write_cycles[n]) if (op.write_cycles[n] > last) last = op.write_cycles[n];
+    return last;
+  endfunction
+
+  task automatic settle();
+    longint start;
+    start = cycle_count;
+    while (!(u_issue.idle() && model.loads.size() == 0 && !u_cache.busy()) && cycle_count - start < 2500) @(negedge clk);
+    wait_cycles(100);
+  endtask
+
+  // a segment load whose last line misses, then unit-stride loads whose lines hit and so return right behind it.
+  // A store of each loaded register is offered on the wake count alone.
+  task automatic wake_case(string name, bit [1:0] ew, int fields, int vl, int offset, int followers, bit [47:0] region);
+    vlsu_op segment_op;
+    vlsu_op follower_op [$];
+    vlsu_op check_op;
+    int errors_before;
+    errors_before = error_count;
+    segment_op = make_op(0, KIND_SEGMENT, ew, vl, 8, region + offset, 0, fields, 0, name);
+    u_cache.set_line_latency(last_line_of(segment_op), 40);
+    issue_op(segment_op, 0, 0);
+    for (int n = 0; n < followers; n++) begin
+      follower_op.push_back(make_op(0, KIND_UNIT, 2'd3, 32, 1 + n, region + 48'h4000 + n * 256, 0, 1, 0, name));
+      issue_op(follower_op[n], 0, 0);
+    end
+
+    check_op = make_op(1, KIND_UNIT, 2'd3, 32, 8 + fields - 1, region + 48'h8000, 0, 1, 0, name);
+    check_op.wake_source = segment_op;
+    issue_op(check_op, 0, 0);
+    foreach (follower_op[n]) begin
+      check_op = make_op(1, KIND_UNIT, 2'd3, 32, 1 + n, region + 48'h8400 + n * 256, 0, 1, 0, name);
+      check_op.wake_source = follower_op[n];
+      issue_op(check_op, 0, 0);
+    end
+
+    // a stale read leaves its store short of the model's bytes, so after a miss the model takes the cache's memory
+    settle();
+    if (error_count != errors_before) begin
+      model.stores.delete();
+      model.memory.copy_from(u_cache.memory);
+    end
+    drain();
+    u_cache.clear_line_latency();
+
+    $display("%s: segment wake in cycle %0d, promised by %0d, last write in cycle %0d", name, segment_op.wake_cycle,
+             segment_op.wake_cycle + model.wake_promise(segment_op), last_write_of(segment_op));
+    foreach (follower_op[n]) begin
+      $display("%s: unit-stride load %0d wake in cycle %0d, promised by %0d, last write in cycle %0d", name, n, follower_op[n].wake_cycle,
+               follower_op[n].wake_cycle + model.wake_promise(follower_op[n]), last_write_of(follower_op[n]));
+    end
+    $display("%s: %s", name, error_count == errors_before ? "kept" : "missed");
+  endtask
+
+  task automatic test_review_1();
+    bit [47:0] region;
+    region = REGION_MID + 48'h200000;
+    cache_fixed(4);
+    // the latency varies, which allows a load beat to wait behind other beats but leaves the wake bound as it is
+    model.bursty = 1;
+    wake_case("review_1a", 2'd3, 8, 32, 0, 1, region);
+    wake_case("review_1b", 2'd3, 8, 32, 0, 3, region + 48'h10000);
+    wake_case("review_1c", 2'd3, 8, 25, 32, 1, region + 48'h20000);
+    wake_case("review_1d", 2'd2, 8, 64, 0, 2, region + 48'h30000);
+    wake_case("review_1e", 2'd0, 4, 100, 16, 2, region + 48'h40000);
+  endtask
+
+  // an indexed load forwards from the oldest store over hundreds of line requests, while a younger store waits
+  // for that store's rows
+  task automatic test_review_2();
+    vlsu_op source_op;
+    vlsu_op load_op;
+    vlsu_op late_op;
+    bit [47:0] region;
+    region = REGION_LOW + 48'h40000;
+    cache_fixed(12);
+
+    // byte indices alternate between the first two lines of the store
+    scribble(6);
+    for (int element = 0; element < 256; element++) set_element(6, element, 1, (element % 2) * 64 + (element / 2) % 64);
+    for (int n = 0; n < 3; n++) set_indices(25 + n, 2'd2, 2048);
+
+    // 128 rows: the store of 4, three segment stores of 32, three indexed stores of 8 and one more of 4
+    exhaust_credits(region + 48'h8000);
+    source_op = make_op(1, KIND_UNIT, 2'd0, 256, 2, region);
+    issue_op(source_op);
+    for (int n = 0; n < 3; n++) issue_op(make_op(1, KIND_SEGMENT, 2'd3, 32, 8 * n, region + 48'h10000 + n * 48'h800, 0, 8));
+    for (int n = 0; n < 3; n++) issue_op(make_op(1, KIND_INDEXED, 2'd2, 8, 24 + n, region + 48'h14000 + n * 48'h1000, 0, 1, 25 + n));
+    issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 28, region + 48'h18000));
+
+    load_op = make_op(0, KIND_INDEXED, 2'd0, 256, 4, region, 0, 1, 6);
+    issue_op(load_op);
+    late_op = make_op(1, KIND_UNIT, 2'd3, 32, 5, region + 48'h1C000);
+    issue_op(late_op, 0, 0);
+    wait_cycles(40);
+    if (late_op.accept_cycle >= 0) fail($sformatf("review_2: a store was accepted at edge %0d with every row taken", late_op.accept_cycle));
+    u_cache.hold_credits = 0;
+    drain(6000);
+    if (late_op.accept_cycle <= load_op.last_request_cycle)
+      fail($sformatf("review_2: a store needing the forwarded store's rows was accepted at edge %0d, before the load's last line request in cycle %0d",
+                     late_op.accept_cycle, load_op.last_request_cycle));
+    $display("review_2: store %s drained by cycle %0d, load sent lines from cycle %0d to %0d, later store accepted at edge %0d",
+             source_op.describe(), source_op.last_line_cycle, load_op.first_request_cycle, load_op.last_request_cycle, late_op.accept_cycle);
+  endtask
+
+  // segment load and segment store offered back to back, with the load's lines returning while the store's
+  // beats arrive
+  task automatic overlap_case(string name, bit load_first, bit [1:0] load_ew, int load_fields, bit [1:0] store_ew, int store_fields,
+                              int latency, bit [47:0] region);
+    vlsu_op load_op;
+    vlsu_op store_op;
+    load_op = make_op(0, KIND_SEGMENT, load_ew, 256 >> load_ew, 0, region, 0, load_fields, 0, name);
+    store_op = make_op(1, KIND_SEGMENT, store_ew, 256 >> store_ew, 16, region + 48'h1000, 0, store_fields, 0, name);
+    for (int line = 0; line <= int'(last_line_of(load_op) - load_op.base[47:6]); line++) u_cache.set_line_latency(load_op.base[47:6] + line, latency);
+    if (load_first) begin
+      issue_op(load_op, 0, 0);
+      issue_op(store_op, 0, 0);
+    end else begin
+      issue_op(store_op, 0, 0);
+      issue_op(load_op, 0, 0);
+    end
+    drain();
+    u_cache.clear_line_latency();
+    if (load_first && store_op.accept_cycle < last_write_of(load_op))
+      fail($sformatf("%s: segment store accepted at edge %0d, before the older segment load's last write in cycle %0d", name,
+                     store_op.accept_cycle, last_write_of(load_op)));
+    $display("%s: load accepted at edge %0d, lines back from cycle %0d, last write in cycle %0d; store accepted at edge %0d, first line in cycle %0d",
+             name, load_op.accept_cycle, load_op.first_request_cycle + latency, last_write_of(load_op), store_op.accept_cycle, store_op.first_line_cycle);
+  endtask
+
+  task automatic test_review_3();
+    bit [47:0] region;
+    region = REGION_MID + 48'h300000;
+    cache_fixed(4);
+    overlap_case("review_3a", 1, 2'd3, 8, 2'd3, 8, 20, region);
+    overlap_case("review_3b", 1, 2'd3, 8, 2'd3, 8, 40, region + 48'h4000);
+    overlap_case("review_3c", 1, 2'd0, 5, 2'd2, 8, 16, region + 48'h8000);
+    overlap_case("review_3d", 0, 2'd3, 8, 2'd3, 8, 4, region + 48'hC000);
+    overlap_case("review_3e", 0, 2'd1, 3, 2'd3, 8, 10, region + 48'h10000);
+  endtask
+
+  // segment loads of every field count and width, aligned and not, counting the edges at which a bank reads
+  // the row that it writes
+  task automatic test_review_4();
+    bit [47:0] region;
+    bit [47:0] base;
+    int same_rows_before;
+    int total;
+    int aligned_full;
+    region = REGION_HIGH - 48'h80000;
+    cache_fixed(4);
+    total = 0;
+    aligned_full = 0;
+    for (int ew = 3; ew >= 0; ew--) begin
+      for (int fields = 8; fields >= 2; fields--) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          base = region + (ew * 8 + fields) * 48'h1000 + ((offset == 0) ? 48'd0 : 48'(rng.range(1, 63)));
+          same_rows_before = bank_same_row;
+          issue_op(make_op(0, KIND_SEGMENT, ew, 256 >> ew, 0, base, 0, fields), 0, 0);
+          drain();
+          total += bank_same_row - same_rows_before;
+          if (ew == 3 && fields == 8 && offset == 0) aligned_full = bank_same_row - same_rows_before;
+        end
+      end
+    end
+    $display("review_4: same-row bank reads, 8 fields of 64 bits aligned %0d, all field counts and widths %0d", aligned_full, total);
+
+    // back to back, then with a varying latency
+    same_rows_before = bank_same_row;
+    for (int n = 0; n < 4; n++) issue_op(make_op(0, KIND_SEGMENT, 2'd3, 32, (n % 2) * 8, region + 48'h40000 + n * 48'h800, 0, 8), 0, 0);
+    drain();
+    cache_random();
+    for (int n = 0; n < 6; n++) begin
+      issue_op(make_op(0, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n % 3) * 8, region + 48'h48000 + n * 48'h800 + ((n % 2) ? 48'd24 : 48'd0), 0, 8 - n % 3), 0, 0);
+    end
+    drain();
+    $display("review_4: same-row bank reads in back-to-back streams %0d", bank_same_row - same_rows_before);
+  endtask
+
+  // the first operations after a core reset alone must run on the programmed CTRL
+  task automatic core_pulse(int width);
+    #(rng.range(1, 1000) * clk_period / 1000.0);
+    traffic_epoch++;
+    rst_n = 1'b0;
+    #(rng.range(500, 1000 * width) * clk_period / 1000.0);
+    rst_n = 1'b1;
+    // issue drops its operations at the first edge after the fall, which a short pulse puts after the rise
+    @(posedge clk);
+    wait_cycles(1);
+  endtask
+
+  // a strided load with four elements in each line, offered right after a core reset while its synchronizer still holds the core
+  task automatic strided_probe(string name, bit coalesce, int reset_width, longint accept_by = -1);
+    vlsu_op probe_op;
+    int requests_before;
+    int lines;
+    bit one_element;
+    requests_before = model.requests.size();
+    probe_op = make_op(0, KIND_STRIDED, 2'd2, 32, 2, REGION_LOW + 48'h3000, 48'd16, 1, 0, name);
+    drain();
+    if (reset_width > 0) core_pulse(reset_width);
+    issue_op(probe_op);
+    drain();
+    lines = model.requests.size() - requests_before;
+    one_element = 1;
+    for (int n = requests_before; n < model.requests.size(); n++) if ($countones(model.requests[n].mask) != 4) one_element = 0;
+    if (!coalesce && (lines != 32 || !one_element))
+      fail($sformatf("%s: COALESCE_EN low, load accepted at edge %0d sent %0d line requests for 32 elements, one element each %0d", name,
+                     probe_op.accept_cycle, lines, one_element));
+    if (coalesce && lines >= 32) fail($sformatf("%s: COALESCE_EN high, %0d line requests for 32 elements, four to a line", name, lines));
+    if (accept_by >= 0 && (probe_op.accept_cycle < 0 || probe_op.accept_cycle > accept_by))
+      fail($sformatf("%s: load accepted at edge %0d, after edge %0d, although the core does not wait for the AHB side in reset", name,
+                     probe_op.accept_cycle, accept_by));
+  endtask
+
+  task automatic test_review_5();
+    vlsu_op store_op;
+    vlsu_op load_op;
+    bit [31:0] forwards;
+    cache_fixed(4);
+
+    // COALESCE_EN low, with core resets from half a cycle to four cycles long
+    set_ctrl(3'b101);
+    for (int width = 1; width <= 4; width++) strided_probe($sformatf("review_5a, reset %0d", width), 0, width);
+
+    // FORWARD_EN low, with a load of a store's bytes right after the reset
+    set_ctrl(3'b110);
+    for (int width = 1; width <= 4; width++) begin
+      store_op = make_op(1, KIND_UNIT, 2'd3, 32, 10, REGION_MID + 48'h1000 + width * 48'h400, 0, 1, 0, "review_5b");
+      load_op = make_op(0, KIND_UNIT, 2'd3, 32, 12, REGION_MID + 48'h1040 + width * 48'h400, 0, 1, 0, "review_5b");
+      drain();
+      core_pulse(width);
+      issue_op(store_op, 0, 0);
+      issue_op(load_op, 0, 0);
+      drain();
+      wait_hclk(40);
+      ahb_read(ADDR_FORWARDS, forwards);
+      if (forwards != 0) fail($sformatf("review_5b, reset %0d: FORWARD_EN low, but FORWARDS counts %0d after the core reset", width, forwards));
+      if (load_op.first_request_cycle <= store_op.last_line_cycle)
+        fail($sformatf("review_5b, reset %0d: FORWARD_EN low, but the load accepted at edge %0d sent a line in cycle %0d before the store drained in cycle %0d",
+                       width, load_op.accept_cycle, load_op.first_request_cycle, store_op.last_line_cycle));
+    end
+
+    // a core reset within an AHB reset leaves the core on the defaults, and it must still accept operations
+    set_ctrl(3'b101);
+    #(0.4);
+    hresetn = 1'b0;
+    wait_hclk(2);
+    model.forward_en = 1;
+    model.coalesce_en = 1;
+    model.count_en = 1;
+    traffic_epoch++;
+    rst_n = 1'b0;
+    wait_hclk(8);
+    #(0.3);
+    rst_n = 1'b1;
+    strided_probe("review_5c", 1, 0, cycle_count + 40);
+    hresetn = 1'b1;
+    wait_hclk(4);
+    ahb_expect(ADDR_CTRL, {29'd0, CTRL_DEFAULT}, 32'h7);
+    wait_ctrl_idle();
+    strided_probe("review_5c", 1, 0);
+    set_ctrl(3'b111);
+  endtask
+
+  // AHB transfers whose address phase ends at the first hclk edge after hresetn rises, with the bus
+  // driving hready high because no data phase is pending
+  task automatic first_transfer(bit write, bit [7:0] addr, bit [31:0] data, bit early_release, output bit [31:0] result);
+    bit completed;
+    #(0.3);
+    hresetn = 1'b0;
+    wait_hclk(4);
+    u_ahb.items.delete();
+    u_ahb.add(write, addr, data);
+    if (early_release) begin
+      @(posedge hclk);
+      #(0.2);
+      hresetn = 1'b1;
+      u_ahb.run(completed);
+    end else begin
+      fork
+        u_ahb.run(completed);
+        begin
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+    end
+    if (!completed) fail($sformatf("review_6: the first transfer to %h after hresetn did not complete", addr));
+    if (u_ahb.own_waits > 1) fail($sformatf("review_6: the first transfer to %h after hresetn took %0d wait states", addr, u_ahb.own_waits));
+    result = completed ? u_ahb.results[0] : 32'd0;
+  endtask
+
+  task automatic test_review_6();
+    bit [31:0] value;
+    string release_time [2] = '{"released with the address", "released early in the cycle"};
+    cache_fixed(4);
+    u_ahb.idle_ready = 1;
+
+    // a write of CTRL as the first transfer, with hresetn rising early in the address cycle or with its falling edge
+    for (int early_release = 0; early_release < 2; early_release++) begin
+      first_transfer(1, ADDR_CTRL, 32'h5, early_release, value);
+      ahb_read(ADDR_CTRL, value);
+      if (value[2:0] !== 3'h5) begin
+        fail($sformatf("review_6: CTRL written in the first cycle after hresetn (%s) reads %h, expected 5", release_time[early_release], value[2:0]));
+      end else begin
+        wait_ctrl_idle();
+        model.forward_en = 1;
+        model.coalesce_en = 0;
+        model.count_en = 1;
+        coalesce_probe(0);
+      end
+    end
+
+    // a read of ID as the first transfer, after a read that leaves other data on the bus
+    for (int early_release = 0; early_release < 2; early_release++) begin
+      ahb_read(ADDR_CTRL, value);
+      first_transfer(0, ADDR_ID, 32'd0, early_release, value);
+      if (value !== ID_VALUE)
+        fail($sformatf("review_6: ID read in the first cycle after hresetn (%s) gives %h", release_time[early_release], value));
+    end
+
+    wait_ctrl_idle();
+    model.forward_en = 1;
+    model.coalesce_en = 1;
+    model.count_en = 1;
+    u_ahb.idle_ready = 0;
+  endtask
+
   // main
 
   initial begin
@@ -1503,6 +1868,12 @@ module vlsu_tb;
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "ahb": test_ahb();
+      "review_1": test_review_1();
+      "review_2": test_review_2();
+      "review_3": test_review_3();
+      "review_4": test_review_4();
+      "review_5": test_review_5();
+      "review_6": test_review_6();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -1530,3 +1901,28 @@ module vlsu_tb;
   end
 
 endmodule
+
+module vlsu_tb_bank_probe (
+  input logic       wclk,
+  input logic       wen_in,
+  input logic [5:0] waddr_in,
+  input logic       ren_in,
+  input logic [5:0] raddr_in
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && ren_in === 1'b1 && waddr_in === raddr_in) vlsu_tb_pkg::bank_same_row++;
+  end
+
+endmodule
+
+bind fakeregfile_64x64 vlsu_tb_bank_probe u_bank_probe (
+  .wclk(wclk),
+  .wen_in(wen_in),
+  .waddr_in(waddr_in),
+  .ren_in(ren_in),
+  .raddr_in(raddr_in)
+);

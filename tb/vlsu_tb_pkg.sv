@@ -37,6 +37,8 @@ package vlsu_tb_pkg;
   localparam logic [47:0] ADDRESS_MASK = 48'hFFFF_FFFF_FFFF;
 
   int error_count = 0;
+  // edges at which a transposer bank reads the row that it writes
+  int bank_same_row = 0;
   // cycles are counted at every rising edge of clk, and a reader at an edge sees the cycle that it closes
   longint cycle_count = 0;
   int error_limit = 40;
@@ -171,10 +173,12 @@ package vlsu_tb_pkg;
     bit wake_seen;
     longint wake_cycle;
     bit wake_late_reported;
-    int other_writes_after_wake;
     longint last_response_any;
     longint first_request_cycle;
     longint last_request_cycle;
+
+    // a load on whose wake alone issue sends this operation
+    vlsu_op wake_source;
 
     // store expectation
     bit [7:0] final_byte [bit [47:0]];
