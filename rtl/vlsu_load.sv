@@ -230,9 +230,12 @@ module vlsu_load
     logic [63:0]  entry_mask;
     logic [5:0]   entry_id;
 
+    // The free entry at the tail takes the port at every edge, and push only
+    // counts it. A gate enable from dc_rsp_valid missed setup by 82 ps,
+    // because the gate is clocked well ahead of the registers.
     vlsu_clock_gate u_gate (
       .clk     (clk),
-      .enable  ((push && buffer_tail == POINTER_BITS'(i)) || !core_rst_n),
+      .enable  ((buffer_tail == POINTER_BITS'(i) && !buffer_count[POINTER_BITS]) || !core_rst_n),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );

@@ -150,7 +150,8 @@ module vlsu_xcheck_tb;
 
   always @(negedge hclk) begin
     if (in_reset && $realtime > 2 * HCLK_PERIOD) begin
-      assert (bus_outputs === 2'b00)
+      // hreadyout high and an OKAY response, as AHB-Lite asks of a slave in reset
+      assert (bus_outputs === 2'b10)
       else begin
         failures++;
         $error("bus outputs %b in reset", bus_outputs);
