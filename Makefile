@@ -6,6 +6,7 @@ SHELL := /bin/bash
 DESIGN := vlsu
 LANES ?= 2
 THREADS ?= 4
+SIGNOFF_JOBS ?= 2
 
 BUILD := build/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth
@@ -33,13 +34,16 @@ export EQUIV_WALL_S
 
 include tools/tools.mk
 -include tools/xcheck.mk
+-include tools/scan.mk
+-include tests/scan_shift.mk
 include scripts/layout_reports.mk
 include tests/floorplan.mk
 include eco/kit_update/kit_update.mk
 
-.PHONY: all synth floorplan pdn place equiv early check-floorplan model bench ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds equiv early check-floorplan check-final clock-report model bench \
+	signoff ci clean FORCE
 
-all: place
+all: gds
 
 # A stage is redone when the sum over its inputs changes, not their dates: each stamp below is rewritten
 # only when the contents of its files or its settings differ from the last run.
@@ -57,6 +61,18 @@ $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/2_pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
 	    flow/place.tcl $(wildcard flow/scan_*.tcl)
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(FUNC_SDC) $(SETTINGS) flow/cts.tcl $(wildcard flow/scan_*.tcl)
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/4_cts.odb $(FUNC_SDC) $(SETTINGS) flow/route.tcl
+
+$(STAMPS)/finish: $(BUILD)/5_2_route.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/5_2_route.odb $(SETTINGS) flow/finish.tcl
+
+$(STAMPS)/gds: $(BUILD)/6_final.def FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/6_final.def scripts/def_to_gds.py
 
 $(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(NETLIST) $(RTL_FILES) tools/equiv_job.sh
@@ -84,6 +100,47 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 	$(call layout,3_place,flow/place.tcl)
 	$(call unmatched,3_place)
 
+cts: $(BUILD)/4_cts.def
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts
+	$(call layout,4_cts,flow/cts.tcl)
+	$(call unmatched,4_cts)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route
+	$(call layout,5_route,flow/route.tcl)
+	$(call unmatched,5_route)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
+	$(call layout,6_final,flow/finish.tcl)
+
+# the kit's cell layouts merged into the routed design
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	                        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    --out $(BUILD)/6_final.part.gds > $(BUILD)/logs/6_gds.log
+	mv $(BUILD)/6_final.part.gds $@
+
+# skew and insertion delay at the port registers and the macros, one corner a session
+CLOCK_DB ?= $(BUILD)/6_final.odb
+CLOCK_PARASITICS ?= extract
+clock-report: $(CLOCK_DB)
+	for corner in SS TT FF; do \
+	    $(call layout,clock_$$corner,scripts/clock_report.tcl,LAYOUT_DB=$< CORNER=$$corner \
+	        PARASITICS=$(CLOCK_PARASITICS) REPORT=$(BUILD)/reports/clock_$$corner.rpt) || exit 1; \
+	done
+	cat $(BUILD)/reports/clock_{SS,TT,FF}.rpt > $(BUILD)/reports/clocks.rpt
+
+# the whole sign-off, one run at a time
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv/passed
 
@@ -98,10 +155,15 @@ $(BUILD)/equiv/passed: $(STAMPS)/equiv $(BUILD)/3_place.equiv.v
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# the placed design and the flow's settings against the floorplan and scan targets
+# the placed design and the flow's settings against the floorplan and scan targets, and the final
+# design once more, since the chains are stitched again after the clock tree
 check-floorplan: $(BUILD)/3_place.def
 	mkdir -p $(BUILD)/reports
-	$(LAYOUT) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_floorplan.txt
+	LAYOUT_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_floorplan.txt
+
+check-final: $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/reports
+	LAYOUT_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_final.txt
 
 # protocol models, run outside CI
 ifneq ($(wildcard model/model.mk),)

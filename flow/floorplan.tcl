@@ -254,11 +254,11 @@ proc macros_of {master_name} {
   return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
-proc place_pair {west east x y} {
-  global macro_channel placement_grid_x
+proc place_pair {west east x y channel_width} {
+  global placement_grid_x
   set width [expr {[[$west getMaster] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-  set x_east [snap_up [expr {$x + $width + $macro_channel}] $placement_grid_x]
+  set x_east [snap_up [expr {$x + $width + $channel_width}] $placement_grid_x]
   place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0 -exact
 
   # The placer would fill the pin channel with logic and choke its mouths,
@@ -278,15 +278,15 @@ if {[llength $sdb] != 4} {
   error "expected four $sdb_master, found [llength $sdb]"
 }
 set sdb_width [expr {[[[lindex $sdb 0] getMaster] getWidth] / double($dbu)}]
-set group_width [expr {4 * $sdb_width + 2 * $macro_channel + $sdb_pair_gap}]
+set group_width [expr {4 * $sdb_width + 2 * $sdb_channel + $sdb_pair_gap}]
 set x [snap_up [expr {($keepout_left - $group_width) / 2}] $placement_grid_x]
 if {$x < $core_margin + $macro_halo || $x + $group_width > $keepout_left - $macro_halo} {
   error "the store data macros do not fit west of the keep-out"
 }
 set y [snap [expr {$core_margin + $sdb_south_margin}] $placement_grid_y]
-set x [place_pair [lindex $sdb 0] [lindex $sdb 2] $x $y]
+set x [place_pair [lindex $sdb 0] [lindex $sdb 2] $x $y $sdb_channel]
 set x [snap_up [expr {$x + $sdb_pair_gap}] $placement_grid_x]
-place_pair [lindex $sdb 1] [lindex $sdb 3] $x $y
+place_pair [lindex $sdb 1] [lindex $sdb 3] $x $y $sdb_channel
 
 # transposer banks: a row of four pairs at the centre of the north band
 set xpose [macros_of $xpose_master]
@@ -299,7 +299,7 @@ set row_width [expr {8 * $xpose_width + 4 * $macro_channel + 3 * $xpose_pair_gap
 set x [snap [expr {($die_width - $row_width) / 2}] $placement_grid_x]
 set y [snap [expr {$die_height - $core_margin - $xpose_north_margin - $xpose_height}] $placement_grid_y]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set x [place_pair [lindex $xpose [expr {2 * $pair}]] [lindex $xpose [expr {2 * $pair + 1}]] $x $y]
+  set x [place_pair [lindex $xpose [expr {2 * $pair}]] [lindex $xpose [expr {2 * $pair + 1}]] $x $y $macro_channel]
   set x [snap_up [expr {$x + $xpose_pair_gap}] $placement_grid_x]
 }
 

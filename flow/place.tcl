@@ -13,6 +13,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 write_db $build_dir/3_1_global_place.odb
 
 # scan chains by location
+set scan_by_leaf 0
+set scan_report 3_scan_chains.rpt
 source $flow_dir/scan_stitch.tcl
 
 # repair

@@ -121,7 +121,31 @@ foreach domain $domains {
 }
 dict incr chain_counts $largest [expr {$scan_chain_count - $assigned}]
 
+# Once the clock tree stands, each flop takes the centre of its leaf's
+# flops, so that a chain runs through a leaf before it moves on. Steps
+# between flops of one leaf need no hold buffer, since their clock paths
+# are shared to the leaf.
+proc leaf_centre {net} {
+  if {![info exists ::leaf_centres] || ![dict exists $::leaf_centres $net]} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    dict set ::leaf_centres $net [list x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  return [dict get $::leaf_centres $net]
+}
+
 proc location {inst axis} {
+  if {$::scan_by_leaf} {
+    return [dict get [leaf_centre [[$inst findITerm CLK] getNet]] $axis]
+  }
   set box [$inst getBBox]
   if {$axis eq "x"} {
     return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -185,6 +209,12 @@ proc sweep_net {net} {
     }
   }
   set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  # a flop that drove the old chain end stays, for it is on a chain again
+  foreach inst $drivers {
+    if {[is_flop $inst] || [is_scan_flop $inst]} {
+      return
+    }
+  }
   odb::dbNet_destroy $net
   foreach inst $drivers {
     set inputs {}
@@ -209,7 +239,7 @@ proc sweep_net {net} {
   }
 }
 
-set report [open $report_dir/3_scan_chains.rpt w]
+set report [open $report_dir/$scan_report w]
 puts $report [format "%-6s %-6s %7s  %-40s %s" chain clock flops first last]
 set index 0
 foreach chain $chains {

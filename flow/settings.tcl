@@ -93,7 +93,13 @@ set cache_pin_limit_fraction 0.72
 set macro_channel 7.02
 set macro_halo 1.08
 set sdb_master fakeram7_64x256
-set sdb_south_margin 15.12
+# Each store-data pair brings 1,046 pins into its channel. At 7 um the
+# channel and the strip below the pair were the most crowded spots of the
+# global route, so the channel is twice as wide and the row stands higher.
+# Pairs turned back to back, with their pins towards open rows, did worse
+# (130 gcell edges short of tracks at the keep-out).
+set sdb_channel 14.04
+set sdb_south_margin 25.92
 set sdb_pair_gap 21.6
 set xpose_master fakeregfile_64x64
 set xpose_north_margin 19.44
@@ -120,8 +126,34 @@ set clock_layer_min M4
 set power_layer_max M9
 
 # placement
-set place_density 0.62
+set place_density 0.56
 set setup_margin 30
 set scan_chain_count 16
 set reset_ports {rst_n hresetn}
 set sync_first_stage_pattern {*first_stage*}
+
+# clock tree
+set clock_estimate_layer M5
+set macro_clock_mterms {clk rclk wclk}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 25
+set clock_max_sink_slew 50
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 15
+set hold_margin 10
+
+# routing
+# The west third of the die needs nearly every track across its edge, so
+# only M2 and M3, where the cells' pins are reached, keep some back.
+set routing_adjustments {M2 0.15 M3 0.1}
+
+# fill
+# Each Vt has its own implant, so each gets its own fill.
+set filler_masters {}
+foreach tag {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${name}_ASAP7_75t_$tag
+  }
+}

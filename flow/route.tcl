@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $threads
+read_db $build_dir/4_cts.odb
+
+# setup at SS, hold at SS and FF
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $rc_tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+# global route
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair on the routed wires
+# Repairs go in between incremental routes, so the routes that they were
+# timed on stay. A full route after them took other detours and undid them
+# (-71 ps and slews of 620 ps on a 320 ps limit).
+for {set round 0} {$round < 2} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin $setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion.rpt
+  estimate_parasitics -global_routing
+}
+check_placement
+
+# Fill goes in before the wires, so no decap cell lands against a routed
+# M1 shape. It has no pins, so the global routes stand.
+filler_placement $filler_masters
+global_connect
+write_db $build_dir/5_1_grt.odb
+
+# reports after global route
+set report $report_dir/5_1_grt.rpt
+sta::redirect_file_begin $report
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+sta::redirect_file_begin $report_dir/5_1_grt_paths.rpt
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+puts [exec cat $report]
+
+# detailed route
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+write_db $build_dir/5_2_route.odb
