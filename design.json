@@ -67,14 +67,9 @@
       "+test=order",
       "+test=segment",
       "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=ahb",
-      "+test=review_1",
-      "+test=review_2",
-      "+test=review_3",
-      "+test=review_4",
-      "+test=review_5",
-      "+test=review_6"
+      "+test=ahb,reset_ahb",
+      "+test=review_1,review_2,review_3,review_4,review_5,review_6",
+      "+test=corners"
     ],
     "seconds": 10
   },

@@ -414,12 +414,18 @@ package vlsu_ref_model_pkg;
     function void on_load_line(longint cycle, bit [41:0] line, bit [511:0] data, bit [63:0] mask);
       bit [63:0] needed;
       bit found;
+      int owners;
+      int owner;
       needed = 0;
       found = 0;
+      owners = 0;
+      owner = 0;
       if (data != 0) fail($sformatf("load line %h in cycle %0d carries data", line, cycle));
       foreach (loads[n]) begin
         if (loads[n].line_need.exists(line)) begin
           found = 1;
+          owners++;
+          owner = n;
           needed |= loads[n].line_need[line];
           if ((loads[n].line_need[line] & mask) != 0 || mask == 0) begin
             if (loads[n].first_request_cycle < 0) loads[n].first_request_cycle = cycle;
@@ -429,6 +435,14 @@ package vlsu_ref_model_pkg;
       end
       if (!found) fail($sformatf("load line %h in cycle %0d is needed by no load in flight", line, cycle));
       else if ((mask & ~needed) != 0) fail($sformatf("load line %h in cycle %0d asks for bytes %h that no load needs", line, cycle, mask & ~needed));
+
+      // a contiguous load asks for each byte once, also where it requests its last line twice
+      if (owners == 1 && (loads[owner].kind == KIND_UNIT || loads[owner].kind == KIND_SEGMENT)) begin
+        if (!loads[owner].line_asked.exists(line)) loads[owner].line_asked[line] = 0;
+        if ((loads[owner].line_asked[line] & mask) != 0)
+          fail($sformatf("load line %h in cycle %0d asks again for bytes %h of %s", line, cycle, loads[owner].line_asked[line] & mask, loads[owner].describe()));
+        loads[owner].line_asked[line] |= mask;
+      end
     endfunction
 
     function bit store_fits(vlsu_op op, bit [41:0] line, bit [511:0] data, bit [63:0] mask);

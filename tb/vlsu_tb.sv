@@ -187,7 +187,10 @@ module vlsu_tb;
 
   vlsu_ref_model model;
   vlsu_rng rng;
+  string run_name;
   string test_name;
+  string tests [$];
+  bit counters_known = 1;
   int seed = 0;
   longint cycle_limit = 0;
 
@@ -251,6 +254,7 @@ module vlsu_tb;
   longint responses_waiting_credit [$];
   bit [41:0] lines_waiting_credit [$];
   bit [63:0] masks_waiting_credit [$];
+  longint last_request_cycle = 0;
   int stat_responses = 0;
   longint stat_response_first = 0;
   longint stat_response_last = 0;
@@ -331,6 +335,7 @@ module vlsu_tb;
       if ($isunknown({dc_req_write, dc_req_addr, dc_req_id, dc_req_mask})) fail($sformatf("unknown dc_req field in cycle %0d", cycle));
       if (unit_credits == 0) fail($sformatf("dc_req in cycle %0d with no request credit", cycle));
       else unit_credits--;
+      last_request_cycle = cycle;
       model.on_request(cycle, dc_req_write, dc_req_addr, dc_req_id, dc_req_data, dc_req_mask);
       if (dc_req_write) begin
         if (stat_store_lines == 0) stat_store_first = cycle;
@@ -532,10 +537,15 @@ module vlsu_tb;
     end
   endfunction
 
+  // A store whose elements repeat a byte's final value looks complete before its last line, so the request
+  // channel must also have been silent for a while.
+  localparam int DRAIN_SILENT_CYCLES = 24;
+
   task automatic drain(int limit = 2500);
     longint start;
     start = cycle_count;
-    while (!(u_issue.idle() && model.quiet() && !u_cache.busy() && responses_waiting_credit.size() == 0)) begin
+    while (!(u_issue.idle() && model.quiet() && !u_cache.busy() && responses_waiting_credit.size() == 0
+             && cycle_count - last_request_cycle > DRAIN_SILENT_CYCLES)) begin
       @(negedge clk);
       if (cycle_count - start > limit) begin
         fail($sformatf("drain did not finish in %0d cycles", limit));
@@ -1664,7 +1674,7 @@ module vlsu_tb;
         end
       end
     end
-    $display("review_4: same-row bank reads, 8 fields of 64 bits aligned %0d, all field counts and widths %0d", aligned_full, total);
+    if (bank_probe_bound) $display("review_4: same-row bank reads, 8 fields of 64 bits aligned %0d, all field counts and widths %0d", aligned_full, total);
 
     // back to back, then with a varying latency
     same_rows_before = bank_same_row;
@@ -1675,7 +1685,7 @@ module vlsu_tb;
       issue_op(make_op(0, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n % 3) * 8, region + 48'h48000 + n * 48'h800 + ((n % 2) ? 48'd24 : 48'd0), 0, 8 - n % 3), 0, 0);
     end
     drain();
-    $display("review_4: same-row bank reads in back-to-back streams %0d", bank_same_row - same_rows_before);
+    if (bank_probe_bound) $display("review_4: same-row bank reads in back-to-back streams %0d", bank_same_row - same_rows_before);
   endtask
 
   // the first operations after a core reset alone must run on the programmed CTRL
@@ -1828,37 +1838,176 @@ module vlsu_tb;
     u_ahb.idle_ready = 0;
   endtask
 
-  // main
+  // corner cases
 
-  initial begin
-    bit [7:0] name_hash;
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    cycle_limit = 0;
-    traffic_epoch = 0;
-    model = new();
-    u_issue.model = model;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($value$plusargs("fail_limit=%d", error_limit));
-    trace_on = $test$plusargs("trace");
-    name_hash = 0;
-    for (int n = 0; n < test_name.len(); n++) name_hash = name_hash * 31 + test_name[n];
-    rng = new(seed * 256 + name_hash);
-    cycle_limit = (test_name == "random" || test_name == "order") ? 12000 : 8000;
+  int stores_since_reset = 0;
 
-    // both resets from power-up, held together for 6 hclk cycles and released at different phases
-    #0.2;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    wait_hclk(6);
-    #(clk_period * 0.3);
-    rst_n = 1'b1;
-    wait_hclk(2);
-    #(0.9);
-    hresetn = 1'b1;
-    wait_cycles(10);
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) stores_since_reset = 0;
+    else if (issue_valid === 1'b1 && issue_ready === 1'b1 && issue_store === 1'b1) stores_since_reset++;
+  end
 
+  // the tail beat of a segment load for every length of byte and halfword elements
+  task automatic tail_lengths(bit [47:0] region);
+    for (int vl = 1; vl <= 64; vl++) issue_op(make_op(0, KIND_SEGMENT, 2'd0, vl, 2 * (vl % 8), region + vl * 256, 0, 2), 0, 0);
+    for (int vl = 1; vl <= 32; vl++) issue_op(make_op(0, KIND_SEGMENT, 2'd1, vl, 2 * (vl % 8) + 16, region + 48'h4000 + vl * 256 + 48'(vl % 7), 0, 2), 0, 0);
+    drain();
+  endtask
+
+  // unit-stride loads whose last line holds the ends of two beats, at every base offset
+  task automatic split_lines(bit [47:0] region);
+    for (int offset = 1; offset < 64; offset++) issue_op(make_op(0, KIND_UNIT, 2'd0, 128 - offset, offset % 32, region + offset * 256 + offset), 0, 0);
+    drain();
+  endtask
+
+  // a load to the register above a segment load's fields does not wait for the transposer to read it out
+  task automatic register_spacing(bit [47:0] region);
+    vlsu_op segment_op;
+    vlsu_op next_op;
+    longint spacing;
+    cache_fixed(12);
+    for (int fields = 2; fields <= 8; fields++) begin
+      for (int above = 1; above <= 2; above++) begin
+        segment_op = make_op(0, KIND_SEGMENT, 2'd3, 32, 11 - fields - above + 1, region + fields * 48'h1000 + above * 48'h800, 0, fields);
+        next_op = make_op(0, KIND_UNIT, 2'd3, 32, 11, region + 48'h10000 + fields * 256 + above * 48'h80);
+        issue_op(segment_op, 0, 0);
+        issue_op(next_op, 0, 0);
+        drain();
+        spacing = next_op.first_request_cycle - segment_op.last_request_cycle;
+        if (spacing > 15)
+          fail($sformatf("a load of v11 sent its first line %0d cycles after the last line of %s", spacing, segment_op.describe()));
+      end
+    end
+    cache_fixed(4);
+  endtask
+
+  // two overlapping unit-stride stores in the last queue entry and its neighbour, then a load of both
+  task automatic ring_pair(int first_entry, bit [47:0] region);
+    vlsu_op older_op;
+    vlsu_op younger_op;
+    vlsu_op load_op;
+    vlsu_op next_op;
+    drain();
+    while (stores_since_reset % QUEUE_ENTRIES != first_entry) begin
+      issue_op(make_op(1, KIND_UNIT, 2'd0, 1, 0, region + 48'h4000 + 48'(stores_since_reset % QUEUE_ENTRIES) * 64));
+    end
+    drain();
+    exhaust_credits(region + 48'h8000);
+    older_op = make_op(1, KIND_UNIT, 2'd1, 128, 7, region);
+    younger_op = make_op(1, KIND_UNIT, 2'd0, 256, 8, region + 48'h40);
+    issue_op(older_op);
+    issue_op(younger_op);
+    load_op = make_op(0, KIND_UNIT, 2'd3, 32, 9, region + 48'h20);
+    issue_op(load_op);
+    next_op = make_op(0, KIND_UNIT, 2'd3, 32, 10, region + 48'h3000);
+    fork
+      issue_op(next_op);
+      begin
+        wait_cycles(30);
+        u_cache.hold_credits = 0;
+      end
+    join
+    drain();
+    if (next_op.accept_cycle <= older_op.last_line_cycle)
+      fail($sformatf("entries %0d and %0d: an operation was accepted at edge %0d while a load waited for the store draining until cycle %0d",
+                     first_entry, (first_entry + 1) % QUEUE_ENTRIES, next_op.accept_cycle, older_op.last_line_cycle));
+  endtask
+
+  // a load that forwards from one store, or overlaps none, is dispatched at once
+  task automatic dispatch_timing(bit [47:0] region);
+    vlsu_op store_op;
+    vlsu_op load_op;
+    vlsu_op next_op;
+    for (int overlap = 0; overlap < 2; overlap++) begin
+      drain();
+      exhaust_credits(region + 48'h8000);
+      store_op = make_op(1, KIND_UNIT, 2'd3, 32, 3, region);
+      issue_op(store_op);
+      load_op = make_op(0, KIND_UNIT, 2'd2, 64, 4, region + 48'h800 - overlap * 48'h7E0);
+      issue_op(load_op, 0, 0);
+      next_op = make_op(0, KIND_UNIT, 2'd3, 32, 5, region + 48'h2000);
+      issue_op(next_op);
+      if (next_op.accept_cycle != load_op.accept_cycle + 2)
+        fail($sformatf("a load %s accepted at edge %0d, the next operation at edge %0d, expected two edges later",
+                       overlap ? "forwarded from one store" : "overlapping no store", load_op.accept_cycle, next_op.accept_cycle));
+      u_cache.hold_credits = 0;
+      drain();
+    end
+  endtask
+
+  // queued unit-stride stores drain one line per cycle while the beats of later stores arrive at either bank phase
+  task automatic drain_stream(bit [47:0] region);
+    vlsu_op queued [$];
+    longint span;
+    for (int phase = 0; phase < 2; phase++) begin
+      drain();
+      queued.delete();
+      exhaust_credits(region + 48'h8000);
+      for (int n = 0; n < 8; n++) begin
+        queued.push_back(make_op(1, KIND_UNIT, 2'd3, 32, n, region + phase * 48'h4000 + n * 256));
+        issue_op(queued[n]);
+      end
+      wait_cycles(10);
+      fork
+        begin
+          wait_cycles(phase);
+          u_cache.hold_credits = 0;
+        end
+        for (int n = 0; n < 4; n++) issue_op(make_op(1, KIND_UNIT, 2'd3, 32, 8 + n, region + phase * 48'h4000 + 48'h2000 + n * 256), 0, 0);
+      join
+      drain();
+      span = queued[7].last_line_cycle - queued[0].first_line_cycle + 1;
+      if (span != 32) fail($sformatf("32 queued store lines took %0d cycles to drain while later beats arrived", span));
+    end
+  endtask
+
+  // segment loads of byte elements at line offset 35, each in the second half of the transposer, where a
+  // partial chunk is read from the kept tail
+  task automatic second_half_tails(bit [47:0] region);
+    for (int fields = 2; fields <= 8; fields++) begin
+      issue_op(make_op(0, KIND_SEGMENT, 2'd2, 14, 12, region + fields * 48'h1000 + 48'h51, 0, 3), 0, 0);
+      issue_op(make_op(0, KIND_SEGMENT, 2'd0, 73, 17, region + fields * 48'h1000 + 48'h800 + 48'h23, 0, fields), 0, 0);
+      drain();
+    end
+  endtask
+
+  // a segment load whose last line misses, with a short segment load right behind whose wake must wait for the write port
+  task automatic segment_wake(bit [1:0] ew, int fields, int vl, bit [47:0] region);
+    vlsu_op older_op;
+    vlsu_op younger_op;
+    vlsu_op check_op;
+    model.bursty = 1;
+    older_op = make_op(0, KIND_SEGMENT, 2'd3, 32, 0, region, 0, 8);
+    u_cache.set_line_latency(last_line_of(older_op), 40);
+    issue_op(older_op, 0, 0);
+    younger_op = make_op(0, KIND_SEGMENT, ew, vl, 16, region + 48'h4000, 0, fields);
+    issue_op(younger_op, 0, 0);
+    check_op = make_op(1, KIND_UNIT, 2'd3, 32, 16 + fields - 1, region + 48'h8000);
+    check_op.wake_source = younger_op;
+    issue_op(check_op, 0, 0);
+    drain();
+    u_cache.clear_line_latency();
+    model.bursty = 0;
+  endtask
+
+  task automatic test_corners();
+    bit [47:0] region;
+    region = REGION_MID + 48'h400000;
+    cache_fixed(4);
+    tail_lengths(region);
+    second_half_tails(region + 48'h10000);
+    split_lines(region + 48'h20000);
+    register_spacing(region + 48'h40000);
+    ring_pair(14, region + 48'h60000);
+    ring_pair(15, region + 48'h70000);
+    dispatch_timing(region + 48'h80000);
+    drain_stream(region + 48'h90000);
+    segment_wake(2'd3, 2, 8, region + 48'hA0000);
+    segment_wake(2'd0, 4, 100, region + 48'hB0000);
+    segment_wake(2'd3, 8, 32, region + 48'hC0000);
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "kinds": test_kinds();
@@ -1874,8 +2023,61 @@ module vlsu_tb;
       "review_4": test_review_4();
       "review_5": test_review_5();
       "review_6": test_review_6();
+      "corners": test_corners();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+  endtask
+
+  // main
+
+  initial begin
+    bit [7:0] name_hash;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    cycle_limit = 0;
+    traffic_epoch = 0;
+    model = new();
+    u_issue.model = model;
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("fail_limit=%d", error_limit));
+    trace_on = $test$plusargs("trace");
+    name_hash = 0;
+    for (int n = 0; n < run_name.len(); n++) name_hash = name_hash * 31 + run_name[n];
+    rng = new(seed * 256 + name_hash);
+
+    // a run is one test or a comma-separated list of tests, run in order
+    test_name = "";
+    for (int n = 0; n <= run_name.len(); n++) begin
+      if (n == run_name.len() || run_name[n] == ",") begin
+        tests.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, run_name.substr(n, n)};
+      end
+    end
+    foreach (tests[n]) begin
+      cycle_limit += (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
+      if (tests[n] == "ahb" || tests[n] == "reset_ahb" || tests[n] == "reset_core") counters_known = 0;
+    end
+
+    // both resets from power-up, held together for 6 hclk cycles and released at different phases
+    #0.2;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_hclk(6);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait_hclk(2);
+    #(0.9);
+    hresetn = 1'b1;
+    wait_cycles(10);
+
+    foreach (tests[n]) begin
+      test_name = tests[n];
+      run_test();
+    end
+    test_name = run_name;
 
     // final state
     drain();
@@ -1888,41 +2090,16 @@ module vlsu_tb;
         end
       end
     end
-    if (test_name != "ahb" && test_name != "reset_ahb" && test_name != "reset_core") check_counters();
+    if (counters_known) check_counters();
     if (unit_credits != REQ_CREDITS) fail($sformatf("the unit holds %0d request credits at the end", unit_credits));
     if (model.max_latency >= 0) begin
       $display("FIGURE load_latency_cycles %0d", model.max_latency);
       $display("FIGURE load_tail_cycles %0d", model.max_tail);
     end
-    $display("run %s: %0d cycles, %0d operations, %0d core resets", test_name, cycle_count, u_issue.accepted_count, core_resets);
+    $display("run %s: %0d cycles, %0d operations, %0d core resets", run_name, cycle_count, u_issue.accepted_count, core_resets);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;
   end
 
 endmodule
-
-module vlsu_tb_bank_probe (
-  input logic       wclk,
-  input logic       wen_in,
-  input logic [5:0] waddr_in,
-  input logic       ren_in,
-  input logic [5:0] raddr_in
-);
-
-  timeunit 1ns;
-  timeprecision 1ps;
-
-  always @(posedge wclk) begin
-    if (wen_in === 1'b1 && ren_in === 1'b1 && waddr_in === raddr_in) vlsu_tb_pkg::bank_same_row++;
-  end
-
-endmodule
-
-bind fakeregfile_64x64 vlsu_tb_bank_probe u_bank_probe (
-  .wclk(wclk),
-  .wen_in(wen_in),
-  .waddr_in(waddr_in),
-  .ren_in(ren_in),
-  .raddr_in(raddr_in)
-);

@@ -37,8 +37,9 @@ package vlsu_tb_pkg;
   localparam logic [47:0] ADDRESS_MASK = 48'hFFFF_FFFF_FFFF;
 
   int error_count = 0;
-  // edges at which a transposer bank reads the row that it writes
+  // edges at which a transposer bank reads the row that it writes, counted only where vlsu_bank_probe.sv is compiled in
   int bank_same_row = 0;
+  bit bank_probe_bound = 0;
   // cycles are counted at every rising edge of clk, and a reader at an edge sees the cycle that it closes
   longint cycle_count = 0;
   int error_limit = 40;
@@ -170,6 +171,7 @@ package vlsu_tb_pkg;
     longint write_cycles [$];
     bit [63:0] line_need [bit [41:0]];
     bit [31:0] line_slots [bit [41:0]];
+    bit [63:0] line_asked [bit [41:0]];
     bit wake_seen;
     longint wake_cycle;
     bit wake_late_reported;
