@@ -181,10 +181,10 @@ BENCH_FILES = $(shell python3 scripts/bench.py design.json files $(sort $(wildca
 bench: design.json
 	$(simulate)
 
-# the continuous-integration run: function checks with mutants, the flow through placement, equivalence,
-# the floorplan and scan targets, the four-state reset run and the early sign-off
+# the continuous-integration run: function checks with mutants and coverage, the flow through placement,
+# equivalence, the floorplan and scan targets, the four-state reset run and the early sign-off
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) equiv check-floorplan test-check-floorplan xcheck
 	$(MAKE) early

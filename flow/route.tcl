@@ -66,6 +66,15 @@ report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_cou
 sta::redirect_file_end
 puts [exec cat $report]
 
+# A trial stops here, to be judged on its global route.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+  exit
+}
+
 # detailed route
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+set detailed_route_extra {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/route.tcl]} {
+  source $::env(LAYOUT_HOOKS)/route.tcl
+}
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1 {*}$detailed_route_extra
 write_db $build_dir/5_2_route.odb

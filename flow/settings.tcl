@@ -103,7 +103,10 @@ set sdb_south_margin 25.92
 set sdb_pair_gap 21.6
 set xpose_master fakeregfile_64x64
 set xpose_north_margin 19.44
-set xpose_pair_gap 4.32
+# Gaps between the transposer pairs give M1 to M4 a way through the row.
+# At 4.32 um the global route left 57,024 tracks over 115% of detailed
+# capacity, most of them over and beside the row; at 10.8 um, 48,060.
+set xpose_pair_gap 10.8
 
 # taps, 30 um rule with margin
 set tap_distance 25

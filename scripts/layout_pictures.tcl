@@ -36,4 +36,24 @@ proc draw_pictures {} {
   save_image -width 540 $image_dir/vlsu_congestion.png
 }
 
-gui::show draw_pictures false
+# the routed design: signal layers over the macros, without the grid
+proc draw_routed {} {
+  global image_dir
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -width 1000 $image_dir/vlsu_routed.png
+}
+
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  gui::show draw_routed false
+} else {
+  gui::show draw_pictures false
+}
