@@ -41,6 +41,11 @@ for cell in layout.each_cell():
 for path in args.gds:
     layout.read(path)
 
+# the libraries' other cells come in as top cells of their own
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
 # every kit cell needs its layout, and the macros keep their LEF view
 abstracts = sorted(cell.name for cell in layout.each_cell()
                    if cell.name not in gds_cells and "_ASAP7_75t_" not in cell.name and cell.cell_index() != top.cell_index()
