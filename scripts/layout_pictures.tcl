@@ -36,17 +36,20 @@ proc draw_pictures {} {
   save_image -width 540 $image_dir/vlsu_congestion.png
 }
 
-# the routed design: signal layers over the macros, without the grid
+# the routed design: signal and clock wires on M2 to M7, without the grid
 proc draw_routed {} {
   global image_dir
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/Macro" visible true
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
+  gui::set_display_controls "Layers/*" visible true
+  foreach layer {M1 M8 M9} {
+    gui::set_display_controls "Layers/$layer" visible false
   }
+  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   save_image -width 1000 $image_dir/vlsu_routed.png
