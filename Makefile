@@ -68,8 +68,11 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/4_cts.odb $(FUNC_SDC) $(SETTINGS) flow/route.tcl
 
-$(STAMPS)/finish: $(BUILD)/5_2_route.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/5_2_route.odb $(SETTINGS) flow/finish.tcl
+$(STAMPS)/route_repair: $(BUILD)/5_2_route.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/5_2_route.odb $(SETTINGS) flow/route_repair.tcl
+
+$(STAMPS)/finish: $(BUILD)/5_3_route.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/5_3_route.odb $(SETTINGS) flow/finish.tcl
 
 $(STAMPS)/gds: $(BUILD)/6_final.def FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/6_final.def scripts/def_to_gds.py
@@ -112,6 +115,9 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts
 $(BUILD)/5_2_route.odb: $(STAMPS)/route
 	$(call layout,5_route,flow/route.tcl)
 	$(call unmatched,5_route)
+
+$(BUILD)/5_3_route.odb: $(STAMPS)/route_repair
+	$(call layout,5_3_route,flow/route_repair.tcl)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
 	$(call layout,6_final,flow/finish.tcl)
