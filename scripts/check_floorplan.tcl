@@ -453,22 +453,20 @@ dict for {domain counts} $lengths {
   result [expr {$longest <= 1.1 * $shortest + 1}] "chains of $domain about equal ($counts)"
 }
 
-# routing layers
+# routing layers, read from the DEF's regular nets
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9 Pad}} {
-      incr high_wires
-    }
+set def_file [open $layout]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {(ROUTED|NEW) (M8|M9|Pad) } $line]} {
+    incr high_wires
   }
 }
+close $def_file
 result [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
 
 puts "$misses misses"
