@@ -6,7 +6,8 @@ import sys
 flavours = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 counts = collections.Counter()
 for line in open(sys.argv[1]):
-    match = re.match(r"\s*([A-Za-z0-9_]+)\s+\S+\s*\($", line)
+    # synthesis ends the line at the parenthesis, the layout tool's netlist goes on with the first pin
+    match = re.match(r"\s*([A-Za-z0-9_]+)\s+\S+\s*\((\s*$|\.)", line)
     if not match:
         continue
     cell = match[1]
