@@ -133,13 +133,14 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	    --out $(BUILD)/6_final.part.gds > $(BUILD)/logs/6_gds.log
 	mv $(BUILD)/6_final.part.gds $@
 
-# skew and insertion delay at the port registers and the macros, one corner a session
+# skew and insertion delay at the port registers and the macros, one corner a session, on the parasitics
+# that the last sign-off run extracted: the layout tool keeps none of its own where the route has shorts
 CLOCK_DB ?= $(BUILD)/6_final.odb
-CLOCK_PARASITICS ?= extract
+CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 clock-report: $(CLOCK_DB)
 	for corner in SS TT FF; do \
 	    $(call layout,clock_$$corner,scripts/clock_report.tcl,LAYOUT_DB=$< CORNER=$$corner \
-	        PARASITICS=$(CLOCK_PARASITICS) REPORT=$(BUILD)/reports/clock_$$corner.rpt) || exit 1; \
+	        PARASITICS=$(CLOCK_SPEF_DIR)/$$corner.spef REPORT=$(BUILD)/reports/clock_$$corner.rpt) || exit 1; \
 	done
 	cat $(BUILD)/reports/clock_{SS,TT,FF}.rpt > $(BUILD)/reports/clocks.rpt
 
