@@ -1,11 +1,15 @@
 include = "signoff/vlsu.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
+
+# another layout: -D layout=FOLDER
+[vars]
+layout = "build/vlsu"
 
 [files]
 synth = "build/vlsu/synth/vlsu.v"
-def = "build/vlsu/6_final.def"
-gds = "build/vlsu/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +59,19 @@ reason = "two-flop synchronizers on every handshake line"
 scheme = "qualified"
 from = ["u_ahb.ctrl_data", "u_csr.count_data"]
 reason = "the words are held stable from before the request until after the acknowledge, and each side loads them only on the synchronized handshake"
+
+# ports that the netlist ties or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every register access is answered OKAY, so the response is tied low as AHB-Lite allows"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hsize[2]", "ahb_hwdata[*]"]
+reason = "NONSEQ and SEQ are taken alike, no transfer is wider than a word, and every writable bit lies in hwdata[2:0]; the other bits of hwdata are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["dc_rsp_id[*]"]
+reason = "the cache returns responses in request order, so each response takes its descriptor from the unit's own read slot; the echoed id is checked against it by an assertion in simulation only"
