@@ -170,6 +170,14 @@ Changes to the architecture made during the design were reviewed in the same way
      - moderate
      - The wider M6 straps and the halved M7 pitch bring the banks to 1.78%. Before the clock tree, rows of adjacent clock gates still read up to 5.59%, which must be analysed again after the clock tree.
      - Power grid sizing and first drop estimate; sign-off ``ir`` (limit 3% per rail)
+   * - Store-data pairs face a pin channel of 14 um, and their row stands 26 um above the south edge, instead of a 6-8 um channel 15 um above it. On the global route the 1,046 pins of the west pair and the cache wires below the pair made the most crowded spots of the die, with 34 gcell edges short of tracks.
+     - moderate
+     - The wider channel and the higher row, with less capacity kept back above M3 and a lower placement density, route globally with no edge short of tracks. Pairs turned back to back, with their pins towards open rows, did worse (130 edges short, beside the keep-out). The transposer pairs keep the plan's channel.
+     - Clock tree, scan restitch and global route (runs R1 to R5); floorplan check
+   * - ``ahb_hreadyout`` high in reset. The plan's list of gated outputs left it out, and the first design held it low in reset, which AHB-Lite does not allow a slave.
+     - minor
+     - It is low in reset only while a transfer taken in the first cycle after ``hresetn`` rises waits for the release. A transfer in its data phase when ``hresetn`` falls is dropped, as the master abandons it.
+     - every run (bench AHB monitor); four-state reset run
    * - A load waits while its register is a field register of a segment load in flight. Under the random cache timing of seed 54 a younger unit-stride load's lines returned before the older segment load's last beats were read, and because load beats take the write port first, its beat to v29 was written before the older segment beat.
      - serious
      - The address generator keeps the field registers of segment loads in flight in a mask until the transposer reports their last beat read, and holds the first request of a unit-stride, strided or indexed load whose register is in it. Loads to other registers do not wait.

@@ -1,7 +1,7 @@
 Springsnail-VLSU integration notes
 ==================================
 
-The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database, one set before and one after the kit update. The flow of this revision ends at placement, so none of the views below can be built yet, and the table states what each will hold.
+The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database, one set before and one after the kit update. The flow of this revision reaches the routed database, the final netlist and the GDS (``make gds``). The LEF, Liberty and SPEF views are not written yet, and the table states what each will hold.
 
 Views
 -----

@@ -3,33 +3,153 @@ Runs
 
 Each run that decided something has a record in this folder. Slacks are at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on placement wire estimates with ideal clocks unless the stage says otherwise. Hold, DRC and routed overflow are given once a run reaches the stage that has them.
 
-==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
-Run (record)                        RTL and flow                 Stage reached   WNS (ps)     TNS     Hold    Overflow           DRC    Area
-==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
-Synthesis trial over LANES          snapshot before bb78049      synthesis       -156 to      n/a     n/a     n/a                n/a    126,349 to 164,985
-                                                                                 -361 (est.)                                              cells
-First placement                     snapshot before bb78049,     placement and   +52;         0       n/a     0 edges;           n/a    29,438 um2 of cells
-                                    LANES = 4                    trial route     -742 routed                  34% of die over                 and macros, 53%
-                                                                                                              detailed capacity
-Kit-update trial                    as the run above             placement       see record   n/a     n/a     n/a                n/a    n/a
-Placement at LANES = 2              c76fe92 RTL, 893291a flow    placement and   +101;        0       n/a     0 edges;           n/a    28,787 um2 of cells
-                                                                 trial route     -233 routed                  36% of die over                 and macros, 53%
-                                                                                                              detailed capacity
-Placement at LANES = 2, second run  af1fa2f RTL, e5acf3a clone   placement and   +103;        0       n/a     6 edges;           n/a    28,700 um2 of cells
-                                    by the CI command            trial route     -179 routed                  32% of die over                 and macros, 53%
-                                                                                                              detailed capacity
-Kit-update trial, second run        as the run above             placement       clk -54,     0       n/a     n/a                n/a    n/a
-                                                                                 +50 left
-Placement at LANES = 2, third run   b5c5f96 RTL, 6b5e815 clone   placement and   +83;         0       n/a     4 edges;           n/a    28,798 um2 of cells
-                                    by the CI command            trial route     -221 routed                  35% of die over                 and macros, 53%
-                                                                                                              detailed capacity
-Kit-update trial, third run         as the run above             placement       clk -50,     0       n/a     n/a                n/a    n/a
-                                                                                 +67 left
-Placement at LANES = 2, fourth run  72cbf50 RTL, d8c096d clone   placement and   +104;        0       n/a     3 edges;           n/a    28,929 um2 of cells
-                                    by the CI command            trial route     -324 routed                  32% of die over                 and macros, 53%
-                                                                                                              detailed capacity
-Kit-update trial, fourth run        as the run above             placement       clk -66,     0       n/a     n/a                n/a    n/a
-                                                                                 +38 left
-==================================  ===========================  ==============  ===========  ======  ======  =================  =====  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 12 8 12 12 6 10
 
-The power grid was sized on the first placement (record: Power grid sizing and first drop estimate).
+   * - Run (record)
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - Synthesis trial over LANES
+     - snapshot before bb78049
+     - synthesis
+     - -156 to -361 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 126,349 to 164,985 cells
+   * - First placement
+     - snapshot before bb78049, LANES = 4
+     - placement and trial route
+     - +52; -742 routed
+     - 0
+     - n/a
+     - 0 edges; 34% of die over detailed capacity
+     - n/a
+     - 29,438 um2 of cells and macros, 53%
+   * - Kit-update trial
+     - as the run above
+     - placement
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Placement at LANES = 2
+     - c76fe92 RTL, 893291a flow
+     - placement and trial route
+     - +101; -233 routed
+     - 0
+     - n/a
+     - 0 edges; 36% of die over detailed capacity
+     - n/a
+     - 28,787 um2 of cells and macros, 53%
+   * - Placement at LANES = 2, second run
+     - af1fa2f RTL, e5acf3a clone by the CI command
+     - placement and trial route
+     - +103; -179 routed
+     - 0
+     - n/a
+     - 6 edges; 32% of die over detailed capacity
+     - n/a
+     - 28,700 um2 of cells and macros, 53%
+   * - Kit-update trial, second run
+     - as the run above
+     - placement
+     - clk -54, +50 left
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Placement at LANES = 2, third run
+     - b5c5f96 RTL, 6b5e815 clone by the CI command
+     - placement and trial route
+     - +83; -221 routed
+     - 0
+     - n/a
+     - 4 edges; 35% of die over detailed capacity
+     - n/a
+     - 28,798 um2 of cells and macros, 53%
+   * - Kit-update trial, third run
+     - as the run above
+     - placement
+     - clk -50, +67 left
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Placement at LANES = 2, fourth run
+     - 72cbf50 RTL, d8c096d clone by the CI command
+     - placement and trial route
+     - +104; -324 routed
+     - 0
+     - n/a
+     - 3 edges; 32% of die over detailed capacity
+     - n/a
+     - 28,929 um2 of cells and macros, 53%
+   * - Kit-update trial, fourth run
+     - as the run above
+     - placement
+     - clk -66, +38 left
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Clock tree and global route R1
+     - 72cbf50 RTL, trial flow
+     - global route, failed
+     - +4.1 at the tree
+     - 0
+     - 17,179 buffers with macros on tree nets, 13,548 with own macro buffers
+     - 34 edges short
+     - n/a
+     - 30,081 um2 of cells, 55%
+   * - Global route R2 and R3, detailed trial
+     - 72cbf50 RTL, wider channel, density 0.56
+     - detailed route, stopped
+     - +57 at global route, -71 after a full reroute
+     - 0
+     - 20,099 buffers
+     - R2: 50 edges short; R3: none, 45% of die over detailed capacity
+     - 4,716 at stop
+     - 30,984 um2 of cells, 57%
+   * - Global route R4
+     - 286f2db netlist, pairs back to back
+     - global route, failed
+     - n/a
+     - n/a
+     - n/a
+     - 130 edges short
+     - n/a
+     - n/a
+   * - Global route R5 and R6
+     - c18159a netlist, 65b0d0c flow
+     - detailed route
+     - -297 at global route
+     - -15.3 ns
+     - 11,564 buffers; +11.2 ps
+     - none; 43% of die over detailed capacity
+     - 2,810
+     - 31,902 um2 of cells, 56%
+   * - Global route R7, first full pass (record: First full pass to GDS and sign-off)
+     - c18159a RTL, e45a952 flow, make gds
+     - GDS and whole sign-off
+     - -177 at global route; -257 extracted (43 endpoints)
+     - -5.91 ns at global route; -1.33 ns extracted
+     - 10,339 buffers; -29 ps at input ports (141 endpoints at FF)
+     - none; 41% of die over detailed capacity
+     - 3,069 router violations; LVS 501 shorts
+     - 31,828 um2 of cells, 56%
+
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, and the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off.
