@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 source $rc_tcl
 if {$::env(PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $rcx_rules
+} elseif {[string match *.spef $::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
 } else {
   set_wire_rc -clock -layer $clock_estimate_layer
   estimate_parasitics -placement
