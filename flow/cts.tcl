@@ -3,13 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 read_db $build_dir/3_place.odb
 
-# setup at SS, hold at SS and FF
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_timing_corners
 read_sdc $func_sdc
 source $rc_tcl
 # Clock nets are routed on M4 and up, so their estimate takes M5 rather than

@@ -54,6 +54,16 @@ proc read_libs {corner} {
   }
 }
 
+# setup at SS, hold at SS and FF, from the clock tree on
+proc read_timing_corners {} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_kit {} {
   global tech_lef cell_lefs macro_lefs setup_corner
   read_lef $tech_lef
@@ -159,4 +169,14 @@ foreach tag {R L SL} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend filler_masters ${name}_ASAP7_75t_$tag
   }
+}
+
+# detailed routing, with the layout tool's own options from its hook
+proc route_in_detail {drc_report} {
+  global build_dir detailed_route_extra
+  set detailed_route_extra {}
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/route.tcl]} {
+    source $::env(LAYOUT_HOOKS)/route.tcl
+  }
+  detailed_route -output_drc $drc_report -verbose 1 {*}$detailed_route_extra
 }
