@@ -6,12 +6,12 @@ EQUIV := eqcheck
 SIM := poppy
 
 SYNTH_EFFORT ?= medium
+export SYNTH_EFFORT
 
 # hooks that give the layout tool's own options to the flow's scripts
 export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 ROUTE_TIME_LIMIT ?= 2400
 export ROUTE_TIME_LIMIT
-export SYNTH_EFFORT
 
 # synthesis, settings in the environment
 define synthesize
