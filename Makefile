@@ -40,7 +40,7 @@ include scripts/layout_reports.mk
 include tests/floorplan.mk
 include eco/kit_update/kit_update.mk
 
-.PHONY: all synth floorplan pdn place cts route final gds equiv early check-floorplan check-final clock-report model bench \
+.PHONY: all synth floorplan pdn place cts route eco final gds equiv early check-floorplan check-final clock-report model bench \
 	signoff ci clean FORCE
 
 all: gds
@@ -71,8 +71,11 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 $(STAMPS)/route_repair: $(BUILD)/5_2_route.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/5_2_route.odb $(SETTINGS) flow/route_repair.tcl
 
-$(STAMPS)/finish: $(BUILD)/5_3_route.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/5_3_route.odb $(SETTINGS) flow/finish.tcl
+$(STAMPS)/eco: $(BUILD)/5_3_route.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/5_3_route.odb $(FUNC_SDC) $(SETTINGS) flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
+
+$(STAMPS)/finish: $(BUILD)/5_4_eco.odb FORCE
+	@scripts/stamp.sh $@ -- $(BUILD)/5_4_eco.odb $(SETTINGS) flow/finish.tcl
 
 $(STAMPS)/gds: $(BUILD)/6_final.def FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/6_final.def scripts/def_to_gds.py
@@ -105,6 +108,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 
 cts: $(BUILD)/4_cts.def
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
 
@@ -118,6 +122,12 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route
 
 $(BUILD)/5_3_route.odb: $(STAMPS)/route_repair
 	$(call layout,5_3_route,flow/route_repair.tcl)
+	$(call unmatched,5_3_route)
+
+# repair on the extracted wires of the route
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco
+	$(call layout,5_4_eco,flow/eco.tcl)
+	$(call unmatched,5_4_eco)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
 	$(call layout,6_final,flow/finish.tcl)

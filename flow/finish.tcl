@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $threads
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/5_4_eco.odb
 
 global_connect
 check_placement

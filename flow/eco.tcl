@@ -1,0 +1,197 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# ECO on the routed design: the last hold, slew, load and setup misses are
+# repaired on the extracted wires of the route, and only the nets that the
+# repair touched are routed again.
+
+set_thread_count $threads
+read_db $build_dir/5_3_route.odb
+
+read_timing_corners
+source $rc_tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+# The layout tool's hook may give the extraction options of its own and a
+# command that mends what detailed routing left.
+set extract_extra {}
+set mend_route {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/eco.tcl]} {
+  source $::env(LAYOUT_HOOKS)/eco.tcl
+}
+
+proc extract_routed {} {
+  global rcx_rules extract_extra build_dir
+  extract_parasitics -ext_model_file $rcx_rules {*}$extract_extra
+  write_spef $build_dir/5_4_eco.spef
+  read_spef $build_dir/5_4_eco.spef
+}
+
+# The port budgets count from the register clock pin nearest the mean
+# arrival, so the constraints are read once the clock wires are extracted.
+proc time_routed {} {
+  global func_sdc
+  extract_routed
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_stage {file title} {
+  set out [open $file a]
+  puts $out "== $title"
+  close $out
+  sta::redirect_file_append_begin $file
+  report_design_area
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+}
+
+set report $report_dir/5_4_eco.rpt
+file delete $report
+
+# 1. what routing left
+if {$mend_route ne ""} {
+  set left [{*}$mend_route]
+  set out [open $report a]
+  puts $out "markers left after mending the route: $left"
+  close $out
+}
+time_routed
+report_stage $report "routed design, before the ECO"
+sta::redirect_file_begin $report_dir/5_4_eco_before_paths.rpt
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+
+# 2. the cells and nets as routed
+set block [ord::get_db_block]
+proc inst_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set before_insts [dict create]
+set before_status [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [inst_state $inst]
+  dict set before_status [$inst getName] [$inst getPlacementStatus]
+}
+set before_nets [dict create]
+foreach net [signal_nets $block] {
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# 3. repair
+# Fill goes out, so that new and larger cells find room. Slew and load keep
+# a twentieth in hand; hold at the issue ports follows the routed clock, so
+# hold repair runs with scan_en freed as in the earlier stages.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+
+# Only new and resized cells move: the others are locked while the
+# placement is made legal.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_status $name]} {
+    $inst setPlacementStatus [dict get $before_status $name]
+  }
+}
+check_placement
+
+# 4. the wires of every net whose pins changed or whose cells moved or
+# changed size are taken off, for the router to lay anew
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [net_pins $net] ne [dict get $before_nets $name]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_insts [$inst getName]]} {
+    incr new_cells
+  }
+}
+set out [open $report a]
+puts $out "new cells [format %d $new_cells], nets routed again [dict size $touched], wires taken off $destroyed"
+close $out
+global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+
+# 5. fill, then the route
+filler_placement $filler_masters
+global_connect
+route_in_detail $report_dir/5_4_eco_drc.rpt
+if {$mend_route ne ""} {
+  set left [{*}$mend_route]
+  set out [open $report a]
+  puts $out "markers left after mending the ECO route: $left"
+  close $out
+}
+write_db $build_dir/5_4_eco.odb
+
+# 6. the result on its own extracted wires
+time_routed
+report_stage $report "after the ECO"
+sta::redirect_file_begin $report_dir/5_4_eco_paths.rpt
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+puts [exec cat $report]
