@@ -17,6 +17,10 @@ set scan_by_leaf 0
 set scan_report 3_scan_chains.rpt
 source $flow_dir/scan_stitch.tcl
 
+# a buffer at every port but the clocks and scan_en, as the sign-off
+# electrical check asks (scan_en gets its buffer tree below)
+buffer_ports
+
 # repair
 # Slew and load keep a tenth in hand for the wires that routing adds.
 # scan_en is held low in this mode, so it is freed for the first pass

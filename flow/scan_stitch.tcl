@@ -239,6 +239,24 @@ proc sweep_net {net} {
   }
 }
 
+# Port buffers stay at the chain ends: a chain starts behind the buffer of
+# its scan_in port and ends at the input of the buffer of its scan_out port.
+proc port_buffer {net side} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return {}
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  if {($side eq "in" && [$iterm isInputSignal]) || ($side eq "out" && [$iterm isOutputSignal])} {
+    return $inst
+  }
+  return {}
+}
+
 set report [open $report_dir/$scan_report w]
 puts $report [format "%-6s %-6s %7s  %-40s %s" chain clock flops first last]
 set index 0
@@ -254,6 +272,10 @@ foreach chain $chains {
     set previous [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $previous
   }
+  set buffer [port_buffer $previous in]
+  if {$buffer ne ""} {
+    set previous [net_of [$buffer findITerm Y] "[$buffer getName]_scan"]
+  }
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
@@ -263,11 +285,22 @@ foreach chain $chains {
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
   }
   set old [$scan_out getNet]
-  if {$old ne "NULL"} {
-    $scan_out disconnect
-    sweep_net $old
+  set buffer [expr {$old eq "NULL" ? {} : [port_buffer $old out]}]
+  if {$buffer ne ""} {
+    set buffer_input [$buffer findITerm A]
+    set old [$buffer_input getNet]
+    if {$old ne "NULL"} {
+      $buffer_input disconnect
+      sweep_net $old
+    }
+    $buffer_input connect $previous
+  } else {
+    if {$old ne "NULL"} {
+      $scan_out disconnect
+      sweep_net $old
+    }
+    $scan_out connect $previous
   }
-  $scan_out connect $previous
   puts $report [format "%-6d %-6s %7d  %-40s %s" $index $domain [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
   incr index
