@@ -37,6 +37,12 @@ for {set round 0} {$round < 2} {incr round} {
 }
 check_placement
 
+# The repairs' incremental routes detour round the crowded middle of the
+# die: they left 42,830 tracks over 115% of detailed capacity and -177 ps.
+# One full route of all nets after them left 16,373 tracks and -58 ps.
+global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
 # Fill goes in before the wires, so no decap cell lands against a routed
 # M1 shape. It has no pins, so the global routes stand.
 filler_placement $filler_masters
