@@ -52,13 +52,16 @@ proc report_stage {file title} {
 
 set report $report_dir/5_4_eco.rpt
 file delete $report
+proc note {text} {
+  global report
+  set out [open $report a]
+  puts $out $text
+  close $out
+}
 
 # 1. what routing left
 if {$mend_route ne ""} {
-  set left [{*}$mend_route]
-  set out [open $report a]
-  puts $out "markers left after mending the route: $left"
-  close $out
+  note "markers left after mending the route: [{*}$mend_route]"
 }
 time_routed
 report_stage $report "routed design, before the ECO"
@@ -69,8 +72,16 @@ report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_cou
   -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
 
-# 2. the cells and nets as routed
-set block [ord::get_db_block]
+# 2. rounds of repair
+# Every repaired net is routed again through the crowded middle of the die,
+# where its new route can detour: on the layout with the full reroute one
+# round with a 10 ps hold margin put 838 hold buffers on 26 failing ends,
+# rerouted 1,715 nets and left setup at -78.8 ps from -17.8 ps. Hold is
+# therefore padded by 4 ps here, and a second round repairs what the first
+# round's routes cost.
+set eco_hold_margin 4
+set eco_rounds 2
+
 proc inst_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
@@ -93,101 +104,107 @@ proc signal_nets {block} {
   }
   return $nets
 }
-set before_insts [dict create]
-set before_status [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [inst_state $inst]
-  dict set before_status [$inst getName] [$inst getPlacementStatus]
-}
-set before_nets [dict create]
-foreach net [signal_nets $block] {
-  dict set before_nets [$net getName] [net_pins $net]
-}
 
-# 3. repair
-# Fill goes out, so that new and larger cells find room. Slew and load keep
-# a twentieth in hand; hold at the issue ports follows the routed clock, so
-# hold repair runs with scan_en freed as in the earlier stages.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
+proc eco_round {round} {
+  global eco_hold_margin filler_masters report_dir mend_route
+  set block [ord::get_db_block]
 
-# Only new and resized cells move: the others are locked while the
-# placement is made legal.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
-    $inst setPlacementStatus LOCKED
+  # the cells and nets as routed
+  set before_insts [dict create]
+  set before_status [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [inst_state $inst]
+    dict set before_status [$inst getName] [$inst getPlacementStatus]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_status $name]} {
-    $inst setPlacementStatus [dict get $before_status $name]
+  set before_nets [dict create]
+  foreach net [signal_nets $block] {
+    dict set before_nets [$net getName] [net_pins $net]
   }
-}
-check_placement
 
-# 4. the wires of every net whose pins changed or whose cells moved or
-# changed size are taken off, for the router to lay anew
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # repair
+  # Fill goes out, so that new and larger cells find room. Slew and load
+  # keep a twentieth in hand; hold at the issue ports follows the routed
+  # clock, so hold repair runs with scan_en freed as in the earlier stages.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0
+
+  # Only new and resized cells move: the others are locked while the
+  # placement is made legal.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [net_pins $net] ne [dict get $before_nets $name]} {
-    dict set touched $name $net
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_status $name]} {
+      $inst setPlacementStatus [dict get $before_status $name]
+    }
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-set new_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before_insts [$inst getName]]} {
-    incr new_cells
-  }
-}
-set out [open $report a]
-puts $out "new cells [format %d $new_cells], nets routed again [dict size $touched], wires taken off $destroyed"
-close $out
-global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+  check_placement
 
-# 5. fill, then the route
-filler_placement $filler_masters
-global_connect
-route_in_detail $report_dir/5_4_eco_drc.rpt
-if {$mend_route ne ""} {
-  set left [{*}$mend_route]
-  set out [open $report a]
-  puts $out "markers left after mending the ECO route: $left"
-  close $out
+  # The wires of every net whose pins changed or whose cells moved or
+  # changed size are taken off, for the router to lay anew.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [net_pins $net] ne [dict get $before_nets $name]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_insts [$inst getName]]} {
+      incr new_cells
+    }
+  }
+  note "round $round: new cells $new_cells, nets routed again [dict size $touched], wires taken off $destroyed"
+  global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+
+  # fill, then the route
+  filler_placement $filler_masters
+  global_connect
+  route_in_detail $report_dir/5_4_eco_drc.rpt
+  if {$mend_route ne ""} {
+    note "round $round: markers left after mending its route: [{*}$mend_route]"
+  }
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_round $round
+  time_routed
+  report_stage $report "after ECO round $round"
 }
 write_db $build_dir/5_4_eco.odb
 
-# 6. the result on its own extracted wires
-time_routed
-report_stage $report "after the ECO"
+# 3. the result on its own extracted wires
 sta::redirect_file_begin $report_dir/5_4_eco_paths.rpt
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1
