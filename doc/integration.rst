@@ -25,7 +25,7 @@ The block is a 2:1 rectangle with its issue and register-file pins on the north 
 
 The south-east tenth of the block is a keep-out for the core's thermal sensor and droop detector. It carries no cells and no wiring on M1 to M4. Chip-level routing may cross it on M5 to M7. The sensor's own wiring must use M1 to M4 inside it.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, which the chip grid joins from above.
+Every input and output port but the two clocks has a buffer of its own beside its pin, so the chip sees one cell input at each input and one cell driving each output; ``scan_en``, which the functional mode holds by case analysis, gets its buffer tree instead. Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, which the chip grid joins from above.
 
 Clocks and resets
 -----------------
@@ -42,4 +42,4 @@ The port budgets are those of the specification's timing budget, measured outsid
 Scan
 ----
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain and stitched by placement. Chains made of the ASAP7 scan flip-flops invert, because those cells have only an inverted output, so the chip's test pattern generator must read the chain map in ``build/vlsu/reports/3_scan_chains.rpt``, which ``make place`` writes. The two flip-flops of each reset synchronizer are the only ones outside scan.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. Chains made of the ASAP7 scan flip-flops invert, because those cells have only an inverted output, so the chip's test pattern generator must read the chain map in ``build/vlsu/reports/4_scan_chains.rpt``, which ``make cts`` writes once the chains are stitched again by clock leaf (the map of placement, ``3_scan_chains.rpt``, no longer holds after that). The two flip-flops of each reset synchronizer are the only ones outside scan.

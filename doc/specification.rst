@@ -75,9 +75,9 @@ The core has three synchronizers of ``rst_n``. One drives the reset of every cor
 
 Control registers cross from ``hclk`` to ``clk`` by a request and acknowledge handshake whose data are held stable. Counters live in the ``clk`` domain and are sampled into a holding register on a synchronized request. The held-data registers of both directions have no reset and load only while their handshake is idle, so a reset of one domain in the middle of a handshake cannot change data that the other domain is sampling. Every crossing has a maximum delay of one destination period and no hold check.
 
-Full scan uses 16 chains, each in one clock domain, stitched by location after placement. There are 15 chains of 1,836 or 1,837 flip-flops on ``clk`` and one of 252 on ``hclk`` (First placement). The plan asks for chains of about equal length, but the bus side has only 252 registers, and a longer chain would mix the clock domains. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
+Full scan uses 16 chains, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. There are 15 chains of 2,035 or 2,036 flip-flops on ``clk`` and one of 255 on ``hclk`` (run R9, record: ECO stage, full reroute and port buffers). The plan asks for chains of about equal length, but the bus side has only 255 registers, and a longer chain would mix the clock domains. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
 
-The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a chain passes that output to the next one. The values along a chain therefore alternate in polarity, and a chain of an odd number of flip-flops inverts from ``scan_in`` to ``scan_out``. Test patterns must be generated from the stitched netlist, which holds the order of every chain. The chain report of the build (``build/vlsu/reports/3_scan_chains.rpt``) gives each chain's clock, length and end flip-flops.
+The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a chain passes that output to the next one. The values along a chain therefore alternate in polarity, and a chain of an odd number of flip-flops inverts from ``scan_in`` to ``scan_out``. Test patterns must be generated from the stitched netlist, which holds the order of every chain. The chain report of the build (``build/vlsu/reports/4_scan_chains.rpt``, written after the chains are stitched again by clock leaf) gives each chain's clock, length and end flip-flops.
 
 Floorplan
 ---------
