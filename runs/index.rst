@@ -151,5 +151,41 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - none; 41% of die over detailed capacity
      - 3,069 router violations; LVS 501 shorts
      - 31,828 um2 of cells, 56%
+   * - R8, rebuild with the ECO stage (record: ECO stage, full reroute and port buffers)
+     - c18159a RTL, b20d6b7 flow, make gds
+     - GDS and whole sign-off
+     - -177 at global route; -16.5 extracted (4 endpoints)
+     - -5.91 ns at global route; -0.046 ns extracted
+     - +11.7 ps at FF, met in both modes
+     - none; 41% of die over detailed capacity, 42,830 tracks over 115%
+     - 5,318 router violations; sign-off 6,343, LVS 571 shorts
+     - 23,706 um2 of cells, 56%
+   * - T1 and T2, partial placement blockages
+     - as R8
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - T1: 36% of die over capacity, 6,813 tracks over 115%; T2: not routable
+     - predicted 83,950 and none
+     - n/a
+   * - T3, one full global route after the repairs
+     - as R8
+     - detailed route, stopped
+     - -58 at global route
+     - -0.76 ns at global route
+     - -2.9 ps at global route
+     - none; 16,373 tracks over 115%
+     - 421 at stop
+     - as R8
+   * - R9, port buffers and full reroute (record: ECO stage, full reroute and port buffers)
+     - c18159a RTL, fc25d1f flow, make gds in a second build folder
+     - GDS and sign-off of every layout check
+     - -60 at global route; +9.8 extracted
+     - -1.27 ns at global route; 0 extracted
+     - +11.1 ps at FF, met in both modes
+     - none; 17,521 tracks over 115%
+     - 763 router markers; sign-off 875 and 269 shorts, LVS 206 shorts and 1 open, DRC 52 in the windows checked
+     - 31,905 um2 of cells and macros, 56%
 
-The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, and the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off.
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, and the ECO stage, the trials on the crowded area and the layout that the flow now builds in ECO stage, full reroute and port buffers.
