@@ -42,7 +42,8 @@ crossings,       pass     210 crossings; the final netlist equals the synthesize
 equiv, rtl                point of 95,991 by 20,000 random cycles, ``u_agen.current_multiple[2][0]``)
 bench,           pass     100% of lines and branches, 30 of 30 and 20 of 20 mutants; every run on the RTL and
 coverage,                 on both netlists
-mutants, gatesim
+mutants,
+gatesim
 corners,         pass     every loaded net annotated
 parasitics
 power, ir        pass     105.4 mW at TT on the workload; drop 1.61% (VDD) and 1.41% (VSS), worst at the
