@@ -284,23 +284,20 @@ foreach chain $chains {
     $scan_input connect $previous
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
   }
+  set chain_end $scan_out
   set old [$scan_out getNet]
-  set buffer [expr {$old eq "NULL" ? {} : [port_buffer $old out]}]
-  if {$buffer ne ""} {
-    set buffer_input [$buffer findITerm A]
-    set old [$buffer_input getNet]
-    if {$old ne "NULL"} {
-      $buffer_input disconnect
-      sweep_net $old
+  if {$old ne "NULL"} {
+    set buffer [port_buffer $old out]
+    if {$buffer ne ""} {
+      set chain_end [$buffer findITerm A]
+      set old [$chain_end getNet]
     }
-    $buffer_input connect $previous
-  } else {
-    if {$old ne "NULL"} {
-      $scan_out disconnect
-      sweep_net $old
-    }
-    $scan_out connect $previous
   }
+  if {$old ne "NULL"} {
+    $chain_end disconnect
+    sweep_net $old
+  }
+  $chain_end connect $previous
   puts $report [format "%-6d %-6s %7d  %-40s %s" $index $domain [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
   incr index
