@@ -85,6 +85,11 @@ set eco_rounds 2
 proc inst_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
+# an instance that stands as it did before the round: same master, place and orientation
+proc unchanged {inst before_insts} {
+  set name [$inst getName]
+  expr {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]}
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -136,8 +141,7 @@ proc eco_round {round} {
   # Only new and resized cells move: the others are locked while the
   # placement is made legal.
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
+    if {[unchanged $inst $before_insts]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -154,8 +158,7 @@ proc eco_round {round} {
   # changed size are taken off, for the router to lay anew.
   set touched [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]} {
+    if {[unchanged $inst $before_insts]} {
       continue
     }
     foreach iterm [$inst getITerms] {
