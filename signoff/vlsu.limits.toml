@@ -121,3 +121,8 @@ min = 0.97
 [[goal]]
 figure = "bench_max_load_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 340.20 x 170.10 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 57868.1
