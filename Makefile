@@ -39,6 +39,7 @@ include tools/tools.mk
 include scripts/layout_reports.mk
 include tests/floorplan.mk
 include eco/kit_update/kit_update.mk
+include scripts/views.mk
 
 .PHONY: all synth floorplan pdn place cts route eco final gds equiv early check-floorplan check-final clock-report model bench \
 	signoff ci clean FORCE
@@ -155,7 +156,7 @@ clock-report: $(CLOCK_DB)
 	cat $(BUILD)/reports/clock_{SS,TT,FF}.rpt > $(BUILD)/reports/clocks.rpt
 
 # the whole sign-off, one run at a time
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 
 # equivalence of the placed netlist with the RTL

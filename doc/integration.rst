@@ -1,43 +1,136 @@
 Springsnail-VLSU integration notes
 ==================================
 
-The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database, one set before and one after the kit update. The flow of this revision reaches the routed database, the final netlist and the GDS (``make gds``). The LEF, Liberty and SPEF views are not written yet, and the table states what each will hold.
+The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database of each level: ``vlsu``, the signed-off layout, and ``vlsu_eco``, the same layout after the kit update. The chip sees a rectangle of 340.20 x 170.10 um with its signal pins on the north, south and west edges, its supply pins on M9, and a keep-out in the south-east corner that leaves M1 to M4 to the chip.
 
 Views
 -----
 
-===================  ======================================  ====================================================================
-View                 File                                    Use
-===================  ======================================  ====================================================================
-GDS                  ``vlsu.gds``                            layout, stream merged with the PDK cells and the macros' abstracts
-LEF                  ``vlsu.lef``                            abstract for chip floorplanning and routing
-Liberty              ``vlsu_SS.lib``, ``vlsu_TT.lib``, ...   timing model, one file per corner, each written in its own session
-Netlist              ``vlsu.v``                              final netlist with scan, clock tree and fill removed
-SPEF                 ``vlsu_SS.spef``, ...                   extracted parasitics per corner
-SDC                  ``vlsu_func.sdc``, ``vlsu_shift.sdc``   the block's constraints, one file per mode
-===================  ======================================  ====================================================================
+=======  =========================================  =========  =============================================================
+View     File                                       Committed  Use
+=======  =========================================  =========  =============================================================
+LEF      ``vlsu.lef``                               yes        abstract for chip floorplanning and routing
+Liberty  ``vlsu_SS.lib``, ``_TT``, ``_FF``          yes        timing model, one file for each corner
+SDC      ``vlsu_func.sdc``, ``vlsu_shift.sdc``      yes        the block's constraints, one file for each mode
+GDS      ``vlsu.gds``                               no         layout, merged with the PDK cells and the macros' abstracts
+Netlist  ``vlsu.v``                                 no         final netlist with scan and clock tree, without taps and fill
+SPEF     ``vlsu_SS.spef``, ``_TT``, ``_FF``         no         parasitics of the routed wires, one file for each corner
+Pin map  ``vlsu_pins.txt``                          no         edge, layer and centre of every signal pin
+=======  =========================================  =========  =============================================================
 
+The views are written by ``make views`` into ``views/`` of the build folder, from the routed database that the flow left there (``6_final.odb``, ``6_final.v`` and ``6_final.gds``). The target never runs the flow itself, so a fresh checkout needs ``make gds views``. ``VIEWS_DIR`` writes the views to another folder, for example when they are taken from the layout of another build. The layout tool runs once for the abstract and once for each corner, one session at a time.
 
-Placement and pins
-------------------
+The LEF, the three timing models and the two SDC files are kept in the repository under ``views/vlsu/`` and ``views/vlsu_eco/``. ``make views-update`` copies the ones just built there, and the sign-off check ``rebuilt`` (``make check-views``) compares each committed file with the one built from the current database. The LEF and SDC must be equal, and every Liberty figure must agree within 1% or 0.5 ps. Each committed file names the script that wrote it in its first line.
 
-The block is a 2:1 rectangle with its issue and register-file pins on the north edge, in lane order from west to east, and the clock and core reset at the middle of that edge between lanes 3 and 4. The cache channels leave from the south edge west of the keep-out, and the AHB port, its clock and reset, and the scan ports from the west edge. Vector issue and the register file lanes sit to the north, the L1 data cache to the south, and the configuration fabric to the west.
+The views now in ``views/vlsu/`` were written from the R9 layout (ECO stage, full reroute and port buffers), which is not signed off, and must be written again from the signed-off database.
 
-The south-east tenth of the block is a keep-out for the core's thermal sensor and droop detector. It carries no cells and no wiring on M1 to M4. Chip-level routing may cross it on M5 to M7. The sensor's own wiring must use M1 to M4 inside it.
+Pins
+----
 
-Every input and output port but the two clocks has a buffer of its own beside its pin, so the chip sees one cell input at each input and one cell driving each output; ``scan_en``, which the functional mode holds by case analysis, gets its buffer tree instead. Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, which the chip grid joins from above.
+Every signal pin is a rectangle on the edge of the outline, 0.096 um deep, on M5 at the north and south edges and on M6 at the west edge. The east edge has none. The table counts them from the pin map. Positions are the centres of the first and last pin of each group, in um from the south-west corner.
+
+=====  ===============================  ======  =======  ================  =====
+Edge   Group                            Inputs  Outputs  From - to (um)    Layer
+=====  ===============================  ======  =======  ================  =====
+north  vector issue (``issue_*``)       220     7        1.16 - 37.36      M5
+north  register file (``rf_*``)         512     592      37.55 - 298.33    M5
+north  ``clk``, ``rst_n``               2       0        169.84, 170.36    M5
+south  data cache (``dc_*``)            584     627      1.16 - 243.76     M5
+west   scan (``scan_*``)                17      16       18.06 - 84.05     M6
+west   AHB-Lite (``ahb_*``)             48      34       93.97 - 161.17    M6
+west   ``hresetn``, ``hclk``            2       0        121.49, 122.32    M6
+=====  ===============================  ======  =======  ================  =====
+
+The register file pins are in lane order from west to east, and the clock and core reset sit at the middle of the north edge between lanes 3 and 4. The cache pins are in byte-lane order and stop west of the keep-out. ``hclk`` and ``hresetn`` sit inside the span of the AHB pins.
+
+Every input and output port but the two clocks has a buffer of its own beside its pin, so the chip sees one cell input at each input and one cell driving each output. ``scan_en``, which the functional mode holds by case analysis, gets its buffer tree instead.
+
+Obstructions and keep-out
+-------------------------
+
+The abstract covers M1 to M8 over the whole outline. Around each signal pin the cover of the pin's layer leaves a hole of that layer's minimum spacing, through which the chip reaches the pin from outside. M9 carries only the supply pins.
+
+The keep-out for the core's thermal sensor and droop detector spans x from 255.15 to 340.20 um and y from 0 to 68.274 um. It holds no cells and no block metal on M1 to M4, followpin rails included, and the abstract leaves M1 to M4 open there. The block's own signal wires cross the keep-out on M5 to M7 and its power mesh on M8 and M9. The chip may therefore route over the keep-out on M1 to M4 only, and the sensor's wiring must use these layers. Both open sides of the keep-out lie on the block's south and east edges, so the sensor's wires enter from there. ``make views`` fails if any block metal lies in a routing blockage, because the chip would then route into it.
+
+The PDK's technology LEF has no overlap layer, so the abstract is a full rectangle and the sensor lies inside the block's outline at chip level. The chip's placement check must allow that overlap for the sensor alone.
+
+Supply pins and grid
+--------------------
+
+``VDD`` and ``VSS`` are pins on M9, each made of 31 vertical stripes 1.6 um wide at a pitch of 10.8 um. The first ``VSS`` stripe starts at x = 4.28 um and the first ``VDD`` stripe at x = 6.88 um, and all run from y = 1.071 to 169.029 um. Horizontal M8 straps of the same width and pitch lie under them and are covered in the abstract. The mesh feeds straps on M5 to M7 and the M1 and M2 followpin rails. The chip grid must join every M9 stripe. The static drop limit of 3% per rail is the block's own, so the chip grid above the block must keep its share of the drop in addition.
 
 Clocks and resets
 -----------------
 
-``clk`` must be half the HBM3 command clock, so that the memory-side queues keep a fixed ratio. ``hclk`` is asynchronous to it. In scan shift both run at 100 MHz. The block's port budgets count from the mean clock arrival at its port registers, so the chip clock tree must balance to the block's clock pins with the latency given in the timing model.
+``clk`` must be half the HBM3 command clock, so that the memory-side queues keep a fixed ratio. ``hclk`` is asynchronous to it. In scan shift both run at 100 MHz. The block's port budgets count from the mean clock arrival at its port registers, so the chip clock tree must balance to the block's clock pins with the latency given in the timing model. The figures below are those of the models now committed, at the smallest input transition. Minimum and maximum are the early and late arrivals over all sinks of the tree, with the derates of the functional constraints.
+
+======  ================  =================  =====================  ======================
+Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
+======  ================  =================  =====================  ======================
+SS      326 - 477 ps      71 - 85 ps         1,127 ps               656 ps
+TT      245 - 374 ps      54 - 62 ps         829 ps                 452 ps
+FF      200 - 315 ps      45 - 50 ps         781 ps                 343 ps
+======  ================  =================  =====================  ======================
+
+On the layout tool's extraction of the R9 layout, ``clk`` misses its 1,111 ps period at SS by 16 ps, on paths into the register-file write data (``u_wb``). The sign-off extraction of the same layout meets it with 10 ps to spare (see Timing model).
 
 ``rst_n`` is the core's reset and must also reset vector issue, the register file and the L1 data cache, because both cache channels restart empty with their credits at their reset values. ``hresetn`` may be asserted alone. Both are asynchronous inputs and are synchronized inside.
 
 Budgets
 -------
 
-The port budgets are those of the specification's timing budget, measured outside the block: issue 500 ps, register file 445 ps, cache channels 610 ps and AHB 1.25 ns. The static IR drop limit of 3% per rail is the block's own. The chip grid above the block must keep its share of the drop in addition, because the two add.
+The port budgets are those of the specification's timing budget, measured outside the block from the mean clock arrival at the port registers.
+
+=====================  ======  =================  ==============
+Ports                  Clock   Functional mode    Scan shift
+=====================  ======  =================  ==============
+``issue_*``            clk     500 ps             4 ns
+``rf_*``               clk     445 ps             4 ns
+``dc_*``               clk     610 ps             4 ns
+``ahb_*``              hclk    1.25 ns            4 ns
+``scan_*``             both    500 ps             4 ns
+=====================  ======  =================  ==============
+
+Scan chain 15 and its ports run on ``hclk``, every other chain and ``scan_en`` on ``clk``. Every port is driven by a BUFx4 of the PDK and loaded with 10 fF in sign-off.
+
+Timing model
+------------
+
+=======  ===========================  ===================
+Corner   Liberty of the cells         Library name
+=======  ===========================  ===================
+SS       0.63 V, 100 C                ``vlsu_SS``
+TT       0.70 V, 25 C                 ``vlsu_TT``
+FF       0.77 V, 0 C                  ``vlsu_FF``
+=======  ===========================  ===================
+
+Each model describes one cell, ``vlsu``, and is written in a layout session of its own, with only that corner's Liberty loaded. With several corners in one session the fast model would get the slow clock-to-output. In the same session the routed wires are extracted with the PDK's extraction rules and the via resistances of its RC settings, written as that corner's SPEF, and read back. The PDK has one set of rules, so the three SPEF files are three extractions with the same rules.
+
+The sign-off run makes its own extraction, which reads lower on the longest paths. On R9 the worst setup slack at SS is -16.9 ps on the layout tool's extraction and +11.2 ps on the sign-off extraction, both read in the same session, and the ``clk`` latency differs by 3 ps. ``VIEWS_SPEF_DIR=build/signoff/vlsu/parasitics`` has ``make views`` read the sign-off run's SPEF of each corner instead, so that the models agree with the signed-off figures. The models now committed are on the layout tool's extraction.
+
+The constraints of the model are the functional constraints without their ``set_driving_cell`` line (``func_model.sdc`` in the views folder). The model writer counts the clock port's driving cell into every arc, and the chip brings drivers of its own. The derates of the functional mode stay in the model (5% early and late on every cell and net, 10% on the macros), so the chip must not derate the block's arcs again. The shift mode has no model.
+
+The model holds the setup and hold check of every input against its clock, the delay from each clock to each output, the early and late clock tree paths of both clocks, and their minimum period and pulse width. Each output arc appears twice: the early delays stand in the group with ``sdf_cond : "1'b1"``, the late ones in the other. The crossings' exceptions name internal cells and are not carried into the model, which holds no internal path but the minimum period.
+
+The SRAM macros have a typical view only, which is read at every corner with the 10% derate. No port arc passes through a macro, because no input reaches a macro pin before a register and no output is driven from one, so the model's port arcs rest on each corner's cell Liberty. The figures that rest on the typical views are estimates: the setup and hold slack of the macro paths at SS and FF (on R9 the worst setup slack into a macro is +9.2 ps at SS, on the layout tool's extraction), the minimum period wherever a macro path sets it, and the macros' power and drop (3.0 mW for each fakeram7_64x256 and 1.5 mW for each fakeregfile_64x64).
+
+Kit-update level
+----------------
+
+The kit update bans the x1 scan flip-flops and the x1 three- and four-input AOI and OAI gates, and raises wire capacitance by 12% on M1 to M4 and 6% on M5 to M7. It is taken onto the signed-off database by ECO, as the level ``vlsu_eco``, with the outline, pins, pin order, macros and power grid frozen.
+
+==========  ===========================================================================
+View        ``vlsu_eco`` against ``vlsu``
+==========  ===========================================================================
+LEF         expected unchanged, since outline, pins and grid are frozen
+Liberty     new, timed on the Liberty without the banned cells and the raised capacitance
+SPEF        new, extracted with the raised capacitance
+GDS         banned cells swapped to legal ones, and the touched nets routed again
+Netlist     banned cells swapped to legal ones
+SDC         unchanged
+==========  ===========================================================================
+
+Its views are written by ``make views BUILD=build/vlsu_eco LEVEL=vlsu_eco`` once ``make kit-update`` has written the updated Liberty and RC files into ``build/kit_update``, and ``make views-update`` with the same two settings copies them to ``views/vlsu_eco/``.
 
 Scan
 ----
