@@ -26,7 +26,9 @@ report_worst_slack -min -digits 3
 # (-71 ps and slews of 620 ps on a 320 ps limit).
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
@@ -48,6 +50,7 @@ estimate_parasitics -global_routing
 filler_placement $filler_masters
 global_connect
 write_db $build_dir/5_1_grt.odb
+write_guides $build_dir/5_1_route.guide
 
 # reports after global route
 set report $report_dir/5_1_grt.rpt

@@ -22,3 +22,16 @@ grid-drop: $(BUILD)/3_place.def
 	mkdir -p $(BUILD)/logs
 	LAYOUT_DEF=$< $(VIEWER) scripts/grid_drop.tcl > $(BUILD)/logs/grid_drop.log 2>&1
 	grep -A8 'IR report' $(BUILD)/logs/grid_drop.log
+
+# wiring demand by unit, from the routed layout, the global route's guides (GUIDES, the route stage's own by
+# default) and its congestion report (OUT moves the table)
+WIRE_GUIDES = $(or $(GUIDES),$(wildcard $(BUILD)/5_1_route.guide))
+
+.PHONY: wire-demand
+wire-demand:
+	mkdir -p $(or $(OUT),$(BUILD)/reports)
+	OPENBLAS_NUM_THREADS=1 python3 scripts/wire_demand.py --def $(BUILD)/6_final.def --congestion $(BUILD)/reports/5_1_congestion.rpt \
+	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    $(if $(WIRE_GUIDES),--guides $(WIRE_GUIDES) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
+	    $(if $(FILL),--fill $(FILL)) --out $(or $(OUT),$(BUILD)/reports)/wire_demand.rst
