@@ -38,7 +38,7 @@ The plan brings all three columns to the write port at edge 4. The built pipelin
 
 The transposer and the load path share the write port. Load beats have priority, because the load path cannot hold a beat, and a transposer read is skipped in every cycle in which a load beat enters the stage register. The address generator spaces the first request of each load after the last request of the previous one so that, with a fixed cache latency, no beat ever waits behind a beat of another load. The spacing allows for the transposer reads of the last two register beats, which a segment load can still have pending after its last line when its last register beat is short (see vlsu_agen, Spacing at the write port).
 
-Segment transposition. A chunk is 8 bytes of one field register, holding 8/w elements of one field from consecutive records (w is the element width in bytes). Completed chunks are written 8 per cycle into eight 64x64 banks. Each chunk's bank comes from a table indexed by field count, field and row modulo 8, chosen so that every 8 chunks written together and every 8 chunks of one register beat lie in 8 different banks. Such a table exists for every field count, because the write groups and the register beats form a regular bipartite graph of degree 8, which is 8-edge-colourable. The banks are split into two halves of 32 rows, each holding one segment operation, so the next operation fills one half while the last beats of the previous one are read from the other.
+Segment transposition. A chunk is 8 bytes of one field register, holding 8/w elements of one field from consecutive records (w is the element width in bytes). The 8/w records of one chunk column take 8 bytes per field in memory and give exactly one chunk per field, in the same bytes of chunk order, so the transposition permutes the bytes inside each such block. The transposer rotates each window of two lines down by whole chunks to the first block boundary, passes it through the fixed de-interleave wiring of the operation's field count and width, and rotates the chunks into their banks. Stores take the inverse path: a rotation of three groups to a block boundary, the interleave wiring and a rotation into the row. Completed chunks are written 8 per cycle into eight 64x64 banks. Each chunk's bank is its number plus a rotation that depends on the field count and the group modulo the field count, chosen so that every 8 chunks written together and every 8 chunks of one register beat lie in 8 different banks, for every width. The banks are split into two halves of 32 rows, each holding one segment operation, so the next operation fills one half while the last beats of the previous one are read from the other.
 
 A cache that returns responses in bursts can undo the request spacing. When the last line of a segment load misses and the lines of younger loads hit, they arrive right behind it, and their beats take the write port first while the segment beats wait in the transposer. The segment load's writes would then come later than its wake promised, and a dependent operation would read the old register. The first RTL had no response buffer and returned every credit in the next cycle, so it could not hold the younger lines back. The load path therefore keeps a schedule of the write slots that each segment load needs up to the edge that its wake promises (vlsu_load, Write-port schedule). It raises a segment load's wake only when its remaining beats fit, and it holds a line of a unit-stride, strided or indexed load in the response buffer while its beat would take one of those slots. A held line returns its credit late, so the cache stops after ``RSP_CREDITS`` lines. With a fixed cache latency no line is held and no wake is delayed, so the figures of the workload run are unchanged.
 

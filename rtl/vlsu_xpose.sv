@@ -56,23 +56,23 @@ module vlsu_xpose
   endfunction
 
   // remainder by a field count, one constant divisor per count
-  function automatic logic [2:0] remainder(input logic [5:0] value, input logic [3:0] nf);
+  function automatic logic [2:0] remainder(input logic [6:0] value, input logic [3:0] nf);
     logic [2:0] result;
     case (nf)
-      4'd2: result = 3'(value % 6'd2);
-      4'd3: result = 3'(value % 6'd3);
-      4'd4: result = 3'(value % 6'd4);
-      4'd5: result = 3'(value % 6'd5);
-      4'd6: result = 3'(value % 6'd6);
-      4'd7: result = 3'(value % 6'd7);
-      4'd8: result = 3'(value % 6'd8);
+      4'd2: result = 3'(value % 7'd2);
+      4'd3: result = 3'(value % 7'd3);
+      4'd4: result = 3'(value % 7'd4);
+      4'd5: result = 3'(value % 7'd5);
+      4'd6: result = 3'(value % 7'd6);
+      4'd7: result = 3'(value % 7'd7);
+      4'd8: result = 3'(value % 7'd8);
       default: result = 3'd0;
     endcase
     return result;
   endfunction
 
   function automatic logic [2:0] field_of(input logic [3:0] nf, input logic [2:0] residue, input logic [2:0] slot);
-    return remainder({residue, slot}, nf);
+    return remainder({1'b0, residue, slot}, nf);
   endfunction
 
   function automatic logic [2:0] residue_step(input logic [3:0] nf, input logic [2:0] residue, input logic up);
@@ -85,51 +85,103 @@ module vlsu_xpose
     return result;
   endfunction
 
-  // offset of chunk byte q from the chunk's first byte
-  function automatic logic [5:0] chunk_delta(input int q, input logic [3:0] nf, input logic [1:0] ew);
-    logic [5:0] element;
-    logic [5:0] offset;
-    element = 6'(q >> ew) * 6'(nf);
-    offset = 6'(q) & ((6'd1 << ew) - 6'd1);
-    return (element << ew) + offset;
+  // chunks from the window start to the first block boundary, a block being the nf chunks of 8 / w records
+  function automatic logic [2:0] block_shift(input logic [3:0] nf, input logic [2:0] residue);
+    return remainder(7'd8 * (7'(nf) + 7'd1 - 7'(residue)), nf);
   endfunction
 
-  typedef logic [7:0][5:0] delta_t;
+  // one-hot code of the field count and width, bit (nf - 2) * 4 + ew
+  localparam int PAIRS = 28;
 
-  function automatic delta_t deltas(input logic [3:0] nf, input logic [1:0] ew);
-    delta_t result;
-    for (int q = 0; q < 8; q++) begin
-      result[q] = chunk_delta(q, nf, ew);
+  function automatic logic [PAIRS-1:0] pair_code(input logic [3:0] nf, input logic [1:0] ew);
+    logic [PAIRS-1:0] code;
+    for (int count = 2; count <= 8; count++) begin
+      for (int width = 0; width < 4; width++) begin
+        code[(count - 2) * 4 + width] = (nf == 4'(count)) && (ew == 2'(width));
+      end
     end
-    return result;
+    return code;
   endfunction
 
-  // chunk start offsets of three consecutive write groups, relative to the middle group
-  typedef logic [2:0][7:0][7:0] base_t;
+  // Sources of one output byte over every pair, for the de-interleave from stream order to chunk order
+  // or the interleave back, both inside blocks of 8 * nf bytes from byte 0. A pair is left out where no
+  // phase uses the byte: a load byte that is absent or lies in a chunk the step does not write, a row
+  // byte outside the row. A byte has at most 17 sources.
+  localparam int WIRING_INPUTS = 20;
 
   typedef struct packed {
-    base_t           base;
-    logic [7:0]      late;
-    logic [2:0][2:0] rot;
-  } form_t;
+    logic [WIRING_INPUTS-1:0][7:0]       source;
+    logic [WIRING_INPUTS-1:0][PAIRS-1:0] pairs;
+  } wiring_t;
 
-  function automatic base_t group_bases(input logic [3:0] nf, input logic [1:0] ew, input logic [2:0] middle);
-    base_t result;
-    logic [2:0] residue [3];
-    logic [3:0] gap;
-    logic [2:0] field;
-    residue[0] = residue_step(nf, middle, 1'b0);
-    residue[1] = middle;
-    residue[2] = residue_step(nf, middle, 1'b1);
-    gap = 4'd8 - (4'd1 << ew);
-    for (int set = 0; set < 3; set++) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        field = field_of(nf, residue[set], 3'(slot));
-        result[set][slot] = 8'(8 * slot) - 8'(gap) * 8'(field);
+  function automatic wiring_t wiring(input int position, input bit interleave);
+    wiring_t result;
+    int width;
+    int block;
+    int offset;
+    int field;
+    int record;
+    int source;
+    int shift;
+    int group;
+    int slot;
+    bit used;
+    bit placed;
+    result = '0;
+    for (int nf = 2; nf <= 8; nf++) begin
+      for (int ew = 0; ew < 4; ew++) begin
+        width = 1 << ew;
+        block = position / (8 * nf);
+        offset = position % (8 * nf);
+        if (interleave) begin
+          record = offset / (nf * width);
+          field = (offset / width) % nf;
+          source = 8 * nf * block + 8 * field + record * width + offset % width;
+        end else begin
+          field = offset / 8;
+          record = (offset % 8) / width;
+          source = 8 * nf * block + (record * nf + field) * width + offset % width;
+        end
+        used = 1'b0;
+        for (int residue = 0; residue < nf; residue++) begin
+          shift = (8 * (nf + 1 - residue)) % nf;
+          group = (position / 8 + shift) / 8;
+          slot = (position / 8 + shift) % 8;
+          field = (8 * (residue - 1 + nf + group) + slot) % nf;
+          if (interleave) begin
+            used = used || (position >= 64 - 8 * shift && position < 128 - 8 * shift);
+          end else if (source < 128 - 8 * shift && group < 3) begin
+            used = used || group > 0 || 8 * slot + 7 + (8 - width) * (nf - 1 - field) >= 64;
+          end
+        end
+        placed = !used || source >= 192;
+        for (int k = 0; k < WIRING_INPUTS; k++) begin
+          if (!placed && (result.pairs[k] == '0 || result.source[k] == 8'(source))) begin
+            result.source[k] = 8'(source);
+            result.pairs[k][(nf - 2) * 4 + ew] = 1'b1;
+            placed = 1'b1;
+          end
+        end
       end
     end
     return result;
   endfunction
+
+  // which levels of 4, 2 and 1 chunks shift all groups rather than rotate each one
+  function automatic logic [2:0] shift_levels(input logic [3:0] nf);
+    logic [2:0] levels;
+    levels[2] = nf != 4'd2 && nf != 4'd4 && nf != 4'd8;
+    levels[1] = levels[2];
+    levels[0] = nf[0];
+    return levels;
+  endfunction
+
+  // forming state of a load step, for groups n-1, n and n+1 around the middle residue n mod nf
+  typedef struct packed {
+    logic [2:0]      shift;
+    logic [7:0]      late;
+    logic [2:0][2:0] rot;
+  } form_t;
 
   function automatic form_t form_state(input logic [3:0] nf, input logic [1:0] ew, input logic [2:0] middle);
     form_t result;
@@ -140,7 +192,7 @@ module vlsu_xpose
     previous = residue_step(nf, middle, 1'b0);
     next = residue_step(nf, middle, 1'b1);
     gap = 4'd8 - (4'd1 << ew);
-    result.base = group_bases(nf, ew, middle);
+    result.shift = block_shift(nf, middle);
     result.rot[0] = rotation(nf, previous);
     result.rot[1] = rotation(nf, middle);
     result.rot[2] = rotation(nf, next);
@@ -165,121 +217,26 @@ module vlsu_xpose
       chunk = 8'({beat, 3'(lane)}) * 8'(nf) + 8'(field);
       group = chunk[7:3];
       result.group[lane] = group;
-      result.bank[lane] = chunk[2:0] + rotation(nf, remainder({1'b0, group}, nf));
+      result.bank[lane] = chunk[2:0] + rotation(nf, remainder({2'b00, group}, nf));
     end
     return result;
   endfunction
 
-  // window bytes that can feed chunk byte q, over every field count, width and phase. Groups n-1 and
-  // n+1 are indexed by bank and group n by slot, because only the staged group is rotated afterwards.
-  typedef logic [2:0][7:0][7:0][127:0] load_mask_t;
-
-  function automatic load_mask_t load_masks();
-    load_mask_t mask;
-    int width;
-    int field;
-    int offset;
-    int amount;
-    int chunk_slot;
-    for (int set = 0; set < 3; set++) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        for (int q = 0; q < 8; q++) begin
-          mask[set][slot][q] = 128'd0;
-        end
-      end
-    end
-    for (int nf = 2; nf <= 8; nf++) begin
-      for (int ew = 0; ew < 4; ew++) begin
-        width = 1 << ew;
-        for (int residue = 0; residue < nf; residue++) begin
-          for (int set = 0; set < 3; set++) begin
-            amount = (set == 1) ? 0 : int'(rotation(4'(nf), 3'((residue + nf - 1 + set) % nf)));
-            for (int index = 0; index < 8; index++) begin
-              chunk_slot = (index + 8 - amount) % 8;
-              field = (8 * ((residue + nf - 1 + set) % nf) + chunk_slot) % nf;
-              for (int q = 0; q < 8; q++) begin
-                offset = 64 * set + 8 * chunk_slot - (8 - width) * field + ((q / width) * nf * width) + (q % width);
-                if (set == 0 && 8 * chunk_slot + 7 + (8 - width) * (nf - 1 - field) < 64) begin
-                  continue;
-                end
-                if (offset >= 0 && offset < 128) begin
-                  mask[set][index][q][offset] = 1'b1;
-                end
-              end
-            end
-          end
-        end
-      end
-    end
-    return mask;
-  endfunction
-
-  // chunk bytes of three groups that can land on byte p of a row
-  typedef logic [63:0][191:0] store_mask_t;
-
-  function automatic store_mask_t store_masks();
-    store_mask_t mask;
-    int width;
-    int field;
-    int offset;
-    for (int p = 0; p < 64; p++) begin
-      mask[p] = 192'd0;
-    end
-    for (int nf = 2; nf <= 8; nf++) begin
-      for (int ew = 0; ew < 4; ew++) begin
-        width = 1 << ew;
-        for (int residue = 0; residue < nf; residue++) begin
-          for (int set = 0; set < 3; set++) begin
-            for (int slot = 0; slot < 8; slot++) begin
-              field = (8 * ((residue + nf - 1 + set) % nf) + slot) % nf;
-              for (int q = 0; q < 8; q++) begin
-                offset = 64 * (set - 1) + 8 * slot - (8 - width) * field + ((q / width) * nf * width) + (q % width);
-                if (offset >= 0 && offset < 64) begin
-                  mask[offset][64 * set + 8 * slot + q] = 1'b1;
-                end
-              end
-            end
-          end
-        end
-      end
-    end
-    return mask;
-  endfunction
-
-  localparam load_mask_t LOAD_MASK = load_masks();
-  localparam store_mask_t STORE_MASK = store_masks();
-
-  // offsets compared for either direction, a row byte p being window byte 64 + p
-  function automatic load_mask_t compare_masks();
-    load_mask_t mask;
-    mask = LOAD_MASK;
-    for (int p = 0; p < 64; p++) begin
-      for (int source = 0; source < 192; source++) begin
-        if (STORE_MASK[p][source]) begin
-          mask[source / 64][(source / 8) % 8][source % 8][64 + p] = 1'b1;
-        end
-      end
-    end
-    return mask;
-  endfunction
-
-  localparam load_mask_t COMPARE_MASK = compare_masks();
-
-  function automatic logic [511:0] rotate_up(input logic [511:0] data, input logic [2:0] amount);
-    logic [511:0] result;
+  function automatic logic [1535:0] chunks_down(input logic [1535:0] data, input logic [2:0] amount);
+    logic [1535:0] result;
     result = data;
-    if (amount[0]) result = {result[447:0], result[511:448]};
-    if (amount[1]) result = {result[383:0], result[511:384]};
-    if (amount[2]) result = {result[255:0], result[511:256]};
+    if (amount[0]) result = result >> 64;
+    if (amount[1]) result = result >> 128;
+    if (amount[2]) result = result >> 256;
     return result;
   endfunction
 
-  function automatic logic [511:0] rotate_down(input logic [511:0] data, input logic [2:0] amount);
-    logic [511:0] result;
+  function automatic logic [1535:0] chunks_up(input logic [1535:0] data, input logic [2:0] amount);
+    logic [1535:0] result;
     result = data;
-    if (amount[0]) result = {result[63:0], result[511:64]};
-    if (amount[1]) result = {result[127:0], result[511:128]};
-    if (amount[2]) result = {result[255:0], result[511:256]};
+    if (amount[0]) result = result << 64;
+    if (amount[1]) result = result << 128;
+    if (amount[2]) result = result << 256;
     return result;
   endfunction
 
@@ -324,22 +281,18 @@ module vlsu_xpose
   logic [2:0] stream_nf;
   logic [1:0] stream_ew;
   logic [2:0] stream_residue;
-  logic [7:0] stream_late;
-  logic [2:0][2:0] stream_rot;
-
-  // chunk offsets used by both directions, and which window byte each chunk byte matches
-  base_t  form_base;
-  delta_t form_delta;
-  logic [2:0][7:0][7:0][127:0] hit;
+  form_t      stream_form;
+  logic [PAIRS-1:0] stream_pairs;
 
   logic       step_half;
   logic [4:0] step_line;
   logic [2:0] step_residue;
   form_t      first_form;
-  base_t      step_base;
-  delta_t     step_delta;
+  form_t      step_form;
+  logic [2:0] step_shift;
   logic [7:0] step_late;
   logic [2:0][2:0] step_rot;
+  logic [PAIRS-1:0] step_pairs;
   form_t      next_form;
   logic [3:0] step_fields;
   logic [1:0] step_ew;
@@ -350,10 +303,11 @@ module vlsu_xpose
   assign step_fields = seg_start ? seg_fields : {1'b0, stream_nf} + 4'd1;
   assign step_ew = seg_start ? seg_ew : stream_ew;
   assign first_form = form_state(seg_fields, seg_ew, 3'd0);
-  assign step_base = seg_start ? first_form.base : form_base;
-  assign step_delta = seg_start ? deltas(seg_fields, seg_ew) : form_delta;
-  assign step_late = seg_start ? first_form.late : stream_late;
-  assign step_rot = seg_start ? first_form.rot : stream_rot;
+  assign step_form = seg_start ? first_form : stream_form;
+  assign step_shift = step_form.shift;
+  assign step_late = step_form.late;
+  assign step_rot = step_form.rot;
+  assign step_pairs = seg_start ? pair_code(seg_fields, seg_ew) : stream_pairs;
   assign next_form = form_state(step_fields, step_ew, residue_step(step_fields, step_residue, 1'b1));
 
   always_ff @(posedge clk) begin
@@ -383,8 +337,8 @@ module vlsu_xpose
       stream_nf <= seg_nf;
       stream_ew <= seg_ew;
     end
-    stream_late <= next_form.late;
-    stream_rot <= next_form.rot;
+    stream_form <= next_form;
+    stream_pairs <= step_pairs;
   end
 
   logic [511:0]  previous_line;
@@ -396,27 +350,66 @@ module vlsu_xpose
 
   assign window = {seg_data, previous_line};
 
-  // chunks of groups n-1, n and n+1 that line n completes
+  // chunk forming: window down to the first block boundary, de-interleave, then chunks up again into
+  // groups n-1, n and n+1 and each group rotated into bank order
+  logic [1023:0] aligned;
+  logic [1535:0] deinterleaved;
+  logic [2:0]    place_shift;
+  logic [3:0][1535:0] placed;
   logic [2:0][511:0] formed;
 
-  for (genvar set = 0; set < 3; set++) begin : g_form_set
-    for (genvar slot = 0; slot < 8; slot++) begin : g_form_slot
-      for (genvar q = 0; q < 8; q++) begin : g_form_byte
-        localparam logic [127:0] MASK = LOAD_MASK[set][slot][q];
-        logic [7:0] value;
+  assign aligned = 1024'(chunks_down(1536'(window), step_shift));
 
-        always_comb begin
-          value = 8'd0;
-          for (int source = 0; source < 128; source++) begin
-            if (MASK[source] && hit[set][slot][q][source]) begin
-              value = value | window[8 * source +: 8];
-            end
-          end
+  for (genvar position = 0; position < 192; position++) begin : g_deinterleave
+    localparam wiring_t WIRING = wiring(position, 1'b0);
+    logic [7:0] value;
+
+    always_comb begin
+      value = 8'd0;
+      for (int k = 0; k < WIRING_INPUTS; k++) begin
+        if (WIRING.pairs[k] != '0) begin
+          value = value | ({8{|(WIRING.pairs[k] & step_pairs)}} & aligned[8 * WIRING.source[k] +: 8]);
         end
-
-        assign formed[set][64 * slot + 8 * q +: 8] = value;
       end
     end
+
+    assign deinterleaved[8 * position +: 8] = value;
+  end
+
+  // Levels of 4, 2 and 1 chunks. A level either shifts all 24 chunks up by the block shift or rotates
+  // each group by its own bank rotation. Only six fields need both, with an even shift and a rotation
+  // of 0 or 1, so the shift levels come first.
+  assign place_shift = shift_levels(step_fields);
+  assign placed[0] = deinterleaved;
+
+  for (genvar level = 0; level < 3; level++) begin : g_place
+    localparam int STEP = 4 >> level;
+
+    for (genvar group = 0; group < 3; group++) begin : g_group
+      logic move;
+      assign move = place_shift[2 - level] ? step_shift[2 - level] : step_rot[group][2 - level];
+
+      for (genvar chunk = 0; chunk < 8; chunk++) begin : g_chunk
+        localparam int HERE = 8 * group + chunk;
+        logic [63:0] moved;
+
+        if (chunk >= STEP) begin : g_inside
+          assign moved = placed[level][64 * (HERE - STEP) +: 64];
+        end else if (group > 0) begin : g_edge
+          assign moved = place_shift[2 - level] ? placed[level][64 * (HERE - STEP) +: 64]
+                                                : placed[level][64 * (HERE + 8 - STEP) +: 64];
+        end else begin : g_first
+          // chunks below the shift in group n-1 are never written, so this group always wraps
+          assign moved = placed[level][64 * (HERE + 8 - STEP) +: 64];
+        end
+
+        assign placed[level + 1][64 * HERE +: 64] = move ? moved : placed[level][64 * HERE +: 64];
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : g_formed
+    assign formed[group] = placed[3][512 * group +: 512];
   end
 
   logic [511:0] late_banked;
@@ -425,7 +418,7 @@ module vlsu_xpose
   logic [7:0]   late_flags;
 
   assign late_banked = formed[0];
-  assign early_banked = rotate_up(formed[1], step_rot[1]);
+  assign early_banked = formed[1];
   assign tail_banked = formed[2];
   assign late_flags = rotate_flags(step_late, step_rot[0]);
 
@@ -469,8 +462,8 @@ module vlsu_xpose
     end
   end
 
-  // A partial chunk of group n+1 can be complete at line n, so every step keeps group n+1 in the tail
-  // of its half. The previous load, still read from the other half, keeps its own tail. The staged and
+  // Group n+1 can hold the last active records at line n, so every step keeps it in the tail of its
+  // half. The previous load, still read from the other half, keeps its own tail. The staged and
   // written groups need no copy per half, because a load's beats after its flush read them from the banks.
   logic [1:0] tail_clear;
   logic [1:0] tail_update;
@@ -945,7 +938,6 @@ module vlsu_xpose
   logic [5:0]   middle_group;
   logic [4:0]   middle_lines;
   logic [5:0]   middle_groups;
-  base_t        current_base;
   logic [511:0] middle_data;
   logic [511:0] older_data;
 
@@ -1083,10 +1075,9 @@ module vlsu_xpose
     end
   end
 
-  assign current_base = group_bases(current_fields, current_ew, current_residue);
-
+  // groups stay in bank order until the row is formed
   logic [511:0] current_data;
-  assign current_data = rotate_down(bank_rdata, rotation(current_fields, current_residue));
+  assign current_data = bank_rdata;
 
   logic shift_clk;
   logic row_clk;
@@ -1105,92 +1096,84 @@ module vlsu_xpose
     .gclk    (row_clk)
   );
 
+  logic [2:0]       row_shift;
+  logic [2:0][2:0]  row_rot;
+  logic [2:0]       row_levels;
+  logic [PAIRS-1:0] row_pairs;
+
   always_ff @(posedge shift_clk) begin
     older_data <= middle_data;
     middle_data <= current_data;
     middle_group <= current_group;
     middle_lines <= current_lines;
     middle_groups <= current_groups;
+    row_shift <= block_shift(current_fields, current_residue);
+    row_rot[0] <= rotation(current_fields, residue_step(current_fields, current_residue, 1'b0));
+    row_rot[1] <= rotation(current_fields, current_residue);
+    row_rot[2] <= rotation(current_fields, residue_step(current_fields, current_residue, 1'b1));
+    row_levels <= shift_levels(current_fields);
+    row_pairs <= pair_code(current_fields, current_ew);
   end
 
-  logic [1535:0] row_sources;
-  logic [511:0]  row_formed;
+  // Row forming: groups k-1 to k+1 into chunk order and down to the first block boundary, interleave,
+  // then chunks up into the row. A level of 1, 2 or 4 chunks either rotates each group back by its
+  // bank rotation or shifts all 24 chunks down by the block shift, the rotation first for six fields.
+  logic [3:0][1535:0] row_aligned;
+  logic [1023:0]      interleaved;
+  logic [511:0]       row_formed;
 
-  assign row_sources = {current_data, middle_data, older_data};
+  assign row_aligned[0] = {current_data, middle_data, older_data};
 
-  for (genvar p = 0; p < 64; p++) begin : g_row_out
-    localparam logic [191:0] MASK = STORE_MASK[p];
+  for (genvar level = 0; level < 3; level++) begin : g_align
+    localparam int STEP = 1 << level;
+
+    for (genvar group = 0; group < 3; group++) begin : g_group
+      logic move;
+      assign move = row_levels[level] ? row_shift[level] : row_rot[group][level];
+
+      for (genvar chunk = 0; chunk < 8; chunk++) begin : g_chunk
+        localparam int HERE = 8 * group + chunk;
+        logic [63:0] moved;
+
+        if (chunk + STEP < 8) begin : g_inside
+          assign moved = row_aligned[level][64 * (HERE + STEP) +: 64];
+        end else if (group < 2) begin : g_edge
+          assign moved = row_levels[level] ? row_aligned[level][64 * (HERE + STEP) +: 64]
+                                           : row_aligned[level][64 * (HERE + STEP - 8) +: 64];
+        end else begin : g_last
+          // no row byte comes from the chunks that a shift brings in here, so this group always wraps
+          assign moved = row_aligned[level][64 * (HERE + STEP - 8) +: 64];
+        end
+
+        assign row_aligned[level + 1][64 * HERE +: 64] = move ? moved : row_aligned[level][64 * HERE +: 64];
+      end
+    end
+  end
+
+  // the row starts at least two chunks into the interleaved bytes
+  assign interleaved[127:0] = 128'd0;
+
+  for (genvar position = 16; position < 128; position++) begin : g_interleave
+    localparam wiring_t WIRING = wiring(position, 1'b1);
     logic [7:0] value;
 
     always_comb begin
       value = 8'd0;
-      for (int source = 0; source < 192; source++) begin
-        if (MASK[source] && hit[source / 64][(source / 8) % 8][source % 8][64 + p]) begin
-          value = value | row_sources[8 * source +: 8];
+      for (int k = 0; k < WIRING_INPUTS; k++) begin
+        if (WIRING.pairs[k] != '0) begin
+          value = value | ({8{|(WIRING.pairs[k] & row_pairs)}} & row_aligned[3][8 * WIRING.source[k] +: 8]);
         end
       end
     end
 
-    assign row_formed[8 * p +: 8] = value;
+    assign interleaved[8 * position +: 8] = value;
   end
+
+  assign row_formed = 512'(chunks_up(1536'(interleaved), row_shift) >> 512);
 
   always_ff @(posedge row_clk) begin
     xs_row_data <= row_formed;
     xs_row_last <= middle_group == {1'b0, middle_lines};
-  end
-
-  // chunk offsets of both directions: a load step loads the next step's, a store shift the middle group's
-  logic form_clk;
-
-  vlsu_clock_gate u_form_gate (
-    .clk     (clk),
-    .enable  (seg_advance | advance | ~core_rst_n),
-    .test_en (scan_en),
-    .gclk    (form_clk)
-  );
-
-  always_ff @(posedge form_clk) begin
-    if (seg_valid) begin
-      form_base <= next_form.base;
-      form_delta <= step_delta;
-    end else begin
-      form_base <= current_base;
-      form_delta <= deltas(current_fields, current_ew);
-    end
-  end
-
-  // a load step takes groups n-1 and n+1 in bank order by rotating their chunk offsets
-  logic [2:0][7:0][7:0] hit_base;
-
-  always_comb begin
-    for (int set = 0; set < 3; set++) begin
-      hit_base[set] = step_base[set];
-      if (seg_valid && set != 1) begin
-        for (int bank = 0; bank < 8; bank++) begin
-          hit_base[set][bank] = step_base[set][3'(bank) - step_rot[set]];
-        end
-      end
-    end
-  end
-
-  for (genvar set = 0; set < 3; set++) begin : g_hit_set
-    for (genvar slot = 0; slot < 8; slot++) begin : g_hit_slot
-      for (genvar q = 0; q < 8; q++) begin : g_hit_byte
-        localparam logic [127:0] MASK = COMPARE_MASK[set][slot][q];
-
-        if (|MASK) begin : g_offset
-          logic [9:0] offset;
-
-          assign offset = 10'(64 * set) + 10'($signed(hit_base[set][slot])) + 10'(step_delta[q]);
-
-          for (genvar source = 0; source < 128; source++) begin : g_source
-            assign hit[set][slot][q][source] = MASK[source] && offset == 10'(source);
-          end
-        end else begin : g_none
-          assign hit[set][slot][q] = 128'd0;
-        end
-      end
-    end
   end
 
   // bank ports
