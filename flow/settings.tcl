@@ -127,8 +127,9 @@ set rail_width 0.018
 set strap_pitch 10.8
 set m5_strap_width 0.12
 set m6_strap_width 0.544
+set m6_strap_pitch 10.8
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_pitch 21.6
 set mesh_strap_width 1.6
 set edge_strap_clearance 0.54
 
