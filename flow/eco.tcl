@@ -130,10 +130,13 @@ proc eco_round {round} {
   # Fill goes out, so that new and larger cells find room. Slew and load
   # keep a twentieth in hand; hold at the issue ports follows the routed
   # clock, so hold repair runs with scan_en freed as in the earlier stages.
+  # The scan enable tree is held constant by case analysis in both modes,
+  # so the timer skips its slews, but sign-off judges them: slew and load
+  # are repaired with it freed too.
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
   unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0

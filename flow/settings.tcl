@@ -155,7 +155,7 @@ set clock_cluster_size 24
 set clock_max_skew 25
 set clock_max_sink_slew 50
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_lead 15
+set macro_clock_lead 30
 set hold_margin 10
 
 # routing
