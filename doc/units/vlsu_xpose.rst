@@ -69,7 +69,7 @@ Field count    r
 6              0 for ``g mod 6`` below 3, else 1
 =============  ============================================
 
-A write group is a rotation, so its chunks lie in eight banks. The eight chunks of one register beat (``c = 8b`` to ``8b + 7``, one field) also lie in eight banks for every field count, so a beat is read, or written from the register file, in one cycle. The rows of the eight chunks differ, so each bank has its own read and write row. The bank of a chunk depends only on its number and the field count, so both properties hold for every width.
+A write group is a rotation, so its chunks lie in eight banks. The eight chunks of one register beat (``c = 8b`` to ``8b + 7``, one field) also lie in eight banks for every field count, so a beat is read, or written from the register file, in one cycle. The eight chunks are not all in one row, so each bank has its own read and write row. The bank of a chunk depends only on its number and the field count, so both properties hold for every width.
 
 Segment load
 ^^^^^^^^^^^^
@@ -86,8 +86,8 @@ n+1        none. Its leading elements can be present, and on the last line they 
 
 The chunks are formed in three steps.
 
-1. Rotation. Let ``a = (-8(n-1)) mod nf``. The first block boundary at or after the window start lies ``8a`` bytes into the window. The window is rotated down by ``8a`` bytes, so that byte k of the result is window byte ``k + 8a``. The bytes from ``128 - 8a`` on are undefined. The amount is 0 for 2, 4 and 8 fields, and otherwise one of 0 to ``nf - 1`` chunks.
-2. Wiring. D(nf, w) turns the rotated window into 24 chunks in chunk order. Chunk d of the result is chunk number ``8(n-1) + a + d``, and a byte whose source lies beyond the window is zero.
+1. Rotation. Let ``a = (-8(n-1)) mod nf``. The first block boundary at or after the window start lies ``8a`` bytes into the window. The window is rotated down by ``8a`` bytes, so that byte k of the result is window byte ``k + 8a``. The bytes from ``128 - 8a`` on hold no window byte, and no chunk that the step completes takes a byte from them. The amount is 0 for 2, 4 and 8 fields, and otherwise one of 0 to ``nf - 1`` chunks.
+2. Wiring. D(nf, w) turns the rotated window into 24 chunks in chunk order. Chunk d of the result is chunk number ``8(n-1) + a + d``, and a byte whose source lies beyond the window is not used by any chunk that the step completes.
 3. Placement. Group ``n - 1 + s`` (s = 0, 1, 2) takes into bank b the chunk ``8s - a + ((b - r) mod 8)`` of the result, r being the bank table's value for that group. The index is negative only for slots of group n-1 below a, which lie in the block across the window start. Line n-1 completed those, and their banks are undefined.
 
 For example, with 3 fields of 8 bits at line 2, a is 1, the window holds stream bytes 64 to 191, and block 3 (chunks 9 to 11) starts at byte 72. Slot 7 of group 1 is chunk 15 (``c = 5``, ``f = 0``), whose last byte is stream byte 141, so ``L`` is 77 and the chunk is late. It is chunk 6 of the wiring's result and goes to bank 7.
@@ -134,7 +134,7 @@ Row k holds stream bytes ``64k`` to ``64k + 63``. It is formed in the cycle in w
 2. Wiring. I(nf, w) turns them into stream order, byte z of the result being stream byte ``64(k-1) + 8a + z``.
 3. Row. Row byte p is byte ``64 - 8a + p`` of the result, a rotation by whole chunks, and is registered on ``xs_row_data``.
 
-Row 0 has no group -1, and the register holds whatever it held before, but no byte of row 0 comes from it. The last row may be partial, and its bytes beyond the store are undefined.
+Row 0 has no group -1, and the register holds whatever it held before, but no byte of row 0 comes from it. Likewise no byte of the last row comes from the group after it, which lies beyond the store. The last row may be partial, and its bytes beyond the store are undefined.
 
 A half is free again when all beats of its store are written and its last group has been read, because the row registers hold what is left. ``xp_store_full`` is high while both halves are taken, and the queue must not accept a segment store while it is high. With back-to-back stores of one field count the transposer gives one row per cycle.
 
@@ -151,7 +151,7 @@ The large register groups sit behind ``vlsu_clock_gate``: the previous line and 
 Sizes
 ^^^^^
 
-The chunk former and the row former consist of rotations by whole chunks and of the 28 fixed wirings of each direction. Rotations to a block boundary are whole records, as the plan asks for, and always a multiple of 8 bytes below 64, because a block holds ``8/w`` records of ``nf * w`` bytes. Of the seven levels of a byte shifter over the 128-byte window, only those of 8, 16 and 32 bytes can move, and only they are built. The placement of a load and the rotation of a row each take three levels of 4, 2 and 1 chunks over 24 chunks, a level either moving all chunks by the block shift or rotating each group by its r. Six fields need both, with an even shift and an r of 0 or 1, so a load shifts before its last level and a row rotates in its first.
+The chunk former and the row former consist of rotations by whole chunks and of the 28 fixed wirings of each direction. Rotations to a block boundary end on a record boundary, as the plan asks for, and are always a multiple of 8 bytes below 64, because a block holds ``8/w`` records of ``nf * w`` bytes. Of the seven levels of a byte shifter over the 128-byte window, only those of 8, 16 and 32 bytes can move, and only they are built. The placement of a load and the rotation of a row each take three levels of 4, 2 and 1 chunks over 24 chunks, a level either moving all chunks by the block shift or rotating each group by its r. Six fields need both, with an even shift and an r of 0 or 1, so a load shifts before its last level and a row rotates in its first.
 
 Each output byte of a wiring selects among the sources that the pairs of field count and width give it, by a one-hot code of the pair that is registered for the step or row. A pair is left out of a byte that no phase uses: a load byte that is absent from the window or lies in a chunk that the step does not need, and a byte of the interleave outside the row. The group phase no longer moves the bytes.
 
