@@ -82,20 +82,20 @@ The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, W wide and H high. It is sized from the synthesized netlist so that cells and macros fill 50% of the core less the keep-out. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of the full RTL are these (First placement, floorplan area report):
+The outline is a 2:1 rectangle, W wide and H high. It is sized from the synthesized netlist so that cells and macros fill 50% of the core less the keep-out. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of the RTL frozen at commit 2c790ae are these (floorplan area report of run R10):
 
 ===================================  ==================
 Item                                 Value
 ===================================  ==================
-standard cell area                   16,404 um2
+standard cell area                   17,423 um2
 macro area, 4 + 8 macros             8,097 um2
-needed at 50%                        49,003 um2
-outline W x H                        332.64 x 166.32 um
-core less keep-out                   48,880 um2
-starting utilization                 50.1%
+needed at 50%                        51,040 um2
+outline W x H                        340.20 x 170.10 um
+core less keep-out                   51,148 um2
+starting utilization                 49.9%
 ===================================  ==================
 
-The core less the keep-out is ``(W - 2.16) * (H - 2.16) - (0.25 W - 1.08) * (0.40 H - 1.08)`` in um2. The plan's outline of 270 x 135 um assumed 50,000 cells. The netlist of the full RTL has 125,671 cells (First placement), about 2.5 times that. The transposer alone is about 50,000 cells, mainly in the byte selectors of its chunk and row formers (see vlsu_xpose, Sizes).
+The core less the keep-out is ``(W - 2.16) * (H - 2.16) - (0.25 W - 1.08) * (0.40 H - 1.08)`` in um2. The plan's outline of 270 x 135 um assumed 50,000 cells. The planned size of the block is the synthesized netlist of that commit, 130,470 cells with 12 macros, about 2.6 times the plan's estimate: the units came to two to three times their estimates at the lowest lane count, and the transposer alone is about 48,000 cells, of which the shift and rotation stages on its 1,536-bit windows take about 13,000 (see vlsu_xpose, Sizes). The locked die area of 57,868 um2 is the ceiling of the outline.
 
 .. code-block:: text
 
@@ -114,7 +114,7 @@ The thermal sensor and droop detector of the core need a keep-out of one tenth o
 
 The cache pins are confined west of the keep-out, and the lane pins span the north edge. The store and forward rotators have their line side toward the cache, so they sit with the cache port registers and the four store data macros in the south band west of the keep-out. The load rotator and the extraction lanes take the full-width band above the keep-out, about 0.55 H high, where the response data fan out to the lanes.
 
-Both macro types have every signal pin on the left edge, on M4. They are placed as mirrored pairs (MY to the west, R0 to the east) facing one pin channel of 7.02 um between them, and are never rotated. A soft blockage keeps the channel free of logic for the pin buffers that timing repair adds. The transposer pairs form a row at the centre of the north band, so the bank-select muxes span one row rather than the die. The pairs are 4.32 um apart, which makes the row 109.4 um wide against the plan's 100 um. At a gap of 2.16 um, the width of the two halos, no routes but those over the macros passed between the pairs, and the trial route put the worst slack and the densest area at that row. With the wider gap the worst slack on the trial route of the same netlist rose from -742 ps to -241 ps, in one run of each (First placement).
+Both macro types have every signal pin on the left edge, on M4. They are placed as mirrored pairs (MY to the west, R0 to the east) facing one pin channel of 7.02 um between them, and are never rotated. A soft blockage keeps the channel free of logic for the pin buffers that timing repair adds. Each macro group stands on the path of its own data. The store data macros take the segment-store rows and the register beats of stores and give rows to the drain, whose lines leave on the cache request pins of the south edge, so they stand in the south band west of the keep-out, above the cache port registers. The transposer banks take segment lines from the load rotator, which spreads over the band above the keep-out where the response data come up from the south edge, and give register beats to the write port at the north edge. They also take store beats from the register-file pins of the north edge and give rows south to the store data macros. Their row therefore stands at the centre of the north band, between the load rotator and the write-port registers, so that each 512-bit bus crosses the die once and the bank-select muxes span one row rather than the die. The pairs are 10.8 um apart, which gives M1 to M4 a way through the row (Clock tree, scan restitch and global route).
 
 Power
 -----
@@ -127,13 +127,14 @@ Layer    Use              Width (um)  Pitch (um)  Joined to
 M1, M2   followpin rails  0.018       0.54        each other, M5 by via stacks
 M5       straps           0.12        10.8        M2, M6
 M6       straps           0.544       10.8        M5, M7
-M7       straps           0.544       10.8        M6, M8
+M7       straps           0.544       21.6        M6, M8
+M7       over the banks   0.544       10.8        M6, M8
 M8       mesh             1.6         10.8        M7, M9
 M9       mesh, pins       1.6         10.8        M8
 M5       macro straps     0.12        2.16        macro pins on M4, core M6
 =======  ===============  ==========  ==========  ============================
 
-Pitches are per VDD and VSS pair. The straps take about 3% of the M5 tracks and 10% of the M6 and M7 tracks from signal routing. The plan names only the rails and the M8 and M9 mesh. The intermediate straps carry the current from the via stacks to the mesh, and M6 is 0.544 um wide with M7 at a 10.8 um pitch because the first grid, with M6 at 0.288 um and M7 at 21.6 um, dropped 4.58% at the transposer banks (Power grid sizing and first drop estimate).
+Pitches are per VDD and VSS pair. The straps take about 4% of the width of M5, 12% of M6 and 7% of M7 from signal routing. The plan names only the rails and the M8 and M9 mesh. The intermediate straps carry the current from the via stacks to the mesh. The transposer banks draw their supply through their M5 macro straps into the M6 straps, so M6 is 0.544 um wide at a 10.8 um pitch everywhere, and M7 keeps the 10.8 um pitch over the x span of the bank row and has 21.6 um elsewhere. The first grid, with M6 at 0.288 um and M7 at 21.6 um, dropped 4.58% at the banks (Power grid sizing and first drop estimate). On the routed layout of R9, M7 at 21.6 um everywhere dropped 2.85% at the banks, and this grid 1.61%, the same as M7 at 10.8 um everywhere (Transposer forming structure, wiring demand and grid).
 
 The placed design draws about 83 mW at TT with an activity of 0.2, about 2.1 uA per um2. The rails, the stacks to M5, the M5 straps and the M6 and M7 straps then drop about 0.5, 0.6, 1.3 and 0.5 mV, and M8 and M9 less, about 3 mV or 0.4% in all. The static analysis of the placed layout of the full RTL gives a mean of 0.30% on VDD and 0.28% on VSS, and at most 1.89% at the transposer banks. Before the clock tree is built, each clock gate draws the switching current of all its registers, and a row of adjacent gates of the index buffer and the load stream reads up to 5.59% on VSS (Power grid sizing and first drop estimate). The limit is therefore not yet shown to be met, and the drop must be analysed again after the clock tree and at sign-off.
 
