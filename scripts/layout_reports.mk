@@ -35,3 +35,13 @@ wire-demand:
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	    $(if $(WIRE_GUIDES),--guides $(WIRE_GUIDES) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
 	    $(if $(FILL),--fill $(FILL)) --out $(or $(OUT),$(BUILD)/reports)/wire_demand.rst
+
+# placed cells coloured by unit, with the macros, the keep-out and the pin groups (LAYOUT_DEF and IMAGE_DIR move
+# the input and the picture)
+.PHONY: unit-picture
+unit-picture:
+	PYTHONDONTWRITEBYTECODE=1 OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON_EXE) scripts/unit_picture.py \
+	    --def $(or $(LAYOUT_DEF),$(BUILD)/6_final.def) \
+	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    --out $(or $(IMAGE_DIR),doc/images)/vlsu_units.png

@@ -107,6 +107,7 @@ def place_point(px, py, width, height, orient):
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 RECT_PATCH = re.compile(r"RECT\s*\([^)]*\)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+BLOCKAGE_RECT = re.compile(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 VIA_RECT = re.compile(r"\+ RECT (\S+)(?: \+ MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 
 
@@ -139,6 +140,7 @@ class Layout:
         self.gcell_grid = {"X": [], "Y": []}
         self.vias = {}
         self.blockages = []
+        self.placement_blockages = []
         self.special = []
 
 
@@ -317,13 +319,14 @@ def read_def(path, masters):
             elif section == "VIAS":
                 layout.vias[words[1]] = via_shapes(words)
             elif section == "BLOCKAGES":
+                if words[1] in ("LAYER", "PLACEMENT") and "POLYGON" in words:
+                    raise InputError(f"{path}:{number}: blockage polygons are not read")
+                rects = [tuple(int(value) for value in rect) for rect in BLOCKAGE_RECT.findall(" ".join(words))]
                 if words[1] == "LAYER":
-                    if "POLYGON" in words:
-                        raise InputError(f"{path}:{number}: blockage polygons are not read")
-                    layout.blockages.extend(
-                        (words[2], int(x0), int(y0), int(x1), int(y1))
-                        for x0, y0, x1, y1 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                                                         " ".join(words)))
+                    layout.blockages.extend((words[2], *rect) for rect in rects)
+                elif words[1] == "PLACEMENT":
+                    kind = "soft" if "SOFT" in words else "partial" if "PARTIAL" in words else "hard"
+                    layout.placement_blockages.extend((kind, *rect) for rect in rects)
             elif section == "SPECIALNETS":
                 try:
                     layout.special.extend(special_shapes(words, layout.vias))
