@@ -38,6 +38,7 @@ include tools/tools.mk
 -include tests/scan_shift.mk
 include scripts/layout_reports.mk
 include tests/floorplan.mk
+include tests/segment_rate.mk
 include eco/kit_update/kit_update.mk
 include scripts/views.mk
 

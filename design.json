@@ -68,7 +68,7 @@
       "+test=segment",
       "+test=reset_core",
       "+test=ahb,reset_ahb",
-      "+test=review_1,review_2,review_3,review_4,review_5,review_6",
+      "+test=review_1,review_2,review_3,review_4,review_5,review_6,review_7,review_8,review_9,review_10,review_11",
       "+test=corners"
     ],
     "seconds": 10

@@ -91,7 +91,7 @@ AHB
 Runs
 ----
 
-Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the two AHB tests share one run (``+test=ahb,reset_ahb``, in that order, because ``ahb`` reads the reset values of the counters) and the six review tests share another. Each test can still be run alone.
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the two AHB tests share one run (``+test=ahb,reset_ahb``, in that order, because ``ahb`` reads the reset values of the counters) and the eleven review tests share another. Each test can still be run alone.
 
 Between tests and at the end, the bench waits until issue is idle, the model has no load or source beat outstanding, every store is complete, the cache model is idle, and the request channel has been silent for 24 cycles. The last condition is needed because a store whose elements repeat a byte's final value looks complete before its last line (a stride-0 store of 48 halfwords sends 24 lines to one pair of bytes). Without it, a sweep of ``+test=random`` over seeds 7 to 300 failed seed 269, where the final memory check ran while such a store still had 9 lines to send.
 
@@ -106,7 +106,8 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
-``+test=review_N``      One test for each case of the plan review listed under Review cases, with N from 1 to 6. The six run in one simulation.
+``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
+``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate. Not a run of the design description (see Known misses).
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -163,20 +164,26 @@ segment wake                    An 8-field segment load whose last line misses (
 Review cases
 ~~~~~~~~~~~~
 
-A review of the plan worked the cases below through the design. Each has a test of its own, and the six tests form one run of the design description.
+A review of the plan worked the first six cases below through the design, and a review of the transposer's chunk and row formers found the other six. Each case has a test of its own. The eleven review tests form one run of the design description, and the segment load rate is measured outside it.
 
-=====================================  ============  ==========================================================================================================================================================================================================================================================================================================================================
-Case                                   Run           Traffic and check
-=====================================  ============  ==========================================================================================================================================================================================================================================================================================================================================
-Wake count and write-port contention   ``review_1``  An 8-field segment load whose last line misses (40 cycles), then unit-stride loads whose lines hit and so return right behind it, in five variants of width, field count, base offset and number of loads. A store of each loaded register is offered on the wake count alone. The common wake check fails any write after the promised cycle, and the store must carry the loaded data.
-Forward source freed during a forward  ``review_2``  All 128 store data rows taken, the oldest store a unit-stride store of 4 rows, and an indexed load of 256 bytes that alternate between two of its lines, so that it forwards over 256 line requests at a cache latency of 12. A store issued after the load needs the oldest store's rows and must not be accepted before the load's last line request. The load must return the forwarded bytes.
-Segment load and store together        ``review_3``  A segment load whose lines return 4 to 40 cycles late, with a segment store offered right behind it, and the reverse order, for several field counts and widths. Both must give the model's data, and a store behind a load must not be accepted before the load's last write.
-Bank read of a row being written       ``review_4``  Segment loads of every field count and element width, aligned and at a random offset, then back-to-back streams at fixed and varying latency. Every beat must carry the model's data. With the bank probe compiled in, the simulator counted 1,104 edges at which a bank reads the row that it writes over the single loads and 134 in the streams.
-Core reset with ``CTRL`` programmed    ``review_5``  ``CTRL`` programmed with ``COALESCE_EN`` or ``FORWARD_EN`` low, then a core reset of half a cycle to four cycles, with a strided load of four elements per line, or a store and an overlapping load, offered as the core leaves reset. Each line request must hold one element, and the load must wait for the drain with ``FORWARDS`` at zero. Then a core reset inside an AHB reset, after which the core must accept a load within 40 cycles and run it on the defaults.
-First AHB transfer after ``hresetn``   ``review_6``  ``hresetn`` rises in the cycle in which a NONSEQ write of ``CTRL`` or a read of ``ID`` is driven, with ``ahb_hready`` high from the bus because no data phase is pending. The data phase may have one wait state at most. The write must take effect and reach the core, and the read must return ``ID``.
-=====================================  ============  ==========================================================================================================================================================================================================================================================================================================================================
+=====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
+Case                                   Run                Traffic and check
+=====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
+Wake count and write-port contention   ``review_1``       An 8-field segment load whose last line misses (40 cycles), then unit-stride loads whose lines hit and so return right behind it, in five variants of width, field count, base offset and number of loads. A store of each loaded register is offered on the wake count alone. The common wake check fails any write after the promised cycle, and the store must carry the loaded data.
+Forward source freed during a forward  ``review_2``       All 128 store data rows taken, the oldest store a unit-stride store of 4 rows, and an indexed load of 256 bytes that alternate between two of its lines, so that it forwards over 256 line requests at a cache latency of 12. A store issued after the load needs the oldest store's rows and must not be accepted before the load's last line request. The load must return the forwarded bytes.
+Segment load and store together        ``review_3``       A segment load whose lines return 4 to 40 cycles late, with a segment store offered right behind it, and the reverse order, for several field counts and widths. Both must give the model's data, and a store behind a load must not be accepted before the load's last write.
+Bank read of a row being written       ``review_4``       Segment loads of every field count and element width, aligned and at a random offset, then back-to-back streams at fixed and varying latency. Every beat must carry the model's data. With the bank probe compiled in, the simulator counted 1,104 edges at which a bank reads the row that it writes over the single loads and 163 in the streams, in the run of the eleven review tests.
+Core reset with ``CTRL`` programmed    ``review_5``       ``CTRL`` programmed with ``COALESCE_EN`` or ``FORWARD_EN`` low, then a core reset of half a cycle to four cycles, with a strided load of four elements per line, or a store and an overlapping load, offered as the core leaves reset. Each line request must hold one element, and the load must wait for the drain with ``FORWARDS`` at zero. Then a core reset inside an AHB reset, after which the core must accept a load within 40 cycles and run it on the defaults.
+First AHB transfer after ``hresetn``   ``review_6``       ``hresetn`` rises in the cycle in which a NONSEQ write of ``CTRL`` or a read of ``ID`` is driven, with ``ahb_hready`` high from the bus because no data phase is pending. The data phase may have one wait state at most. The write must take effect and reach the core, and the read must return ``ID``.
+Forming at every field count           ``review_7``       Segment loads of full registers with 2 to 8 fields of 1, 2, 4 and 8-byte elements, each at a line-aligned base and at an offset at which its first record straddles two lines, back to back at a fixed latency of 4 cycles. Each load therefore follows one of another field count or offset, and a misaligned one starts with a part. Segment stores of the same shapes follow each width, so that every last row of a full store is formed. Every beat and store line must carry the model's data, and every beat must meet the latency bound. With the bank probe compiled in, the simulator counted 944 edges at which a bank reads the row that it writes.
+Misaligned lines, adjacent and apart   ``review_8``       One segment load at a time of 2 to 8 fields at line offset 8 or 36 (32 for 8-byte elements), whose lines return back to back, with an idle cycle after each line, in pairs two idle cycles apart, or with every third line 5 cycles late. Back-to-back lines bring the part of one stream beat and the whole next beat to the transposer in one cycle. Every beat must carry the model's data within the latency bound, counted from the line that holds its last byte. The largest ``w - n - q`` is 5. A copy of the load path that sends no part after the first line fails the second and third patterns, with beats up to 10 edges after their line. Of the other runs, only ``+test=random +seed=1`` and the AHB run fail it, through random gaps.
+Field count changed at a part          ``review_9``       A segment access of one field count, then a segment load of another whose base offset makes its first transfer a part, back to back and with a drain between them. The pairs are 5 to 3 fields of bytes and of words at offset 8, 2 to 7, 8 to 6, 3 to 5, 6 to 3 with both at offset 8, 7 to 4, and a 5-field store before a 3-field load. The second load must use its own field count and width from its part on. A copy of the transposer that takes them only with the part fails the first pair at byte 1 of beat 0.
+Segment load and store at offsets      ``review_10``      The cases of ``review_3`` with both bases off the line and other field counts, then eight segment accesses of alternating direction with random ``vl`` and offsets, at a fixed and at a varying latency. Then, for 2 to 8 fields, a load of 8 byte records, whose only line completes beat 0 of every field, followed at once by a unit-stride load and another segment load. At the fixed latency the address generator's spacing must keep the beats of the three loads apart, which the latency bound checks.
+Core reset in a segment access         ``review_11``      A 5-field load of halfwords at offset 8 with an 8-field load behind it, and the same pair as stores, cut by a core reset 2 to 75 cycles after the first transfers. The load is cut before its first line, after 5, 10 and 16 of its 20 beats, and while the second load is in the transposer. The store is cut before its first line, while both transposer halves are taken, and after 10 and 21 lines, and twice more while the cache holds every credit. The unit description gives no reset state for the transposer, so the test checks what the interface manual gives for a core reset. No line or register write of a dropped operation may follow it, and a 3-field load that starts with a part, a 7-field store and a load of the stored records must then give the model's data. A copy of the transposer whose load or store flags keep their value through a core reset fails.
+Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, run by ``make segment-rate`` and listed under Known misses.
+=====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
 
-On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there.
+On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and ``segment_rate`` misses its bound (see Known misses).
 
 Figures
 -------
@@ -203,11 +210,27 @@ A response counts for every beat that needs bytes of its line, whatever its mask
 
 For a segment load the count runs from the last line holding bytes of that beat's own field register. A beat whose elements end in an earlier line than the same beat of a later field is therefore held to that earlier line.
 
+Known misses
+------------
+
+``segment_rate`` issues 8 back-to-back segment loads of full registers for each of 2, 4 and 8 fields against a cache with a fixed latency of 29 cycles and immediate credits, and prints the lines per cycle of each field count as the workload run does. 29 cycles is the largest latency at which 16 unit-stride loads still take one line per cycle, so the descriptor table is not what limits the segment loads. ``make segment-rate`` runs it and fails when a figure is below 0.97, the bound that the requirement of one line per cycle for segment access is measured against, or when a figure is missing. The run is not in the design description, because it fails on the RTL of commit 2c790ae:
+
+=============  ========  ========  ========  ===========
+Cache latency  2 fields  4 fields  8 fields  unit-stride
+=============  ========  ========  ========  ===========
+4              0.9552    1.0000    1.0000    1.0000
+20             0.5565    0.7950    1.0000    1.0000
+29             0.4507    0.6809    0.9143    1.0000
+30             0.4414    0.6702    0.9014    0.9846
+=============  ========  ========  ========  ===========
+
+The latency is set by ``+rate_latency``, 29 when it is absent. The address generator sends no request of a third segment load until the transposer has read the last register beat of the first (vlsu_agen, Registers of segment loads). That beat is read a few cycles after the first load's last line returns, a full round trip after its last request. By then the second load has sent every request, so the request port idles for most of a round trip in every second load. Loads of more fields send more lines in that time, and only 2 fields fall short at the latency of the workload run, whose segment stream has 8 fields.
+
 Not checked
 -----------
 
 * ``scan_out`` and scan shift, which are covered by the scan simulation of the netlist.
-* Throughput outside the workload streams, and the order in which loads and stores that do not overlap reach the cache.
+* Throughput outside the workload streams and ``segment_rate``, and the order in which loads and stores that do not overlap reach the cache.
 * The exact cycle of ``CTRL_BUSY`` falling, beyond that it is high right after a ``CTRL`` write and falls within 100 reads.
 * Counter wrap at 2^32, and the age of a counter sample while both clocks run.
 * The internal interfaces of the microarchitecture manual, except through the ports.
@@ -218,7 +241,9 @@ Running
 
 ``make bench`` runs every line of plusargs in the simulator named in ``tools/``. The sign-off bench check builds the same files in Verilator and runs each line with ``+period_ns`` added.
 
-Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator.
+``make segment-rate`` runs ``+test=segment_rate`` alone in the same simulator, in ``build/vlsu/tests/segment_rate`` unless ``SEGMENT_RATE_DIR`` names another folder, and judges its figures against ``SEGMENT_RATE_MIN`` (0.97).
+
+Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator. The run's whole plusarg seeds them, so a test added to a run changes the draws of the tests before it.
 
 Mutants
 -------
@@ -241,6 +266,8 @@ Mutants 17, 101 and 108 change only timing. They are caught by rules that the sp
 
 The mutant check was then run again with the same draw seed on the working tree after commit c18159a, with the twelve runs of the design description. It caught 30 of 30 mutants over all modules and 20 of 20 in control logic. Draws 15, 17, 94 and 101 fall on the same mutants as above and are caught by ``corners``, and draw 22 by ``test=random,seed=54``, the first run in the list whose mask check sees it. The edits of ``vlsu_load`` since commit d8c096d moved draws 26 and 108 to other mutants (a lane select of ``xw_data`` in ``vlsu_xpose`` and ``line_room`` of ``group_launch`` in ``vlsu_drain``), which ``reset_core`` catches.
 
+On the RTL of commit 2c790ae, with the eleven review tests in one run, the check caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The two survivors, the same as without ``review_7`` to ``review_11``, change the remainders by 3 and by 4 in the forming state of a load's next step (``next_form`` in ``vlsu_xpose``). Forcing field 0 into the late-chunk test of every 3-field step by hand fails ``review_7``, ``review_8``, ``review_4`` and ``segment``, so the survivors touch less than that, and no run has been found that catches them.
+
 Coverage
 --------
 
@@ -254,3 +281,5 @@ branches     731 of 733 (99.73%)                    733 of 733 (100%)
 ===========  =====================================  =====================================
 
 The first column was measured on the working tree before commit c18159a, whose change to ``vlsu_load`` adds no line or branch, and the second on the working tree after it. The seven lines that were missed are the deferred wake of ``vlsu_load`` (the search for the oldest load without a wake, at ``if (entry_valid[j] && !entry_woken[j])``, and the update when that wake fires). Only a segment load whose last line arrives right behind a late one reaches them, which no run made before the segment wake case of the corners run. No exclusion is needed.
+
+On the RTL of commit 2c790ae with the eleven review tests, the runs cover 1,924 of 1,924 lines and 737 of 737 branches, with 13 points in constant functions and switched-off code not counted.

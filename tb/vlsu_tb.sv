@@ -1617,11 +1617,11 @@ module vlsu_tb;
   // segment load and segment store offered back to back, with the load's lines returning while the store's
   // beats arrive
   task automatic overlap_case(string name, bit load_first, bit [1:0] load_ew, int load_fields, bit [1:0] store_ew, int store_fields,
-                              int latency, bit [47:0] region);
+                              int latency, bit [47:0] region, int load_offset = 0, int store_offset = 0);
     vlsu_op load_op;
     vlsu_op store_op;
-    load_op = make_op(0, KIND_SEGMENT, load_ew, 256 >> load_ew, 0, region, 0, load_fields, 0, name);
-    store_op = make_op(1, KIND_SEGMENT, store_ew, 256 >> store_ew, 16, region + 48'h1000, 0, store_fields, 0, name);
+    load_op = make_op(0, KIND_SEGMENT, load_ew, 256 >> load_ew, 0, region + 48'(load_offset), 0, load_fields, 0, name);
+    store_op = make_op(1, KIND_SEGMENT, store_ew, 256 >> store_ew, 16, region + 48'h1000 + 48'(store_offset), 0, store_fields, 0, name);
     for (int line = 0; line <= int'(last_line_of(load_op) - load_op.base[47:6]); line++) u_cache.set_line_latency(load_op.base[47:6] + line, latency);
     if (load_first) begin
       issue_op(load_op, 0, 0);
@@ -1838,6 +1838,217 @@ module vlsu_tb;
     u_ahb.idle_ready = 0;
   endtask
 
+  // a base offset, whole elements below the line end, at which the first record straddles two lines
+  function automatic int straddle_offset(int fields, int width);
+    return (64 - (fields * width + 1) / 2) & ~(width - 1);
+  endfunction
+
+  // every field count and width, line-aligned and with the first record across a line end, back to back
+  task automatic test_review_7();
+    bit [47:0] region;
+    bit [47:0] base;
+    int offset;
+    int count;
+    int same_rows_before;
+    region = REGION_LOW + 48'h80000;
+    cache_fixed(4);
+    count = 0;
+    same_rows_before = bank_same_row;
+    for (int ew = 0; ew < 4; ew++) begin
+      for (int fields = 2; fields <= 8; fields++) begin
+        for (int shifted = 0; shifted < 2; shifted++) begin
+          offset = shifted ? straddle_offset(fields, 1 << ew) : 0;
+          base = region + (ew * 8 + fields) * 48'h2000 + shifted * 48'h1000 + 48'(offset);
+          issue_op(make_op(0, KIND_SEGMENT, ew, 256 >> ew, (count % 2) * 16, base, 0, fields, 0,
+                           $sformatf("review_7 nf%0d w%0d offset %0d", fields, 1 << ew, offset)), 0, 0);
+          count++;
+        end
+      end
+      drain();
+
+      // stores of the same shapes, whose last row ends the record stream
+      for (int fields = 2; fields <= 8; fields++) begin
+        for (int shifted = 0; shifted < 2; shifted++) begin
+          offset = shifted ? straddle_offset(fields, 1 << ew) : 0;
+          base = region + 48'h80000 + (ew * 8 + fields) * 48'h2000 + shifted * 48'h1000 + 48'(offset);
+          issue_op(make_op(1, KIND_SEGMENT, ew, 256 >> ew, 8, base, 0, fields, 0,
+                           $sformatf("review_7 nf%0d w%0d offset %0d", fields, 1 << ew, offset)), 0, 0);
+        end
+      end
+      drain();
+    end
+    if (bank_probe_bound) $display("review_7: same-row bank reads %0d", bank_same_row - same_rows_before);
+  endtask
+
+  // one segment load at a time, whose lines return back to back (pattern 0), with an idle cycle after every
+  // line (1), in pairs with two idle cycles between them (2), or with every third line five cycles late (3)
+  task automatic gapped_load(string name, bit [1:0] ew, int fields, bit [47:0] base, int pattern);
+    vlsu_op op;
+    int latency;
+    op = make_op(0, KIND_SEGMENT, ew, 256 >> ew, 4, base, 0, fields, 0, name);
+    latency = 4;
+    for (int line = 0; line <= int'(last_line_of(op) - base[47:6]); line++) begin
+      u_cache.set_line_latency(base[47:6] + line, latency);
+      case (pattern)
+        1: latency += 1;
+        2: latency += (line % 2 == 1) ? 2 : 0;
+        3: latency += (line % 3 == 2) ? 5 : 0;
+        default: ;
+      endcase
+    end
+    issue_op(op, 0, 0);
+    drain();
+    u_cache.clear_line_latency();
+  endtask
+
+  task automatic test_review_8();
+    bit [47:0] region;
+    bit [1:0] ew;
+    int offset;
+    int latency_before;
+    region = REGION_MID + 48'h500000;
+    cache_fixed(4);
+    latency_before = model.max_latency;
+    model.max_latency = -1;
+    for (int fields = 2; fields <= 8; fields++) begin
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        for (int second = 0; second < 2; second++) begin
+          ew = (fields + pattern + second) % 4;
+          offset = second ? (36 & ~((1 << ew) - 1)) : 8;
+          gapped_load($sformatf("review_8 nf%0d w%0d offset %0d pattern %0d", fields, 1 << ew, offset, pattern), ew, fields,
+                      region + (fields * 8 + pattern * 2 + second) * 48'h1000 + 48'(offset), pattern);
+        end
+      end
+    end
+    $display("review_8: largest w - n - q %0d", model.max_latency);
+    if (latency_before > model.max_latency) model.max_latency = latency_before;
+  endtask
+
+  // a segment access of one field count, then a segment load of another whose first transfer is a part
+  task automatic count_change(string name, bit first_store, bit [1:0] first_ew, int first_fields, int first_offset,
+                              bit [1:0] ew, int fields, int offset, bit separate, bit [47:0] region);
+    issue_op(make_op(first_store, KIND_SEGMENT, first_ew, 256 >> first_ew, 0, region + 48'(first_offset), 0, first_fields, 0, name), 0, 0);
+    if (separate) drain();
+    issue_op(make_op(0, KIND_SEGMENT, ew, 256 >> ew, 16, region + 48'h1000 + 48'(offset), 0, fields, 0, name), 0, 0);
+    drain();
+  endtask
+
+  task automatic test_review_9();
+    bit [47:0] region;
+    region = REGION_HIGH - 48'h100000;
+    cache_fixed(4);
+    for (int separate = 0; separate < 2; separate++) begin
+      region += separate * 48'h10000;
+      count_change("review_9a", 0, 2'd0, 5, 0, 2'd0, 3, 8, separate, region);
+      count_change("review_9b", 0, 2'd2, 5, 0, 2'd2, 3, 8, separate, region + 48'h2000);
+      count_change("review_9c", 0, 2'd3, 2, 0, 2'd1, 7, 24, separate, region + 48'h4000);
+      count_change("review_9d", 0, 2'd0, 8, 0, 2'd1, 6, 40, separate, region + 48'h6000);
+      count_change("review_9e", 0, 2'd1, 3, 0, 2'd0, 5, 8, separate, region + 48'h8000);
+      count_change("review_9f", 0, 2'd0, 6, 8, 2'd0, 3, 8, separate, region + 48'hA000);
+      count_change("review_9g", 0, 2'd2, 7, 0, 2'd3, 4, 16, separate, region + 48'hC000);
+      count_change("review_9h", 1, 2'd0, 5, 0, 2'd0, 3, 8, separate, region + 48'hE000);
+    end
+  endtask
+
+  task automatic test_review_10();
+    bit [47:0] region;
+    bit [1:0] ew;
+    int fields;
+    region = REGION_MID + 48'h600000;
+    cache_fixed(4);
+
+    // segment load and store in flight together, at line offsets
+    overlap_case("review_10a", 1, 2'd0, 3, 2'd1, 5, 12, region, 8, 37);
+    overlap_case("review_10b", 0, 2'd2, 7, 2'd0, 2, 6, region + 48'h4000, 40, 1);
+    overlap_case("review_10c", 1, 2'd1, 6, 2'd3, 4, 30, region + 48'h8000, 56, 16);
+    overlap_case("review_10d", 0, 2'd0, 8, 2'd2, 3, 4, region + 48'hC000, 8, 8);
+
+    // alternating directions, at a fixed and then at a varying latency
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) cache_random();
+      for (int n = 0; n < 8; n++) begin
+        fields = 2 + (3 * n + round) % 7;
+        ew = (n + round) % 4;
+        issue_op(make_op(n % 2, KIND_SEGMENT, ew, rng.range(1, 256 >> ew), (n % 2) ? 0 : 16,
+                         region + 48'h10000 + round * 48'h8000 + n * 48'h1000 + 48'(rng.range(0, 63)), 0, fields, 0, "review_10e"), 0, 0);
+      end
+      drain();
+    end
+
+    // one line completes a beat of every field, and other loads follow at once
+    cache_fixed(4);
+    for (fields = 2; fields <= 8; fields++) begin
+      issue_op(make_op(0, KIND_SEGMENT, 2'd0, 8, 0, region + 48'h20000 + fields * 48'h400, 0, fields, 0, "review_10f"), 0, 0);
+      issue_op(make_op(0, KIND_UNIT, 2'd3, 32, 24, region + 48'h20000 + fields * 48'h400 + 48'h100, 0, 1, 0, "review_10f"), 0, 0);
+      issue_op(make_op(0, KIND_SEGMENT, 2'd2, 16, 8, region + 48'h20000 + fields * 48'h400 + 48'h200, 0, fields, 0, "review_10f"), 0, 0);
+    end
+    drain();
+  endtask
+
+  // a core reset some cycles after a segment access transfers, with a second one behind it, then a segment load
+  // that starts with a part and a segment store of other field counts
+  task automatic reset_segment(string name, bit store, int delay, bit held, bit [47:0] region);
+    vlsu_op first_op;
+    drain();
+    if (held) exhaust_credits(region + 48'h8000);
+    first_op = make_op(store, KIND_SEGMENT, 2'd1, 128, 8, region + 48'd8, 0, 5, 0, name);
+    issue_op(first_op);
+    issue_op(make_op(store, KIND_SEGMENT, 2'd3, 32, 16, region + 48'h1000 + 48'd24, 0, 8, 0, name), 0, 0);
+    wait_cycles(delay);
+    if (store) $display("%s: reset after %0d store lines", name, first_op.lines_sent);
+    else $display("%s: reset after %0d of %0d beats written", name, first_op.write_cycles.size(), first_op.write_cycles.size() + first_op.pending_writes);
+    #(rng.range(1, 1000) * clk_period / 1000.0);
+    traffic_epoch++;
+    rst_n = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    u_cache.hold_credits = 0;
+
+    issue_op(make_op(0, KIND_SEGMENT, 2'd0, 256, 8, region + 48'h2000 + 48'd8, 0, 3, 0, name), 0, 0);
+    issue_op(make_op(1, KIND_SEGMENT, 2'd1, 100, 0, region + 48'h3000 + 48'd5, 0, 7, 0, name), 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, 2'd1, 100, 16, region + 48'h3000 + 48'd5, 0, 7, 0, name), 0, 0);
+    drain();
+  endtask
+
+  task automatic test_review_11();
+    bit [47:0] region;
+    int load_delays [7] = '{2, 12, 20, 25, 30, 36, 48};
+    int store_delays [7] = '{2, 10, 20, 30, 45, 60, 75};
+    region = REGION_LOW + 48'h100000;
+    cache_fixed(4);
+    foreach (load_delays[n]) reset_segment($sformatf("review_11a delay %0d", load_delays[n]), 0, load_delays[n], 0, region + n * 48'h10000);
+    foreach (store_delays[n]) reset_segment($sformatf("review_11b delay %0d", store_delays[n]), 1, store_delays[n], 0, region + 48'h80000 + n * 48'h10000);
+
+    // stores whose lines cannot leave, so every row is still in the queue when the reset comes
+    reset_segment("review_11c delay 10", 1, 10, 1, region + 48'h100000);
+    reset_segment("review_11c delay 40", 1, 40, 1, region + 48'h110000);
+  endtask
+
+  // back-to-back full segment loads against a cache whose round trip fills the descriptor table
+  task automatic test_segment_rate();
+    bit [47:0] region;
+    int latency;
+    int fields;
+    if (!$value$plusargs("rate_latency=%d", latency)) latency = 29;
+    region = REGION_MID + 48'h700000;
+    cache_fixed(latency);
+
+    start_stats();
+    for (int n = 0; n < 16; n++) issue_op(make_op(0, KIND_UNIT, n % 4, 256 >> (n % 4), n % 24, region + n * 256), 0, 0);
+    drain();
+    $display("segment_rate: unit-stride loads at a latency of %0d cycles, %0.4f lines per cycle", latency, response_rate());
+
+    for (int step = 0; step < 3; step++) begin
+      fields = 2 << step;
+      start_stats();
+      for (int n = 0; n < 8; n++) begin
+        issue_op(make_op(0, KIND_SEGMENT, n % 4, 256 >> (n % 4), (n * fields) % 32, region + (step + 1) * 48'h10000 + n * 2048, 0, fields), 0, 0);
+      end
+      drain();
+      $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
+    end
+  endtask
+
   // corner cases
 
   int stores_since_reset = 0;
@@ -2023,6 +2234,12 @@ module vlsu_tb;
       "review_4": test_review_4();
       "review_5": test_review_5();
       "review_6": test_review_6();
+      "review_7": test_review_7();
+      "review_8": test_review_8();
+      "review_9": test_review_9();
+      "review_10": test_review_10();
+      "review_11": test_review_11();
+      "segment_rate": test_segment_rate();
       "corners": test_corners();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
