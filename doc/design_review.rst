@@ -186,3 +186,62 @@ Changes to the architecture made during the design were reviewed in the same way
      - serious
      - Each half keeps its own partial chunks (about 512 flip-flops), and the address generator holds the first request of a segment load while two are in flight, so a third cannot write into a half that is still read.
      - ``test=random +seed=233``; a sweep over seeds 7 to 300 of ``test=random``
+   * - Transposer chunk and row formers as a shift to the block boundary, one fixed de-interleave wiring per field count and width, and a chunk rotation into the banks, in place of byte selectors over 128- and 192-byte windows. On the routed layout of R9, 43% of the die asked for more than detailed routing can fill, and the transposer took 57% of the wiring demand of the crowded area with 35% of the cells.
+     - serious
+     - The selectors had about 29,000 inputs, each wired across the window. The new structure has 2,345 selector inputs and keeps the function, the bank table, one line per cycle and the latency bound. The share of the die over detailed capacity fell from 41% to 21% at the first global route, and detailed routing ended with no violation (R10). The structure had a review of its own, below.
+     - every bench run; ``review_7`` to ``review_11``; Transposer forming structure, wiring demand and grid (R10)
+
+Review of the transposer's forming structure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new structure was reviewed against the requirements and the transposer's description only, by working the cases below through it with scripts that model the description's formulas against the definition of a chunk: every line of every field count and width, every store row, the bank table, parts, delayed reads and resets. The chunk forming, the placement into banks, the bank table and the row forming held in every case. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Back-to-back full segment loads with 2 fields at a cache round trip of about 30 cycles. A third segment load sends no request until the first has been read out, which leaves the response channel idle for about 26 cycles in every pair of loads: 0.45 lines per cycle with 2 fields, 0.68 with 4 and 0.91 with 8 at a latency of 29, and 0.96 with 2 fields even at a latency of 4. The requirement is one line per cycle for segment access.
+     - serious
+     - None yet, so it stands as a known miss. The hold would move from the third load's requests to its first line in the response buffer, which the second load's lines reach first, or the rows would form a ring of 64 with 4 x nf rows a load. Both are RTL changes in the address generator or the load path.
+     - ``make segment-rate`` (fails, listed in the verification plan under Known misses)
+   * - X2
+     - Base not line-aligned, lines one cycle apart. As written, a part of beat n and the whole beat n could both be due on the stream port at one edge.
+     - serious as written
+     - The load path sends the part in the cycle after its line only when no line arrives in that cycle. Otherwise the next line's whole beat takes the port, and the register beat still reaches the write-port register within 5 edges.
+     - ``review_8`` (fails on an RTL that sends no part, beats up to 10 edges late)
+   * - X3
+     - A misaligned first line is sent as a part with ``seg_first``, and the whole beat of position 0 follows without it. If only the part carried the field count and width, the whole beat would form with the previous load's (5 fields, then 3).
+     - minor
+     - The load path gives ``seg_nf`` and ``seg_ew`` with every transfer, so the whole beat forms with its own load's wiring.
+     - ``review_9`` (fails on an RTL that takes them with the part alone)
+   * - X4
+     - One line of 8 fields of 8-bit elements completes a register beat of every field at once, and the specification's spacing sentence reads as if only two reads were counted.
+     - editorial
+     - The address generator's read tail counts F reads for the last register beat and F more for the beat before it when the last is short (at most 14 cycles). The sentence now says so.
+     - ``review_10`` (one-line loads of every field count followed at once by other loads)
+   * - X5
+     - The last row of a full store would be formed when group 32 leaves the banks, a group outside the store and its half.
+     - minor
+     - No byte of the last row comes from the group after it. Stated in the description.
+     - ``review_7`` (stores of every field count and width, full registers)
+   * - X6
+     - Segment stores alternating 8 and 2 fields give 40 rows in 61 cycles, because the third store waits for the first half.
+     - minor
+     - None. The description states one row per cycle for back-to-back stores of one field count. Not introduced by the change.
+     - not covered by a test of its own
+   * - X7
+     - A core reset in the middle of a segment load or store: the description gives no reset state.
+     - minor
+     - The half pointers, busy, full and done flags, the head beat and the part state are reset; banks and data registers are not. After the reset the next segment load and store run as on a fresh block.
+     - ``review_11`` (fails on an RTL that keeps the load or the store flags through reset)
+   * - X8 to X11
+     - Wording: rows of a register beat, bytes beyond the window, rotation by whole records, the store column of the sizes table.
+     - editorial
+     - Corrected in the description.
+     - none needed

@@ -36,7 +36,7 @@ The plan brings all three columns to the write port at edge 4. The built pipelin
 * Beats on ``lw_*`` wait one cycle in a stage register of the write port, which gives the long wires from the load path to the write-port registers at the north edge a cycle of their own. On the trial route of the first netlist, paths from the load path into the write port missed by up to 583 ps (First placement).
 * The segment stream beat is formed at edge 2, beside the last rotator shifts, and the transposer forms chunks from whole stream beats. When the base is not line-aligned, a stream beat spans two lines, and a register beat that ends in the first of them would wait for the second. A gap in the responses would then delay it beyond the bound. The load path therefore sends the start of the next stream beat ahead as a part, which makes such a beat readable one cycle after its own line.
 
-The transposer and the load path share the write port. Load beats have priority, because the load path cannot hold a beat, and a transposer read is skipped in every cycle in which a load beat enters the stage register. The address generator spaces the first request of each load after the last request of the previous one so that, with a fixed cache latency, no beat ever waits behind a beat of another load. The spacing allows for the transposer reads of the last two register beats, which a segment load can still have pending after its last line when its last register beat is short (see vlsu_agen, Spacing at the write port).
+The transposer and the load path share the write port. Load beats have priority, because the load path cannot hold a beat, and a transposer read is skipped in every cycle in which a load beat enters the stage register. The address generator spaces the first request of each load after the last request of the previous one so that, with a fixed cache latency, no beat ever waits behind a beat of another load. The spacing allows for the transposer reads that a segment load of F fields still has pending after its last line, F for its last register beat and, when that beat is short, F more for the beat before it (see vlsu_agen, Spacing at the write port).
 
 Segment transposition. A chunk is 8 bytes of one field register, holding 8/w elements of one field from consecutive records (w is the element width in bytes). The 8/w records of one chunk column take 8 bytes per field in memory and give exactly one chunk per field, in the same bytes of chunk order, so the transposition permutes the bytes inside each such block. The transposer rotates each window of two lines down by whole chunks to the first block boundary, passes it through the fixed de-interleave wiring of the operation's field count and width, and rotates the chunks into their banks. Stores take the inverse path: a rotation of three groups to a block boundary, the interleave wiring and a rotation into the row. Completed chunks are written 8 per cycle into eight 64x64 banks. Each chunk's bank is its number plus a rotation that depends on the field count and the group modulo the field count, chosen so that every 8 chunks written together and every 8 chunks of one register beat lie in 8 different banks, for every width. The banks are split into two halves of 32 rows, each holding one segment operation, so the next operation fills one half while the last beats of the previous one are read from the other.
 
