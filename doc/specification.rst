@@ -75,7 +75,9 @@ The core has three synchronizers of ``rst_n``. One drives the reset of every cor
 
 Control registers cross from ``hclk`` to ``clk`` by a request and acknowledge handshake whose data are held stable. Counters live in the ``clk`` domain and are sampled into a holding register on a synchronized request. The held-data registers of both directions have no reset and load only while their handshake is idle, so a reset of one domain in the middle of a handshake cannot change data that the other domain is sampling. Every crossing has a maximum delay of one destination period and no hold check.
 
-Full scan uses 16 chains, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. There are 15 chains of 2,035 or 2,036 flip-flops on ``clk`` and one of 255 on ``hclk`` (run R9, record: ECO stage, full reroute and port buffers). The plan asks for chains of about equal length, but the bus side has only 255 registers, and a longer chain would mix the clock domains. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
+The macros are clocked ahead of the registers, because their inputs need 50 ps of hold at every corner, 16 to 25 ps more than a flip-flop gives at FF, and an early clock at the macro takes that from the hold buffers (design review, R12). Each macro has its own clock buffer off the register tree, moved up the tree until it is at least 30 ps ahead of the registers' mean arrival at SS on the placement estimate. One step up the tree is coarse, so on the routed layout the transposer banks are clocked 29 to 73 ps ahead at SS, 18 to 52 ps at TT and 10 to 40 ps at FF, and the store data macros 41 to 84, 31 to 59 and 19 to 44 ps ahead. The port registers lie within 45.6, 40.0 and 37.3 ps of the mean at SS, TT and FF (clock report on the sign-off parasitics of run R10).
+
+Full scan uses 16 chains, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. There are 15 chains of 2,055 or 2,056 flip-flops on ``clk`` and one of 255 on ``hclk`` (run R10). The plan asks for chains of about equal length, but the bus side has only 255 registers, and a longer chain would mix the clock domains. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
 
 The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a chain passes that output to the next one. The values along a chain therefore alternate in polarity, and a chain of an odd number of flip-flops inverts from ``scan_in`` to ``scan_out``. Test patterns must be generated from the stitched netlist, which holds the order of every chain. The chain report of the build (``build/vlsu/reports/4_scan_chains.rpt``, written after the chains are stitched again by clock leaf) gives each chain's clock, length and end flip-flops.
 
