@@ -51,7 +51,7 @@ set before [group_slacks]
 
 # banned cells swapped to their nearest legal variant
 set replacements {}
-set table [open $kit_dir/banned_cells.txt]
+set table [open $kit_dir/replacements.txt]
 while {[gets $table line] >= 0} {
   lassign $line banned legal
   dict set replacements $banned $legal

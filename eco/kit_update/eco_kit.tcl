@@ -1,0 +1,386 @@
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+set start_dir $::env(ECO_START_DIR)
+set kit_dir $::env(KIT_UPDATE_DIR)
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set eco_hold_margin 4
+source $kit_dir/libs.tcl
+
+set_thread_count $threads
+read_db $start_dir/6_final.odb
+set block [ord::get_db_block]
+
+set extract_extra {}
+set mend_route {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/eco_kit.tcl]} {
+  source $::env(LAYOUT_HOOKS)/eco_kit.tcl
+}
+
+set report $report_dir/eco_kit.rpt
+file delete $report
+proc note {text} {
+  global report
+  set out [open $report a]
+  puts $out $text
+  close $out
+  puts $text
+}
+
+# state of cells and nets
+proc inst_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc unchanged {inst before_insts} {
+  set name [$inst getName]
+  expr {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]}
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc is_filler {inst} {
+  global filler_masters
+  expr {[[$inst getMaster] getName] in $filler_masters}
+}
+proc snapshot_insts {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_filler $inst]} {
+      dict set state [$inst getName] [inst_state $inst]
+    }
+  }
+  return $state
+}
+proc snapshot_nets {block} {
+  set state [dict create]
+  foreach net [signal_nets $block] {
+    dict set state [$net getName] [net_pins $net]
+  }
+  return $state
+}
+
+# The start database is mended before the swaps, because afterwards every
+# swapped flop overlaps its neighbour until it is legalized.
+if {$mend_route ne ""} {
+  note "== router markers in the start database after mending: [{*}$mend_route]"
+}
+
+set start_insts [snapshot_insts $block]
+set start_nets [snapshot_nets $block]
+
+# banned cells swapped
+# The swap is made in the database before any Liberty is read, because the
+# updated Liberty has no banned cell and could not time one.
+set replacements [dict create]
+set table [open $kit_dir/replacements.txt]
+while {[gets $table line] >= 0} {
+  lassign $line banned legal
+  dict set replacements $banned $legal
+}
+close $table
+
+set db [ord::get_db]
+set swaps [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $replacements $master]} {
+    set legal [dict get $replacements $master]
+    if {![$inst swapMaster [$db findMaster $legal]]} {
+      error "[$inst getName]: $master could not be swapped for $legal"
+    }
+    dict incr swaps "$master $legal"
+  }
+}
+note "== banned cells swapped"
+set swapped 0
+foreach key [lsort [dict keys $swaps]] {
+  lassign $key banned legal
+  note [format "  %-24s -> %-24s %7d" $banned $legal [dict get $swaps $key]]
+  incr swapped [dict get $swaps $key]
+}
+note "  $swapped instances"
+
+# corners with the updated kit
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach lib $kit_update_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $kit_dir/setRC.tcl
+set_dont_use [concat $dont_use_cells $kit_update_banned]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+proc extract_routed {} {
+  global kit_dir extract_extra build_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_extra
+  write_spef $build_dir/eco_kit.spef
+  read_spef $build_dir/eco_kit.spef
+}
+
+# The port budgets count from the register clock pin nearest the mean
+# arrival, so the constraints are read once the clock wires are extracted.
+set groups_defined 0
+proc time_routed {} {
+  global func_sdc groups_defined
+  extract_routed
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  if {!$groups_defined} {
+    define_groups
+    set groups_defined 1
+  }
+}
+
+# path groups by interface, macros and clock
+set groups {issue register_file cache ahb scan macros clk hclk}
+proc define_groups {} {
+  set macros [get_cells -filter "ref_name =~ fakeram7_64x256 || ref_name =~ fakeregfile_64x64" *]
+  foreach {group pattern} {issue issue_* register_file rf_* cache dc_* ahb ahb_* scan scan_*} {
+    set inputs [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    if {[llength $inputs] > 0} {
+      group_path -name $group -from $inputs
+    }
+    if {[llength $outputs] > 0} {
+      group_path -name $group -to $outputs
+    }
+  }
+  group_path -name macros -to [get_pins -of_objects $macros -filter "direction == input"]
+  group_path -name macros -from $macros
+}
+
+# worst and total negative slack of each group, setup and hold, at every corner
+proc group_slacks {} {
+  global groups
+  set slacks [dict create]
+  foreach corner {SS TT FF} {
+    foreach delay {max min} {
+      foreach group $groups {
+        set worst {}
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -path_group $group \
+            -group_path_count 1 -endpoint_path_count 1] {
+          set worst [get_property $path slack]
+        }
+        if {$worst ne {} && $worst < 0} {
+          foreach path [find_timing_paths -path_delay $delay -corner $corner -path_group $group \
+              -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+            set total [expr {$total + [get_property $path slack]}]
+            incr failing
+          }
+        }
+        dict set slacks $corner $delay $group [list $worst $total $failing]
+      }
+    }
+  }
+  return $slacks
+}
+
+proc report_slacks {title slacks} {
+  global groups
+  note "== $title"
+  note [format "  %-6s %-14s %9s %9s %6s %9s %9s %6s" corner group "setup WNS" "TNS" ends "hold WNS" "TNS" ends]
+  foreach corner {SS TT FF} {
+    foreach group $groups {
+      set row [format "  %-6s %-14s" $corner $group]
+      foreach delay {max min} {
+        lassign [dict get $slacks $corner $delay $group] worst total failing
+        if {$worst eq {}} {
+          append row [format " %9s %9s %6s" - - -]
+        } else {
+          append row [format " %9.1f %9.1f %6d" $worst $total $failing]
+        }
+      }
+      note $row
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set limits [sta::redirect_string_end]
+  note "  slew and load violations: [regexp -all -line {VIOLATED} $limits] pins"
+}
+
+time_routed
+set before [group_slacks]
+report_slacks "after the swaps, before repair (raised wire capacitance, extracted)" $before
+set slack_rows [list before $before]
+
+# rounds of repair
+# Each round repairs slew and load, then hold with a 4 ps margin, then
+# setup, at all three corners at once. Only the swapped cells and the
+# repair's own cells are legalized, and only their nets are routed again.
+set rerouted [dict create]
+proc eco_round {round before_insts before_nets} {
+  global eco_hold_margin filler_masters report_dir mend_route block rerouted build_dir slack_rows
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0
+  set repaired [group_slacks]
+  report_slacks "round $round: after repair (routes of the changed nets estimated)" $repaired
+  lappend slack_rows "round $round repaired" $repaired
+
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[unchanged $inst $before_insts]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      $inst setPlacementStatus [dict get $status $name]
+    }
+  }
+  check_placement
+
+  # The wires of every net whose pins changed or whose cells moved or
+  # changed size are taken off, for the router to lay anew.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst] || [unchanged $inst $before_insts]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [net_pins $net] ne [dict get $before_nets $name]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    dict set rerouted $name 1
+  }
+  note "round $round: nets routed again [dict size $touched], wires taken off $destroyed"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_kit_congestion.rpt
+
+  filler_placement $filler_masters
+  global_connect
+  write_db $build_dir/eco_kit_round${round}_placed.odb
+  write_def $build_dir/eco_kit_round${round}_placed.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/eco_kit_round${round}_placed.v
+  note "round $round: placed database written, detailed routing started"
+
+  route_in_detail $report_dir/eco_kit_drc.rpt
+  if {$mend_route ne ""} {
+    note "round $round: router markers left after mending its route: [{*}$mend_route]"
+  }
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round == 1} {
+    eco_round $round $start_insts $start_nets
+  } else {
+    eco_round $round [snapshot_insts $block] [snapshot_nets $block]
+  }
+  time_routed
+  set routed [group_slacks]
+  report_slacks "round $round: routed and extracted" $routed
+  lappend slack_rows "round $round routed" $routed
+}
+
+# what changed against the start database
+set added 0
+set resized 0
+set moved 0
+set kinds [dict create]
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    incr added
+    dict incr kinds [[$inst getMaster] getName]
+    continue
+  }
+  lassign [dict get $start_insts $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name state} $start_insts {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+note "== changes against the start database"
+note "  cells added $added, removed $removed, resized or swapped $resized (of which $swapped swapped), moved $moved"
+note "  nets routed again [dict size $rerouted]"
+set shown 0
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+  if {[incr shown] > 10} {
+    break
+  }
+  note [format "  added %-26s %6d" $master $count]
+}
+
+# slack table, worst setup and hold at each corner
+note "== worst slack by stage (ps)"
+set header [format "  %-20s" stage]
+foreach corner {SS TT FF} {
+  append header [format " %9s %9s" "$corner setup" "$corner hold"]
+}
+note $header
+foreach {stage slacks} $slack_rows {
+  set row [format "  %-20s" $stage]
+  foreach corner {SS TT FF} {
+    foreach delay {max min} {
+      set worst {}
+      foreach group [dict keys [dict get $slacks $corner $delay]] {
+        set value [lindex [dict get $slacks $corner $delay $group] 0]
+        if {$value ne {} && ($worst eq {} || $value < $worst)} {
+          set worst $value
+        }
+      }
+      append row [format " %9s" [expr {$worst eq {} ? "-" : [format %.1f $worst]}]]
+    }
+  }
+  note $row
+}
+
+global_connect
+check_placement
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/6_final.v
