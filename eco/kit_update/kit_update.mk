@@ -60,11 +60,17 @@ kit-net-capacitance: $(KIT_UPDATE_DIR)/rcx_patterns.rules
 # the ECO on the signed-off database
 eco_layout = mkdir -p $(ECO_DIR)/logs && BUILD_DIR=$(CURDIR)/$(ECO_DIR) $(2) $(LAYOUT) -log $(ECO_DIR)/logs/$(1).log $(KIT_SCRIPTS)/$(1).tcl > /dev/null
 
-eco-kit: $(ECO_DIR)/6_final.gds
+eco-kit: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt
 	$(MAKE) --no-print-directory check-eco-kit
 
+# the path groups' slack before the update, on the kit as installed, against which the ECO's cost is read
+$(ECO_DIR)/reports/start_slacks.rpt: $(ECO_START_DIR)/6_final.odb $(KIT_SCRIPTS)/start_slacks.tcl $(KIT_SCRIPTS)/path_groups.tcl \
+	    $(SETTINGS) $(FUNC_SDC)
+	$(call eco_layout,start_slacks,ECO_START_DIR=$(CURDIR)/$(ECO_START_DIR) LAYOUT_HOOKS=$(CURDIR)/tools/hooks)
+
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_START_DIR)/6_final.odb \
-	    $(KIT_UPDATE_DIR)/libs.tcl $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_SCRIPTS)/eco_kit.tcl $(SETTINGS) $(FUNC_SDC)
+	    $(KIT_UPDATE_DIR)/libs.tcl $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/path_groups.tcl \
+	    $(SETTINGS) $(FUNC_SDC)
 	$(call eco_layout,eco_kit,ECO_START_DIR=$(CURDIR)/$(ECO_START_DIR) KIT_UPDATE_DIR=$(CURDIR)/$(KIT_UPDATE_DIR) \
 	    ECO_ROUNDS=$(ECO_ROUNDS) LAYOUT_HOOKS=$(CURDIR)/tools/hooks)
 	cat $(ECO_DIR)/reports/eco_kit.rpt
