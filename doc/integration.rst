@@ -22,7 +22,7 @@ The views are written by ``make views`` into ``views/`` of the build folder, fro
 
 The LEF, the three timing models and the two SDC files are kept in the repository under ``views/vlsu/`` and ``views/vlsu_eco/``. ``make views-update`` copies the ones just built there, and the sign-off check ``rebuilt`` (``make check-views``) compares each committed file with the one built from the current database. The LEF and SDC must be equal, and every Liberty figure must agree within 1% or 0.5 ps. Each committed file names the script that wrote it in its first line.
 
-The views now in ``views/vlsu/`` were written from the R9 layout (ECO stage, full reroute and port buffers), which is not signed off, and must be written again from the signed-off database.
+The views now in ``views/vlsu/`` were written from the R10 layout (commit 6ed6144), which the whole sign-off run R10 judged. It is not signed off yet, and the views must be written again from the signed-off database. ``views/vlsu_eco/`` is not written yet.
 
 Pins
 ----
@@ -67,12 +67,12 @@ Clocks and resets
 ======  ================  =================  =====================  ======================
 Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
 ======  ================  =================  =====================  ======================
-SS      326 - 477 ps      71 - 85 ps         1,127 ps               656 ps
-TT      245 - 374 ps      54 - 62 ps         829 ps                 452 ps
-FF      200 - 315 ps      45 - 50 ps         781 ps                 343 ps
+SS      259 - 417 ps      72 - 86 ps         1,107 ps               722 ps
+TT      201 - 326 ps      55 - 63 ps         849 ps                 483 ps
+FF      169 - 274 ps      46 - 52 ps         752 ps                 354 ps
 ======  ================  =================  =====================  ======================
 
-On the layout tool's extraction of the R9 layout, ``clk`` misses its 1,111 ps period at SS by 16 ps, on paths into the register-file write data (``u_wb``). The sign-off extraction of the same layout meets it with 10 ps to spare (see Timing model).
+On the layout tool's extraction of the R10 layout, ``clk`` meets its 1,111 ps period at SS with 3.8 ps to spare, and the sign-off extraction with 6.2 ps (see Timing model).
 
 ``rst_n`` is the core's reset and must also reset vector issue, the register file and the L1 data cache, because both cache channels restart empty with their credits at their reset values. ``hresetn`` may be asserted alone. Both are asynchronous inputs and are synchronized inside.
 
