@@ -100,3 +100,16 @@ reason = "NONSEQ and SEQ are taken alike, no transfer is wider than a word, and 
 what = "unread_input"
 names = ["dc_rsp_id[*]"]
 reason = "the cache returns responses in request order, so each response takes its descriptor from the unit's own read slot; the echoed id is checked against it by an assertion in simulation only"
+
+# hand-off views: make views BUILD=build/vlsu_eco LEVEL=vlsu_eco writes them beside the routed database, and make views-update copies them here
+[[rebuilt]]
+committed = "views/vlsu_eco/vlsu.lef"
+built = "$layout/views/vlsu.lef"
+
+[[rebuilt]]
+committed = "views/vlsu_eco/vlsu_*.lib"
+built = "$layout/views/vlsu_*.lib"
+
+[[rebuilt]]
+committed = "views/vlsu_eco/vlsu_*.sdc"
+built = "$layout/views/vlsu_*.sdc"

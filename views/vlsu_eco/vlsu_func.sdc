@@ -1,0 +1,108 @@
+# constraints of the func mode, copied by scripts/views.mk from constraints/vlsu_func.sdc
+# ps and fF, the units of the ASAP7 libraries
+
+source /opt/signoff/sdc.tcl
+
+set clk_period 1111
+set hclk_period 2500
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 33 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# scan enable is held low in this mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have a typical view only, so their own delays are derated by twice the usual margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+
+# drive and load at every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# vector issue, register file and cache ports on clk
+set outside [at_mean_arrival clk]
+set issue_in [get_ports -filter "direction == input" issue_*]
+set issue_out [get_ports -filter "direction == output" issue_*]
+set_input_delay {*}$outside -min 0 $issue_in
+set_input_delay {*}$outside -max 500 $issue_in
+set_output_delay {*}$outside -min 0 $issue_out
+set_output_delay {*}$outside -max 500 $issue_out
+
+set rf_in [get_ports -filter "direction == input" rf_*]
+set rf_out [get_ports -filter "direction == output" rf_*]
+set_input_delay {*}$outside -min 0 $rf_in
+set_input_delay {*}$outside -max 445 $rf_in
+set_output_delay {*}$outside -min 0 $rf_out
+set_output_delay {*}$outside -max 445 $rf_out
+
+set dc_in [get_ports -filter "direction == input" dc_*]
+set dc_out [get_ports -filter "direction == output" dc_*]
+set_input_delay {*}$outside -min 0 $dc_in
+set_input_delay {*}$outside -max 610 $dc_in
+set_output_delay {*}$outside -min 0 $dc_out
+set_output_delay {*}$outside -max 610 $dc_out
+
+# ahb-lite on hclk
+set outside [at_mean_arrival hclk]
+set ahb_in [get_ports -filter "direction == input" ahb_*]
+set ahb_out [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$outside -min 0 $ahb_in
+set_input_delay {*}$outside -max 1250 $ahb_in
+set_output_delay {*}$outside -min 0 $ahb_out
+set_output_delay {*}$outside -max 1250 $ahb_out
+
+# scan ports, each chain on the clock of its own domain
+# Chain 15 holds the hclk registers and every other chain the clk registers. scan_en rides with clk.
+set hclk_scan {scan_in[15] scan_out[15]}
+set scan_in [get_ports -filter "direction == input" {scan_in* scan_en}]
+set scan_out [get_ports -filter "direction == output" scan_out*]
+foreach clock {clk hclk} {
+    set outside [at_mean_arrival $clock]
+    set ports_in {}
+    foreach port $scan_in {
+        if {([get_full_name $port] in $hclk_scan) == ($clock eq "hclk")} {
+            lappend ports_in $port
+        }
+    }
+    set ports_out {}
+    foreach port $scan_out {
+        if {([get_full_name $port] in $hclk_scan) == ($clock eq "hclk")} {
+            lappend ports_out $port
+        }
+    }
+    set_input_delay {*}$outside -min 0 $ports_in
+    set_input_delay {*}$outside -max 500 $ports_in
+    set_output_delay {*}$outside -min 0 $ports_out
+    set_output_delay {*}$outside -max 500 $ports_out
+}
+
+# crossings from hclk to clk
+# The first stages of the core-side synchronizers sample the bus side's handshake registers.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_cells u_csr.u_sync.first_stage*]
+set_false_path -hold -from [get_clocks hclk] -to [get_cells u_csr.u_sync.first_stage*]
+# The control word is held stable while its request is up, so the core may load it at any edge.
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_ahb.ctrl_data*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_ahb.ctrl_data*] -to [get_clocks clk]
+
+# crossings from clk to hclk
+# The first stages of the bus-side synchronizers sample the core side's handshake registers.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_ahb.u_sync.first_stage*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_ahb.u_sync.first_stage*]
+# The counter sample is held stable while its acknowledge is up, so the bus side may load it at any edge.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_cells u_csr.count_data*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells u_csr.count_data*] -to [get_clocks hclk]
+
+# resets
+# Each reset input only clears the two flops of its synchronizer, which release it two edges later.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
