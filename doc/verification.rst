@@ -266,7 +266,7 @@ Mutants 17, 101 and 108 change only timing. They are caught by rules that the sp
 
 The mutant check was then run again with the same draw seed on the working tree after commit c18159a, with the twelve runs of the design description. It caught 30 of 30 mutants over all modules and 20 of 20 in control logic. Draws 15, 17, 94 and 101 fall on the same mutants as above and are caught by ``corners``, and draw 22 by ``test=random,seed=54``, the first run in the list whose mask check sees it. The edits of ``vlsu_load`` since commit d8c096d moved draws 26 and 108 to other mutants (a lane select of ``xw_data`` in ``vlsu_xpose`` and ``line_room`` of ``group_launch`` in ``vlsu_drain``), which ``reset_core`` catches.
 
-On the RTL of commit 2c790ae, with the eleven review tests in one run, the check caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The two survivors, the same as without ``review_7`` to ``review_11``, change the remainders by 3 and by 4 in the forming state of a load's next step (``next_form`` in ``vlsu_xpose``). Forcing field 0 into the late-chunk test of every 3-field step by hand fails ``review_7``, ``review_8``, ``review_4`` and ``segment``, so the survivors touch less than that, and no run has been found that catches them.
+On the RTL of commit 2c790ae, with the eleven review tests in one run, the check caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The two survivors, the same as without ``review_7`` to ``review_11``, change the remainders by 3 and by 4 in the forming state of a load's next step (``next_form`` in ``vlsu_xpose``). Forcing field 0 into the late-chunk test of every 3-field step by hand fails ``review_7``, ``review_8``, ``review_4`` and ``segment``, so the survivors touch less than that, and no run has been found that catches them. Both are equivalent mutants, so no run can catch them. Survivor 0 changes the remainder by 4 only for slot 1 and survivor 15 the remainder by 3 only for slot 3. A chunk of slot 1 is late when ``8 + 7 + gap * (nf - 1 - f)`` reaches 64, with a gap of at most 7 bytes between fields, which 4 fields never give, and the same holds for slot 3 with 3 fields, so the remainder is never read there. ``tools/mutant_proof/run.sh`` synthesizes each mutant of the transposer alone and proves it equal to the RTL with the equivalence checker. A control mutant, the remainder by 4 of slot 7, is refused by the same set-up, at the write data of bank 7. The whole run R10 drew the same two survivors, and its mutant check passed at 28 of 30 and 20 of 20.
 
 Coverage
 --------
