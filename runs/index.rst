@@ -187,5 +187,32 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - none; 17,521 tracks over 115%
      - 763 router markers; sign-off 875 and 269 shorts, LVS 206 shorts and 1 open, DRC 52 in the windows checked
      - 31,905 um2 of cells and macros, 56%
+   * - Grid trials on R9 (record: Transposer forming structure, wiring demand and grid)
+     - c18159a RTL, fc25d1f flow, grid laid again
+     - sign-off ``ir`` only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst drop 1.61% (control and the adopted grid), 2.85% and 8.11% (rejected)
+   * - R10, new transposer forming structure and grid (record: Transposer forming structure, wiring demand and grid)
+     - 2c790ae RTL, 589ff11 flow, make gds (and again from an empty folder, same DEF)
+     - GDS and whole sign-off
+     - -44.7 at global route; +6.2 extracted
+     - -0.07 ns at global route; 0 extracted
+     - +9.8 ps at FF, met in both modes
+     - none; 21% of die over detailed capacity, 7,970 tracks over 115%
+     - 0 router violations; sign-off routing, LVS and DRC (126 windows) clean
+     - 30,957 um2 of cells and macros, 55%
+   * - Kit-update ECO on R9 and R10 (record: Kit-update ECO on the routed layouts R9 and R10)
+     - R9 copy, then R10 database; f6e3d0c and 23e12be ECO scripts
+     - routed ECO, own checks, partial sign-off of vlsu_eco
+     - R9: -717.6 routed; R10: +0.1 (layout tool's extraction)
+     - R10: 0
+     - R10: +11.6 ps at FF
+     - R9: 50,408 tracks; R10: none
+     - R9: 204,570 at the time limit; R10: 0 markers
+     - R10: 643 cells added, 31,302 swapped
 
-The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, and the ECO stage, the trials on the crowded area and the layout that the flow now builds in ECO stage, full reroute and port buffers.
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid.

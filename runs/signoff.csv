@@ -6,16 +6,16 @@ vlsu,bench_segment_load_lines_per_cycle,1
 vlsu,bench_segment_store_lines_per_cycle,0.9796
 vlsu,bench_unit_load_lines_per_cycle,1
 vlsu,bench_unit_store_lines_per_cycle,1
-vlsu,cell_area_um2,23705.8
+vlsu,cell_area_um2,22649.8
 vlsu,core_area_um2,56770.4
 vlsu,die_area_um2,57868
 vlsu,excepted_endpoints,840
 vlsu,exceptions,26
-vlsu,hold_slack_ns,0.011687
+vlsu,hold_slack_ns,0.009759
 vlsu,max_delays_ns,13.611
 vlsu,period_ns,1.111
-vlsu,power_mw,105.356
-vlsu,setup_slack_ns,-0.016527
-vlsu,synth_cells,132103
-vlsu,timed_endpoints,127806
-vlsu,wire_length_um,2.49364e+06
+vlsu,power_mw,105.707
+vlsu,setup_slack_ns,0.006235
+vlsu,synth_cells,130470
+vlsu,timed_endpoints,129756
+vlsu,wire_length_um,2.00191e+06
