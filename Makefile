@@ -43,7 +43,7 @@ include eco/kit_update/kit_update.mk
 include scripts/views.mk
 
 .PHONY: all synth floorplan pdn place cts route eco final gds equiv early check-floorplan check-final clock-report model bench \
-	signoff ci clean FORCE
+	signoff signoff-eco ci clean FORCE
 
 all: gds
 
@@ -159,6 +159,12 @@ clock-report: $(CLOCK_DB)
 # the whole sign-off, one run at a time
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+
+# the kit-update level: the ECO on this build's routed database, its views, then its whole sign-off
+signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt
+	$(MAKE) --no-print-directory check-eco-kit
+	$(MAKE) --no-print-directory views BUILD=$(ECO_DIR) LEVEL=$(DESIGN)_eco
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv/passed
