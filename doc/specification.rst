@@ -138,7 +138,7 @@ M5       macro straps     0.12        2.16        macro pins on M4, core M6
 
 Pitches are per VDD and VSS pair. The straps take about 4% of the width of M5, 12% of M6 and 7% of M7 from signal routing. The plan names only the rails and the M8 and M9 mesh. The intermediate straps carry the current from the via stacks to the mesh. The transposer banks draw their supply through their M5 macro straps into the M6 straps, so M6 is 0.544 um wide at a 10.8 um pitch everywhere, and M7 keeps the 10.8 um pitch over the x span of the bank row and has 21.6 um elsewhere. The first grid, with M6 at 0.288 um and M7 at 21.6 um, dropped 4.58% at the banks (Power grid sizing and first drop estimate). On the routed layout of R9, M7 at 21.6 um everywhere dropped 2.85% at the banks, and this grid 1.61%, the same as M7 at 10.8 um everywhere (Transposer forming structure, wiring demand and grid).
 
-The placed design draws about 83 mW at TT with an activity of 0.2, about 2.1 uA per um2. The rails, the stacks to M5, the M5 straps and the M6 and M7 straps then drop about 0.5, 0.6, 1.3 and 0.5 mV, and M8 and M9 less, about 3 mV or 0.4% in all. The static analysis of the placed layout of the full RTL gives a mean of 0.30% on VDD and 0.28% on VSS, and at most 1.89% at the transposer banks. Before the clock tree is built, each clock gate draws the switching current of all its registers, and a row of adjacent gates of the index buffer and the load stream reads up to 5.59% on VSS (Power grid sizing and first drop estimate). The limit is therefore not yet shown to be met, and the drop must be analysed again after the clock tree and at sign-off.
+The placed design draws about 83 mW at TT with an activity of 0.2, about 2.1 uA per um2. The rails, the stacks to M5, the M5 straps and the M6 and M7 straps then drop about 0.5, 0.6, 1.3 and 0.5 mV, and M8 and M9 less, about 3 mV or 0.4% in all. The static analysis of the placed layout of the full RTL gives a mean of 0.30% on VDD and 0.28% on VSS, and at most 1.89% at the transposer banks. Before the clock tree is built, each clock gate draws the switching current of all its registers, and a row of adjacent gates of the index buffer and the load stream reads up to 5.59% on VSS (Power grid sizing and first drop estimate). At sign-off, with the clock tree and the workload's activity, the routed layout R10 drops 1.61% on VDD and 1.41% on VSS at most, at transposer bank 5, within the limit.
 
 At chip level the drop limit is divided between this block and the chip grid above it, because their drops add. The block keeps the full 3% that its specification gives it, and the chip integration notes state it.
 
@@ -164,7 +164,7 @@ Kit update
 
 After the first full sign-off the PDK release bans the x1-drive variants of every scan flip-flop and of every three- and four-input AOI and OAI gate in all threshold voltages, and raises wire capacitance per unit length by 12% on M1 to M4 and 6% on M5 to M7. Both are built from the installed PDK by script and applied as an ECO to the signed-off database, with the outline, pins, macros and power grid frozen. The PDK has no larger AOI21, AOI22, AOI211, OAI21 or OAI22 than x1, so the legal replacements are the weaker xp5 and xp33 cells or a restructured gate. The update is therefore tried on the first placed database, and the design keeps at least the setup slack that the trial costs each path group.
 
-The flow before the update uses the PDK as installed, so the placed database holds the cells that the update bans. On the placement of commit e5acf3a the trial swaps 28,287 instances (almost all of them x1 scan flip-flops, which take the x2 cell) and leaves none banned. The clk path group loses 54 ps and keeps +50 ps, the macro paths lose 47 ps and keep +59 ps, and every other group loses less (Kit-update trial on the placed database). On the placement of commit d8c096d the clk group loses 66 ps and keeps +38 ps. Setup repair must therefore keep about 70 ps in hand through the routing stages, more than twice the 30 ps that it keeps at placement.
+The flow before the update uses the PDK as installed, so the placed database holds the cells that the update bans. On the placement of commit e5acf3a the trial swaps 28,287 instances (almost all of them x1 scan flip-flops, which take the x2 cell) and leaves none banned. The clk path group loses 54 ps and keeps +50 ps, the macro paths lose 47 ps and keep +59 ps, and every other group loses less (Kit-update trial on the placed database). On the placement of commit d8c096d the clk group loses 66 ps and keeps +38 ps. On the routed database of R10 the swaps cost far less where the placement trials lost most: the clk group loses 0.2 ps, and the macro paths, which lose 67.6 ps with 25.5 ps kept, and the register-file and cache ports are brought back by the ECO's repair, which ends at +0.1 ps setup at SS and +11.6 ps hold at FF on the layout tool's extraction (Kit-update ECO on the routed layouts R9 and R10). Setup repair therefore keeps its 30 ps in hand at placement, and the ECO recovers what the update takes from the macro paths.
 
 Units
 -----
