@@ -156,6 +156,6 @@ The run took 2 hours 17 minutes and ended::
     SIGNOFF FAIL vlsu (not signed off): 24 passed; failed: routing, drc, lvs, parasitics, electrical;
     not applicable: frozen, antenna, levels, faults, record
 
-Each of the five failures is a single item, "nothing fails under the pending row ...: remove the row", for a row written for R9. The rows are removed, so the pending list is empty. A whole run of the same layout with the empty list and the figures of R10 in ``runs/signoff.csv`` has not been made, and the block is not signed off until it passes.
+Each of the five failures is a single item, "nothing fails under the pending row ...: remove the row", for a row written for R9. The rows are removed, so the pending list is empty. With the empty list, ``signoff run signoff/vlsu.toml --only routing,lvs,parasitics,electrical -j 4`` on the same layout passed all four in 29 minutes (DRC was left out for its time). A whole run of the same layout with the empty list and the figures of R10 in ``runs/signoff.csv`` has not been made, and the block is not signed off until it passes.
 
 The hold margin is the ECO's 4 ps on the layout tool's extraction, which leaves +9.8 ps at FF on sign-off's. Flat timing at the chip level can read a block's hold 4 to 6 ps worse than the block alone on this kit, so the margin kept covers that.
