@@ -134,16 +134,20 @@ $(BUILD)/5_4_eco.odb: $(STAMPS)/eco
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
 	$(call layout,6_final,flow/finish.tcl)
 
-# the kit's cell layouts merged into the routed design
+# the kit's cell layouts merged into the routed design of a folder: $(call merge_gds,FOLDER)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+define merge_gds
+$(PYTHON_EXE) scripts/def_to_gds.py --def $(1)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+                        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+    --out $(1)/6_final.part.gds > $(1)/logs/6_gds.log
+mv $(1)/6_final.part.gds $(1)/6_final.gds
+endef
+
 $(BUILD)/6_final.gds: $(STAMPS)/gds
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
-	                        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-	    --out $(BUILD)/6_final.part.gds > $(BUILD)/logs/6_gds.log
-	mv $(BUILD)/6_final.part.gds $@
+	$(call merge_gds,$(BUILD))
 
 # skew and insertion delay at the port registers and the macros, one corner a session, on the parasitics
 # that the last sign-off run extracted: the layout tool keeps none of its own where the route has shorts

@@ -76,13 +76,7 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_STAR
 	cat $(ECO_DIR)/reports/eco_kit.rpt
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
-	                        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-	    --out $(ECO_DIR)/6_final.part.gds > $(ECO_DIR)/logs/6_gds.log
-	mv $(ECO_DIR)/6_final.part.gds $@
+	$(call merge_gds,$(ECO_DIR))
 
 # own checks of the ECO: macros and lower grid as signed off, and no banned instance
 # The checks read the files as they stand, and a missing file fails them, so they never start the ECO again.
