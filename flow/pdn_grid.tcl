@@ -16,27 +16,34 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing 1.0 -pitch
 
 # a strap pair just outside each edge of the keep-out and of each macro
 # group, because rows that end there are fed from one side only
+proc macro_group_box {master_name} {
+  set x0 {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x0 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  if {$x0 eq {}} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
 proc macro_groups {} {
   global macro_masters
   set groups {}
   foreach master_name $macro_masters {
-    set x0 {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] ne $master_name} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {$x0 eq {}} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
-    }
-    if {$x0 ne {}} {
-      lappend groups [list $x0 $y0 $x1 $y1]
+    set box [macro_group_box $master_name]
+    if {$box ne {}} {
+      lappend groups $box
     }
   }
   return $groups
@@ -100,20 +107,9 @@ foreach edge $edges {
 # straps beside it. With M7 at twice the pitch of M6 the banks dropped 2.85%
 # against 1.61%, so over their row M7 keeps the pitch of the straps below.
 set m7_span [expr {$core_x1 - $core_x0}]
-set bank_x0 {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $xpose_master} {
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    if {$bank_x0 eq {}} {
-      lassign [list $left $right] bank_x0 bank_x1
-    }
-    set bank_x0 [expr {min($bank_x0, $left)}]
-    set bank_x1 [expr {max($bank_x1, $right)}]
-  }
-}
-if {$m7_strap_pitch > $strap_pitch && $bank_x0 ne {}} {
+set bank_box [macro_group_box $xpose_master]
+if {$m7_strap_pitch > $strap_pitch && $bank_box ne {}} {
+  lassign [lmap value $bank_box {expr {$value / double($dbu)}}] bank_x0 bank_y0 bank_x1 bank_y1
   for {set offset [expr {5.4 + $strap_pitch}]} {$offset < $m7_span - 2} {set offset [expr {$offset + $m7_strap_pitch}]} {
     set x [expr {$core_x0 + $offset}]
     if {$x > $bank_x0 - $strap_pitch && $x < $bank_x1 + $strap_pitch} {
