@@ -58,7 +58,7 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 	    flow/floorplan.tcl $(wildcard flow/scan_*.tcl)
 
 $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl
+	@scripts/stamp.sh $@ -- $(BUILD)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl flow/pdn_grid.tcl
 
 $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/2_pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
