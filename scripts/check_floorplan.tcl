@@ -453,6 +453,22 @@ dict for {domain counts} $lengths {
   result [expr {$longest <= 1.1 * $shortest + 1}] "chains of $domain about equal ($counts)"
 }
 
+# threshold flavours, taps and fill left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || $name in $filler_masters} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+result [expr {$cells > 0 && $slvt_share <= 35.0}] [format "SLVT at most 35%% of cells (%.1f%% of %d)" $slvt_share $cells]
+
 # routing layers, read from the DEF's regular nets
 set high_wires 0
 set def_file [open $layout]

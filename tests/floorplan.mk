@@ -1,4 +1,4 @@
-# the floorplan check refuses a placed layout with one store data macro turned
+# the floorplan check refuses a placed layout with one store data macro turned, and one with every logic cell in SLVT
 
 FLOORPLAN_TESTS := $(BUILD)/tests/floorplan
 
@@ -10,3 +10,7 @@ test-check-floorplan: $(BUILD)/3_place.def
 	! LAYOUT_DEF=$(FLOORPLAN_TESTS)/rotated_macro.def $(LAYOUT) scripts/check_floorplan.tcl > $(FLOORPLAN_TESTS)/rotated_macro.log 2>&1
 	grep -q '^MISS  fakeram7_64x256 only R0 or MY' $(FLOORPLAN_TESTS)/rotated_macro.log
 	@echo "floorplan check refused the rotated macro"
+	tclsh tests/cases/floorplan_all_slvt.tcl $< $(FLOORPLAN_TESTS)/all_slvt.def
+	! LAYOUT_DEF=$(FLOORPLAN_TESTS)/all_slvt.def $(LAYOUT) scripts/check_floorplan.tcl > $(FLOORPLAN_TESTS)/all_slvt.log 2>&1
+	grep -q '^MISS  SLVT at most 35% of cells' $(FLOORPLAN_TESTS)/all_slvt.log
+	@echo "floorplan check refused the layout in SLVT"
