@@ -67,14 +67,18 @@ $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(FUNC_SDC) $(SETTINGS) flow/cts.tcl $(wildcard flow/scan_*.tcl)
 
+# detailed routing in the route, repair and ECO stages takes the layout tool's hook and the time limit
+ROUTE_INPUTS = ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) -- $(wildcard tools/hooks/route.tcl)
+
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/4_cts.odb $(FUNC_SDC) $(SETTINGS) flow/route.tcl
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/4_cts.odb $(FUNC_SDC) $(SETTINGS) flow/route.tcl
 
 $(STAMPS)/route_repair: $(BUILD)/5_2_route.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/5_2_route.odb $(SETTINGS) flow/route_repair.tcl
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb $(SETTINGS) flow/route_repair.tcl
 
 $(STAMPS)/eco: $(BUILD)/5_3_route.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/5_3_route.odb $(FUNC_SDC) $(SETTINGS) flow/eco.tcl $(wildcard tools/hooks/eco.tcl)
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/5_3_route.odb $(FUNC_SDC) $(SETTINGS) flow/eco.tcl flow/eco_procs.tcl \
+	    $(wildcard tools/hooks/eco.tcl)
 
 $(STAMPS)/finish: $(BUILD)/5_4_eco.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/5_4_eco.odb $(SETTINGS) flow/finish.tcl

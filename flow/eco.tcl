@@ -50,14 +50,9 @@ proc report_stage {file title} {
   sta::redirect_file_end
 }
 
+source [file join [file dirname [info script]] eco_procs.tcl]
 set report $report_dir/5_4_eco.rpt
 file delete $report
-proc note {text} {
-  global report
-  set out [open $report a]
-  puts $out $text
-  close $out
-}
 
 # 1. what routing left
 if {$mend_route ne ""} {
@@ -82,49 +77,13 @@ sta::redirect_file_end
 set eco_hold_margin 4
 set eco_rounds 2
 
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-# an instance that stands as it did before the round: same master, place and orientation
-proc unchanged {inst before_insts} {
-  set name [$inst getName]
-  expr {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]}
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc signal_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 proc eco_round {round} {
   global eco_hold_margin filler_masters report_dir mend_route
   set block [ord::get_db_block]
 
   # the cells and nets as routed
-  set before_insts [dict create]
-  set before_status [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [inst_state $inst]
-    dict set before_status [$inst getName] [$inst getPlacementStatus]
-  }
-  set before_nets [dict create]
-  foreach net [signal_nets $block] {
-    dict set before_nets [$net getName] [net_pins $net]
-  }
+  set before_insts [snapshot_insts $block]
+  set before_nets [snapshot_nets $block]
 
   # repair
   # Fill goes out, so that new and larger cells find room. Slew and load
@@ -141,50 +100,8 @@ proc eco_round {round} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0
 
-  # Only new and resized cells move: the others are locked while the
-  # placement is made legal.
-  foreach inst [$block getInsts] {
-    if {[unchanged $inst $before_insts]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_status $name]} {
-      $inst setPlacementStatus [dict get $before_status $name]
-    }
-  }
-  check_placement
-
-  # The wires of every net whose pins changed or whose cells moved or
-  # changed size are taken off, for the router to lay anew.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    if {[unchanged $inst $before_insts]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [signal_nets $block] {
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [net_pins $net] ne [dict get $before_nets $name]} {
-      dict set touched $name $net
-    }
-  }
-  set destroyed 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  legalize_changed $block $before_insts
+  lassign [unroute_changed $block $before_insts $before_nets] touched destroyed
   set new_cells 0
   foreach inst [$block getInsts] {
     if {![dict exists $before_insts [$inst getName]]} {

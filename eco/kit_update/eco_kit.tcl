@@ -16,63 +16,9 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/eco_k
   source $::env(LAYOUT_HOOKS)/eco_kit.tcl
 }
 
+source [file join [file dirname [info script]] .. .. flow eco_procs.tcl]
 set report $report_dir/eco_kit.rpt
 file delete $report
-proc note {text} {
-  global report
-  set out [open $report a]
-  puts $out $text
-  close $out
-  puts $text
-}
-
-# state of cells and nets
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-proc unchanged {inst before_insts} {
-  set name [$inst getName]
-  expr {[dict exists $before_insts $name] && [inst_state $inst] eq [dict get $before_insts $name]}
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc signal_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-proc is_filler {inst} {
-  global filler_masters
-  expr {[[$inst getMaster] getName] in $filler_masters}
-}
-proc snapshot_insts {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    if {![is_filler $inst]} {
-      dict set state [$inst getName] [inst_state $inst]
-    }
-  }
-  return $state
-}
-proc snapshot_nets {block} {
-  set state [dict create]
-  foreach net [signal_nets $block] {
-    dict set state [$net getName] [net_pins $net]
-  }
-  return $state
-}
 
 # The start database is mended before the swaps, because afterwards every
 # swapped flop overlaps its neighbour until it is legalized.
@@ -174,49 +120,9 @@ proc eco_round {round before_insts before_nets} {
   report_slacks "round $round: after repair (routes of the changed nets estimated)" $repaired
   lappend slack_rows "round $round repaired" $repaired
 
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    if {[unchanged $inst $before_insts]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-      $inst setPlacementStatus [dict get $status $name]
-    }
-  }
-  check_placement
-
-  # The wires of every net whose pins changed or whose cells moved or
-  # changed size are taken off, for the router to lay anew.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    if {[is_filler $inst] || [unchanged $inst $before_insts]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [signal_nets $block] {
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [net_pins $net] ne [dict get $before_nets $name]} {
-      dict set touched $name $net
-    }
-  }
-  set destroyed 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+  legalize_changed $block $before_insts
+  lassign [unroute_changed $block $before_insts $before_nets] touched destroyed
+  foreach name [dict keys $touched] {
     dict set rerouted $name 1
   }
   note "round $round: nets routed again [dict size $touched], wires taken off $destroyed"

@@ -63,19 +63,34 @@ eco_layout = mkdir -p $(ECO_DIR)/logs && BUILD_DIR=$(CURDIR)/$(ECO_DIR) $(2) $(L
 eco-kit: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt
 	$(MAKE) --no-print-directory check-eco-kit
 
+# The ECO's steps are redone when the contents of their inputs change, as the layout stages are. The
+# updated Liberty and wire models are functions of the banned list and their generators.
+ECO_STAMPS := $(ECO_DIR)/stamps
+KIT_INPUTS := $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_SCRIPTS)/update_liberty.py $(KIT_SCRIPTS)/liberty.py \
+    $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules
+
+$(ECO_STAMPS)/start_slacks: $(ECO_START_DIR)/6_final.odb FORCE
+	@scripts/stamp.sh $@ -- $(ECO_START_DIR)/6_final.odb $(KIT_SCRIPTS)/start_slacks.tcl $(KIT_SCRIPTS)/path_groups.tcl \
+	    flow/eco_procs.tcl $(SETTINGS) $(FUNC_SDC) $(wildcard tools/hooks/eco_kit.tcl)
+
+$(ECO_STAMPS)/eco_kit: $(ECO_START_DIR)/6_final.odb $(KIT_UPDATE_DIR)/libs.tcl $(KIT_UPDATE_DIR)/setRC.tcl FORCE
+	@scripts/stamp.sh $@ ECO_ROUNDS=$(ECO_ROUNDS) $(ROUTE_INPUTS) $(ECO_START_DIR)/6_final.odb $(KIT_INPUTS) \
+	    $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/path_groups.tcl flow/eco_procs.tcl $(SETTINGS) $(FUNC_SDC) \
+	    $(wildcard tools/hooks/eco_kit.tcl)
+
+$(ECO_STAMPS)/gds: $(ECO_DIR)/6_final.def FORCE
+	@scripts/stamp.sh $@ -- $(ECO_DIR)/6_final.def scripts/def_to_gds.py
+
 # the path groups' slack before the update, on the kit as installed, against which the ECO's cost is read
-$(ECO_DIR)/reports/start_slacks.rpt: $(ECO_START_DIR)/6_final.odb $(KIT_SCRIPTS)/start_slacks.tcl $(KIT_SCRIPTS)/path_groups.tcl \
-	    $(SETTINGS) $(FUNC_SDC)
+$(ECO_DIR)/reports/start_slacks.rpt: $(ECO_STAMPS)/start_slacks
 	$(call eco_layout,start_slacks,ECO_START_DIR=$(CURDIR)/$(ECO_START_DIR) LAYOUT_HOOKS=$(CURDIR)/tools/hooks)
 
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_START_DIR)/6_final.odb \
-	    $(KIT_UPDATE_DIR)/libs.tcl $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_SCRIPTS)/eco_kit.tcl $(KIT_SCRIPTS)/path_groups.tcl \
-	    $(SETTINGS) $(FUNC_SDC)
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_STAMPS)/eco_kit
 	$(call eco_layout,eco_kit,ECO_START_DIR=$(CURDIR)/$(ECO_START_DIR) KIT_UPDATE_DIR=$(CURDIR)/$(KIT_UPDATE_DIR) \
 	    ECO_ROUNDS=$(ECO_ROUNDS) LAYOUT_HOOKS=$(CURDIR)/tools/hooks)
 	cat $(ECO_DIR)/reports/eco_kit.rpt
 
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
+$(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/gds
 	$(call merge_gds,$(ECO_DIR))
 
 # own checks of the ECO: macros and lower grid as signed off, and no banned instance

@@ -23,15 +23,9 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] .. .. flow eco_procs.tcl]
 set report $report_dir/start_slacks.rpt
 file delete $report
-proc note {text} {
-  global report
-  set out [open $report a]
-  puts $out $text
-  close $out
-  puts $text
-}
 source [file join [file dirname [info script]] path_groups.tcl]
 define_groups
 report_slacks "signed-off database, kit as installed (extracted)" [group_slacks]

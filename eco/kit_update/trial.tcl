@@ -7,24 +7,11 @@ read_db $build_dir/3_place.odb
 read_libs $setup_corner
 read_sdc $func_sdc
 
-# path groups by interface, macros and clock
-set macros [get_cells -filter "ref_name =~ fakeram7_64x256 || ref_name =~ fakeregfile_64x64" *]
-set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
-foreach {group pattern} {issue issue_* register_file rf_* cache dc_* ahb ahb_* scan scan_*} {
-  set inputs [get_ports -quiet -filter "direction == input" $pattern]
-  set outputs [get_ports -quiet -filter "direction == output" $pattern]
-  if {[llength $inputs] > 0} {
-    group_path -name $group -from $inputs
-  }
-  if {[llength $outputs] > 0} {
-    group_path -name $group -to $outputs
-  }
-}
-group_path -name macros -to $macro_inputs
-group_path -name macros -from $macros
-set groups {issue register_file cache ahb scan macros clk hclk}
+source [file join [file dirname [info script]] path_groups.tcl]
+define_groups
 
-proc group_slacks {} {
+# worst and total negative setup slack of each group at the setup corner
+proc setup_slacks {} {
   global groups
   set slacks {}
   foreach group $groups {
@@ -47,7 +34,7 @@ proc group_slacks {} {
 # before: the kit as installed
 source $rc_tcl
 estimate_parasitics -placement
-set before [group_slacks]
+set before [setup_slacks]
 
 # banned cells swapped to their nearest legal variant
 set replacements {}
@@ -71,7 +58,7 @@ detailed_placement
 # after: raised wire capacitance
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
-set after [group_slacks]
+set after [setup_slacks]
 
 set left 0
 foreach inst [get_cells *] {
