@@ -43,7 +43,7 @@ include eco/kit_update/kit_update.mk
 include scripts/views.mk
 
 .PHONY: all synth floorplan pdn place cts route eco final gds equiv early check-floorplan check-final clock-report model bench \
-	signoff signoff-eco ci clean FORCE
+	signoff signoff-$(DESIGN) signoff-eco ci clean FORCE
 
 all: gds
 
@@ -164,15 +164,28 @@ clock-report: $(CLOCK_DB)
 	done
 	cat $(BUILD)/reports/clock_{SS,TT,FF}.rpt > $(BUILD)/reports/clocks.rpt
 
-# the whole sign-off, one run at a time
-signoff: $(BUILD)/6_final.gds views
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+# The whole sign-off, one run at a time: every level from the checkout to GDS with its views, the project's
+# own checks and the sign-off run, the vlsu level first and then its kit-update ECO. SIGNOFF_FLAGS=--record
+# writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+ECO_SCAN_DIR := $(ECO_DIR)/scan_shift
 
-# the kit-update level: the ECO on this build's routed database, its views, then its whole sign-off
+signoff:
+	$(MAKE) --no-print-directory signoff-$(DESIGN)
+	$(MAKE) --no-print-directory signoff-eco
+
+signoff-$(DESIGN): $(BUILD)/6_final.gds views
+	$(MAKE) --no-print-directory check-final scan-shift test-scan-shift xcheck
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory clock-report
+
+# the kit-update level: the ECO on this build's routed database, its own checks, its views, then its sign-off
 signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt
-	$(MAKE) --no-print-directory check-eco-kit
+	$(MAKE) --no-print-directory check-eco-kit test-check-eco-frozen test-check-eco-banned
+	$(MAKE) --no-print-directory check-final LAYOUT_FINAL_DEF=$(ECO_DIR)/6_final.def FINAL_REPORT_DIR=$(ECO_DIR)/reports
+	$(MAKE) --no-print-directory scan-shift NETLIST_FOR_SCAN=$(ECO_DIR)/6_final.v SCAN_DIR=$(ECO_SCAN_DIR)
 	$(MAKE) --no-print-directory views BUILD=$(ECO_DIR) LEVEL=$(DESIGN)_eco
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv/passed
@@ -194,9 +207,11 @@ check-floorplan: $(BUILD)/3_place.def
 	mkdir -p $(BUILD)/reports
 	LAYOUT_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_floorplan.txt
 
-check-final: $(BUILD)/6_final.def
-	mkdir -p $(BUILD)/reports
-	LAYOUT_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(BUILD)/reports/check_final.txt
+LAYOUT_FINAL_DEF ?= $(BUILD)/6_final.def
+FINAL_REPORT_DIR ?= $(BUILD)/reports
+check-final: $(LAYOUT_FINAL_DEF)
+	mkdir -p $(FINAL_REPORT_DIR)
+	LAYOUT_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl | tee $(FINAL_REPORT_DIR)/check_final.txt
 
 # protocol models, run outside CI
 ifneq ($(wildcard model/model.mk),)
