@@ -47,30 +47,5 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' in/ref.findings; then
     golden_x=dont_care
 fi
 
-lib_list=$(for lib in $slow_libs; do printf "'%s', " "$lib"; done)
-cat > job.yaml <<EOF
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$DESIGN_TOP'
-verilog_design2_top: '$DESIGN_TOP'
-liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: $golden_x
-coarse_cells: true
-clock: ['clk', 'hclk']
-control_rule: off
-constants: {scan_en: 0}
-hints: ['in/stages']
-threads: $THREADS
-budget_wall_s: $EQUIV_WALL_S
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-EOF
-
-start=$(date +%s)
-status=0
-$EQUIV --config job.yaml > run.log 2>&1 || status=$?
-grep -E 'Verdict' run.log || tail -5 run.log
-echo "eqcheck: exit $status after $(( $(date +%s) - start )) s, in $work"
-exit $status
+source "$root/tools/equiv_run.sh"
+equiv_run "$DESIGN_TOP" "$DESIGN_TOP" "'clk', 'hclk'" "$golden_x" "$THREADS" "$EQUIV_WALL_S" 'control_rule: off'
