@@ -87,7 +87,7 @@ $(STAMPS)/gds: $(BUILD)/6_final.def FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/6_final.def scripts/def_to_gds.py
 
 $(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(NETLIST) $(RTL_FILES) tools/equiv_job.sh
+	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(NETLIST) $(RTL_FILES) tools/equiv_job.sh tools/equiv_run.sh
 
 # synthesis
 synth: $(NETLIST)
