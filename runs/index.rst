@@ -214,5 +214,23 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - R9: 50,408 tracks; R10: none
      - R9: 204,570 at the time limit; R10: 0 markers
      - R10: 643 cells added, 31,302 swapped
+   * - R10 rebuilt, whole sign-off with the release bars (record: Sign-off of R10 and its kit-update ECO, release 1.0)
+     - 2c790ae RTL, ed951cf flow; again from the netlist at eeac674, same DEF
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +6.2 extracted
+     - 0 extracted
+     - +9.8 ps at FF, met in both modes
+     - none; as R10
+     - 0 router violations; sign-off routing, LVS and DRC (126 windows) clean
+     - 30,957 um2 of cells and macros, 55%
+   * - R11, segment-load hold in the load path (record: Segment-load hold in the load path, laid out as R11)
+     - e178780 RTL on the branch segment-rate, ed951cf flow
+     - routed ECO
+     - -90.7 at global route; -105.0 after the ECO
+     - -424.8 ps after the ECO
+     - +10.6 ps (layout tool's extraction)
+     - none; 34% of die over detailed capacity, 11,505 tracks over 115%
+     - 0 after detailed routing (24 min); 595 markers after the ECO
+     - 31,497 um2 of cells and macros, 55%
 
-The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid.
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid. The whole sign-off of R10 with the release bars, the rebuild that shows the ECO procedures unchanged in effect, and the kit-update level are in Sign-off of R10 and its kit-update ECO, release 1.0, and the layout of the segment-load hold change in Segment-load hold in the load path, laid out as R11.

@@ -1,0 +1,53 @@
+Segment-load hold in the load path, laid out as R11
+===================================================
+
+Back-to-back segment loads with few fields missed one line per cycle at a long cache round trip (design review, X1): 0.45 lines per cycle with 2 fields at a latency of 29, because the address generator held the first request of a third segment load until the transposer had read out the first. The fix moves that hold to the third load's first line, which waits in the load path's response buffer while both transposer halves are taken, and spaces the first request of a segment load ``t + 5`` cycles after the last request of the segment load two before it. It stands on the branch ``segment-rate`` (commits e2db1ae, description and review, and e178780, RTL), not on the main line, because its layout R11 does not close.
+
+Function
+--------
+
+The description was reviewed on its own cases before the RTL, and the findings X12 to X16 are in the design review on that branch. On the branch's RTL the twelve bench runs pass (``review_1`` to ``review_11`` among them, and a new run ``halves`` with a bursty cache and many one-line loads, which fails on a copy without the buffer hold and on one without the spacing), random seeds 7 to 300 pass, the function checks of the sign-off command pass (``--only lock,design,bench,mutants,coverage``: coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20, the two survivors the known equivalent mutants of the transposer), and ``make equiv`` proves the placed netlist of R11 equal to the RTL.
+
+=============  ===============  ===============  ===============  ===========
+Cache latency  2 fields         4 fields         8 fields         unit-stride
+=============  ===============  ===============  ===============  ===========
+4              0.9552 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000
+20             0.5565 / 1.0000  0.7950 / 1.0000  1.0000 / 1.0000  1.0000
+29             0.4507 / 1.0000  0.6809 / 1.0000  0.9143 / 1.0000  1.0000
+30             0.4414 / 0.9846  0.6702 / 0.9771  0.9014 / 0.9734  0.9846
+=============  ===============  ===============  ===============  ===========
+
+Lines per cycle of ``+test=segment_rate``, on the main line's RTL (2c790ae) and on the branch. At 30 cycles the 32 descriptors no longer cover the round trip, so unit-stride loads fall too.
+
+Layout
+------
+
+``make gds`` on the branch (flow as at ed951cf, 8 threads) gives R11. Synthesis adds 78 cells (130,548) and 18 registers, but the placer arranged the units differently from R10: the load path moved from the east half to the west (centroid (218, 67) to (116, 78) um), the address generator from the west to the east ((105, 122) to (207, 104)), the writeback to the middle, and the store data buffer's cells spread east to x = 269 um, away from its macros in the south-west. The store data buffer's routed wire doubled and the crowded share of the die went from a fifth to a third.
+
+=================================================  ==============  ==============
+Figure                                             R10             R11
+=================================================  ==============  ==============
+cells after placement (no taps)                    155,271         158,428
+worst setup after placement (estimates)            +101.0 ps       +79.5 ps
+first global route: die over detailed capacity     20%             34%
+first global route: tracks over 115%               7,852           11,505
+first global route: wire length                    2.41 m          2.77 m
+first global route: worst setup                    -105.8 ps       -430.2 ps
+full global route: worst setup                     -44.7 ps        -90.7 ps
+detailed routing                                   0 violations,   0 violations,
+                                                   3 min 21 s      24 min 32 s
+routed, before the ECO: worst setup / TNS          -7.7 / -7.7 ps  -47.0 / -621.4 ps
+after ECO round 2: router markers                  0               595
+after ECO round 2: worst setup                     -0.8 ps         -105.0 ps
+routed signal wire, store data buffer              181 mm          367 mm
+routed signal wire, all units                      2,002 mm        2,314 mm
+=================================================  ==============  ==============
+
+Figures from the stage reports and logs of each build (``reports/5_4_eco.rpt``, ``logs/5_route.log``) and ``make wire-demand``. R11's worst paths after the ECO run from the transposer's store rows to the store data buffer's macros (-105.0 and -98.2 ps), none through the new logic.
+
+Diagnosis
+---------
+
+The new logic is small and off the failing paths. The cause is the placement: with the same floorplan and settings, a change of 78 cells gave the global placer another arrangement of the units, in which the store path from the transposer row to the store data buffer's macros crosses the die. R10's closure therefore rests on one arrangement that the flow does not hold. Before the branch can be taken, the floorplan has to hold the units where R10 has them (regions for the load path, the address generator, the writeback and the store data buffer's logic, derived from the macros they serve), and R10 and R11 both have to close with it.
+
+Not run on R11: the sign-off command's layout and timing checks, the ECO of the kit update, views.
