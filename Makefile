@@ -180,7 +180,7 @@ signoff-$(DESIGN): $(BUILD)/6_final.gds views
 	$(MAKE) --no-print-directory clock-report
 
 # the kit-update level: the ECO on this build's routed database, its own checks, its views, then its sign-off
-signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt
+signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt $(ECO_DIR)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory check-eco-kit test-check-eco-frozen test-check-eco-banned
 	$(MAKE) --no-print-directory check-final LAYOUT_FINAL_DEF=$(ECO_DIR)/6_final.def FINAL_REPORT_DIR=$(ECO_DIR)/reports
 	$(MAKE) --no-print-directory scan-shift NETLIST_FOR_SCAN=$(ECO_DIR)/6_final.v SCAN_DIR=$(ECO_SCAN_DIR)

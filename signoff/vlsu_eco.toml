@@ -8,8 +8,9 @@ layout = "build/vlsu_eco"
 start = "build/vlsu"
 kit = "build/kit_update"
 
+# the block's synthesized netlist with the banned cells swapped (make build/vlsu_eco/synth/vlsu.v)
 [files]
-synth = "build/vlsu/synth/vlsu.v"
+synth = "$layout/synth/vlsu.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 

@@ -93,6 +93,13 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_STAM
 $(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/gds
 	$(call merge_gds,$(ECO_DIR))
 
+# The level's synthesized netlist is the block's, with each banned cell swapped for its legal twin of the same
+# pins, so that the level's sign-off can read it with the updated Liberty.
+$(ECO_DIR)/synth/$(DESIGN).v: $(NETLIST) $(KIT_UPDATE_DIR)/replacements.txt $(KIT_SCRIPTS)/map_netlist.py
+	mkdir -p $(@D)
+	python3 -B $(KIT_SCRIPTS)/map_netlist.py --netlist $(NETLIST) --replacements $(KIT_UPDATE_DIR)/replacements.txt --out $@
+	python3 -B $(KIT_SCRIPTS)/check_banned.py --banned $(BANNED_LIST) $@
+
 # own checks of the ECO: macros and lower grid as signed off, and no banned instance
 # The checks read the files as they stand, and a missing file fails them, so they never start the ECO again.
 ECO_CHECK_DEF ?= $(ECO_DIR)/6_final.def

@@ -1,0 +1,52 @@
+Sign-off of R10 and its kit-update ECO, release 1.0
+===================================================
+
+The whole run R10 of the last revision failed only on pending rows written for R9, under which nothing failed any more. With the pending list empty, the same layout was built again from the checkout and judged by a whole run with the release bars, and the kit-update ECO was built again on it and judged by a whole run of the level ``vlsu_eco``.
+
+Rebuild
+-------
+
+``make gds`` at commit ed951cf (8 threads) redid the grid stage, whose stamp had gained ``flow/pdn_grid.tcl``, and found every later stage's inputs unchanged: the grid DEF came out byte-identical and the final DEF, database and netlist stayed R10's. The ECO procedures of the routed-database ECO and of the kit-update ECO were then joined into one file (``flow/eco_procs.tcl``, commit eeac674), and the route, repair and ECO stamps gained the router's hook and time limit. To show that this changes no result, the flow ran again from the synthesized netlist in a new folder (8 threads, 10 minutes) and gave R10's floorplan, grid, placement, tree and final DEF, database and netlist byte for byte, and ``make eco-kit`` (4 threads) gave the earlier kit-update ECO's DEF, database, netlist and report byte for byte. The hand-off views of both levels, written again, equal the committed ones byte for byte.
+
+The vlsu level
+--------------
+
+``signoff run signoff/vlsu.toml -j 4 --release`` on R10, started at commit ed951cf. The run reads the RTL, bench, constraints, design description, views and layout, and none of them changed up to the commit of this record. It took 2 hours 22 minutes, most of it in the constraint checks (``sdc``, ``constrained``, ``exceptions`` and ``clocks`` end at 8,512 s).
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1058 s
+    PASS  equiv        6 of 6 items passed, 1189 s
+    PASS  bench        16 of 16 items passed, 1839 s
+    PASS  power        4 of 4 items passed, 1850 s
+    PASS  ir           2 of 2 items passed, 2430 s
+    PASS  electrical   13 of 13 items passed, 2745 s
+    PASS  slack        42 of 42 items passed, 2760 s
+    PASS  routing      6 of 6 items passed, 4141 s
+    PASS  drc          3 of 3 items passed, 5719 s
+            note: the deck ran on 126 of the die's 630 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 5915 s
+    PASS  clocks       16 of 16 items passed, 8509 s
+    PASS  sdc          21 of 21 items passed, 8512 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS vlsu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``record`` check compared the run's figures with R10's in ``runs/signoff.csv`` and found them within 2%; they are the same to the last digit (setup +6.2 ps at SS, hold +9.8 ps at FF, 105.7 mW, 1.61% drop). Worst items:
+
+=========================  ==========================================================================
+Item                       Figure
+=========================  ==========================================================================
+setup, func, SS            +6.2 ps, ``dc_rsp_data[227]`` to ``u_load.response_data[227]``
+hold, func, FF             +9.8 ps, between two drain request registers on a scan path
+hold, func, SS and TT      +27.0 ps and +15.3 ps
+slew and load              0 pins over at any corner, worst slew 297.7 ps at SS (limit 320)
+port skew, clk             45.5 ps at SS (limit 55.6), 0 of 4,946 port registers over
+clock slew                 29.1 ps at TT (limit 60)
+static drop                1.61% VDD, 1.41% VSS at transposer bank 5
+routing, LVS               0 violations, 0 opens of 171,615 nets, 0 shorts
+DRC                        no judged marker in 126 of 630 windows; 94,787 markers in 17 rules that
+                           stock blocks break too, not judged
+=========================  ==========================================================================
+
+Own checks on the same layout: ``make check-final`` 0 misses (SLVT 13.2% of 168,216 cells, now one of its items), ``make scan-shift`` 16 chains in 2,152 shift clocks and ``make test-scan-shift`` refuses the chain that skips a flop, ``make xcheck`` BENCH PASS, and ``make clock-report`` on the run's parasitics: port registers within 45.6, 40.0 and 37.3 ps of the mean at SS, TT and FF, the macros 28.6 to 83.9 ps ahead of the registers' mean at SS and 10.4 to 44.1 ps at FF.
