@@ -22,7 +22,7 @@ The views are written by ``make views`` into ``views/`` of the build folder, fro
 
 The LEF, the three timing models and the two SDC files are kept in the repository under ``views/vlsu/`` and ``views/vlsu_eco/``. ``make views-update`` copies the ones just built there, and the sign-off check ``rebuilt`` (``make check-views``) compares each committed file with the one built from the current database. The LEF and SDC must be equal, and every Liberty figure must agree within 1% or 0.5 ps. Each committed file names the script that wrote it in its first line.
 
-The views now in ``views/vlsu/`` were written from the R10 layout (commit 6ed6144), which the whole sign-off run R10 judged. It is not signed off yet, and the views must be written again from the signed-off database. ``views/vlsu_eco/`` is not written yet.
+The views in ``views/vlsu/`` were written from the R10 layout, which is signed off (whole run with the release bars, SIGNOFF PASS vlsu), and those in ``views/vlsu_eco/`` from the kit-update ECO of R10. Written again from databases that the flow built anew, both sets equal the committed files byte for byte.
 
 Pins
 ----
@@ -122,13 +122,23 @@ The kit update bans the x1 scan flip-flops and the x1 three- and four-input AOI 
 ==========  ===========================================================================
 View        ``vlsu_eco`` against ``vlsu``
 ==========  ===========================================================================
-LEF         expected unchanged, since outline, pins and grid are frozen
+LEF         unchanged (the committed files are equal byte for byte)
 Liberty     new, timed on the Liberty without the banned cells and the raised capacitance
 SPEF        new, extracted with the raised capacitance
 GDS         banned cells swapped to legal ones, and the touched nets routed again
 Netlist     banned cells swapped to legal ones
 SDC         unchanged
 ==========  ===========================================================================
+
+The clock tree is the same, but its cells are slower on the raised wire capacitance, so the chip sees a later ``clk`` and a longer minimum period. The figures are read from the committed models as in the table of Clocks and resets.
+
+======  ================  =================  =====================  ======================
+Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
+======  ================  =================  =====================  ======================
+SS      267 - 427 ps      72 - 87 ps         1,108 ps               751 ps
+TT      206 - 334 ps      55 - 64 ps         913 ps                 500 ps
+FF      173 - 282 ps      46 - 52 ps         815 ps                 363 ps
+======  ================  =================  =====================  ======================
 
 Its views are written by ``make views BUILD=build/vlsu_eco LEVEL=vlsu_eco`` once ``make kit-update`` has written the updated Liberty and RC files into ``build/kit_update``, and ``make views-update`` with the same two settings copies them to ``views/vlsu_eco/``.
 

@@ -224,7 +224,7 @@ Cache latency  2 fields  4 fields  8 fields  unit-stride
 30             0.4414    0.6702    0.9014    0.9846
 =============  ========  ========  ========  ===========
 
-The latency is set by ``+rate_latency``, 29 when it is absent. The address generator sends no request of a third segment load until the transposer has read the last register beat of the first (vlsu_agen, Registers of segment loads). That beat is read a few cycles after the first load's last line returns, a full round trip after its last request. By then the second load has sent every request, so the request port idles for most of a round trip in every second load. Loads of more fields send more lines in that time, and only 2 fields fall short at the latency of the workload run, whose segment stream has 8 fields.
+The latency is set by ``+rate_latency``, 29 when it is absent. The address generator sends no request of a third segment load until the transposer has read the last register beat of the first (vlsu_agen, Registers of segment loads). That beat is read a few cycles after the first load's last line returns, a full round trip after its last request. By then the second load has sent every request, so the request port idles for most of a round trip in every second load. Loads of more fields send more lines in that time, and only 2 fields fall short at the latency of the workload run, whose segment stream has 8 fields. The branch ``segment-rate`` moves the hold to the third load's first line in the load path's response buffer and reaches 1.00 for every field count at a latency of 29, with every bench run passing. It is not on the main line because its layout does not close yet (record: Segment-load hold in the load path, laid out as R11).
 
 Not checked
 -----------
