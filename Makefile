@@ -62,22 +62,22 @@ $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 
 $(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/2_pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
-	    flow/place.tcl $(wildcard flow/scan_*.tcl)
+	    flow/place.tcl flow/reports.tcl $(wildcard flow/scan_*.tcl)
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(FUNC_SDC) $(SETTINGS) flow/cts.tcl $(wildcard flow/scan_*.tcl)
+	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(FUNC_SDC) $(SETTINGS) flow/cts.tcl flow/reports.tcl $(wildcard flow/scan_*.tcl)
 
 # detailed routing in the route, repair and ECO stages takes the layout tool's hook and the time limit
 ROUTE_INPUTS = ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) -- $(wildcard tools/hooks/route.tcl)
 
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/4_cts.odb $(FUNC_SDC) $(SETTINGS) flow/route.tcl
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/4_cts.odb $(FUNC_SDC) $(SETTINGS) flow/route.tcl flow/reports.tcl
 
 $(STAMPS)/route_repair: $(BUILD)/5_2_route.odb FORCE
 	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/5_2_route.odb $(SETTINGS) flow/route_repair.tcl
 
 $(STAMPS)/eco: $(BUILD)/5_3_route.odb FORCE
-	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/5_3_route.odb $(FUNC_SDC) $(SETTINGS) flow/eco.tcl flow/eco_procs.tcl \
+	@scripts/stamp.sh $@ $(ROUTE_INPUTS) $(BUILD)/5_3_route.odb $(FUNC_SDC) $(SETTINGS) flow/eco.tcl flow/eco_procs.tcl flow/reports.tcl \
 	    $(wildcard tools/hooks/eco.tcl)
 
 $(STAMPS)/finish: $(BUILD)/5_4_eco.odb FORCE

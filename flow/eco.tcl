@@ -37,20 +37,8 @@ proc time_routed {} {
   set_propagated_clock [all_clocks]
 }
 
-proc report_stage {file title} {
-  set out [open $file a]
-  puts $out "== $title"
-  close $out
-  sta::redirect_file_append_begin $file
-  report_design_area
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  sta::redirect_file_end
-}
-
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 set report $report_dir/5_4_eco.rpt
 file delete $report
 
@@ -60,12 +48,7 @@ if {$mend_route ne ""} {
 }
 time_routed
 report_stage $report "routed design, before the ECO"
-sta::redirect_file_begin $report_dir/5_4_eco_before_paths.rpt
-report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-sta::redirect_file_end
+report_stage_paths $report_dir/5_4_eco_before_paths.rpt
 
 # 2. rounds of repair
 # Every repaired net is routed again through the crowded middle of the die,
@@ -128,10 +111,5 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 write_db $build_dir/5_4_eco.odb
 
 # 3. the result on its own extracted wires
-sta::redirect_file_begin $report_dir/5_4_eco_paths.rpt
-report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-sta::redirect_file_end
+report_stage_paths $report_dir/5_4_eco_paths.rpt
 puts [exec cat $report]

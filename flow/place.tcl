@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 set_thread_count $threads
 read_db $build_dir/2_pdn.odb
@@ -90,39 +91,11 @@ puts $file "buffers              $buffers"
 puts $file [format "SLVT share           %.1f %%" [expr {100.0 * $slvt / $cells}]]
 puts $file "scan_en port loads   $scan_enable_loads"
 close $file
-sta::redirect_file_append_begin $report
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
+report_stage $report
 sta::redirect_file_begin $report_dir/3_place_paths.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
 
-# failing endpoints by the units at both ends of their paths
-proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^([^./]+)\.} $name -> unit]} {
-    return $unit
-  }
-  return top
-}
-set units {}
-foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
-  set slack [get_property $path slack]
-  if {![dict exists $units $key]} {
-    dict set units $key [list 0 $slack]
-  }
-  lassign [dict get $units $key] count worst
-  dict set units $key [list [incr count] [expr {min($worst, $slack)}]]
-}
-set file [open $report_dir/3_place_units.rpt w]
-puts $file [format "%-40s %9s %10s" "from -> to" endpoints "worst ps"]
-foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
-  puts $file [format "%-40s %9d %10.1f" $key {*}$value]
-}
-close $file
+report_units $report_dir/3_place_units.rpt
 puts [exec cat $report]

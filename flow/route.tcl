@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 set_thread_count $threads
 read_db $build_dir/4_cts.odb
@@ -54,19 +55,9 @@ write_guides $build_dir/5_1_route.guide
 
 # reports after global route
 set report $report_dir/5_1_grt.rpt
-sta::redirect_file_begin $report
-report_design_area
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
-sta::redirect_file_begin $report_dir/5_1_grt_paths.rpt
-report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-sta::redirect_file_end
+file delete $report
+report_stage $report
+report_stage_paths $report_dir/5_1_grt_paths.rpt
 puts [exec cat $report]
 
 # A trial stops here, to be judged on its global route.
