@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""The synthesized netlist with each banned cell swapped for the legal cell of the same pins and function that
-the kit-update ECO uses (replacements.txt), so that the level vlsu_eco can read it with the updated Liberty."""
+# the synthesized netlist with each banned cell swapped as the ECO swaps it, for the kit-update level
 import argparse
 import re
 
