@@ -223,6 +223,15 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - none; as R10
      - 0 router violations; sign-off routing, LVS and DRC (126 windows) clean
      - 30,957 um2 of cells and macros, 55%
+   * - Kit-update ECO of R10 rebuilt, whole sign-off of vlsu_eco (record: Sign-off of R10 and its kit-update ECO, release 1.0)
+     - R10 database, eeac674 ECO scripts, b1cc7b5 level configuration
+     - routed ECO and whole sign-off, SIGNOFF PASS
+     - +3.0 extracted
+     - 0 extracted
+     - +11.4 ps at FF, met in both modes
+     - none
+     - 0 router markers; sign-off routing, LVS and DRC (126 windows) clean
+     - 643 cells added, 31,302 swapped; 23,122 um2 of cells
    * - R11, segment-load hold in the load path (record: Segment-load hold in the load path, laid out as R11)
      - e178780 RTL on the branch segment-rate, ed951cf flow
      - routed ECO

@@ -55,21 +55,18 @@ Placement guidance trials
 
 Regions during global placement were tried on both RTLs (branch ``regions``, ``flow/regions.tcl``): a cell joins the unit of its name or of most of its nearest loads, as in the wire-demand table, a region is sized to its unit's cell area at the placement density, and the regions are removed after global placement, so repair, legalization and later stages run without them. A region takes its area from the other cells' capacity whatever its type, so loose boxes from the specification's bands stopped the placer (GPL-0301 at 642%). Each trial was judged at global route, two side by side on four threads.
 
-=====================================  ==========  ==================================  ==================================
-Trial                                  Placement   First global route: die over       Full global route: die over
-                                       WNS (ps)    capacity, tracks over 115%, WNS     capacity, tracks, WNS (TNS)
-=====================================  ==========  ==================================  ==================================
-R10, no region                         +101.0      21.3%, 7,852, -105.8                21.1%, 7,970, -44.7 (-70.5)
-R11, no region                         +79.5       34.0%, 11,505, -430.2               35.1%, 12,723, -90.7
-T1, address generator and store data   +64.6       28.1%, 25,860, -389.7               stopped
-buffer, R10 RTL
-T1, R11 RTL                            +88.0       36.5%, 16,812, -510.3               stopped
-T2, address generator alone, R10 RTL   +5.1        25.1%, 19,343, -275.4               25.5%, 5,663, -32.7 (-459)
-T2, R11 RTL                            +95.8       26.7%, 26,293, -233.5               27.3%, 6,603, -107.0 (-3,817)
-T3, address generator as R10's         +4.6        23.3%, 26,418, -341.0               stopped
-L shape, R10 RTL
-T3, R11 RTL                            +73.8       29.0%, 13,800, -638.1               29.8%, 18,276, -252.8 (-29,147)
-=====================================  ==========  ==================================  ==================================
+====================================================  ==================  ============================================================  =======================================================
+Trial                                                 Placement WNS (ps)  First global route: die over capacity, tracks over 115%, WNS  Full global route: die over capacity, tracks, WNS (TNS)
+====================================================  ==================  ============================================================  =======================================================
+R10, no region                                        +101.0              21.3%, 7,852, -105.8                                          21.1%, 7,970, -44.7 (-70.5)
+R11, no region                                        +79.5               34.0%, 11,505, -430.2                                         35.1%, 12,723, -90.7
+T1, address generator and store data buffer, R10 RTL  +64.6               28.1%, 25,860, -389.7                                         stopped
+T1, R11 RTL                                           +88.0               36.5%, 16,812, -510.3                                         stopped
+T2, address generator alone, R10 RTL                  +5.1                25.1%, 19,343, -275.4                                         25.5%, 5,663, -32.7 (-459)
+T2, R11 RTL                                           +95.8               26.7%, 26,293, -233.5                                         27.3%, 6,603, -107.0 (-3,817)
+T3, address generator as R10's L shape, R10 RTL       +4.6                23.3%, 26,418, -341.0                                         stopped
+T3, R11 RTL                                           +73.8               29.0%, 13,800, -638.1                                         29.8%, 18,276, -252.8 (-29,147)
+====================================================  ==================  ============================================================  =======================================================
 
 Every trial held the planned arrangement on both RTLs (address generator in the west column, load path east, writeback north-east), but none routed as well as R10. In T1 the store data buffer's box filled the gap between the two macro pairs where R10 has drain logic, and the drain became the hot spot. In T2 the load path moved wholly east (x 136 to 326 um for the middle 80% of its cells, against 43 to 326 on R10), so the response data run east along the south band through the drain, whose crossings in the router's leftover overflow rose from 139 to 350. T2 on the R10 RTL went through detailed routing with 4 M2 end-of-line violations left in 3 min 51 s, and no further. The next trial is a box for the load path's response-port cells in the south band, from the span of the ``dc_rsp`` pins, with T2.
 

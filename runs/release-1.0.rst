@@ -6,7 +6,7 @@ The whole run R10 of the last revision failed only on pending rows written for R
 Rebuild
 -------
 
-``make gds`` at commit ed951cf (8 threads) redid the grid stage, whose stamp had gained ``flow/pdn_grid.tcl``, and found every later stage's inputs unchanged: the grid DEF came out byte-identical and the final DEF, database and netlist stayed R10's. The ECO procedures of the routed-database ECO and of the kit-update ECO were then joined into one file (``flow/eco_procs.tcl``, commit eeac674), and the route, repair and ECO stamps gained the router's hook and time limit. To show that this changes no result, the flow ran again from the synthesized netlist in a new folder (8 threads, 10 minutes) and gave R10's floorplan, grid, placement, tree and final DEF, database and netlist byte for byte, and ``make eco-kit`` (4 threads) gave the earlier kit-update ECO's DEF, database, netlist and report byte for byte. The hand-off views of both levels, written again, equal the committed ones byte for byte.
+``make gds`` at commit ed951cf (8 threads) redid the grid stage, whose stamp had gained ``flow/pdn_grid.tcl``, and found every later stage's inputs unchanged: the grid DEF came out byte-identical and the final DEF, database and netlist stayed R10's. The ECO procedures of the routed-database ECO and of the kit-update ECO were then joined into one file (``flow/eco_procs.tcl``, commit eeac674), and the route, repair and ECO stamps gained the router's hook and time limit. To show that this changes no result, the flow ran again from the synthesized netlist in a new folder (8 threads, 10 minutes) and gave R10's floorplan, grid, placement, tree and final DEF, database and netlist byte for byte, and ``make eco-kit`` (4 threads) gave the earlier kit-update ECO's DEF, database, netlist and report byte for byte. The stage reports were then joined into one file as well (``flow/reports.tcl``, commit 9a97057), and the flow built from the netlist in another new folder gave the same placement, tree and final DEF, database and netlist, and the same stage reports but for the placement report's new hold line. The hand-off views of both levels, written again, equal the committed ones byte for byte.
 
 The vlsu level
 --------------
@@ -50,3 +50,39 @@ DRC                        no judged marker in 126 of 630 windows; 94,787 marker
 =========================  ==========================================================================
 
 Own checks on the same layout: ``make check-final`` 0 misses (SLVT 13.2% of 168,216 cells, now one of its items), ``make scan-shift`` 16 chains in 2,152 shift clocks and ``make test-scan-shift`` refuses the chain that skips a flop, ``make xcheck`` BENCH PASS, and ``make clock-report`` on the run's parasitics: port registers within 45.6, 40.0 and 37.3 ps of the mean at SS, TT and FF, the macros 28.6 to 83.9 ps ahead of the registers' mean at SS and 10.4 to 44.1 ps at FF.
+
+The vlsu_eco level
+------------------
+
+``make eco-kit`` on R10 gave the earlier ECO byte for byte (31,302 swaps, 643 cells added, no router marker), and its own checks pass: macros and M1 to M7 supply shapes unchanged, no banned instance, each check refusing its planted fault, ``check-final`` 0 misses, and scan shift through 16 chains.
+
+The first whole run of ``signoff run signoff/vlsu_eco.toml -j 4 --record`` read the block's synthesized netlist, which holds one AOI21x1 and two OAI21x1 cells (SLVT) that the updated Liberty no longer has: ``size`` failed ("2 cell types with no Liberty and no [[macro]] entry") and ``equiv`` could not run. That run was stopped after 55 minutes, with every other check that had ended passing. The level now reads that netlist with the three cells swapped by the ECO's own replacement table (``eco/kit_update/map_netlist.py``, commit b1cc7b5), and the second run, 2 hours 23 minutes, ended:
+
+::
+
+    PASS  size         2 of 2 items passed, 174 s
+    PASS  equiv        6 of 6 items passed, 509 s
+    PASS  frozen       8 of 8 items passed, 740 s
+    PASS  slack        42 of 42 items passed, 2973 s
+    PASS  ir           2 of 2 items passed, 3964 s
+    PASS  routing      6 of 6 items passed, 5004 s
+    PASS  drc          3 of 3 items passed, 6722 s
+    PASS  sdc          21 of 21 items passed, 8568 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vlsu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+=========================  ==================================  ==================================
+Item                       vlsu (R10)                          vlsu_eco (ECO of R10)
+=========================  ==================================  ==================================
+setup, func, SS            +6.2 ps                             +3.0 ps
+hold, func, FF / TT / SS   +9.8 / +15.3 / +27.0 ps             +11.4 / +17.7 / +30.1 ps
+worst slew at SS           297.7 ps                            286.4 ps
+port skew, clk, SS         45.5 ps                             50.4 ps (limit 55.6)
+clock slew, TT             29.1 ps                             33.2 ps
+static drop VDD / VSS      1.61% / 1.41%                       1.61% / 1.41%
+power, TT, workload        105.7 mW                            106.8 mW
+cell area                  22,650 um2                          23,122 um2
+signal nets, opens         171,615, 0                          172,258, 0
+=========================  ==================================  ==================================
+
+Both runs' worst setup path is ``dc_rsp_data[227]`` to ``u_load.response_data[227]``. The ``vlsu_eco`` figures are now in ``runs/signoff.csv``; a run of that level with the release bars, which compares with them, was not made.

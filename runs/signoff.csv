@@ -19,3 +19,23 @@ vlsu,setup_slack_ns,0.006235
 vlsu,synth_cells,130470
 vlsu,timed_endpoints,129756
 vlsu,wire_length_um,2.00191e+06
+vlsu_eco,bench_gather_lines_per_cycle,1
+vlsu_eco,bench_load_latency_cycles,5
+vlsu_eco,bench_load_tail_cycles,11
+vlsu_eco,bench_segment_load_lines_per_cycle,1
+vlsu_eco,bench_segment_store_lines_per_cycle,0.9796
+vlsu_eco,bench_unit_load_lines_per_cycle,1
+vlsu_eco,bench_unit_store_lines_per_cycle,1
+vlsu_eco,cell_area_um2,23121.7
+vlsu_eco,core_area_um2,56770.4
+vlsu_eco,die_area_um2,57868
+vlsu_eco,excepted_endpoints,840
+vlsu_eco,exceptions,26
+vlsu_eco,hold_slack_ns,0.011442
+vlsu_eco,max_delays_ns,13.611
+vlsu_eco,period_ns,1.111
+vlsu_eco,power_mw,106.81
+vlsu_eco,setup_slack_ns,0.003011
+vlsu_eco,synth_cells,130470
+vlsu_eco,timed_endpoints,129756
+vlsu_eco,wire_length_um,2.00608e+06
