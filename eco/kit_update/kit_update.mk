@@ -95,7 +95,8 @@ $(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/gds
 
 # The level's synthesized netlist is the block's, with each banned cell swapped for its legal twin of the same
 # pins, so that the level's sign-off can read it with the updated Liberty.
-$(ECO_DIR)/synth/$(DESIGN).v: $(NETLIST) $(KIT_UPDATE_DIR)/replacements.txt $(KIT_SCRIPTS)/map_netlist.py
+$(ECO_DIR)/synth/$(DESIGN).v: $(NETLIST) $(KIT_UPDATE_DIR)/replacements.txt $(KIT_SCRIPTS)/map_netlist.py \
+	    $(KIT_SCRIPTS)/check_banned.py
 	mkdir -p $(@D)
 	python3 -B $(KIT_SCRIPTS)/map_netlist.py --netlist $(NETLIST) --replacements $(KIT_UPDATE_DIR)/replacements.txt --out $@
 	python3 -B $(KIT_SCRIPTS)/check_banned.py --banned $(BANNED_LIST) $@

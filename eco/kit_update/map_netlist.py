@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # the synthesized netlist with each banned cell swapped as the ECO swaps it, for the kit-update level
 import argparse
-import re
+
+from check_banned import INSTANCE
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -16,14 +17,13 @@ for line in open(args.replacements):
         replacements[fields[0]] = fields[1]
 
 swaps = {}
-instance = re.compile(r"^(\s*)(\S+)(\s+\S+\s*\()")
 with open(args.out, "w") as out:
     out.write(f"// {args.netlist} with the banned cells swapped by eco/kit_update/map_netlist.py\n")
     for line in open(args.netlist):
-        match = instance.match(line)
-        if match and match[2] in replacements:
-            swaps[match[2]] = swaps.get(match[2], 0) + 1
-            line = match[1] + replacements[match[2]] + line[match.end(2):]
+        match = INSTANCE.match(line)
+        if match and match[1] in replacements:
+            swaps[match[1]] = swaps.get(match[1], 0) + 1
+            line = line[:match.start(1)] + replacements[match[1]] + line[match.end(1):]
         out.write(line)
 
 for cell in sorted(swaps):
