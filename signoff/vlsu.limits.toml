@@ -117,6 +117,20 @@ min = 0.97
 figure = "bench_gather_lines_per_cycle"
 min = 0.97
 
+# back-to-back segment loads of 2, 4 and 8 fields, one line per cycle,
+# at the longest cache round trip that the unit covers at full rate
+[[goal]]
+figure = "bench_segment_rate_nf2_lines_per_cycle"
+min = 0.97
+
+[[goal]]
+figure = "bench_segment_rate_nf4_lines_per_cycle"
+min = 0.97
+
+[[goal]]
+figure = "bench_segment_rate_nf8_lines_per_cycle"
+min = 0.97
+
 # response register to write-port register, worst over all runs
 [[goal]]
 figure = "bench_max_load_latency_cycles"
