@@ -12,6 +12,9 @@ BUILD := build/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 RTL_FILES := rtl/vlsu_pkg.sv $(filter-out rtl/vlsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/vlsu_func.sdc
 SHIFT_SDC := constraints/vlsu_shift.sdc
@@ -27,6 +30,9 @@ export FUNC_SDC
 export RTL_FILES
 export LANES
 export THREADS
+export PLACE_GUIDE ?= none
+export PLACE_FENCE_UNITS ?=
+export PLACE_SEED ?= 1
 
 # equivalence may take this long before it gives up
 EQUIV_WALL_S ?= 3600
@@ -58,11 +64,12 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 	    flow/floorplan.tcl $(wildcard flow/scan_*.tcl)
 
 $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl flow/pdn_grid.tcl
+	@scripts/stamp.sh $@ -- $(BUILD)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl flow/pdn_grid.tcl flow/boxes.tcl
 
-$(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
-	@scripts/stamp.sh $@ -- $(BUILD)/2_pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
-	    flow/place.tcl flow/reports.tcl $(wildcard flow/scan_*.tcl)
+$(STAMPS)/place: $(BUILD)/2_pdn.odb $(BUILD)/2_units.txt FORCE
+	@scripts/stamp.sh $@ PLACE_GUIDE=$(PLACE_GUIDE) PLACE_FENCE_UNITS="$(PLACE_FENCE_UNITS)" PLACE_SEED=$(PLACE_SEED) -- \
+	    $(BUILD)/2_pdn.odb $(BUILD)/2_units.txt $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
+	    flow/place.tcl flow/regions.tcl flow/boxes.tcl flow/reports.tcl $(wildcard flow/scan_*.tcl)
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/3_place.odb $(FUNC_SDC) $(SETTINGS) flow/cts.tcl flow/reports.tcl $(wildcard flow/scan_*.tcl)
@@ -108,6 +115,11 @@ $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
 $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 	$(call layout,2_pdn,flow/pdn.tcl)
 
+# every cell's unit, as the wiring demand table assigns it, for the placement guides
+$(BUILD)/2_units.txt: $(BUILD)/2_pdn.odb
+	python3 scripts/unit_map.py --def $(BUILD)/2_pdn.def $(CELL_LEFS) --out $@.part > $(BUILD)/logs/2_units.log
+	mv $@.part $@
+
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place
 	$(call layout,3_place,flow/place.tcl)
 	$(call unmatched,3_place)
@@ -139,7 +151,6 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
 	$(call layout,6_final,flow/finish.tcl)
 
 # the kit's cell layouts merged into the routed design of a folder: $(call merge_gds,FOLDER)
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 define merge_gds
 $(PYTHON_EXE) scripts/def_to_gds.py --def $(1)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
     --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -16,38 +16,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing 1.0 -pitch
 
 # a strap pair just outside each edge of the keep-out and of each macro
 # group, because rows that end there are fed from one side only
-proc macro_group_box {master_name} {
-  set x0 {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x0 eq {}} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    } else {
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-  }
-  if {$x0 eq {}} {
-    return {}
-  }
-  return [list $x0 $y0 $x1 $y1]
-}
-proc macro_groups {} {
-  global macro_masters
-  set groups {}
-  foreach master_name $macro_masters {
-    set box [macro_group_box $master_name]
-    if {$box ne {}} {
-      lappend groups $box
-    }
-  }
-  return $groups
-}
+source $flow_dir/boxes.tcl
 
 set core_box [$block getCoreArea]
 set core_x0 [expr {[$core_box xMin] / double($dbu)}]

@@ -236,7 +236,7 @@ def special_shapes(words, vias):
     return shapes
 
 
-def read_def(path, masters):
+def read_def(path, masters, unplaced=False):
     layout = Layout()
     seen = set()
     section = None
@@ -310,12 +310,12 @@ def read_def(path, masters):
                 raise InputError(f"{path}:{number}: cannot read {section} statement")
             if section == "COMPONENTS":
                 place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
-                if not place:
+                if not place and not unplaced:
                     raise InputError(f"{path}:{number}: component {words[1]} is not placed")
                 layout.cells[unescape(words[1])] = len(layout.names)
                 layout.names.append(unescape(words[1]))
                 layout.masters.append(words[2])
-                layout.places.append((int(place[1]), int(place[2]), place[3]))
+                layout.places.append((int(place[1]), int(place[2]), place[3]) if place else None)
             elif section == "VIAS":
                 layout.vias[words[1]] = via_shapes(words)
             elif section == "BLOCKAGES":
