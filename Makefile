@@ -30,9 +30,8 @@ export FUNC_SDC
 export RTL_FILES
 export LANES
 export THREADS
-export PLACE_GUIDE ?= none
 export PLACE_FENCE_UNITS ?=
-export PLACE_SEED ?= 1
+export PLACE_SEED ?=
 
 # equivalence may take this long before it gives up
 EQUIV_WALL_S ?= 3600
@@ -67,7 +66,7 @@ $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl flow/pdn_grid.tcl flow/boxes.tcl
 
 $(STAMPS)/place: $(BUILD)/2_pdn.odb $(BUILD)/2_units.txt FORCE
-	@scripts/stamp.sh $@ PLACE_GUIDE=$(PLACE_GUIDE) PLACE_FENCE_UNITS="$(PLACE_FENCE_UNITS)" PLACE_SEED=$(PLACE_SEED) -- \
+	@scripts/stamp.sh $@ PLACE_FENCE_UNITS="$(PLACE_FENCE_UNITS)" PLACE_SEED=$(PLACE_SEED) -- \
 	    $(BUILD)/2_pdn.odb $(BUILD)/2_units.txt $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
 	    flow/place.tcl flow/regions.tcl flow/boxes.tcl flow/reports.tcl $(wildcard flow/scan_*.tcl)
 

@@ -9,27 +9,20 @@ source $rc_tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 
-# global placement, guided by unit boxes (see regions.tcl)
-set place_guide [expr {[info exists ::env(PLACE_GUIDE)] ? $::env(PLACE_GUIDE) : "none"}]
-set place_fence_units [expr {[info exists ::env(PLACE_FENCE_UNITS)] ? $::env(PLACE_FENCE_UNITS) : {}}]
-set unit_map_file $build_dir/2_units.txt
-set place_options [list -timing_driven -routability_driven -density $place_density]
-if {[info exists ::env(PLACE_SEED)]} {
-  lappend place_options -random_seed $::env(PLACE_SEED)
+# global placement, the fenced units first held in their boxes (regions.tcl)
+foreach {name variable} {PLACE_FENCE_UNITS place_fence_units PLACE_SEED place_seed} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
 }
-if {$place_guide ne "none"} {
+set place_options [list -timing_driven -routability_driven -density $place_density -random_seed $place_seed]
+if {$place_fence_units ne {} && $place_fence_units ne "none"} {
+  set unit_map_file $build_dir/2_units.txt
   source $flow_dir/regions.tcl
-}
-if {$place_guide eq "seed"} {
-  seed_units
-  global_placement -skip_initial_place {*}$place_options
-} elseif {$place_guide in {fence relax}} {
   fence_units $place_fence_units
   global_placement {*}$place_options
   remove_fences
-  if {$place_guide eq "relax"} {
-    global_placement -incremental {*}$place_options
-  }
+  global_placement -incremental {*}$place_options
 } else {
   global_placement {*}$place_options
 }

@@ -1,10 +1,8 @@
-# unit guides for global placement
+# unit boxes for global placement
 # Each unit gets a box where the floorplan's data flow puts it, derived from
-# the core, the keep-out, the two macro groups and the pin spans. With
-# guide mode "seed" the unit's cells start spread over its box and global
-# placement goes on from there. With mode "fence" the boxes are regions
-# during global placement and are removed after it. Both leave the boxes to
-# global placement alone, so repair and legalization run without them.
+# the core, the keep-out, the two macro groups and the pin spans. The units
+# of place_fence_units are fenced in theirs for global placement alone, so
+# repair and legalization run without the fences.
 
 source $flow_dir/boxes.tcl
 
@@ -122,56 +120,8 @@ dict set guide_boxes u_xpose [list $row_x0 [expr {$row_y0 - ($row_y1 - $row_y0)}
 set wb_x0 [expr {$row_x1 + $macro_halo}]
 dict set guide_boxes u_wb [list $wb_x0 $row_y0 $core_x1 $core_y1]
 dict set guide_boxes u_load [list [expr {$sdb_x1 + $macro_halo}] $keepout_y1 $core_x1 $row_y0]
-# the load path's response registers, on the band between the cache pins and
-# the store data macros, where the response data enter
-set response_cells {}
-foreach bterm [$guide_block getBTerms] {
-  if {![string match dc_rsp* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $unit_of [string map {\\ {}} [$inst getName]]] && [dict get $unit_of [string map {\\ {}} [$inst getName]]] eq "u_load"} {
-      dict set response_cells $inst 1
-    }
-  }
-}
-dict set unit_cells u_load_response [dict keys $response_cells]
-lassign [port_span dc_rsp] response_x0 - response_x1 -
-dict set guide_boxes u_load_response [list $response_x0 $core_y0 $response_x1 [expr {$sdb_y0 - $macro_halo}]]
 foreach {unit box} $guide_boxes {
   puts [format "guide %-8s %8.0f um2 of cells in (%.1f %.1f) to (%.1f %.1f) um" $unit [unit_area $unit] {*}$box]
-}
-
-# seeds: each unit's cells spread over its box in the database's order, so
-# that a run repeats, and cells of no box at the core's centre
-proc seed_units {} {
-  global guide_boxes unit_cells guide_dbu guide_block
-  set core [$guide_block getCoreArea]
-  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-  foreach inst [$guide_block getInsts] {
-    if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-      $inst setLocation $centre_x $centre_y
-      $inst setPlacementStatus PLACED
-    }
-  }
-  dict for {unit cells} $unit_cells {
-    if {![dict exists $guide_boxes $unit]} {
-      continue
-    }
-    lassign [dict get $guide_boxes $unit] x0 y0 x1 y1
-    set count [llength $cells]
-    set columns [expr {max(1, int(ceil(sqrt($count * ($x1 - $x0) / ($y1 - $y0)))))}]
-    set rows [expr {int(ceil(double($count) / $columns))}]
-    set index 0
-    foreach inst $cells {
-      set x [expr {$x0 + ($x1 - $x0) * (($index % $columns) + 0.5) / $columns}]
-      set y [expr {$y0 + ($y1 - $y0) * (($index / $columns) + 0.5) / $rows}]
-      $inst setLocation [expr {round($x * $guide_dbu)}] [expr {round($y * $guide_dbu)}]
-      incr index
-    }
-  }
 }
 
 # fences: a region for each unit of place_fence_units, kept for global placement alone

@@ -140,7 +140,13 @@ set clock_layer_min M4
 set power_layer_max M9
 
 # placement
+# Global placement runs with the address generator fenced in its box beside
+# the issue pins (regions.tcl) and then once more from there without the
+# fence. Unguided, a change of 78 cells once moved the load path west and the
+# generator east, and the layout no longer closed.
 set place_density 0.56
+set place_fence_units {u_agen}
+set place_seed 1
 set setup_margin 30
 set scan_chain_count 16
 set reset_ports {rst_n hresetn}
