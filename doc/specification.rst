@@ -118,6 +118,8 @@ The cache pins are confined west of the keep-out, and the lane pins span the nor
 
 Both macro types have every signal pin on the left edge, on M4. They are placed as mirrored pairs (MY to the west, R0 to the east) facing one pin channel of 7.02 um between them, and are never rotated. A soft blockage keeps the channel free of logic for the pin buffers that timing repair adds. Each macro group stands on the path of its own data. The store data macros take the segment-store rows and the register beats of stores and give rows to the drain, whose lines leave on the cache request pins of the south edge, so they stand in the south band west of the keep-out, above the cache port registers. The transposer banks take segment lines from the load rotator, which spreads over the band above the keep-out where the response data come up from the south edge, and give register beats to the write port at the north edge. They also take store beats from the register-file pins of the north edge and give rows south to the store data macros. Their row therefore stands at the centre of the north band, between the load rotator and the write-port registers, so that each 512-bit bus crosses the die once and the bank-select muxes span one row rather than the die. The pairs are 10.8 um apart, which gives M1 to M4 a way through the row (Clock tree, scan restitch and global route).
 
+The logic is held in this arrangement by a fence for the address generator during global placement. Its box spans the west column from the queue's strip by the west edge to the transposer row, and from the store data macros up to the core's top edge, with the queue's strip sized to the queue's, CSR's and AHB slave's cell area and the box to the generator's, both at the placement density. The fence is removed after global placement, which then runs once more from the places that it left, so repair and legalization see no fence. Without it, a change of 78 cells once moved the load path west and the generator east, and a third of the die asked for more than detailed routing can fill. With it, the RTL of R10 and the RTL of the segment-load hold both place every unit within 8 um of the same centroid (Placement guides that hold the unit arrangement).
+
 Power
 -----
 
