@@ -69,7 +69,7 @@
       "+test=reset_core",
       "+test=ahb,reset_ahb",
       "+test=review_1,review_2,review_3,review_4,review_5,review_6,review_7,review_8,review_9,review_10,review_11",
-      "+test=corners"
+      "+test=corners,segment_rate"
     ],
     "seconds": 10
   },

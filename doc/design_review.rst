@@ -209,7 +209,7 @@ The new structure was reviewed against the requirements and the transposer's des
      - Back-to-back full segment loads with 2 fields at a cache round trip of about 30 cycles. A third segment load sends no request until the first has been read out, which leaves the response channel idle for about 26 cycles in every pair of loads: 0.45 lines per cycle with 2 fields, 0.68 with 4 and 0.91 with 8 at a latency of 29, and 0.96 with 2 fields even at a latency of 4. The requirement is one line per cycle for segment access.
      - serious
      - None on the main line, so it stands as a known miss. The branch ``segment-rate`` moves the hold from the third load's requests to its first line in the load path's response buffer, which the second load's lines reach first, with the first request spaced from the segment load two before it (reviewed there as X12 to X16). Its layout does not close yet (record: Segment-load hold in the load path, laid out as R11).
-     - ``make segment-rate`` (fails, listed in the verification plan under Known misses)
+     - ``test=corners,segment_rate``, whose three rate figures miss the sign-off goals (listed in the verification plan under Known misses); ``make segment-rate`` runs the test alone
    * - X2
      - Base not line-aligned, lines one cycle apart. As written, a part of beat n and the whole beat n could both be due on the stream port at one edge.
      - serious as written
@@ -234,7 +234,7 @@ The new structure was reviewed against the requirements and the transposer's des
      - Segment stores alternating 8 and 2 fields give 40 rows in 61 cycles, because the third store waits for the first half.
      - minor
      - None. The description states one row per cycle for back-to-back stores of one field count. Not introduced by the change.
-     - not covered by a test of its own
+     - ``segment_rate`` (``segment_store_alternating_rows_per_cycle``, measured only: 0.6061 on the main line, 40 rows in 66 cycles)
    * - X7
      - A core reset in the middle of a segment load or store: the description gives no reset state.
      - minor

@@ -91,7 +91,7 @@ AHB
 Runs
 ----
 
-Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the two AHB tests share one run (``+test=ahb,reset_ahb``, in that order, because ``ahb`` reads the reset values of the counters) and the eleven review tests share another. Each test can still be run alone.
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the two AHB tests share one run (``+test=ahb,reset_ahb``, in that order, because ``ahb`` reads the reset values of the counters) and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
 
 Between tests and at the end, the bench waits until issue is idle, the model has no load or source beat outstanding, every store is complete, the cache model is idle, and the request channel has been silent for 24 cycles. The last condition is needed because a store whose elements repeat a byte's final value looks complete before its last line (a stride-0 store of 48 halfwords sends 24 lines to one pair of bytes). Without it, a sweep of ``+test=random`` over seeds 7 to 300 failed seed 269, where the final memory check ran while such a store still had 9 lines to send.
 
@@ -107,7 +107,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
 ``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
-``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate. Not a run of the design description (see Known misses).
+``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then back-to-back segment stores alternating 8 and 2 fields. Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -180,7 +180,8 @@ Misaligned lines, adjacent and apart   ``review_8``       One segment load at a 
 Field count changed at a part          ``review_9``       A segment access of one field count, then a segment load of another whose base offset makes its first transfer a part, back to back and with a drain between them. The pairs are 5 to 3 fields of bytes and of words at offset 8, 2 to 7, 8 to 6, 3 to 5, 6 to 3 with both at offset 8, 7 to 4, and a 5-field store before a 3-field load. The second load must use its own field count and width from its part on. A copy of the transposer that takes them only with the part fails the first pair at byte 1 of beat 0.
 Segment load and store at offsets      ``review_10``      The cases of ``review_3`` with both bases off the line and other field counts, then eight segment accesses of alternating direction with random ``vl`` and offsets, at a fixed and at a varying latency. Then, for 2 to 8 fields, a load of 8 byte records, whose only line completes beat 0 of every field, followed at once by a unit-stride load and another segment load. At the fixed latency the address generator's spacing must keep the beats of the three loads apart, which the latency bound checks.
 Core reset in a segment access         ``review_11``      A 5-field load of halfwords at offset 8 with an 8-field load behind it, and the same pair as stores, cut by a core reset 2 to 75 cycles after the first transfers. The load is cut before its first line, after 5, 10 and 16 of its 20 beats, and while the second load is in the transposer. The store is cut before its first line, while both transposer halves are taken, and after 10 and 21 lines, and twice more while the cache holds every credit. The unit description gives no reset state for the transposer, so the test checks what the interface manual gives for a core reset. No line or register write of a dropped operation may follow it, and a 3-field load that starts with a part, a 7-field store and a load of the stored records must then give the model's data. A copy of the transposer whose load or store flags keep their value through a core reset fails.
-Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, run by ``make segment-rate`` and listed under Known misses.
+Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, listed under Known misses.
+Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. On the RTL of commit 2c790ae it is 0.6061, 40 rows in 66 cycles, where the review estimated 61 cycles.
 =====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
 
 On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and ``segment_rate`` misses its bound (see Known misses).
@@ -210,10 +211,23 @@ A response counts for every beat that needs bytes of its line, whatever its mask
 
 For a segment load the count runs from the last line holding bytes of that beat's own field register. A beat whose elements end in an earlier line than the same beat of a later field is therefore held to that earlier line.
 
+The run ``corners,segment_rate`` prints these lines. The sign-off goals read the first three, and the last has no goal.
+
+==============================================  ==========================================================================================================================================================
+Line                                            Measurement
+==============================================  ==========================================================================================================================================================
+``segment_rate_nf2_lines_per_cycle``            responses accepted over 8 back-to-back segment loads of 2 fields, divided by the cycles from the first to the last, at a cache latency of 29 (see Known misses)
+``segment_rate_nf4_lines_per_cycle``            the same with 4 fields
+``segment_rate_nf8_lines_per_cycle``            the same with 8 fields
+``segment_store_alternating_rows_per_cycle``    store rows of the first ten of the twelve alternating segment stores, divided by the cycles from the first line of the first store to the first line of the eleventh
+==============================================  ==========================================================================================================================================================
+
+A segment store of full registers at a line-aligned base fills one row of the store data buffer per line of memory, and the drain sends each row as one line, so the bench counts the rows on the request channel. The window of the alternating stores runs from the cycle in which the first store sends its first line to the cycle in which the eleventh store, the sixth of 8 fields, sends its first line, and holds the 200 rows of five pairs. Each pair then takes the same number of cycles, so the figure is the rate of the stream without its start and end.
+
 Known misses
 ------------
 
-``segment_rate`` issues 8 back-to-back segment loads of full registers for each of 2, 4 and 8 fields against a cache with a fixed latency of 29 cycles and immediate credits, and prints the lines per cycle of each field count as the workload run does. 29 cycles is the largest latency at which 16 unit-stride loads still take one line per cycle, so the descriptor table is not what limits the segment loads. ``make segment-rate`` runs it and fails when a figure is below 0.97, the bound that the requirement of one line per cycle for segment access is measured against, or when a figure is missing. The run is not in the design description, because it fails on the RTL of commit 2c790ae:
+``segment_rate`` issues 8 back-to-back segment loads of full registers for each of 2, 4 and 8 fields against a cache with a fixed latency of 29 cycles and immediate credits, and prints the lines per cycle of each field count as the workload run does. The sign-off goals ask for at least 0.97 for each field count, the bound that the requirement of one line per cycle for segment access is measured against. The test itself does not judge the figures, so the run ``corners,segment_rate`` ends with ``BENCH PASS``, and the misses show in the sign-off goals check, where the three goals stand as pending. ``make segment-rate`` runs the test alone and fails when a figure is below 0.97 or missing. On the RTL of commit 2c790ae the figures are these:
 
 =============  ========  ========  ========  ===========
 Cache latency  2 fields  4 fields  8 fields  unit-stride
@@ -224,7 +238,9 @@ Cache latency  2 fields  4 fields  8 fields  unit-stride
 30             0.4414    0.6702    0.9014    0.9846
 =============  ========  ========  ========  ===========
 
-The latency is set by ``+rate_latency``, 29 when it is absent. The address generator sends no request of a third segment load until the transposer has read the last register beat of the first (vlsu_agen, Registers of segment loads). That beat is read a few cycles after the first load's last line returns, a full round trip after its last request. By then the second load has sent every request, so the request port idles for most of a round trip in every second load. Loads of more fields send more lines in that time, and only 2 fields fall short at the latency of the workload run, whose segment stream has 8 fields. The branch ``segment-rate`` moves the hold to the third load's first line in the load path's response buffer and reaches 1.00 for every field count at a latency of 29, with every bench run passing. It is not on the main line because its layout does not close yet (record: Segment-load hold in the load path, laid out as R11).
+The latency is the longest round trip at which the specification has the descriptor table keep up with one line per cycle (Responses, and vlsu_load, Descriptors and credits). Each of the 32 entries is taken at the edge that loads the request port and is free for another request two edges after the response register, because ``desc_free`` is high in the cycle after that edge and the address generator's count takes it at the next. One line per cycle therefore holds for a round trip of up to 30 cycles from the request port to the response register. The cache model counts its latency from the edge at which it takes the request, one edge after the request port, so that round trip is a latency of 29. The 16 unit-stride loads at the start of the test check this. They must take one line per cycle at any latency up to 29, and at 30 they fall to 0.9846, as in the table. ``+rate_latency`` sets another latency.
+
+The address generator sends no request of a third segment load until the transposer has read the last register beat of the first (vlsu_agen, Registers of segment loads). That beat is read a few cycles after the first load's last line returns, a full round trip after its last request. By then the second load has sent every request, so the request port idles for most of a round trip in every second load. Loads of more fields send more lines in that time, and only 2 fields fall short at the latency of the workload run, whose segment stream has 8 fields. The branch ``segment-rate`` moves the hold to the third load's first line in the load path's response buffer and reaches 1.00 for every field count at a latency of 29, with every bench run passing. It is not on the main line because its layout does not close yet (record: Segment-load hold in the load path, laid out as R11).
 
 Not checked
 -----------
@@ -241,7 +257,7 @@ Running
 
 ``make bench`` runs every line of plusargs in the simulator named in ``tools/``. The sign-off bench check builds the same files in Verilator and runs each line with ``+period_ns`` added.
 
-``make segment-rate`` runs ``+test=segment_rate`` alone in the same simulator, in ``build/vlsu/tests/segment_rate`` unless ``SEGMENT_RATE_DIR`` names another folder, and judges its figures against ``SEGMENT_RATE_MIN`` (0.97).
+``make segment-rate`` runs ``+test=segment_rate`` alone in the same simulator, in ``build/vlsu/tests/segment_rate`` unless ``SEGMENT_RATE_DIR`` names another folder, and judges its three rate figures against ``SEGMENT_RATE_MIN`` (0.97).
 
 Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator. The run's whole plusarg seeds them, so a test added to a run changes the draws of the tests before it.
 
@@ -282,4 +298,4 @@ branches     731 of 733 (99.73%)                    733 of 733 (100%)
 
 The first column was measured on the working tree before commit c18159a, whose change to ``vlsu_load`` adds no line or branch, and the second on the working tree after it. The seven lines that were missed are the deferred wake of ``vlsu_load`` (the search for the oldest load without a wake, at ``if (entry_valid[j] && !entry_woken[j])``, and the update when that wake fires). Only a segment load whose last line arrives right behind a late one reaches them, which no run made before the segment wake case of the corners run. No exclusion is needed.
 
-On the RTL of commit 2c790ae with the eleven review tests, the runs cover 1,924 of 1,924 lines and 737 of 737 branches, with 13 points in constant functions and switched-off code not counted.
+On the RTL of commit 2c790ae with the eleven review tests, the runs cover 1,924 of 1,924 lines and 737 of 737 branches, with 13 points in constant functions and switched-off code not counted. The same holds with ``segment_rate`` in the last run.

@@ -2024,20 +2024,50 @@ module vlsu_tb;
     reset_segment("review_11c delay 40", 1, 40, 1, region + 48'h110000);
   endtask
 
-  // back-to-back full segment loads against a cache whose round trip fills the descriptor table
+  // The descriptor table holds 32 requests. An entry is taken at the edge that loads the request port and
+  // comes free two edges after the response register, one for desc_free and one for the count, so one line
+  // per cycle covers a round trip of 30 cycles from the request port to the response register. The cache
+  // model counts its latency from the edge after the request port, so that round trip is a latency of 29.
+  localparam int DESCRIPTORS = 32;
+  localparam int RATE_LATENCY = DESCRIPTORS - 3;
+
+  // back-to-back segment stores of 8 and 2 fields in turn. A line-aligned store sends each row as one line,
+  // so the lines of five whole pairs give the rows per cycle.
+  task automatic store_alternation(bit [47:0] region);
+    vlsu_op stores [$];
+    int rows;
+    cache_fixed(4);
+    for (int n = 0; n < 12; n++) begin
+      stores.push_back(make_op(1, KIND_SEGMENT, 2'(n / 3), 256 >> (n / 3), (n % 2) ? 24 : (n % 4) * 4, region + n * 2048, 0, (n % 2) ? 2 : 8));
+      issue_op(stores[n], 0, 0);
+    end
+    drain();
+    rows = 0;
+    for (int n = 0; n < 10; n++) rows += stores[n].lines_sent;
+    $display("segment_rate: alternating stores, %0d rows from cycle %0d to %0d", rows, stores[0].first_line_cycle, stores[10].first_line_cycle);
+    $display("FIGURE segment_store_alternating_rows_per_cycle %0.4f", real'(rows) / real'(stores[10].first_line_cycle - stores[0].first_line_cycle));
+  endtask
+
+  // back-to-back full segment loads at the longest round trip that the descriptor table covers
   task automatic test_segment_rate();
     bit [47:0] region;
     int latency;
     int fields;
-    if (!$value$plusargs("rate_latency=%d", latency)) latency = 29;
+    real unit_rate;
+    if (!$value$plusargs("rate_latency=%d", latency)) latency = RATE_LATENCY;
     region = REGION_MID + 48'h700000;
     cache_fixed(latency);
 
+    // unit-stride loads, which only the descriptor table limits
     start_stats();
     for (int n = 0; n < 16; n++) issue_op(make_op(0, KIND_UNIT, n % 4, 256 >> (n % 4), n % 24, region + n * 256), 0, 0);
     drain();
-    $display("segment_rate: unit-stride loads at a latency of %0d cycles, %0.4f lines per cycle", latency, response_rate());
+    unit_rate = response_rate();
+    $display("segment_rate: unit-stride loads at a latency of %0d cycles, %0.4f lines per cycle", latency, unit_rate);
+    if (latency <= RATE_LATENCY && unit_rate < 1.0)
+      fail($sformatf("unit-stride loads take %0.4f lines per cycle at a latency of %0d, which the descriptor table should cover", unit_rate, latency));
 
+    // segment loads of 2, 4 and 8 fields
     for (int step = 0; step < 3; step++) begin
       fields = 2 << step;
       start_stats();
@@ -2047,6 +2077,9 @@ module vlsu_tb;
       drain();
       $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
     end
+
+    // design review X6
+    store_alternation(region + 48'h40000);
   endtask
 
   // corner cases
