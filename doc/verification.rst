@@ -19,9 +19,10 @@ File                            Contents
 ``tb/vlsu_ahb_master.sv``       AHB-Lite master: pipelined transfers, narrow writes, idle and busy transfers, wait states of another slave
 ``tb/vlsu_tb.sv``               top: clocks, resets, the instance, the monitors of both clock domains and the runs
 ``tb/vlsu_bank_probe.sv``       probe bound to the transposer macro model, which counts the edges at which a bank reads the row that it writes; compiled in only by hand
+``tb/vlsu_hold_probe.sv``       probe bound to ``vlsu``, which counts the cycles in which a third segment load is held and the cases in which the segment spacing reaches its bound; compiled in by ``make segment-rate``
 ==============================  ==============================================================================================================================================
 
-The bench compiles with every file of ``rtl/`` (``rtl/vlsu_pkg.sv`` first) and the macro and cell models in ``models/``. The bank probe is not in the design description, because the sign-off checks allow no bench that reaches inside the design. Compiled in by hand, it lets ``review_4`` print how often it reaches the case of a bank reading the row that it writes.
+The bench compiles with every file of ``rtl/`` (``rtl/vlsu_pkg.sv`` first) and the macro and cell models in ``models/``. The bank probe is not in the design description, because the sign-off checks allow no bench that reaches inside the design. Compiled in by hand, it lets ``review_4`` print how often it reaches the case of a bank reading the row that it writes. The hold probe is left out for the same reason (see Segment-load holds).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -37,7 +38,7 @@ The issue model behaves as vector issue must. It holds an operation back while a
 
 The register-file model answers a read in the second cycle after the request with the value as of the request cycle, and drives random data in every other cycle. Other units of the core are represented by writes of random values into registers that no outstanding read or load write involves. Index vectors are written the same way before an indexed access, so that its addresses stay in a small region.
 
-The cache model handles requests in arrival order, which keeps the order of requests to one line. A store writes its masked bytes at once. A load line is read when it arrives and returned after the run's latency, in request order, with the id and mask echoed and random bytes outside the mask. Request credits come back after the run's credit delay, and can be held back entirely to keep stores in the queue. A run can give single lines a latency of their own, such as a miss on the last line of a load while the lines behind it hit. Responses still leave in request order, so the hits then follow the miss back to back. Lines that were never written hold a hash of their address. The model is reset with ``rst_n``, which drops its pending responses and credits, and keeps its memory.
+The cache model handles requests in arrival order, which keeps the order of requests to one line. A store writes its masked bytes at once. A load line is read when it arrives and returned after the run's latency, in request order, with the id and mask echoed and random bytes outside the mask. Request credits come back after the run's credit delay, and can be held back entirely to keep stores in the queue. A run can give single lines a latency of their own, such as a miss on the last line of a load while the lines behind it hit. Responses still leave in request order, so the hits then follow the miss back to back. A run can also hold back every response, and the responses that fell due in the meantime then leave back to back, as far as the unit's response credits allow. Lines that were never written hold a hash of their address. The model is reset with ``rst_n``, which drops its pending responses and credits, and keeps its memory.
 
 The AHB master issues NONSEQ and SEQ transfers back to back. Narrow writes carry random data on the byte lanes they do not use. It can insert IDLE and BUSY transfers and transfers to another slave whose data phase is stretched by wait states, during which ``ahb_hready`` is low. Outside a data phase of another slave, ``ahb_hready`` follows ``ahb_hreadyout`` by default. A run can instead have the bus drive it high while no data phase is pending, as a default slave does, so that an address phase can end while the unit holds ``ahb_hreadyout`` low.
 
@@ -107,7 +108,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
 ``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
-``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then back-to-back segment stores alternating 8 and 2 fields. Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
+``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then back-to-back segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the holds of a third segment load (see Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -186,6 +187,33 @@ Alternating segment stores             ``segment_rate``   Twelve segment stores 
 
 On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and ``segment_rate`` misses its bound (see Known misses).
 
+Segment-load holds
+~~~~~~~~~~~~~~~~~~
+
+The main line keeps a third segment load out of the transposer by holding its first request until the first has been read out (vlsu_agen, Registers of segment loads). The fix of design review X1 holds the third load's first line in the load path's response buffer instead, while both transposer halves are taken, and spaces the first request of a segment load ``t + 5`` cycles after the last request of the segment load two before it, with a bound of 16 in that spacing. A fixed cache latency never reaches the line hold, and the random runs were not seen to reach it. The last part of ``segment_rate`` therefore drives three patterns at the cache latency of 29.
+
+================================  ===========================================================================================================================================================================================================================================================================================
+Pattern                           Traffic
+================================  ===========================================================================================================================================================================================================================================================================================
+read tails                        For each read tail ``t`` from 1 to 14 (vlsu_agen, Spacing at the write port), a segment load of bytes with that tail, followed at once by a one-line segment load of 2 fields of bytes and one of 3 fields of halfwords. The third load's spacing from the first therefore runs from 6 to 19 cycles, across the bound.
+read tails, last line missing     The same, with the first load's last line answered 30 cycles late, so that the lines of the two short loads follow it back to back.
+held bursts                       Three bursts of 12 one-line segment loads of 2 and 3 fields in turn, while the cache keeps its request credits and its responses for 20, 40 and 60 cycles. Requests wait for credits while the spacing runs on, and the responses then leave back to back.
+================================  ===========================================================================================================================================================================================================================================================================================
+
+The hold probe counts both holds and the bound. It reads signals inside the unit, which the sign-off checks allow no bench to do, so it is not in the design description, and ``make segment-rate`` compiles it in. With the probe compiled in, the bench prints the counts of its RTL at the end of every run, and ``segment_rate`` prints them for each pattern.
+
+===============================  ===========================================================================================================================================================  ============
+Line                             Count                                                                                                                                                        RTL
+===============================  ===========================================================================================================================================================  ============
+``segment_request_hold_cycles``  cycles in which the first request of a segment load is at the head of the address generator's request queue and waits because two segment loads are counted  request hold
+``segment_hold_cycles``          cycles in which the response buffer holds the first line of a segment load because both transposer halves are taken                                          line hold
+``segment_spacing_bound_cases``  stretches of cycles in which the spacing of a segment load's first request stands at its bound of 16, each counted once                                      line hold
+===============================  ===========================================================================================================================================================  ============
+
+``segment_rate`` fails when the three patterns together leave the counts of its RTL unchanged, that is the request hold on the main line, or either the line hold or the spacing bound where the line is held. Tying the probe's request-hold signal low makes the test fail. The signals are named by macros at the top of ``tb/vlsu_hold_probe.sv``. An RTL with the line hold defines ``VLSU_SEGMENT_LINE_HOLD`` there and names its own signals, and on such an RTL the probe's request-hold signal is tied low, because the request hold is gone.
+
+On the RTL of commit 2c790ae the request hold lasts 690 cycles in the read tails, 942 with the last line missing and 535 in the held bursts. A copy of that RTL without the request hold takes one line per cycle in all three rate streams and passes the read tails, but fails the other two patterns, each on its own: segment beats are written with wrong data and out of field order, wakes name the wrong load, and beats are written after the cycle that their wake promised. Those two patterns therefore bring a third load's lines to the transposer while both halves are taken, which is the case that the line hold must cover. With the probe compiled into every run of the design description, only the review run (42 cycles) and ``corners,segment_rate`` (2,673) reach the request hold, and the four random runs never do.
+
 Figures
 -------
 
@@ -257,7 +285,7 @@ Running
 
 ``make bench`` runs every line of plusargs in the simulator named in ``tools/``. The sign-off bench check builds the same files in Verilator and runs each line with ``+period_ns`` added.
 
-``make segment-rate`` runs ``+test=segment_rate`` alone in the same simulator, in ``build/vlsu/tests/segment_rate`` unless ``SEGMENT_RATE_DIR`` names another folder, and judges its three rate figures against ``SEGMENT_RATE_MIN`` (0.97).
+``make segment-rate`` runs ``+test=segment_rate`` alone in the same simulator with the hold probe compiled in, in ``build/vlsu/tests/segment_rate`` unless ``SEGMENT_RATE_DIR`` names another folder, and judges its three rate figures against ``SEGMENT_RATE_MIN`` (0.97).
 
 Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator. The run's whole plusarg seeds them, so a test added to a run changes the draws of the tests before it.
 

@@ -41,6 +41,7 @@ module vlsu_cache_model
   int credit_delay_max;
   int gap_percent;
   bit hold_credits;
+  bit hold_responses;
   longint release_at;
   bit late_release;
   bit released;
@@ -65,6 +66,7 @@ module vlsu_cache_model
     credit_delay_max = 0;
     gap_percent = 0;
     hold_credits = 0;
+    hold_responses = 0;
     release_at = -1;
     late_release = 0;
     released = 1;
@@ -150,7 +152,7 @@ module vlsu_cache_model
       end
 
       // responses in request order
-      if (responses.size() > 0 && responses[0].due <= cycle + 1 && rsp_credits > 0 && !rng.chance(gap_percent)) begin
+      if (responses.size() > 0 && responses[0].due <= cycle + 1 && rsp_credits > 0 && !hold_responses && !rng.chance(gap_percent)) begin
         response = responses.pop_front();
         rsp_credits--;
         dc_rsp_valid <= 1'b1;

@@ -646,6 +646,7 @@ module vlsu_tb;
     u_cache.credit_delay_max = 0;
     u_cache.gap_percent = 0;
     u_cache.hold_credits = 0;
+    u_cache.hold_responses = 0;
     model.bursty = 0;
   endtask
 
@@ -2048,6 +2049,89 @@ module vlsu_tb;
     $display("FIGURE segment_store_alternating_rows_per_cycle %0.4f", real'(rows) / real'(stores[10].first_line_cycle - stores[0].first_line_cycle));
   endtask
 
+  // a segment load with the given read tail (vlsu_agen, Spacing at the write port), then two one-line segment loads
+  task automatic hold_triple(int tail, bit [47:0] base, int first_vd, int miss);
+    int tail_fields [14] = '{2, 3, 4, 5, 6, 7, 8, 5, 6, 6, 7, 7, 8, 8};
+    int tail_records [14] = '{8, 8, 8, 8, 8, 8, 8, 65, 75, 65, 74, 65, 73, 65};
+    vlsu_op first_op;
+    first_op = make_op(0, KIND_SEGMENT, 2'd0, tail_records[tail - 1], first_vd, base, 0, tail_fields[tail - 1]);
+    if (miss > 0) u_cache.set_line_latency(last_line_of(first_op), miss);
+    issue_op(first_op, 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, 2'd0, 8, first_vd + 8, base + 48'h800, 0, 2), 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, 2'd1, 4, first_vd + 10, base + 48'hC00, 0, 3), 0, 0);
+  endtask
+
+  int request_hold_mark = 0;
+  int line_hold_mark = 0;
+  int bound_cases_mark = 0;
+
+  function automatic void hold_counts_mark();
+    request_hold_mark = segment_request_hold_cycles;
+    line_hold_mark = segment_hold_cycles;
+    bound_cases_mark = segment_spacing_bound_cases;
+  endfunction
+
+  function automatic void hold_counts_report(string pattern);
+    if (hold_probe_lines) begin
+      $display("segment_rate: %s, line hold %0d cycles, spacing bound %0d cases", pattern,
+               segment_hold_cycles - line_hold_mark, segment_spacing_bound_cases - bound_cases_mark);
+    end else if (hold_probe_bound) begin
+      $display("segment_rate: %s, request hold %0d cycles", pattern, segment_request_hold_cycles - request_hold_mark);
+    end
+    hold_counts_mark();
+  endfunction
+
+  // short segment loads that reach the holds of a third segment load, counted where the hold probe is compiled in
+  task automatic hold_bursts(bit [47:0] region, int latency);
+    int request_hold_start;
+    int line_hold_start;
+    int bound_cases_start;
+    request_hold_start = segment_request_hold_cycles;
+    line_hold_start = segment_hold_cycles;
+    bound_cases_start = segment_spacing_bound_cases;
+    hold_counts_mark();
+
+    // read tails 1 to 14
+    cache_fixed(latency);
+    for (int tail = 1; tail <= 14; tail++) hold_triple(tail, region + tail * 48'h1000, (tail % 2) * 16, 0);
+    drain();
+    hold_counts_report("read tails");
+
+    // the same, with the first load's last line missing
+    model.bursty = 1;
+    for (int tail = 1; tail <= 14; tail++) hold_triple(tail, region + 48'h10000 + tail * 48'h1000, (tail % 2) * 16, latency + 30);
+    drain();
+    u_cache.clear_line_latency();
+    hold_counts_report("read tails, last line missing");
+
+    // one-line loads while the cache keeps its credits and responses
+    for (int burst = 0; burst < 3; burst++) begin
+      u_cache.hold_credits = 1;
+      u_cache.hold_responses = 1;
+      fork
+        for (int n = 0; n < 12; n++) begin
+          issue_op(make_op(0, KIND_SEGMENT, 2'(n % 2), 8 >> (n % 2), (n % 4) * 8, region + 48'h20000 + burst * 48'h1000 + n * 64, 0, 2 + n % 2), 0, 0);
+        end
+        begin
+          wait_cycles(20 + burst * 20);
+          u_cache.hold_credits = 0;
+          u_cache.hold_responses = 0;
+        end
+      join
+      drain();
+    end
+    hold_counts_report("held bursts");
+    cache_fixed(latency);
+
+    // the probe's counts must grow
+    if (hold_probe_lines) begin
+      if (segment_hold_cycles == line_hold_start) fail("the hold bursts never held a segment load's first line in the response buffer");
+      if (segment_spacing_bound_cases == bound_cases_start) fail("the hold bursts never brought the segment spacing to its bound");
+    end else if (hold_probe_bound && segment_request_hold_cycles == request_hold_start) begin
+      fail("the hold bursts never held the first request of a third segment load");
+    end
+  endtask
+
   // back-to-back full segment loads at the longest round trip that the descriptor table covers
   task automatic test_segment_rate();
     bit [47:0] region;
@@ -2078,8 +2162,9 @@ module vlsu_tb;
       $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
     end
 
-    // design review X6
+    // design review X6, then the holds
     store_alternation(region + 48'h40000);
+    hold_bursts(region + 48'h50000, latency);
   endtask
 
   // corner cases
@@ -2345,6 +2430,12 @@ module vlsu_tb;
     if (model.max_latency >= 0) begin
       $display("FIGURE load_latency_cycles %0d", model.max_latency);
       $display("FIGURE load_tail_cycles %0d", model.max_tail);
+    end
+    if (hold_probe_bound && hold_probe_lines) begin
+      $display("segment_hold_cycles %0d", segment_hold_cycles);
+      $display("segment_spacing_bound_cases %0d", segment_spacing_bound_cases);
+    end else if (hold_probe_bound) begin
+      $display("segment_request_hold_cycles %0d", segment_request_hold_cycles);
     end
     $display("run %s: %0d cycles, %0d operations, %0d core resets", run_name, cycle_count, u_issue.accepted_count, core_resets);
     if (error_count == 0) $display("BENCH PASS");

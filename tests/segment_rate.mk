@@ -1,4 +1,4 @@
-# back-to-back full segment loads at a cache round trip that fills the descriptor table, outside the design's runs
+# the segment_rate test alone, with the hold probe that the design's bench may not hold, and its rate figures judged
 
 SEGMENT_RATE_DIR ?= $(BUILD)/tests/segment_rate
 SEGMENT_RATE_MIN ?= 0.97
@@ -17,7 +17,7 @@ segment_rate_judge = awk -v least=$(SEGMENT_RATE_MIN) ' \
 
 # The bench macro reads its runs from design.json in the current folder, so the run goes from a folder whose
 # description lists only this one, with the bench's files given from the project's root.
-segment-rate: BENCH_FILES = $(addprefix $(CURDIR)/,$(shell python3 scripts/bench.py design.json files $(sort $(wildcard models/*.sv))))
+segment-rate: BENCH_FILES = $(addprefix $(CURDIR)/,$(shell python3 scripts/bench.py design.json files $(sort $(wildcard models/*.sv))) tb/vlsu_hold_probe.sv)
 segment-rate:
 	rm -rf $(SEGMENT_RATE_DIR)
 	mkdir -p $(SEGMENT_RATE_DIR)
