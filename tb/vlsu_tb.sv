@@ -646,6 +646,7 @@ module vlsu_tb;
     u_cache.credit_delay_max = 0;
     u_cache.gap_percent = 0;
     u_cache.hold_credits = 0;
+    u_cache.hold_responses = 0;
     model.bursty = 0;
   endtask
 
@@ -2024,20 +2025,133 @@ module vlsu_tb;
     reset_segment("review_11c delay 40", 1, 40, 1, region + 48'h110000);
   endtask
 
-  // back-to-back full segment loads against a cache whose round trip fills the descriptor table
+  // The descriptor table holds 32 requests. An entry is taken at the edge that loads the request port and
+  // comes free two edges after the response register, one for desc_free and one for the count, so one line
+  // per cycle covers a round trip of 30 cycles from the request port to the response register. The cache
+  // model counts its latency from the edge after the request port, so that round trip is a latency of 29.
+  localparam int DESCRIPTORS = 32;
+  localparam int RATE_LATENCY = DESCRIPTORS - 3;
+
+  // back-to-back segment stores of 8 and 2 fields in turn. A line-aligned store sends each row as one line,
+  // so the lines of five whole pairs give the rows per cycle.
+  task automatic store_alternation(bit [47:0] region);
+    vlsu_op stores [$];
+    int rows;
+    cache_fixed(4);
+    for (int n = 0; n < 12; n++) begin
+      stores.push_back(make_op(1, KIND_SEGMENT, 2'(n / 3), 256 >> (n / 3), (n % 2) ? 24 : (n % 4) * 4, region + n * 2048, 0, (n % 2) ? 2 : 8));
+      issue_op(stores[n], 0, 0);
+    end
+    drain();
+    rows = 0;
+    for (int n = 0; n < 10; n++) rows += stores[n].lines_sent;
+    $display("segment_rate: alternating stores, %0d rows from cycle %0d to %0d", rows, stores[0].first_line_cycle, stores[10].first_line_cycle);
+    $display("FIGURE segment_store_alternating_rows_per_cycle %0.4f", real'(rows) / real'(stores[10].first_line_cycle - stores[0].first_line_cycle));
+  endtask
+
+  // a segment load with the given read tail (vlsu_agen, Spacing at the write port), then two one-line segment loads
+  task automatic hold_triple(int tail, bit [47:0] base, int first_vd, int miss);
+    int tail_fields [14] = '{2, 3, 4, 5, 6, 7, 8, 5, 6, 6, 7, 7, 8, 8};
+    int tail_records [14] = '{8, 8, 8, 8, 8, 8, 8, 65, 75, 65, 74, 65, 73, 65};
+    vlsu_op first_op;
+    first_op = make_op(0, KIND_SEGMENT, 2'd0, tail_records[tail - 1], first_vd, base, 0, tail_fields[tail - 1]);
+    if (miss > 0) u_cache.set_line_latency(last_line_of(first_op), miss);
+    issue_op(first_op, 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, 2'd0, 8, first_vd + 8, base + 48'h800, 0, 2), 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, 2'd1, 4, first_vd + 10, base + 48'hC00, 0, 3), 0, 0);
+  endtask
+
+  int request_hold_mark = 0;
+  int line_hold_mark = 0;
+  int bound_cases_mark = 0;
+
+  function automatic void hold_counts_mark();
+    request_hold_mark = segment_request_hold_cycles;
+    line_hold_mark = segment_hold_cycles;
+    bound_cases_mark = segment_spacing_bound_cases;
+  endfunction
+
+  function automatic void hold_counts_report(string pattern);
+    if (hold_probe_lines) begin
+      $display("segment_rate: %s, line hold %0d cycles, spacing bound %0d cases", pattern,
+               segment_hold_cycles - line_hold_mark, segment_spacing_bound_cases - bound_cases_mark);
+    end else if (hold_probe_bound) begin
+      $display("segment_rate: %s, request hold %0d cycles", pattern, segment_request_hold_cycles - request_hold_mark);
+    end
+    hold_counts_mark();
+  endfunction
+
+  // short segment loads that reach the holds of a third segment load, counted where the hold probe is compiled in
+  task automatic hold_bursts(bit [47:0] region, int latency);
+    int request_hold_start;
+    int line_hold_start;
+    int bound_cases_start;
+    request_hold_start = segment_request_hold_cycles;
+    line_hold_start = segment_hold_cycles;
+    bound_cases_start = segment_spacing_bound_cases;
+    hold_counts_mark();
+
+    // read tails 1 to 14
+    cache_fixed(latency);
+    for (int tail = 1; tail <= 14; tail++) hold_triple(tail, region + tail * 48'h1000, (tail % 2) * 16, 0);
+    drain();
+    hold_counts_report("read tails");
+
+    // the same, with the first load's last line missing
+    model.bursty = 1;
+    for (int tail = 1; tail <= 14; tail++) hold_triple(tail, region + 48'h10000 + tail * 48'h1000, (tail % 2) * 16, latency + 30);
+    drain();
+    u_cache.clear_line_latency();
+    hold_counts_report("read tails, last line missing");
+
+    // one-line loads while the cache keeps its credits and responses
+    for (int burst = 0; burst < 3; burst++) begin
+      u_cache.hold_credits = 1;
+      u_cache.hold_responses = 1;
+      fork
+        for (int n = 0; n < 12; n++) begin
+          issue_op(make_op(0, KIND_SEGMENT, 2'(n % 2), 8 >> (n % 2), (n % 4) * 8, region + 48'h20000 + burst * 48'h1000 + n * 64, 0, 2 + n % 2), 0, 0);
+        end
+        begin
+          wait_cycles(20 + burst * 20);
+          u_cache.hold_credits = 0;
+          u_cache.hold_responses = 0;
+        end
+      join
+      drain();
+    end
+    hold_counts_report("held bursts");
+    cache_fixed(latency);
+
+    // the probe's counts must grow
+    if (hold_probe_lines) begin
+      if (segment_hold_cycles == line_hold_start) fail("the hold bursts never held a segment load's first line in the response buffer");
+      if (segment_spacing_bound_cases == bound_cases_start) fail("the hold bursts never brought the segment spacing to its bound");
+    end else if (hold_probe_bound && segment_request_hold_cycles == request_hold_start) begin
+      fail("the hold bursts never held the first request of a third segment load");
+    end
+  endtask
+
+  // back-to-back full segment loads at the longest round trip that the descriptor table covers
   task automatic test_segment_rate();
     bit [47:0] region;
     int latency;
     int fields;
-    if (!$value$plusargs("rate_latency=%d", latency)) latency = 29;
+    real unit_rate;
+    if (!$value$plusargs("rate_latency=%d", latency)) latency = RATE_LATENCY;
     region = REGION_MID + 48'h700000;
     cache_fixed(latency);
 
+    // unit-stride loads, which only the descriptor table limits
     start_stats();
     for (int n = 0; n < 16; n++) issue_op(make_op(0, KIND_UNIT, n % 4, 256 >> (n % 4), n % 24, region + n * 256), 0, 0);
     drain();
-    $display("segment_rate: unit-stride loads at a latency of %0d cycles, %0.4f lines per cycle", latency, response_rate());
+    unit_rate = response_rate();
+    $display("segment_rate: unit-stride loads at a latency of %0d cycles, %0.4f lines per cycle", latency, unit_rate);
+    if (latency <= RATE_LATENCY && unit_rate < 1.0)
+      fail($sformatf("unit-stride loads take %0.4f lines per cycle at a latency of %0d, which the descriptor table should cover", unit_rate, latency));
 
+    // segment loads of 2, 4 and 8 fields
     for (int step = 0; step < 3; step++) begin
       fields = 2 << step;
       start_stats();
@@ -2047,6 +2161,10 @@ module vlsu_tb;
       drain();
       $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
     end
+
+    // design review X6, then the holds
+    store_alternation(region + 48'h40000);
+    hold_bursts(region + 48'h50000, latency);
   endtask
 
   // corner cases
@@ -2312,6 +2430,12 @@ module vlsu_tb;
     if (model.max_latency >= 0) begin
       $display("FIGURE load_latency_cycles %0d", model.max_latency);
       $display("FIGURE load_tail_cycles %0d", model.max_tail);
+    end
+    if (hold_probe_bound && hold_probe_lines) begin
+      $display("segment_hold_cycles %0d", segment_hold_cycles);
+      $display("segment_spacing_bound_cases %0d", segment_spacing_bound_cases);
+    end else if (hold_probe_bound) begin
+      $display("segment_request_hold_cycles %0d", segment_request_hold_cycles);
     end
     $display("run %s: %0d cycles, %0d operations, %0d core resets", run_name, cycle_count, u_issue.accepted_count, core_resets);
     if (error_count == 0) $display("BENCH PASS");
