@@ -200,7 +200,7 @@ Signal                Bits    From   To          Meaning
 ``xs_row_data``       512     xpose  sdb         row k holds store bytes ``base + 64k`` on
 ``xs_row_last``       1       xpose  lsq         last row of the store
 ``xp_load_busy``      1       xpose  lsq         a segment load is in the transposer
-``xp_load_done``      1       xpose  agen        pulse: the last register beat of a segment load is read
+``xp_load_done``      1       xpose  agen, load  pulse: the last register beat of a segment load is read
 ``xp_store_busy``     1       xpose  lsq         a segment store is in the transposer
 ``xp_store_full``     1       xpose  lsq         both halves hold segment stores
 ====================  ======  =====  ==========  ==============================================================

@@ -17,7 +17,7 @@ Loads. A load is registered at the issue port and, in the next cycle, its byte r
 Responses
 ---------
 
-The cache returns load lines in request order with the request's id. Each response is registered together with its descriptor (edge 0) and passes a fixed pipeline with no stall. Ahead of the response register, a response buffer holds ``RSP_CREDITS`` lines, as in the plan. A line passes it in the cycle in which it arrives and waits there only to keep the wake count of a segment load (see below). Each credit is returned in the cycle after its line is registered. The descriptor table holds 32 requests in flight, which covers a round trip of about 30 cycles at one line per cycle.
+The cache returns load lines in request order with the request's id. Each response is registered together with its descriptor (edge 0) and passes a fixed pipeline with no stall. Ahead of the response register, a response buffer holds ``RSP_CREDITS`` lines, as in the plan. A line passes it in the cycle in which it arrives. It waits there only to keep the wake count of a segment load, or while the first line of a segment load finds both transposer halves taken (see below). Each credit is returned in the cycle after its line is registered. The descriptor table holds 32 requests in flight, which covers a round trip of about 30 cycles at one line per cycle.
 
 =====  =================================  =================================  ======================================================
 Edge   Unit-stride                        Strided and indexed                Segment
@@ -42,7 +42,9 @@ Segment transposition. A chunk is 8 bytes of one field register, holding 8/w ele
 
 A cache that returns responses in bursts can undo the request spacing. When the last line of a segment load misses and the lines of younger loads hit, they arrive right behind it, and their beats take the write port first while the segment beats wait in the transposer. The segment load's writes would then come later than its wake promised, and a dependent operation would read the old register. The first RTL had no response buffer and returned every credit in the next cycle, so it could not hold the younger lines back. The load path therefore keeps a schedule of the write slots that each segment load needs up to the edge that its wake promises (vlsu_load, Write-port schedule). It raises a segment load's wake only when its remaining beats fit, and it holds a line of a unit-stride, strided or indexed load in the response buffer while its beat would take one of those slots. A held line returns its credit late, so the cache stops after ``RSP_CREDITS`` lines. With a fixed cache latency no line is held and no wake is delayed, so the figures of the workload run are unchanged.
 
-A beat of an older segment load can also wait in the transposer while a beat of a younger load to the same register reaches the write port. The address generator therefore holds the first request of a unit-stride, strided or indexed load while its register is a field register of a segment load that the transposer has not read out, which keeps the order that the interface manual gives for two loads writing one register. The transposer keeps the partial chunks of each half apart, and a third segment load sends no request until the first has been read out, so a burst cannot make one segment load read or overwrite the chunks of another (vlsu_xpose, Limits with a bursty cache).
+A beat of an older segment load can also wait in the transposer while a beat of a younger load to the same register reaches the write port. The address generator therefore holds the first request of a unit-stride, strided or indexed load while its register is a field register of a segment load that the transposer has not read out, which keeps the order that the interface manual gives for two loads writing one register. The transposer keeps the partial chunks of each half apart, and the first line of a third segment load waits in the response buffer until the first load has been read out, so a burst cannot make one segment load read or overwrite the chunks of another (vlsu_xpose, Limits with a bursty cache). The lines of the second load reach the buffer first, because responses come in request order, so they are never held behind it.
+
+The requests of the third load are not held. If they were, the request port would idle for most of a round trip in every second load, which gives 0.45 lines per cycle for back-to-back segment loads of 2 fields at a cache latency of 29 (design review, X1). Instead, the address generator sends the first request of a segment load at least ``t + 5`` cycles after the last request of the segment load two before it, t being that load's read tail (vlsu_agen, Transposer halves). By then, with a fixed cache latency, the transposer has read out the older load and the load path has seen it, so no line waits and back-to-back segment loads of full registers keep one line per cycle for every field count, as long as the descriptor table covers the round trip.
 
 Memories
 --------

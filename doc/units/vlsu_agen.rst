@@ -85,7 +85,7 @@ The head of the request queue is sent (``lreq_valid`` high) when all of these ho
 * an entry of the load path's descriptor table is free. An entry is taken when a request is sent and returned by ``desc_free``. ``lreq_id`` is the entry number, counting up through the table and wrapping;
 * for the first request of a load, the spacing below allows it;
 * for the first request of a unit-stride, strided or indexed load, its register vd is not a field register of a segment load that the transposer has not yet read out (see Registers of segment loads);
-* for the first request of a segment load, fewer than two segment loads are counted (see Registers of segment loads).
+* for the first request of a segment load, the timer of its transposer half has run out (see Transposer halves).
 
 ``lreq_valid``, ``fwd_valid`` and ``ld_ready`` are low while ``core_rst_n`` is low. ``ld_done`` is high for one cycle, one cycle after the last request of the load is taken.
 
@@ -106,12 +106,21 @@ not segment            1                          ``2 - g``
 segment                t                          ``t + 1 - g``
 =====================  =========================  =========================
 
-A stream of segment loads with the same field count and full vl has t = F - 1 and g = F - 1, so it never waits, and neither do loads that follow a load of another kind apart from a segment load whose first line completes a register beat.
+A stream of segment loads with the same field count and full vl has t = F - 1 and g = F - 1, so it never waits, and neither do loads that follow a load of another kind apart from a segment load whose first line completes a register beat. A segment load also keeps its distance from the segment load two before it (see Transposer halves).
 
 Registers of segment loads
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The spacing keeps the write order only with a fixed cache latency. A cache that bunches responses can return a younger load's lines while beats of an older segment load still wait in the transposer, and the write port, which gives load beats priority, would then write the younger load's beat first. The address generator therefore counts segment loads from their first request until ``xp_load_done`` reports their last register beat read, and keeps the field registers of the counted loads, vd to ``vd + nf - 1``, in a 32-bit mask. The mask is cleared when the count returns to zero. The first request of a unit-stride, strided or indexed load waits while its vd is in the mask, so none of its beats can reach the write port before the older segment load's beats to that register. A load to other registers does not wait, and a segment load does not wait for its registers, because the transposer reads segment loads in order. The transposer holds two segment loads, one in each half, and a third one writes into the half of the first. The first request of a segment load therefore waits while two segment loads are counted, so its lines cannot reach the transposer before the oldest load's last register beat is read.
+The spacing keeps the write order only with a fixed cache latency. A cache that bunches responses can return a younger load's lines while beats of an older segment load still wait in the transposer, and the write port, which gives load beats priority, would then write the younger load's beat first. The address generator therefore counts segment loads from their first request until ``xp_load_done`` reports their last register beat read, and keeps the field registers of the counted loads, vd to ``vd + nf - 1``, in a 32-bit mask. The mask is cleared when the count returns to zero. The first request of a unit-stride, strided or indexed load waits while its vd is in the mask, so none of its beats can reach the write port before the older segment load's beats to that register. A load to other registers does not wait, and a segment load does not wait for its registers, because the transposer reads segment loads in order. At most 34 segment loads are counted, two in the transposer and one for each descriptor in flight, so the count has 6 bits.
+
+Transposer halves
+^^^^^^^^^^^^^^^^^
+
+The transposer holds two segment loads, one in each half, and a third one writes into the half of the first. The load path holds the first line of a segment load in its response buffer while both halves are taken (vlsu_load, Transposer halves), so the requests of a third segment load go out while the first is still read. The address generator spaces them so that, with a fixed cache latency, that line never waits: the first request of a segment load is sent at least ``t + 5`` cycles after the last request of the segment load two before it, t being the read tail of that older load.
+
+The figure follows from the pipeline. Edge 0 is the response register of the older load's last line. Its last register beat is read in the cycle that ends at edge ``3 + t`` at the latest, with ``xp_load_done`` high. The load path registers the pulse and lowers its count of taken halves at edge ``4 + t``, so a line that arrives in the cycle ending at edge ``t + 5`` or later finds a free half. In a stream of segment loads of F fields and full registers, the load in between sends 4F requests, more than ``t + 5 = F + 4``, so such a stream never waits for this spacing.
+
+Two timers of 5 bits (``half_timer``) count the spacing, one for each half, and segment loads take them in turn (``half_select``). The last request of a segment load sets the timer of its turn to ``t + 4``, and the timer falls by one in every cycle until it is 0. The first request of a segment load waits while the timer of its turn, last set by the segment load two before it, is not 0. Loads of other kinds leave the timers and the turn alone. Because t is at most 14, a timer never exceeds 18. ``half_spacing_wait`` is high in every cycle in which a first segment request is at the head of the request queue and waits for its timer.
 
 Descriptor
 ^^^^^^^^^^

@@ -1,7 +1,7 @@
 vlsu_load
 ~~~~~~~~~
 
-``vlsu_load`` is the load path. It owns the response channel of the cache port. Each response is registered, merged with the store bytes of its forward slot, aligned by the load rotator or by the extraction lanes, and assembled into register beats. Beats of unit-stride, strided and indexed loads go to the write port on ``lw_*``, and stream beats of segment loads go to the transposer on ``seg_*``. From the response register on, every stage advances in every cycle. A response buffer ahead of it holds lines back only to keep the wake count of a segment load, which needs responses in bursts.
+``vlsu_load`` is the load path. It owns the response channel of the cache port. Each response is registered, merged with the store bytes of its forward slot, aligned by the load rotator or by the extraction lanes, and assembled into register beats. Beats of unit-stride, strided and indexed loads go to the write port on ``lw_*``, and stream beats of segment loads go to the transposer on ``seg_*``. From the response register on, every stage advances in every cycle. A response buffer ahead of it holds lines back only to keep the wake count of a segment load and to keep a third segment load out of the transposer, and with a fixed cache latency it holds none.
 
 Ports
 ^^^^^
@@ -40,6 +40,7 @@ Port                     Dir    Bits           Description
 ``seg_vd``               out    5              first register
 ``seg_vl``               out    9              records
 ``xw_valid``             in     1              a transposer beat reaches the write-port register at the next edge
+``xp_load_done``         in     1              pulse: the transposer has read the last register beat of a segment load
 ``issue_wake_valid``     out    1              a load's last response has entered the pipeline, or a delayed segment wake
 ``issue_wake_vd``        out    5              destination register of that load
 =======================  =====  =============  ==============================================================
@@ -51,12 +52,24 @@ The descriptor table has 32 entries, one for each request in flight. The address
 
 A line enters the pipeline at the response register, and ``dc_rsp_credit`` is high in the cycle after each line it registers. No stage after the response register waits: the write port takes every beat, and the transposer takes a stream beat in every cycle.
 
-While ``core_rst_n`` is low the response buffer and the response register discard ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers, the buffer and every valid bit of the pipeline.
+While ``core_rst_n`` is low the response buffer and the response register discard ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers, the buffer, the count of taken transposer halves and every valid bit of the pipeline. The transposer is reset with the unit, so a line held for a half in reset is discarded with the load it starts.
 
 Response buffer
 ^^^^^^^^^^^^^^^
 
-The buffer holds ``RSP_CREDITS`` lines with their mask and id, in arrival order. While it is empty, a response goes straight to the response register in the cycle in which it arrives, so the pipeline keeps its latency. The line at its head, or the arriving line when it is empty, enters the pipeline unless it would give a load beat (a unit-stride, strided or indexed line with ``desc_emit`` set) and the write-port schedule blocks such beats. A blocked line waits, and the lines behind it wait with it. Because each credit returns only when its line enters the pipeline, the cache can send at most ``RSP_CREDITS`` lines that have not entered, so the buffer never overflows. With a fixed cache latency no line ever waits. After a wait, the buffer drains only in a cycle without a response, so the lines of a continuous stream stay a few cycles behind until the cache leaves a gap.
+The buffer holds ``RSP_CREDITS`` lines with their mask and id, in arrival order. While it is empty, a response goes straight to the response register in the cycle in which it arrives, so the pipeline keeps its latency. The line at its head, or the arriving line when it is empty, enters the pipeline unless one of these holds:
+
+* it would give a load beat (a unit-stride, strided or indexed line with ``desc_emit`` set) and the write-port schedule blocks such beats;
+* it starts a segment load and both transposer halves are taken (see Transposer halves).
+
+A blocked line waits, and the lines behind it wait with it. Because each credit returns only when its line enters the pipeline, the cache can send at most ``RSP_CREDITS`` lines that have not entered, so the buffer never overflows. With a fixed cache latency no line ever waits. After a wait, the buffer drains only in a cycle without a response, so the lines of a continuous stream stay a few cycles behind until the cache leaves a gap.
+
+Transposer halves
+^^^^^^^^^^^^^^^^^
+
+Each transposer half holds one segment load, and a third load writes into the half of the first, which must have been read out by then. The unit counts the halves taken in a 2-bit register (``halves_taken``). A line starts a segment load when its descriptor has ``desc_emit`` clear, which only the first line of a misaligned segment load has, or has ``desc_first`` set and ``desc_merge`` clear. The count rises when such a line enters the pipeline and falls one cycle after ``xp_load_done``. The pulse is registered first (``half_freed``), so that the transposer's read logic stays off the buffer's admission path. While the count is 2, a line that starts a segment load waits at the head of the buffer, and ``half_wait`` is high in every such cycle.
+
+The lines of the two loads in the transposer are ahead of the held line, because responses come in request order, so every one of them has entered the pipeline and the first load's reads end without any line behind it. The held line keeps its credit, so the cache can send at most ``RSP_CREDITS - 1`` lines behind it. The address generator spaces the first request of a segment load from the last request of the segment load two before it (vlsu_agen, Transposer halves), so with a fixed cache latency no line waits here, and every credit is still returned in the cycle after its response.
 
 Write-port schedule
 ^^^^^^^^^^^^^^^^^^^
@@ -117,6 +130,7 @@ Store                             Size           Written
 descriptor table                  32 entries     by ``desc_valid``, one clock gate per entry
 response buffer                   4 x 582 bits   by a response that does not enter the pipeline, one clock gate per entry
 write-port schedule               2 x 34 bits    in every cycle
+taken halves                      3 bits         in every cycle (count and registered ``xp_load_done``)
 forward buffer                    4 slots        by ``fwd_wr_valid``, one clock gate per slot
 edge-2 register                   576 bits       in every cycle with a response at edge 1, behind a clock gate
 stream beat                       540 bits       in every cycle with a segment response at edge 1 or a part sent late, behind a clock gate

@@ -117,11 +117,11 @@ When the base is not line-aligned, every line but the last closes one stream bea
 Limits with a bursty cache
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The interface lets the cache return responses in bursts. The load path holds a response back only to keep a segment load's wake count (``vlsu_load``, Write-port schedule), not to restore the spacing that the requests had.
+The interface lets the cache return responses in bursts. The load path holds a response back only to keep a segment load's wake count (``vlsu_load``, Write-port schedule) or a free half for a segment load (see below), not to restore the spacing that the requests had.
 
 Write order. ``vlsu_wb`` gives the write port to ``lw_*``, and while ``xw_hold`` is high the transposer reads nothing. A burst can therefore bring a beat of a younger unit-stride, strided or indexed load to the write port while a beat of an older segment load to the same register still waits in the transposer. The address generator prevents this: such a load sends no request until ``xp_load_done`` has reported the last register beat of every older segment load that writes its register (``vlsu_agen``, Registers of segment loads). ``xp_load_done`` is high in the cycle in which that beat is read, one edge before it reaches the write-port register.
 
-Halves and kept chunks. Each half has its own kept partial chunks, and every step of a load keeps its chunks in the register of the load's half. A cache that returns the next load's lines sooner than its requests were spaced, or a run of ``xw_hold`` that delays the reads, can bring every line of the next load, its last line included, while the previous load is still read. The previous load's beats then read their own kept chunks, and the next load's beats find theirs once its half is read. A third segment load writes into the half of the first. The address generator sends no request of a third segment load until ``xp_load_done`` has reported the last register beat of the first (``vlsu_agen``, Registers of segment loads), so its lines cannot reach a half that is still read, whatever the cache's bursts. An assertion checks this in simulation.
+Halves and kept chunks. Each half has its own kept partial chunks, and every step of a load keeps its chunks in the register of the load's half. A cache that returns the next load's lines sooner than its requests were spaced, or a run of ``xw_hold`` that delays the reads, can bring every line of the next load, its last line included, while the previous load is still read. The previous load's beats then read their own kept chunks, and the next load's beats find theirs once its half is read. A third segment load writes into the half of the first. The load path holds the first line of a third segment load in its response buffer until ``xp_load_done`` has reported the last register beat of the first (``vlsu_load``, Transposer halves), so its lines cannot reach a half that is still read, whatever the cache's bursts. An assertion checks this in simulation.
 
 Segment store
 ^^^^^^^^^^^^^
