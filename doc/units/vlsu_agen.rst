@@ -120,7 +120,7 @@ The transposer holds two segment loads, one in each half, and a third one writes
 
 The figure follows from the pipeline. Edge 0 is the response register of the older load's last line. Its last register beat is read in the cycle that ends at edge ``3 + t`` at the latest, with ``xp_load_done`` high. The load path registers the pulse and lowers its count of taken halves at edge ``4 + t``, so a line that arrives in the cycle ending at edge ``t + 5`` or later finds a free half. In a stream of segment loads of F fields and full registers, the load in between sends 4F requests, more than ``t + 5 = F + 4``, so such a stream never waits for this spacing.
 
-Two timers of 5 bits (``half_timer``) count the spacing, one for each half, and segment loads take them in turn (``half_select``). The last request of a segment load sets the timer of its turn to ``t + 4``, and the timer falls by one in every cycle until it is 0. The first request of a segment load waits while the timer of its turn, last set by the segment load two before it, is not 0. Loads of other kinds leave the timers and the turn alone. Because t is at most 14, a timer never exceeds 18. ``half_spacing_wait`` is high in every cycle in which a first segment request is at the head of the request queue and waits for its timer.
+Two timers of 5 bits (``half_timer``) count the spacing, one for each half, and segment loads take them in turn (``half_select``). The last request of a segment load sets the timer of its turn to ``t + 4``, and the timer falls by one in every cycle until it is 0. The first request of a segment load waits while the timer of its turn, last set by the segment load two before it, is not 0. Loads of other kinds leave the timers and the turn alone. Because t is at most 14, a timer never exceeds 18. ``half_spacing_wait`` is high while the entry at the head of the request queue is the first request of a segment load and the timer of its turn is not 0. Together with a valid head it marks every cycle in which that request waits for the spacing.
 
 Descriptor
 ^^^^^^^^^^

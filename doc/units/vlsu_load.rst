@@ -67,7 +67,7 @@ A blocked line waits, and the lines behind it wait with it. Because each credit 
 Transposer halves
 ^^^^^^^^^^^^^^^^^
 
-Each transposer half holds one segment load, and a third load writes into the half of the first, which must have been read out by then. The unit counts the halves taken in a 2-bit register (``halves_taken``). A line starts a segment load when its descriptor has ``desc_emit`` clear, which only the first line of a misaligned segment load has, or has ``desc_first`` set and ``desc_merge`` clear. The count rises when such a line enters the pipeline and falls one cycle after ``xp_load_done``. The pulse is registered first (``half_freed``), so that the transposer's read logic stays off the buffer's admission path. While the count is 2, a line that starts a segment load waits at the head of the buffer, and ``half_wait`` is high in every such cycle.
+Each transposer half holds one segment load, and a third load writes into the half of the first, which must have been read out by then. The unit counts the halves taken in a 2-bit register (``halves_taken``). A line starts a segment load when its descriptor has ``desc_emit`` clear, which only the first line of a misaligned segment load has, or has ``desc_first`` set and ``desc_merge`` clear. The count rises when such a line enters the pipeline and falls one cycle after ``xp_load_done``. The pulse comes late in the cycle from the transposer's read logic, so it is registered first (``half_freed``). While the count is 2, a line that starts a segment load waits at the head of the buffer, and ``half_wait`` is high in every such cycle.
 
 The lines of the two loads in the transposer are ahead of the held line, because responses come in request order, so every one of them has entered the pipeline and the first load's reads end without any line behind it. The held line keeps its credit, so the cache can send at most ``RSP_CREDITS - 1`` lines behind it. The address generator spaces the first request of a segment load from the last request of the segment load two before it (vlsu_agen, Transposer halves), so with a fixed cache latency no line waits here, and every credit is still returned in the cycle after its response.
 
