@@ -442,6 +442,7 @@ module vlsu
     .seg_vd           (seg_vd),
     .seg_vl           (seg_vl),
     .xw_valid         (xw_valid),
+    .xp_load_done     (xp_load_done),
     .issue_wake_valid (issue_wake_unit),
     .issue_wake_vd    (issue_wake_vd)
   );

@@ -851,18 +851,15 @@ module vlsu_agen
 
   // registers of segment loads not yet read out of the transposer. A cache that bunches responses can
   // hold a segment beat in the transposer past a younger load's beat to the same register, so the first
-  // request of a load to one of these registers waits until they are all read. The transposer has two
-  // halves, so the first request of a third segment load waits until the oldest one is read.
+  // request of a load to one of these registers waits until they are all read.
   logic [31:0] seg_regs;
   logic [5:0]  seg_count;
   logic        seg_start_sent;
   logic [31:0] seg_fields_mask;
   logic        seg_reg_wait;
-  logic        seg_half_wait;
 
   assign seg_start_sent = send && outgoing.op_first && outgoing.kind == KIND_SEGMENT;
   assign seg_reg_wait = outgoing.kind != KIND_SEGMENT && seg_regs[outgoing.vd];
-  assign seg_half_wait = outgoing.kind == KIND_SEGMENT && seg_count >= 6'd2;
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
@@ -888,12 +885,40 @@ module vlsu_agen
     end
   end
 
+  // spacing from the segment load two before, whose transposer half the next one takes. the load path
+  // holds a first line while both halves are taken, and sees a half free t + 5 edges after the old
+  // load's last line at the latest, so that a fixed cache latency never meets the hold.
+  logic [1:0][4:0] half_timer;
+  logic            half_select;
+  logic            half_spacing_wait;
+
+  assign half_spacing_wait = outgoing.op_first && outgoing.kind == KIND_SEGMENT && half_timer[half_select] != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      half_timer[0] <= 5'd0;
+      half_timer[1] <= 5'd0;
+      half_select <= 1'b0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (send && outgoing.last && outgoing.kind == KIND_SEGMENT && half_select == 1'(h)) begin
+          half_timer[h] <= 5'(outgoing.read_tail) + 5'd4;
+        end else if (half_timer[h] != 5'd0) begin
+          half_timer[h] <= half_timer[h] - 5'd1;
+        end
+      end
+      if (send && outgoing.last && outgoing.kind == KIND_SEGMENT) begin
+        half_select <= !half_select;
+      end
+    end
+  end
+
   // spacing at the write port
 
   logic [3:0] gap_timer;
   logic       spacing_ok;
 
-  assign spacing_ok = !outgoing.op_first || (gap_timer <= outgoing.gap && !seg_reg_wait && !seg_half_wait);
+  assign spacing_ok = !outgoing.op_first || (gap_timer <= outgoing.gap && !seg_reg_wait && !half_spacing_wait);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

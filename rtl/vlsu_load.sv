@@ -56,6 +56,7 @@ module vlsu_load
   output logic [4:0]           seg_vd,
   output logic [8:0]           seg_vl,
   input  logic                 xw_valid,
+  input  logic                 xp_load_done,
 
   output logic                 issue_wake_valid,
   output logic [4:0]           issue_wake_vd
@@ -184,7 +185,8 @@ module vlsu_load
   // response buffer
 
   // A line waits here only while its load beat would take a write slot that a segment load needs to
-  // keep its wake count. Otherwise it passes to the response register in the cycle in which it arrives.
+  // keep its wake count, or while it starts a segment load and both transposer halves are taken.
+  // Otherwise it passes to the response register in the cycle in which it arrives.
   localparam int BUFFER_DEPTH = RSP_CREDITS;
   localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);
 
@@ -202,13 +204,14 @@ module vlsu_load
   descriptor_t  head_desc;
   logic         head_takes_slot;
   logic         slot_blocked;
+  logic         half_wait;
 
   assign head_desc = desc_table[read_slot];
   assign head_takes_slot = head_desc.kind != KIND_SEGMENT && head_desc.emit;
   assign buffer_empty = buffer_count == '0;
   assign buffer_tail = buffer_head + buffer_count[POINTER_BITS-1:0];
   assign line_offered = !buffer_empty || dc_rsp_valid;
-  assign admit = line_offered && !(head_takes_slot && slot_blocked);
+  assign admit = line_offered && !(head_takes_slot && slot_blocked) && !half_wait;
   assign pop = !buffer_empty && admit;
   assign push = dc_rsp_valid && !(buffer_empty && admit);
 
@@ -254,6 +257,34 @@ module vlsu_load
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(push && buffer_count == (POINTER_BITS + 1)'(BUFFER_DEPTH)));
+    end
+  end
+
+  // transposer halves
+
+  // a misaligned segment load starts with a line that emits no stream beat. xp_load_done comes late in the
+  // cycle from the transposer's read logic, so it is registered before it meets the count.
+  logic [1:0] halves_taken;
+  logic       half_freed;
+  logic       head_starts_segment;
+
+  assign head_starts_segment = head_desc.kind == KIND_SEGMENT
+                            && (!head_desc.emit || (head_desc.shape[18] && !head_desc.merge));
+  assign half_wait = line_offered && head_starts_segment && halves_taken == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      halves_taken <= 2'd0;
+      half_freed <= 1'b0;
+    end else begin
+      half_freed <= xp_load_done;
+      halves_taken <= halves_taken + 2'(admit && head_starts_segment) - 2'(half_freed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(half_freed && halves_taken == 2'd0));
     end
   end
 
