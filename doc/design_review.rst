@@ -208,8 +208,8 @@ The new structure was reviewed against the requirements and the transposer's des
    * - X1
      - Back-to-back full segment loads with 2 fields at a cache round trip of about 30 cycles. A third segment load sends no request until the first has been read out, which leaves the response channel idle for about 26 cycles in every pair of loads: 0.45 lines per cycle with 2 fields, 0.68 with 4 and 0.91 with 8 at a latency of 29, and 0.96 with 2 fields even at a latency of 4. The requirement is one line per cycle for segment access.
      - serious
-     - None on the main line, so it stands as a known miss. The branch ``segment-rate`` moves the hold from the third load's requests to its first line in the load path's response buffer, which the second load's lines reach first, with the first request spaced from the segment load two before it (reviewed there as X12 to X16). Its layout does not close yet (record: Segment-load hold in the load path, laid out as R11).
-     - ``make segment-rate`` (fails, listed in the verification plan under Known misses)
+     - The hold moves from the third load's requests to its first line, which waits in the load path's response buffer while both transposer halves are taken. The second load's lines reach the buffer first, so they are never held behind it. The address generator spaces the first request of a segment load at least ``t + 5`` cycles after the last request of the segment load two before it, so a fixed cache latency never meets the hold, and back-to-back full segment loads give 1.00 lines per cycle with 2, 4 and 8 fields at a latency of 29. The change had a review of its own (Review of the segment-load hold, X12 to X17).
+     - ``make segment-rate``; the run ``corners,segment_rate``, whose figures meet the sign-off goals ``bench_segment_rate_nf2_lines_per_cycle``, ``nf4`` and ``nf8`` of at least 0.97
    * - X2
      - Base not line-aligned, lines one cycle apart. As written, a part of beat n and the whole beat n could both be due on the stream port at one edge.
      - serious as written
@@ -245,3 +245,50 @@ The new structure was reviewed against the requirements and the transposer's des
      - editorial
      - Corrected in the description.
      - none needed
+
+Review of the segment-load hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of X1 was reviewed against the requirements and its description only, by working the cases below through cycle models of the address generator's spacing, the response buffer, the transposer halves and the write port, at fixed and random cache latencies and with responses held and released in bursts. Findings X12 and X15 were then checked on the RTL. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X12
+     - A strided load of 8-byte elements at a stride of 4,104 bytes sends eight requests per register beat, and the first seven have ``desc_emit`` clear. As written, any line with ``desc_emit`` clear starts a segment load, so the first two of them raise ``halves_taken`` to 2 and the third waits at the head of the response buffer for ever, because no segment load is in the transposer to lower the count. Its credit never returns and the unit hangs. Three unit-stride loads of 32 doublewords at line offset 8 hang in the same way at the first line of the third load. Line 0 of a misaligned unit-stride load also has ``desc_emit`` clear, so the description was wrong to say that only the first line of a misaligned segment load has it. ``desc_first`` does not help, because the load path keeps it in a bit that a strided or indexed request uses for its lanes, and the address generator also sets it on the first beat of a unit-stride load.
+     - serious as written
+     - Only a line of a segment load (``desc_kind`` 3) can start one, when its ``desc_emit`` is clear, which among segment lines only the first line of a misaligned load has, or when ``desc_first`` is set and ``desc_merge`` clear. Lines of other kinds never change ``halves_taken`` and never wait for a half. The RTL already checks the kind. The load path's description now states the check with its reason, and both descriptor tables give ``desc_first`` for unit-stride loads as well.
+     - ``test=kinds``, which ends at the watchdog after 22 operations on a copy of the load path without the kind check. There a unit-stride load and a misaligned unit-stride load take both halves, and the first line of the next strided load waits for ever.
+   * - X13
+     - Back-to-back segment loads of full registers alternating 8 and 2 fields give 40 lines in 46 cycles at a cache latency of 29 (0.87 lines per cycle), and 3, 5 and 7 fields in turn give 60 lines in 64 cycles (0.94). The spacing from the segment load two before costs nothing here, because the first request of a load comes at least ``F + 3F' + 1`` cycles after the last request of that load, against ``t + 5 = F + 4`` (F and F' being the field counts of that load and of the one in between). The spacing at the write port sets the rate, and after an 8-field load a 2-field load waits ``t + 1 - g`` = 7 cycles. The specification said that back-to-back segment loads of full registers keep one line per cycle for every field count, which holds only for a stream of one field count. With the request hold that the change replaces, the stream of 8 and 2 fields gives about 0.56.
+     - minor
+     - The specification now says "for a stream of one field count", as the address generator's description already did, and gives the figure for alternating field counts with its cause in the spacing at the write port. The RTL is unchanged.
+     - ``test=segment_rate`` with a stream of alternating 8 and 2 fields, printed without a bound (0.87 expected)
+   * - X14
+     - Back-to-back 2-field segment loads of 64 bytes per field (two requests each, t = 1, g = 1) wait for the spacing from the segment load two before. Every second load waits 3 cycles, because its first request may go only ``t + 5`` = 6 cycles after the last request of the segment load two before it, where the spacing at the write port alone would send it after 3. The stream gives 4 lines in 7 cycles (0.57 lines per cycle), where the write port would allow 1.00. One-line 2-field loads give 0.33 against 0.50, and 8-field loads of 64 bytes per field (eight requests, t = 7) give 0.84 against 1.00. The request hold that the change replaces gives 0.11, 0.06 and 0.34. Neither the specification nor the address generator's description gave a rate for short segment loads, and the throughput sentence of the interface manual did not exclude them.
+     - minor
+     - The address generator's description (Transposer halves) now states when the spacing binds, which is when the load in between, with the spacing at the write port on both sides, spans fewer than ``t + 5`` cycles, and gives ``2n / max(2(n - 1 + k), n + t + 4)`` lines per cycle for a stream of loads of n requests. The interface manual limits its throughput sentence for segment accesses to full registers of one field count. The RTL is unchanged. Whether to shorten the spacing is a design choice outside this change.
+     - ``test=segment_rate`` with a stream of 2-field byte loads of vl 64, printed without a bound (0.57 expected over a long stream)
+   * - X15
+     - A core reset while the first line of a third segment load waits for a half, with A (8 fields, v0 to v7) and B (v8, v9) in the transposer and C (v10, v11) held, so that the address generator counts three segment loads. The description cleared ``halves_taken`` but gave no reset state for the address generator's segment count, its register mask, ``half_timer`` or ``half_select``, nor for ``half_freed``. A count kept through the reset never returns to zero, because the dropped loads never report ``xp_load_done``, so the mask keeps v0 to v11 and the first unit-stride load of any of them after the reset waits for ever. A timer kept through the reset delays the next segment load by up to 18 cycles, and is unknown after power-up.
+     - minor
+     - A core reset clears the segment count, the mask, both timers, the turn and ``half_freed``, so the next segment load runs as on a fresh block, as in the transposer (X7). The RTL already resets all six, and in a four-state run every one of them is 0 after the reset. The descriptions of the address generator and the load path now give these reset states.
+     - ``test=review_11`` with a case cut while a third segment load's first line waits (two 8-field loads whose last lines return 40 cycles late, then a 2-field load), after which a unit-stride load of v0 must send its first line within 10 cycles of its dispatch. The four-state reset run covers the timers only with a segment load after the release, because without traffic it also passes when they are left unknown.
+   * - X16
+     - Wording. "Segment loads take them in turn" did not say when ``half_select`` moves. If it moved at a load's first request, the last request would set the timer of the next load's turn, and every segment load would wait ``t + 5`` cycles after the one before it. One-line 2-field loads at a latency of 4 would then fall from 0.35 to 0.17 lines per cycle with no line waiting, so no bench check would see it. "The load in between sends 4F requests, more than ``t + 5``" compared a count with a distance. The interface manual's "while the unit still reads two earlier segment loads" gave no cycle that the testbench can check.
+     - editorial
+     - Corrected in the descriptions. ``half_select`` moves at the last request of a segment load, the request that sets its timer, as in the RTL. The distance from the older load's last request to the next load's first is ``4F + 1`` cycles, at least ``t + 5 = F + 4`` for every field count. In the interface manual, a held first line enters no earlier than the edge that ends the cycle in which the last beat of the older of the two segment loads is written on ``rf_wr_``. Every held first line of ``segment_rate`` enters at exactly that edge.
+     - none needed
+   * - X17
+     - Segment stores alternating 8 and 2 fields keep the rate of X6. The change does not reach them, because a third segment store is held at the issue port while both halves hold stores, and segment loads and stores never share the transposer. A fix like the one for loads is not small. A store's source beats cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The earliest acceptance at which no beat overwrites a group that the first store has still to read comes only about 6 cycles before the half is free (58 in place of 64 cycles for each pair of stores in a model of the store path), and only while ``xs_row_ready`` never falls, which a skidded register beat can cause. The rows of the third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
+     - minor
+     - None. X6 stands as written, and the statement of one row per cycle for stores of one field count is unchanged.
+     - as for X6
+
+The following cases held. Back-to-back segment loads of full registers with 2, 4 and 8 fields give 1.00 lines per cycle at cache latencies of 4, 20 and 29, with no line waiting in the response buffer, no wait for a half and no transposer read held. At a latency of 30 they give 0.985, 0.977 and 0.973, because the 32 descriptors cover 32 of the 33 cycles of a round trip, as for unit-stride loads (0.985). The same cycle model with the request hold that the change replaces gives the figures that the bench measures on the RTL before it (verification, Known misses). The last read of a segment load never comes later than its read tail t, for any shape at any line offset (215,040 shapes, parts and split last lines included), and the ``t + 5`` figure rests on it. Random mixes of segment loads of 2 to 8 fields, every width, short and full vl, aligned and misaligned, with unit-stride loads at fixed latencies of 4 to 29 never hold a line and never hold a transposer read. With responses held and released in bursts and with random latencies, one-line loads of 2, 4 and 8 fields and random mixes never put more than ``RSP_CREDITS`` lines in the buffer, return every credit once, keep ``halves_taken`` within 2, never let a third segment load's first line enter before the first load has been read out, keep the writes to each register in load order and always finish. A unit-stride load behind a held line keeps response order. A load to a field register of a segment load in flight waits in the address generator until the count returns to zero, 17 cycles after the oldest load is read out when an 8-field load's last line returns 40 cycles late, and a load to another register passes the held load's beats at the write port, which the order rules allow. The counters stay within their stated bounds: ``half_timer`` reaches 18 (t = 14), ``halves_taken`` 2, the segment count 33 of its bound of 34 with the cache silent for 2,000 cycles, and the buffer 4 lines. The wake is raised when a load's last line enters, so a held line moves the wake with it. A third load's first line enters one cycle after the first load's beats have left the count of the write-port schedule, so the schedule never holds three loads, although the schedule itself was not modelled. The latency bound is counted from the edge at which a line enters the pipeline, and a line held for a half waits for contention that the requirement excludes. A core reset discards a held line with its load, and the cache, reset with the unit, restores its credit.

@@ -165,7 +165,7 @@ Port                   Dir    Bits   Description
 ``dc_rsp_mask``        in     64     bytes returned, equal to the request's mask
 =====================  =====  =====  ===========================================================
 
-Only load lines get responses. The cache returns them in the order of their requests, with the id echoed. It holds ``RSP_CREDITS`` credits after reset, spends one per response and gains one for each cycle with ``dc_rsp_credit`` high. The unit can always accept a credited response, because it holds up to ``RSP_CREDITS`` lines in a response buffer. A line enters the load pipeline at the edge that ends the cycle in which it arrives, unless it waits in that buffer, and its credit is returned in the cycle after it enters. A line waits only behind an earlier line that waits, while its load beat would take a write slot that a segment load needs to keep its wake count (see Latency and wake), or, when it is the first line of a segment load, while the unit still reads two earlier segment loads out of its transposer. With a cache that answers at a fixed latency no line waits, and every credit is returned in the cycle after its response.
+Only load lines get responses. The cache returns them in the order of their requests, with the id echoed. It holds ``RSP_CREDITS`` credits after reset, spends one per response and gains one for each cycle with ``dc_rsp_credit`` high. The unit can always accept a credited response, because it holds up to ``RSP_CREDITS`` lines in a response buffer. A line enters the load pipeline at the edge that ends the cycle in which it arrives, unless it waits in that buffer, and its credit is returned in the cycle after it enters. A line waits only behind an earlier line that waits, while its load beat would take a write slot that a segment load needs to keep its wake count (see Latency and wake), or, when it is the first line of a segment load, while two earlier segment loads are still in the transposer. Such a line enters no earlier than the edge that ends the cycle in which the last beat of the older of the two is written on ``rf_wr_``. With a cache that answers at a fixed latency no line waits, and every credit is returned in the cycle after its response.
 
 AHB-Lite slave (``ahb_``)
 -------------------------
@@ -248,4 +248,4 @@ For every beat that a load writes, the write appears on ``rf_wr_`` no later than
 Throughput
 ----------
 
-With the cache answering every request and returning credits at once, the unit sustains one cache line per cycle in each direction for unit-stride and segment accesses, and one coalesced line per cycle for indexed loads with one element per line.
+With the cache answering every request and returning credits at once, the unit sustains one cache line per cycle in each direction for unit-stride accesses and for back-to-back segment accesses of full registers and one field count, and one coalesced line per cycle for indexed loads with one element per line.

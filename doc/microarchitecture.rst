@@ -168,7 +168,7 @@ Signal                  Bits        From   To     Meaning
 ``desc_beat``           2           agen   load   register beat that the response completes or adds to
 ``desc_emit``           1           agen   load   the response completes that beat
 ``desc_merge``          1           agen   load   the beat already holds bytes from earlier responses
-``desc_first``          1           agen   load   the beat is the first stream beat of a segment load
+``desc_first``          1           agen   load   the beat is the first beat of a unit-stride load or the first stream beat of a segment load
 ``desc_last``           1           agen   load   last request of the load
 ``desc_fwd``            1           agen   load   the line was formed in a forward slot
 ``desc_fwd_slot``       2           agen   load   that slot

@@ -44,7 +44,9 @@ A cache that returns responses in bursts can undo the request spacing. When the 
 
 A beat of an older segment load can also wait in the transposer while a beat of a younger load to the same register reaches the write port. The address generator therefore holds the first request of a unit-stride, strided or indexed load while its register is a field register of a segment load that the transposer has not read out, which keeps the order that the interface manual gives for two loads writing one register. The transposer keeps the partial chunks of each half apart, and the first line of a third segment load waits in the response buffer until the first load has been read out, so a burst cannot make one segment load read or overwrite the chunks of another (vlsu_xpose, Limits with a bursty cache). The lines of the second load reach the buffer first, because responses come in request order, so they are never held behind it.
 
-The requests of the third load are not held. If they were, the request port would idle for most of a round trip in every second load, which gives 0.45 lines per cycle for back-to-back segment loads of 2 fields at a cache latency of 29 (design review, X1). Instead, the address generator sends the first request of a segment load at least ``t + 5`` cycles after the last request of the segment load two before it, t being that load's read tail (vlsu_agen, Transposer halves). By then, with a fixed cache latency, the transposer has read out the older load and the load path has seen it, so no line waits and back-to-back segment loads of full registers keep one line per cycle for every field count, as long as the descriptor table covers the round trip.
+The requests of the third load are not held. If they were, the request port would idle for most of a round trip in every second load, which gives 0.45 lines per cycle for back-to-back segment loads of 2 fields at a cache latency of 29 (design review, X1). Instead, the address generator sends the first request of a segment load at least ``t + 5`` cycles after the last request of the segment load two before it, t being that load's read tail (vlsu_agen, Transposer halves). By then, with a fixed cache latency, the transposer has read out the older load and the load path has seen it, so no line waits and back-to-back segment loads of full registers keep one line per cycle for a stream of one field count, as long as the descriptor table covers the round trip.
+
+When the field count changes from load to load, the spacing at the write port sets the rate, and the spacing from the segment load two before never binds, because the load in between still sends four requests per field. A load of 2 fields after a load of 8 fields waits ``t + 1 - g`` = 7 cycles (vlsu_agen, Spacing at the write port), so back-to-back loads of full registers alternating 8 and 2 fields give 40 lines in 46 cycles at a cache latency of 29 (0.87 lines per cycle).
 
 Memories
 --------

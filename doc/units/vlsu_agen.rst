@@ -118,9 +118,13 @@ Transposer halves
 
 The transposer holds two segment loads, one in each half, and a third one writes into the half of the first. The load path holds the first line of a segment load in its response buffer while both halves are taken (vlsu_load, Transposer halves), so the requests of a third segment load go out while the first is still read. The address generator spaces them so that, with a fixed cache latency, that line never waits: the first request of a segment load is sent at least ``t + 5`` cycles after the last request of the segment load two before it, t being the read tail of that older load.
 
-The figure follows from the pipeline. Edge 0 is the response register of the older load's last line. Its last register beat is read in the cycle that ends at edge ``3 + t`` at the latest, with ``xp_load_done`` high. The load path registers the pulse and lowers its count of taken halves at edge ``4 + t``, so a line that arrives in the cycle ending at edge ``t + 5`` or later finds a free half. In a stream of segment loads of F fields and full registers, the load in between sends 4F requests, more than ``t + 5 = F + 4``, so such a stream never waits for this spacing.
+The figure follows from the pipeline. Edge 0 is the response register of the older load's last line. Its last register beat is read in the cycle that ends at edge ``3 + t`` at the latest, with ``xp_load_done`` high. The load path registers the pulse and lowers its count of taken halves at edge ``4 + t``, so a line that arrives in the cycle ending at edge ``t + 5`` or later finds a free half. In a stream of segment loads of one field count F and full registers, each load sends 4F requests and the spacing at the write port gives k = 1, so the first request of a load comes ``4F + 1`` cycles after the last request of the load two before it. That is at least ``t + 5 = F + 4`` for every field count, and such a stream never waits for this spacing.
 
-Two timers of 5 bits (``half_timer``) count the spacing, one for each half, and segment loads take them in turn (``half_select``). The last request of a segment load sets the timer of its turn to ``t + 4``, and the timer falls by one in every cycle until it is 0. The first request of a segment load waits while the timer of its turn, last set by the segment load two before it, is not 0. Loads of other kinds leave the timers and the turn alone. Because t is at most 14, a timer never exceeds 18. ``half_spacing_wait`` is high while the entry at the head of the request queue is the first request of a segment load and the timer of its turn is not 0. Together with a valid head it marks every cycle in which that request waits for the spacing.
+The spacing binds only when the load in between, with the spacing at the write port on both sides of it, spans fewer than ``t + 5`` cycles. A stream of loads of one shape, each sending n requests, then waits when ``n + 2k < t + 6``, which with k = 1 means fewer than ``t + 4`` requests per load. Such a stream gives ``2n / max(2(n - 1 + k), n + t + 4)`` lines per cycle, where the spacing at the write port alone would give ``n / (n - 1 + k)``. Back-to-back 2-field loads of 64 bytes per field (n = 2, t = 1, k = 1) give 4 lines in 7 cycles (0.57 lines per cycle).
+
+Two timers of 5 bits (``half_timer``) count the spacing, one for each half, and segment loads take them in turn (``half_select``). The last request of a segment load sets the timer of its turn to ``t + 4`` and moves the turn to the other timer. The timer falls by one in every cycle until it is 0. The first request of a segment load waits while the timer of its turn, last set by the segment load two before it, is not 0. The turn must move at the last request, the one that sets the timer. If it moved at the first, each load would set the timer that the next load reads, and every segment load would wait ``t + 5`` cycles after the one before it. Loads of other kinds leave the timers and the turn alone. Because t is at most 14, a timer never exceeds 18. ``half_spacing_wait`` is high while the entry at the head of the request queue is the first request of a segment load and the timer of its turn is not 0. Together with a valid head it marks every cycle in which that request waits for the spacing.
+
+A core reset clears the count of segment loads, the register mask, both timers and the turn, so the next segment load runs as on a fresh block. The loads that a reset drops never report ``xp_load_done``, so a count kept through the reset would never return to zero, and a later unit-stride, strided or indexed load to one of their registers would wait for ever.
 
 Descriptor
 ^^^^^^^^^^
@@ -141,7 +145,7 @@ Signal                   Bits           Meaning
 ``desc_beat``            2              register beat that the response completes or adds to
 ``desc_emit``            1              the response completes that beat
 ``desc_merge``           1              the beat already holds bytes from earlier responses
-``desc_first``           1              the beat is the first stream beat of a segment load
+``desc_first``           1              the beat is the first beat of a unit-stride load or the first stream beat of a segment load
 ``desc_last``            1              last request of the load
 ``desc_fwd``             1              the line was formed in a forward slot
 ``desc_fwd_slot``        2              that slot

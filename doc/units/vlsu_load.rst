@@ -52,7 +52,7 @@ The descriptor table has 32 entries, one for each request in flight. The address
 
 A line enters the pipeline at the response register, and ``dc_rsp_credit`` is high in the cycle after each line it registers. No stage after the response register waits: the write port takes every beat, and the transposer takes a stream beat in every cycle.
 
-While ``core_rst_n`` is low the response buffer and the response register discard ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers, the buffer, the count of taken transposer halves and every valid bit of the pipeline. The transposer is reset with the unit, so a line held for a half in reset is discarded with the load it starts.
+While ``core_rst_n`` is low the response buffer and the response register discard ``dc_rsp_valid``, so a response in reset returns no credit, and ``dc_rsp_credit`` and ``issue_wake_valid`` are held low. Reset clears the table pointers, the buffer, the count of taken transposer halves with its registered ``xp_load_done`` (``half_freed``), and every valid bit of the pipeline. The transposer is reset with the unit, so a line held for a half in reset is discarded with the load it starts.
 
 Response buffer
 ^^^^^^^^^^^^^^^
@@ -67,7 +67,7 @@ A blocked line waits, and the lines behind it wait with it. Because each credit 
 Transposer halves
 ^^^^^^^^^^^^^^^^^
 
-Each transposer half holds one segment load, and a third load writes into the half of the first, which must have been read out by then. The unit counts the halves taken in a 2-bit register (``halves_taken``). A line starts a segment load when its descriptor has ``desc_emit`` clear, which only the first line of a misaligned segment load has, or has ``desc_first`` set and ``desc_merge`` clear. The count rises when such a line enters the pipeline and falls one cycle after ``xp_load_done``. The pulse comes late in the cycle from the transposer's read logic, so it is registered first (``half_freed``). While the count is 2, a line that starts a segment load waits at the head of the buffer, and ``half_wait`` is high in every such cycle.
+Each transposer half holds one segment load, and a third load writes into the half of the first, which must have been read out by then. The unit counts the halves taken in a 2-bit register (``halves_taken``). A line starts a segment load when its descriptor has ``desc_kind`` 3 (segment) and either ``desc_emit`` clear, which among segment lines only the first line of a misaligned load has, or ``desc_first`` set and ``desc_merge`` clear. Lines of other kinds never change ``halves_taken`` and never wait for a half. The kind must be checked, because lines of other kinds meet both conditions too. Line 0 of a misaligned unit-stride load and every request of a strided or indexed beat but its last have ``desc_emit`` clear, the first beat of a unit-stride load has ``desc_first`` set, and the table keeps ``desc_first`` in a bit that a strided or indexed request uses for its lanes. The count rises when such a line enters the pipeline and falls one cycle after ``xp_load_done``. The pulse comes late in the cycle from the transposer's read logic, so it is registered first (``half_freed``). While the count is 2, a line that starts a segment load waits at the head of the buffer, and ``half_wait`` is high in every such cycle.
 
 The lines of the two loads in the transposer are ahead of the held line, because responses come in request order, so every one of them has entered the pipeline and the first load's reads end without any line behind it. The held line keeps its credit, so the cache can send at most ``RSP_CREDITS - 1`` lines behind it. The address generator spaces the first request of a segment load from the last request of the segment load two before it (vlsu_agen, Transposer halves), so with a fixed cache latency no line waits here, and every credit is still returned in the cycle after its response.
 
