@@ -2061,12 +2061,10 @@ module vlsu_tb;
     issue_op(make_op(0, KIND_SEGMENT, 2'd1, 4, first_vd + 10, base + 48'hC00, 0, 3), 0, 0);
   endtask
 
-  int request_hold_mark = 0;
   int line_hold_mark = 0;
   int bound_cases_mark = 0;
 
   function automatic void hold_counts_mark();
-    request_hold_mark = segment_request_hold_cycles;
     line_hold_mark = segment_hold_cycles;
     bound_cases_mark = segment_spacing_bound_cases;
   endfunction
@@ -2075,18 +2073,14 @@ module vlsu_tb;
     if (hold_probe_lines) begin
       $display("segment_rate: %s, line hold %0d cycles, spacing bound %0d cases", pattern,
                segment_hold_cycles - line_hold_mark, segment_spacing_bound_cases - bound_cases_mark);
-    end else if (hold_probe_bound) begin
-      $display("segment_rate: %s, request hold %0d cycles", pattern, segment_request_hold_cycles - request_hold_mark);
     end
     hold_counts_mark();
   endfunction
 
   // short segment loads that reach the holds of a third segment load, counted where the hold probe is compiled in
   task automatic hold_bursts(bit [47:0] region, int latency);
-    int request_hold_start;
     int line_hold_start;
     int bound_cases_start;
-    request_hold_start = segment_request_hold_cycles;
     line_hold_start = segment_hold_cycles;
     bound_cases_start = segment_spacing_bound_cases;
     hold_counts_mark();
@@ -2127,8 +2121,6 @@ module vlsu_tb;
     if (hold_probe_lines) begin
       if (segment_hold_cycles == line_hold_start) fail("the hold bursts never held a segment load's first line in the response buffer");
       if (segment_spacing_bound_cases == bound_cases_start) fail("the hold bursts never brought the segment spacing to its bound");
-    end else if (hold_probe_bound && segment_request_hold_cycles == request_hold_start) begin
-      fail("the hold bursts never held the first request of a third segment load");
     end
   endtask
 
@@ -2434,8 +2426,6 @@ module vlsu_tb;
     if (hold_probe_bound && hold_probe_lines) begin
       $display("segment_hold_cycles %0d", segment_hold_cycles);
       $display("segment_spacing_bound_cases %0d", segment_spacing_bound_cases);
-    end else if (hold_probe_bound) begin
-      $display("segment_request_hold_cycles %0d", segment_request_hold_cycles);
     end
     $display("run %s: %0d cycles, %0d operations, %0d core resets", run_name, cycle_count, u_issue.accepted_count, core_resets);
     if (error_count == 0) $display("BENCH PASS");

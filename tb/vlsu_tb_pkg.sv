@@ -40,12 +40,10 @@ package vlsu_tb_pkg;
   // edges at which a transposer bank reads the row that it writes, counted only where vlsu_bank_probe.sv is compiled in
   int bank_same_row = 0;
   bit bank_probe_bound = 0;
-  // segment-load holds of the unit, counted only where vlsu_hold_probe.sv is compiled in. The request hold
-  // belongs to an RTL that holds a third segment load's first request, the line hold and the spacing bound
-  // to one that holds its first line in the response buffer instead.
+  // segment-load holds of the unit, counted only where vlsu_hold_probe.sv is compiled in, and the line hold
+  // only where the probe names it
   bit hold_probe_bound = 0;
   bit hold_probe_lines = 0;
-  int segment_request_hold_cycles = 0;
   int segment_hold_cycles = 0;
   int segment_spacing_bound_cases = 0;
   // cycles are counted at every rising edge of clk, and a reader at an edge sees the cycle that it closes
