@@ -2049,6 +2049,40 @@ module vlsu_tb;
     $display("FIGURE segment_store_alternating_rows_per_cycle %0.4f", real'(rows) / real'(stores[10].first_line_cycle - stores[0].first_line_cycle));
   endtask
 
+  // lines per cycle of a load stream at a fixed latency, from the first request of load first to the first
+  // request of load last, so that the window holds whole periods of the stream
+  function automatic real window_rate(vlsu_op loads [$], int first, int last, string name);
+    int lines;
+    lines = 0;
+    for (int n = first; n < last; n++) lines += loads[n].line_need.num();
+    $display("segment_rate: %s, %0d lines of loads %0d to %0d from cycle %0d to %0d", name, lines, first, last - 1,
+             loads[first].first_request_cycle, loads[last].first_request_cycle);
+    return real'(lines) / real'(loads[last].first_request_cycle - loads[first].first_request_cycle);
+  endfunction
+
+  // back-to-back segment loads of full registers, 8 and 2 fields in turn, where the write-port spacing and not
+  // the transposer halves sets the rate
+  task automatic load_alternation(bit [47:0] region);
+    vlsu_op loads [$];
+    for (int n = 0; n < 12; n++) begin
+      loads.push_back(make_op(0, KIND_SEGMENT, 2'(n / 3), 256 >> (n / 3), (n % 2) ? 24 : (n % 4) * 4, region + n * 2048, 0, (n % 2) ? 2 : 8));
+      issue_op(loads[n], 0, 0);
+    end
+    drain();
+    $display("FIGURE segment_load_alternating_lines_per_cycle %0.4f", window_rate(loads, 0, 10, "alternating loads"));
+  endtask
+
+  // back-to-back 2-field byte segment loads of two lines each, which wait for the spacing from the segment load two before
+  task automatic short_loads(bit [47:0] region);
+    vlsu_op loads [$];
+    for (int n = 0; n < 32; n++) begin
+      loads.push_back(make_op(0, KIND_SEGMENT, 2'd0, 64, (n % 16) * 2, region + n * 128, 0, 2));
+      issue_op(loads[n], 0, 0);
+    end
+    drain();
+    $display("FIGURE segment_load_short_lines_per_cycle %0.4f", window_rate(loads, 0, 30, "short loads"));
+  endtask
+
   // a segment load with the given read tail (vlsu_agen, Spacing at the write port), then two one-line segment loads
   task automatic hold_triple(int tail, bit [47:0] base, int first_vd, int miss);
     int tail_fields [14] = '{2, 3, 4, 5, 6, 7, 8, 5, 6, 6, 7, 7, 8, 8};
@@ -2154,7 +2188,9 @@ module vlsu_tb;
       $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
     end
 
-    // design review X6, then the holds
+    // streams that the halves or the write port slow down, then the holds
+    load_alternation(region + 48'h60000);
+    short_loads(region + 48'h70000);
     store_alternation(region + 48'h40000);
     hold_bursts(region + 48'h50000, latency);
   endtask
