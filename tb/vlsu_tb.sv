@@ -2011,6 +2011,59 @@ module vlsu_tb;
     drain();
   endtask
 
+  // A core reset while the first line of a third segment load waits in the response buffer for a transposer
+  // half, then a unit-stride load of v0, a field register of the first. The first load's last line misses, so
+  // the one line of the second load and the lines of the third come right behind it, about 10 cycles before its
+  // half is free. The bench sees the wait as a response whose credit stays out, because no other line is held then.
+  localparam int HALF_WAIT_CYCLES = 3;
+  localparam int RESET_FIRST_LINE_CYCLES = 10;
+
+  task automatic reset_half_wait(string name, bit [1:0] ew, bit [47:0] region);
+    vlsu_op first_op;
+    vlsu_op check_op;
+    bit [41:0] third_line;
+    longint start;
+    longint waited;
+    int hold_before;
+    drain();
+    model.bursty = 1;
+    first_op = make_op(0, KIND_SEGMENT, ew, 256 >> ew, 0, region, 0, 8, 0, name);
+    u_cache.set_line_latency(last_line_of(first_op), 40);
+    third_line = (region + 48'h1000) >> 6;
+    hold_before = segment_hold_cycles;
+    issue_op(first_op, 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, ew, 32 >> ew, 8, region + 48'h800, 0, 2, 0, name), 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, ew, 256 >> ew, 10, region + 48'h1000, 0, 2, 0, name), 0, 0);
+
+    // the third load's first line delivered, with its credit out for a few cycles
+    start = cycle_count;
+    waited = 0;
+    while (waited < HALF_WAIT_CYCLES && cycle_count - start < 500) begin
+      @(negedge clk);
+      waited = (lines_waiting_credit.size() > 0 && lines_waiting_credit[0] == third_line) ? cycle_count - responses_waiting_credit[0] : 0;
+    end
+    if (waited < HALF_WAIT_CYCLES) fail($sformatf("%s: the first line of the third segment load never waited in the response buffer", name));
+    if (hold_probe_lines && segment_hold_cycles == hold_before) fail($sformatf("%s: the hold probe saw no wait for a half before the reset", name));
+    $display("%s: reset in cycle %0d, the third load's first line waiting for %0d cycles", name, cycle_count, waited);
+
+    #(rng.range(1, 1000) * clk_period / 1000.0);
+    traffic_epoch++;
+    rst_n = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    u_cache.clear_line_latency();
+
+    check_op = make_op(0, KIND_UNIT, 2'd3, 32, 0, region + 48'h2000, 0, 1, 0, name);
+    issue_op(check_op);
+    while (check_op.first_request_cycle < 0 && cycle_count - check_op.accept_cycle <= RESET_FIRST_LINE_CYCLES) @(negedge clk);
+    if (check_op.first_request_cycle < 0 || check_op.first_request_cycle - check_op.accept_cycle > RESET_FIRST_LINE_CYCLES)
+      fail($sformatf("%s: the load of v0 after the reset sent no line within %0d cycles of its transfer in cycle %0d", name,
+                     RESET_FIRST_LINE_CYCLES, check_op.accept_cycle));
+    else $display("%s: load of v0 transferred in cycle %0d, first line in cycle %0d", name, check_op.accept_cycle, check_op.first_request_cycle);
+    drain();
+    model.bursty = 0;
+  endtask
+
   task automatic test_review_11();
     bit [47:0] region;
     int load_delays [7] = '{2, 12, 20, 25, 30, 36, 48};
@@ -2023,6 +2076,9 @@ module vlsu_tb;
     // stores whose lines cannot leave, so every row is still in the queue when the reset comes
     reset_segment("review_11c delay 10", 1, 10, 1, region + 48'h100000);
     reset_segment("review_11c delay 40", 1, 40, 1, region + 48'h110000);
+
+    reset_half_wait("review_11d", 2'd3, region + 48'h120000);
+    reset_half_wait("review_11e", 2'd0, region + 48'h130000);
   endtask
 
   // The descriptor table holds 32 requests. An entry is taken at the edge that loads the request port and
