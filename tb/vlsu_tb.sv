@@ -2208,6 +2208,7 @@ module vlsu_tb;
     cache_fixed(latency);
 
     // the probe's counts must grow
+    if (hold_probe_bound && !hold_probe_lines) fail("the hold probe names no line hold of this RTL");
     if (hold_probe_lines) begin
       if (segment_hold_cycles == line_hold_start) fail("the hold bursts never held a segment load's first line in the response buffer");
       if (segment_spacing_bound_cases == bound_cases_start) fail("the hold bursts never brought the segment spacing to its bound");
