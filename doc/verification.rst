@@ -19,7 +19,7 @@ File                            Contents
 ``tb/vlsu_ahb_master.sv``       AHB-Lite master: pipelined transfers, narrow writes, idle and busy transfers, wait states of another slave
 ``tb/vlsu_tb.sv``               top: clocks, resets, the instance, the monitors of both clock domains and the runs
 ``tb/vlsu_bank_probe.sv``       probe bound to the transposer macro model, which counts the edges at which a bank reads the row that it writes; compiled in only by hand
-``tb/vlsu_hold_probe.sv``       probe bound to ``vlsu``, which counts the cycles in which a third segment load is held and the cases in which the segment spacing reaches its bound; compiled in by ``make segment-rate``
+``tb/vlsu_hold_probe.sv``       probe bound to ``vlsu``, which counts the cycles in which a third segment load's first line waits for a transposer half and the loads of a half timer with its largest value; compiled in by ``make segment-rate``
 ==============================  ==============================================================================================================================================
 
 The bench compiles with every file of ``rtl/`` (``rtl/vlsu_pkg.sv`` first) and the macro and cell models in ``models/``. The bank probe is not in the design description, because the sign-off checks allow no bench that reaches inside the design. Compiled in by hand, it lets ``review_4`` print how often it reaches the case of a bank reading the row that it writes. The hold probe is left out for the same reason (see Segment-load holds).
@@ -100,7 +100,7 @@ Between tests and at the end, the bench waits until issue is idle, the model has
 Plusargs                Traffic, and what it checks beyond the common rules
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``+test=workload``      Sustained streams against a cache with a fixed latency of 4 cycles and immediate credits: unit-stride loads, unit-stride stores, 8-field segment loads, 8-field segment stores, and gathers with one element per line, each stream back to back; then a short random mix that exercises the rest of the datapath for power. Prints the throughput figures.
-``+test=kinds``         Every kind and element width in both directions: full and short ``vl``, aligned and misaligned bases, strides equal to the element width and different from it (twice, width plus one, 64 bytes, 4,104 bytes), zero and negative strides, indexed accesses with exact and conservative ranges, segment accesses with 2, 5 and 8 fields. The stored areas are read back by unit-stride loads, and accesses that wrap at the top of the address space are included.
+``+test=kinds``         Every kind and element width in both directions: full and short ``vl``, aligned and misaligned bases, strides equal to the element width and different from it (twice, width plus one, 64 bytes, 4,104 bytes), zero and negative strides, indexed accesses with exact and conservative ranges, segment accesses with 2, 5 and 8 fields. The stored areas are read back by unit-stride loads, and accesses that wrap at the top of the address space are included. The strided loads at 4,104 bytes include 8-byte elements, eight requests for each register beat, and the misaligned unit-stride loads of each width come ahead of its segment loads. Seven of the eight requests of each beat of such a strided load, and the first line of a misaligned unit-stride load, emit no beat, like the first line of a misaligned segment load. A load path that lets a line of another kind take a transposer half therefore hangs in this run (design review X12). A copy of the load path without that kind check ends at the watchdog, and so does each copy that lets only strided, only unit-stride or only indexed lines take a half.
 ``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Both pass since the transposer keeps partial chunks for each half and the address generator holds loads off the registers of segment loads in flight. Seed 269 of the same sweep passes since the bench waits for a silent request channel (see above), and so do all seeds from 7 to 300 in the simulator on the working tree after commit c18159a.
 ``+test=order``         One case for each row of the Order table of the interface manual, listed below.
 ``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
@@ -108,7 +108,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
 ``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
-``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then back-to-back segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the holds of a third segment load (see Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
+``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then segment loads alternating 8 and 2 fields, short segment loads and segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the hold of a third segment load (see Segment load rate and Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -165,7 +165,7 @@ segment wake                    An 8-field segment load whose last line misses (
 Review cases
 ~~~~~~~~~~~~
 
-A review of the plan worked the first six cases below through the design, and a review of the transposer's chunk and row formers found the other six. Each case has a test of its own. The eleven review tests form one run of the design description, and the segment load rate is measured outside it.
+A review of the plan worked the first six cases below through the design, and a review of the transposer's chunk and row formers found the other six. The review of the segment-load hold in the load path (design review X12 to X17) added the last cases of ``review_11`` and two streams of ``segment_rate``. Each case has a test of its own. The eleven review tests form one run of the design description, and the segment load rate is measured outside it.
 
 =====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
 Case                                   Run                Traffic and check
@@ -180,39 +180,66 @@ Forming at every field count           ``review_7``       Segment loads of full 
 Misaligned lines, adjacent and apart   ``review_8``       One segment load at a time of 2 to 8 fields at line offset 8 or 36 (32 for 8-byte elements), whose lines return back to back, with an idle cycle after each line, in pairs two idle cycles apart, or with every third line 5 cycles late. Back-to-back lines bring the part of one stream beat and the whole next beat to the transposer in one cycle. Every beat must carry the model's data within the latency bound, counted from the line that holds its last byte. The largest ``w - n - q`` is 5. A copy of the load path that sends no part after the first line fails the second and third patterns, with beats up to 10 edges after their line. Of the other runs, only ``+test=random +seed=1`` and the AHB run fail it, through random gaps.
 Field count changed at a part          ``review_9``       A segment access of one field count, then a segment load of another whose base offset makes its first transfer a part, back to back and with a drain between them. The pairs are 5 to 3 fields of bytes and of words at offset 8, 2 to 7, 8 to 6, 3 to 5, 6 to 3 with both at offset 8, 7 to 4, and a 5-field store before a 3-field load. The second load must use its own field count and width from its part on. A copy of the transposer that takes them only with the part fails the first pair at byte 1 of beat 0.
 Segment load and store at offsets      ``review_10``      The cases of ``review_3`` with both bases off the line and other field counts, then eight segment accesses of alternating direction with random ``vl`` and offsets, at a fixed and at a varying latency. Then, for 2 to 8 fields, a load of 8 byte records, whose only line completes beat 0 of every field, followed at once by a unit-stride load and another segment load. At the fixed latency the address generator's spacing must keep the beats of the three loads apart, which the latency bound checks.
-Core reset in a segment access         ``review_11``      A 5-field load of halfwords at offset 8 with an 8-field load behind it, and the same pair as stores, cut by a core reset 2 to 75 cycles after the first transfers. The load is cut before its first line, after 5, 10 and 16 of its 20 beats, and while the second load is in the transposer. The store is cut before its first line, while both transposer halves are taken, and after 10 and 21 lines, and twice more while the cache holds every credit. The unit description gives no reset state for the transposer, so the test checks what the interface manual gives for a core reset. No line or register write of a dropped operation may follow it, and a 3-field load that starts with a part, a 7-field store and a load of the stored records must then give the model's data. A copy of the transposer whose load or store flags keep their value through a core reset fails.
-Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, listed under Known misses.
-Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. On the RTL of commit 2c790ae it is 0.6061, 40 rows in 66 cycles, where the review estimated 61 cycles.
+Core reset in a segment access         ``review_11``      A 5-field load of halfwords at offset 8 with an 8-field load behind it, and the same pair as stores, cut by a core reset 2 to 75 cycles after the first transfers. The load is cut before its first line, after 5, 10 and 16 of its 20 beats, and while the second load is in the transposer. The store is cut before its first line, while both transposer halves are taken, and after 10 and 21 lines, and twice more while the cache holds every credit. The unit description gives no reset state for the transposer, so the test checks what the interface manual gives for a core reset. No line or register write of a dropped operation may follow it, and a 3-field load that starts with a part, a 7-field store and a load of the stored records must then give the model's data. A copy of the transposer whose load or store flags keep their value through a core reset fails. Two more cases, of doublewords and of bytes, cut a third segment load while its first line waits for a transposer half (design review X15). An 8-field load of full registers at v0 has its last line returned 40 cycles late, and a one-line 2-field load of v8 and v9 and a 2-field load of full registers at v10 follow it. Their lines arrive right behind the late one, about 10 cycles before the first load's half is free. The core reset comes once the third load's first line has kept its credit for 3 cycles, which only the wait for a half causes there, and the case fails if that never happens. A unit-stride load of v0 must then send its first line within 10 cycles of its transfer at the issue port (6 on this RTL). With the hold probe compiled in, the case also fails unless the probe counted the wait. A copy of the address generator that keeps its segment count and field-register mask through a core reset fails the case, and the run ends at the watchdog. One that keeps its half timers through a core reset, from a known start, passes, because the timers hold back only segment loads and run out within 18 cycles. Timers without any reset fail every four-state run of the bench at its first segment load, with ``dc_req_valid`` unknown.
+Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, listed under Segment load rate.
+Alternating segment loads              ``segment_rate``   Twelve segment loads of full registers, 8 and 2 fields in turn, each width in three loads, at line-aligned bases and the rate latency (design review X13). After an 8-field load, a 2-field load waits for the write-port spacing, and the transposer halves cost nothing. The run prints ``segment_load_alternating_lines_per_cycle`` (see Figures), which has no bound. It is 0.8696, 200 lines in 230 cycles, the 40 lines in 46 cycles of the review.
+Short segment loads                    ``segment_rate``   32 segment loads of 2 fields of 64 bytes, two lines each, at line-aligned bases and the rate latency (design review X14). Every second load waits for the spacing from the segment load two before it, 3 cycles beyond the write-port spacing. The run prints ``segment_load_short_lines_per_cycle``, which has no bound. It is 0.5714, 60 lines in 105 cycles, the 4 lines in 7 cycles of the review.
+Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. It is 0.6061, 40 rows in 66 cycles, where the review estimated 61 cycles, on the RTL of commit 2c790ae and with the line hold of commit 3f6c172 (see Known misses).
 =====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
 
-On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and ``segment_rate`` misses its bound (see Known misses).
+On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and so do they with the line hold of commit 3f6c172, with the cases of design review X15 included.
+
+Segment load rate
+~~~~~~~~~~~~~~~~~
+
+``segment_rate`` issues 8 back-to-back segment loads of full registers for each of 2, 4 and 8 fields against a cache with a fixed latency of 29 cycles and immediate credits, and prints the lines per cycle of each field count as the workload run does. The sign-off goals ask for at least 0.97 for each field count, the bound that the requirement of one line per cycle for segment access is measured against. The test itself does not judge the figures, and ``make segment-rate`` runs it alone and fails when a figure is below 0.97 or missing.
+
+The latency is the longest round trip at which the specification has the descriptor table keep up with one line per cycle (Responses, and vlsu_load, Descriptors and credits). Each of the 32 entries is taken at the edge that loads the request port and is free for another request two edges after the response register, because ``desc_free`` is high in the cycle after that edge and the address generator's count takes it at the next. One line per cycle therefore holds for a round trip of up to 30 cycles from the request port to the response register. The cache model counts its latency from the edge at which it takes the request, one edge after the request port, so that round trip is a latency of 29. The 16 unit-stride loads at the start of the test check this. They must take one line per cycle at any latency up to 29. ``+rate_latency`` sets another latency, and on the RTL of commit 3f6c172 the figures are these:
+
+=============  ========  ========  ========  ===========  ===========  ==========
+Cache latency  2 fields  4 fields  8 fields  unit-stride  alternating  short
+=============  ========  ========  ========  ===========  ===========  ==========
+4              1.0000    1.0000    1.0000    1.0000       0.8696       0.5714
+20             1.0000    1.0000    1.0000    1.0000       0.8696       0.5714
+29             1.0000    1.0000    1.0000    1.0000       0.8696       0.5714
+30             0.9846    0.9771    0.9734    0.9846       0.8547       0.5714
+=============  ========  ========  ========  ===========  ===========  ==========
+
+At a latency of 30 the 32 descriptors cover 32 of the 33 cycles of a round trip, for segment loads as for unit-stride loads. On the RTL of commit 2c790ae, whose address generator holds the first request of a third segment load until the transposer has read out the first (design review X1), the three field counts gave 0.4507, 0.6809 and 0.9143 at a latency of 29. The streams of alternating field counts and of short loads (design review X13 and X14) are set by the spacing of the address generator at every latency that the descriptor table covers (vlsu_agen, Spacing at the write port, and Transposer halves).
 
 Segment-load holds
 ~~~~~~~~~~~~~~~~~~
 
-The main line keeps a third segment load out of the transposer by holding its first request until the first has been read out (vlsu_agen, Registers of segment loads). The fix of design review X1 holds the third load's first line in the load path's response buffer instead, while both transposer halves are taken, and spaces the first request of a segment load ``t + 5`` cycles after the last request of the segment load two before it, with a bound of 16 in that spacing. A fixed cache latency never reaches the line hold, and the random runs were not seen to reach it. The last part of ``segment_rate`` therefore drives three patterns at the cache latency of 29.
+The load path holds the first line of a third segment load in its response buffer while both transposer halves are taken, and the address generator sends the first request of a segment load at least ``t + 5`` cycles after the last request of the segment load two before it (vlsu_agen, Transposer halves). The last request of a segment load loads the half timer of its turn with ``t + 4``, so a timer reaches its largest value, 18, at the largest read tail of 14. A fixed cache latency never reaches the line hold, and the random runs were not seen to reach it. The last part of ``segment_rate`` therefore drives three patterns at the rate latency.
 
 ================================  ===========================================================================================================================================================================================================================================================================================
 Pattern                           Traffic
 ================================  ===========================================================================================================================================================================================================================================================================================
-read tails                        For each read tail ``t`` from 1 to 14 (vlsu_agen, Spacing at the write port), a segment load of bytes with that tail, followed at once by a one-line segment load of 2 fields of bytes and one of 3 fields of halfwords. The third load's spacing from the first therefore runs from 6 to 19 cycles, across the bound.
+read tails                        For each read tail ``t`` from 1 to 14 (vlsu_agen, Spacing at the write port), a segment load of bytes with that tail, followed at once by a one-line segment load of 2 fields of bytes and one of 3 fields of halfwords. The third load therefore waits for the half timer at every read tail, from 6 to 19 cycles after the last request of the first.
 read tails, last line missing     The same, with the first load's last line answered 30 cycles late, so that the lines of the two short loads follow it back to back.
 held bursts                       Three bursts of 12 one-line segment loads of 2 and 3 fields in turn, while the cache keeps its request credits and its responses for 20, 40 and 60 cycles. Requests wait for credits while the spacing runs on, and the responses then leave back to back.
 ================================  ===========================================================================================================================================================================================================================================================================================
 
-The hold probe counts both holds and the bound. It reads signals inside the unit, which the sign-off checks allow no bench to do, so it is not in the design description, and ``make segment-rate`` compiles it in. With the probe compiled in, the bench prints the counts of its RTL at the end of every run, and ``segment_rate`` prints them for each pattern.
+The hold probe counts the line hold and the spacing bound. It reads signals inside the unit, which the sign-off checks allow no bench to do, so it is not in the design description, and ``make segment-rate`` compiles it in. With the probe compiled in, the bench prints both counts at the end of every run, and ``segment_rate`` prints them for each pattern.
 
-===============================  ===========================================================================================================================================================  ============
-Line                             Count                                                                                                                                                        RTL
-===============================  ===========================================================================================================================================================  ============
-``segment_request_hold_cycles``  cycles in which the first request of a segment load is at the head of the address generator's request queue and waits because two segment loads are counted  request hold
-``segment_hold_cycles``          cycles in which the response buffer holds the first line of a segment load because both transposer halves are taken                                          line hold
-``segment_spacing_bound_cases``  stretches of cycles in which the spacing of a segment load's first request stands at its bound of 16, each counted once                                      line hold
-===============================  ===========================================================================================================================================================  ============
+===============================  =======================================================================================================================================================================
+Line                             Count
+===============================  =======================================================================================================================================================================
+``segment_hold_cycles``          cycles in which the first line of a segment load waits at the head of the response buffer because both transposer halves are taken (``u_load.half_wait``)
+``segment_spacing_bound_cases``  loads of a half timer with its largest value, 18 (``u_agen.half_timer``). A timer holds 18 only in the cycle after it is loaded, so each stretch of that value is one load.
+===============================  =======================================================================================================================================================================
 
-``segment_rate`` fails when the three patterns together leave the counts of its RTL unchanged, that is the request hold on the main line, or either the line hold or the spacing bound where the line is held. Tying the probe's request-hold signal low makes the test fail. The signals are named by macros at the top of ``tb/vlsu_hold_probe.sv``. An RTL with the line hold defines ``VLSU_SEGMENT_LINE_HOLD`` there and names its own signals, and on such an RTL the probe's request-hold signal is tied low, because the request hold is gone.
+``segment_rate`` fails when the three patterns together leave either count unchanged. The signals are named by macros at the top of ``tb/vlsu_hold_probe.sv``, which also defines ``VLSU_SEGMENT_LINE_HOLD`` for an RTL with the line hold. The test fails when the probe is compiled in without that definition, and when either signal is tied low. On the RTL of commit 3f6c172 the counts are these:
 
-On the RTL of commit 2c790ae the request hold lasts 690 cycles in the read tails, 942 with the last line missing and 535 in the held bursts. A copy of that RTL without the request hold takes one line per cycle in all three rate streams and passes the read tails, but fails the other two patterns, each on its own: segment beats are written with wrong data and out of field order, wakes name the wrong load, and beats are written after the cycle that their wake promised. Those two patterns therefore bring a third load's lines to the transposer while both halves are taken, which is the case that the line hold must cover. With the probe compiled into every run of the design description, only the review run (42 cycles) and ``corners,segment_rate`` (2,673) reach the request hold, and the four random runs never do.
+================================  ================  ===================
+Pattern                           Line hold cycles  Spacing bound cases
+================================  ================  ===================
+read tails                        0                 1
+read tails, last line missing     154               1
+held bursts                       32                0
+================================  ================  ===================
+
+At a fixed latency the spacing keeps every line from waiting, as the design intends, and the read tail of 14 loads a timer with 18 once in each of the first two patterns. The one-line loads of the held bursts have short read tails. A copy of this RTL with ``half_wait`` tied low still takes one line per cycle in the rate streams, but fails the second pattern: segment beats are written with wrong data and later than their wakes promised, and wakes name the wrong load. With the probe compiled into every run of the design description, only ``corners,segment_rate`` (186 cycles) and the review run (6 cycles, in the cases of design review X15 at the end of ``review_11``) reach the line hold, and the four random runs never do. ``kinds`` and the review run each load a timer with 18 once.
 
 Figures
 -------
@@ -239,36 +266,25 @@ A response counts for every beat that needs bytes of its line, whatever its mask
 
 For a segment load the count runs from the last line holding bytes of that beat's own field register. A beat whose elements end in an earlier line than the same beat of a later field is therefore held to that earlier line.
 
-The run ``corners,segment_rate`` prints these lines. The sign-off goals read the first three, and the last has no goal.
+The run ``corners,segment_rate`` prints these lines. The sign-off goals read the first three, and the last three have no goal.
 
 ==============================================  ==========================================================================================================================================================
 Line                                            Measurement
 ==============================================  ==========================================================================================================================================================
-``segment_rate_nf2_lines_per_cycle``            responses accepted over 8 back-to-back segment loads of 2 fields, divided by the cycles from the first to the last, at a cache latency of 29 (see Known misses)
+``segment_rate_nf2_lines_per_cycle``            responses accepted over 8 back-to-back segment loads of 2 fields, divided by the cycles from the first to the last, at a cache latency of 29 (see Segment load rate)
 ``segment_rate_nf4_lines_per_cycle``            the same with 4 fields
 ``segment_rate_nf8_lines_per_cycle``            the same with 8 fields
+``segment_load_alternating_lines_per_cycle``    line requests of the first ten of the twelve alternating segment loads, divided by the cycles from the first request of the first load to the first request of the eleventh
+``segment_load_short_lines_per_cycle``          line requests of the first 30 of the 32 short segment loads, divided by the cycles from the first request of the first load to the first request of the 31st
 ``segment_store_alternating_rows_per_cycle``    store rows of the first ten of the twelve alternating segment stores, divided by the cycles from the first line of the first store to the first line of the eleventh
 ==============================================  ==========================================================================================================================================================
 
-A segment store of full registers at a line-aligned base fills one row of the store data buffer per line of memory, and the drain sends each row as one line, so the bench counts the rows on the request channel. The window of the alternating stores runs from the cycle in which the first store sends its first line to the cycle in which the eleventh store, the sixth of 8 fields, sends its first line, and holds the 200 rows of five pairs. Each pair then takes the same number of cycles, so the figure is the rate of the stream without its start and end.
+A segment store of full registers at a line-aligned base fills one row of the store data buffer per line of memory, and the drain sends each row as one line, so the bench counts the rows on the request channel. The window of the alternating stores runs from the cycle in which the first store sends its first line to the cycle in which the eleventh store, the sixth of 8 fields, sends its first line, and holds the 200 rows of five pairs. Each pair then takes the same number of cycles, so the figure is the rate of the stream without its start and end. The two load streams are measured in the same way, from request to request. At a fixed cache latency every response follows its request by the same number of cycles, so the rate of the requests is the rate of the responses.
 
 Known misses
 ------------
 
-``segment_rate`` issues 8 back-to-back segment loads of full registers for each of 2, 4 and 8 fields against a cache with a fixed latency of 29 cycles and immediate credits, and prints the lines per cycle of each field count as the workload run does. The sign-off goals ask for at least 0.97 for each field count, the bound that the requirement of one line per cycle for segment access is measured against. The test itself does not judge the figures, so the run ``corners,segment_rate`` ends with ``BENCH PASS``, and the misses show in the sign-off goals check, where the three goals stand as pending. ``make segment-rate`` runs the test alone and fails when a figure is below 0.97 or missing. On the RTL of commit 2c790ae the figures are these:
-
-=============  ========  ========  ========  ===========
-Cache latency  2 fields  4 fields  8 fields  unit-stride
-=============  ========  ========  ========  ===========
-4              0.9552    1.0000    1.0000    1.0000
-20             0.5565    0.7950    1.0000    1.0000
-29             0.4507    0.6809    0.9143    1.0000
-30             0.4414    0.6702    0.9014    0.9846
-=============  ========  ========  ========  ===========
-
-The latency is the longest round trip at which the specification has the descriptor table keep up with one line per cycle (Responses, and vlsu_load, Descriptors and credits). Each of the 32 entries is taken at the edge that loads the request port and is free for another request two edges after the response register, because ``desc_free`` is high in the cycle after that edge and the address generator's count takes it at the next. One line per cycle therefore holds for a round trip of up to 30 cycles from the request port to the response register. The cache model counts its latency from the edge at which it takes the request, one edge after the request port, so that round trip is a latency of 29. The 16 unit-stride loads at the start of the test check this. They must take one line per cycle at any latency up to 29, and at 30 they fall to 0.9846, as in the table. ``+rate_latency`` sets another latency.
-
-The address generator sends no request of a third segment load until the transposer has read the last register beat of the first (vlsu_agen, Registers of segment loads). That beat is read a few cycles after the first load's last line returns, a full round trip after its last request. By then the second load has sent every request, so the request port idles for most of a round trip in every second load. Loads of more fields send more lines in that time, and only 2 fields fall short at the latency of the workload run, whose segment stream has 8 fields. The branch ``segment-rate`` moves the hold to the third load's first line in the load path's response buffer and reaches 1.00 for every field count at a latency of 29, with every bench run passing. It is not on the main line because its layout does not close yet (record: Segment-load hold in the load path, laid out as R11).
+Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6061, 40 rows in 66 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store is held at the issue port while both transposer halves hold stores, and segment loads and stores never share the transposer, so the line hold of commit 3f6c172 does not reach it. A like fix for stores is not small (design review X17). The source beats of a store cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The rows of a third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
 
 Not checked
 -----------
@@ -312,6 +328,8 @@ The mutant check was then run again with the same draw seed on the working tree 
 
 On the RTL of commit 2c790ae, with the eleven review tests in one run, the check caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The two survivors, the same as without ``review_7`` to ``review_11``, change the remainders by 3 and by 4 in the forming state of a load's next step (``next_form`` in ``vlsu_xpose``). Forcing field 0 into the late-chunk test of every 3-field step by hand fails ``review_7``, ``review_8``, ``review_4`` and ``segment``, so the survivors touch less than that, and no run has been found that catches them. Both are equivalent mutants, so no run can catch them. Survivor 0 changes the remainder by 4 only for slot 1 and survivor 15 the remainder by 3 only for slot 3. A chunk of slot 1 is late when ``8 + 7 + gap * (nf - 1 - f)`` reaches 64, with a gap of at most 7 bytes between fields, which 4 fields never give, and the same holds for slot 3 with 3 fields, so the remainder is never read there. ``tools/mutant_proof/run.sh`` synthesizes each mutant of the transposer alone and proves it equal to the RTL with the equivalence checker. A control mutant, the remainder by 4 of slot 7, is refused by the same set-up, at the write data of bank 7. The whole run R10 drew the same two survivors, and its mutant check passed at 28 of 30 and 20 of 20.
 
+On the RTL of commit 3f6c172, with the cases of design review X15 in ``review_11`` and the two load streams of design review X13 and X14 in ``segment_rate``, the check caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The survivors are draws 0 and 15 again, the same two mutants of ``next_form``, because the transposer is unchanged. ``tools/mutant_proof/run.sh`` proved both equal to the RTL of that tree again and refused the control mutant.
+
 Coverage
 --------
 
@@ -326,4 +344,4 @@ branches     731 of 733 (99.73%)                    733 of 733 (100%)
 
 The first column was measured on the working tree before commit c18159a, whose change to ``vlsu_load`` adds no line or branch, and the second on the working tree after it. The seven lines that were missed are the deferred wake of ``vlsu_load`` (the search for the oldest load without a wake, at ``if (entry_valid[j] && !entry_woken[j])``, and the update when that wake fires). Only a segment load whose last line arrives right behind a late one reaches them, which no run made before the segment wake case of the corners run. No exclusion is needed.
 
-On the RTL of commit 2c790ae with the eleven review tests, the runs cover 1,924 of 1,924 lines and 737 of 737 branches, with 13 points in constant functions and switched-off code not counted. The same holds with ``segment_rate`` in the last run.
+On the RTL of commit 2c790ae with the eleven review tests, the runs cover 1,924 of 1,924 lines and 737 of 737 branches, with 13 points in constant functions and switched-off code not counted. The same holds with ``segment_rate`` in the last run. On the RTL of commit 3f6c172 the twelve runs cover 1,947 of 1,947 lines and 748 of 748 branches, with the same 13 points not counted.
