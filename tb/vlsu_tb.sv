@@ -2011,6 +2011,59 @@ module vlsu_tb;
     drain();
   endtask
 
+  // A core reset while the first line of a third segment load waits in the response buffer for a transposer
+  // half, then a unit-stride load of v0, a field register of the first. The first load's last line misses, so
+  // the one line of the second load and the lines of the third come right behind it, about 10 cycles before its
+  // half is free. The bench sees the wait as a response whose credit stays out, because no other line is held then.
+  localparam int HALF_WAIT_CYCLES = 3;
+  localparam int RESET_FIRST_LINE_CYCLES = 10;
+
+  task automatic reset_half_wait(string name, bit [1:0] ew, bit [47:0] region);
+    vlsu_op first_op;
+    vlsu_op check_op;
+    bit [41:0] third_line;
+    longint start;
+    longint waited;
+    int hold_before;
+    drain();
+    model.bursty = 1;
+    first_op = make_op(0, KIND_SEGMENT, ew, 256 >> ew, 0, region, 0, 8, 0, name);
+    u_cache.set_line_latency(last_line_of(first_op), 40);
+    third_line = (region + 48'h1000) >> 6;
+    hold_before = segment_hold_cycles;
+    issue_op(first_op, 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, ew, 32 >> ew, 8, region + 48'h800, 0, 2, 0, name), 0, 0);
+    issue_op(make_op(0, KIND_SEGMENT, ew, 256 >> ew, 10, region + 48'h1000, 0, 2, 0, name), 0, 0);
+
+    // the third load's first line delivered, with its credit out for a few cycles
+    start = cycle_count;
+    waited = 0;
+    while (waited < HALF_WAIT_CYCLES && cycle_count - start < 500) begin
+      @(negedge clk);
+      waited = (lines_waiting_credit.size() > 0 && lines_waiting_credit[0] == third_line) ? cycle_count - responses_waiting_credit[0] : 0;
+    end
+    if (waited < HALF_WAIT_CYCLES) fail($sformatf("%s: the first line of the third segment load never waited in the response buffer", name));
+    if (hold_probe_lines && segment_hold_cycles == hold_before) fail($sformatf("%s: the hold probe saw no wait for a half before the reset", name));
+    $display("%s: reset in cycle %0d, the third load's first line waiting for %0d cycles", name, cycle_count, waited);
+
+    #(rng.range(1, 1000) * clk_period / 1000.0);
+    traffic_epoch++;
+    rst_n = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    u_cache.clear_line_latency();
+
+    check_op = make_op(0, KIND_UNIT, 2'd3, 32, 0, region + 48'h2000, 0, 1, 0, name);
+    issue_op(check_op);
+    while (check_op.first_request_cycle < 0 && cycle_count - check_op.accept_cycle <= RESET_FIRST_LINE_CYCLES) @(negedge clk);
+    if (check_op.first_request_cycle < 0 || check_op.first_request_cycle - check_op.accept_cycle > RESET_FIRST_LINE_CYCLES)
+      fail($sformatf("%s: the load of v0 after the reset sent no line within %0d cycles of its transfer in cycle %0d", name,
+                     RESET_FIRST_LINE_CYCLES, check_op.accept_cycle));
+    else $display("%s: load of v0 transferred in cycle %0d, first line in cycle %0d", name, check_op.accept_cycle, check_op.first_request_cycle);
+    drain();
+    model.bursty = 0;
+  endtask
+
   task automatic test_review_11();
     bit [47:0] region;
     int load_delays [7] = '{2, 12, 20, 25, 30, 36, 48};
@@ -2023,6 +2076,9 @@ module vlsu_tb;
     // stores whose lines cannot leave, so every row is still in the queue when the reset comes
     reset_segment("review_11c delay 10", 1, 10, 1, region + 48'h100000);
     reset_segment("review_11c delay 40", 1, 40, 1, region + 48'h110000);
+
+    reset_half_wait("review_11d", 2'd3, region + 48'h120000);
+    reset_half_wait("review_11e", 2'd0, region + 48'h130000);
   endtask
 
   // The descriptor table holds 32 requests. An entry is taken at the edge that loads the request port and
@@ -2049,6 +2105,40 @@ module vlsu_tb;
     $display("FIGURE segment_store_alternating_rows_per_cycle %0.4f", real'(rows) / real'(stores[10].first_line_cycle - stores[0].first_line_cycle));
   endtask
 
+  // lines per cycle of a load stream at a fixed latency, from the first request of load first to the first
+  // request of load last, so that the window holds whole periods of the stream
+  function automatic real window_rate(vlsu_op loads [$], int first, int last, string name);
+    int lines;
+    lines = 0;
+    for (int n = first; n < last; n++) lines += loads[n].line_need.num();
+    $display("segment_rate: %s, %0d lines of loads %0d to %0d from cycle %0d to %0d", name, lines, first, last - 1,
+             loads[first].first_request_cycle, loads[last].first_request_cycle);
+    return real'(lines) / real'(loads[last].first_request_cycle - loads[first].first_request_cycle);
+  endfunction
+
+  // back-to-back segment loads of full registers, 8 and 2 fields in turn, where the write-port spacing and not
+  // the transposer halves sets the rate
+  task automatic load_alternation(bit [47:0] region);
+    vlsu_op loads [$];
+    for (int n = 0; n < 12; n++) begin
+      loads.push_back(make_op(0, KIND_SEGMENT, 2'(n / 3), 256 >> (n / 3), (n % 2) ? 24 : (n % 4) * 4, region + n * 2048, 0, (n % 2) ? 2 : 8));
+      issue_op(loads[n], 0, 0);
+    end
+    drain();
+    $display("FIGURE segment_load_alternating_lines_per_cycle %0.4f", window_rate(loads, 0, 10, "alternating loads"));
+  endtask
+
+  // back-to-back 2-field byte segment loads of two lines each, which wait for the spacing from the segment load two before
+  task automatic short_loads(bit [47:0] region);
+    vlsu_op loads [$];
+    for (int n = 0; n < 32; n++) begin
+      loads.push_back(make_op(0, KIND_SEGMENT, 2'd0, 64, (n % 16) * 2, region + n * 128, 0, 2));
+      issue_op(loads[n], 0, 0);
+    end
+    drain();
+    $display("FIGURE segment_load_short_lines_per_cycle %0.4f", window_rate(loads, 0, 30, "short loads"));
+  endtask
+
   // a segment load with the given read tail (vlsu_agen, Spacing at the write port), then two one-line segment loads
   task automatic hold_triple(int tail, bit [47:0] base, int first_vd, int miss);
     int tail_fields [14] = '{2, 3, 4, 5, 6, 7, 8, 5, 6, 6, 7, 7, 8, 8};
@@ -2061,12 +2151,10 @@ module vlsu_tb;
     issue_op(make_op(0, KIND_SEGMENT, 2'd1, 4, first_vd + 10, base + 48'hC00, 0, 3), 0, 0);
   endtask
 
-  int request_hold_mark = 0;
   int line_hold_mark = 0;
   int bound_cases_mark = 0;
 
   function automatic void hold_counts_mark();
-    request_hold_mark = segment_request_hold_cycles;
     line_hold_mark = segment_hold_cycles;
     bound_cases_mark = segment_spacing_bound_cases;
   endfunction
@@ -2075,18 +2163,14 @@ module vlsu_tb;
     if (hold_probe_lines) begin
       $display("segment_rate: %s, line hold %0d cycles, spacing bound %0d cases", pattern,
                segment_hold_cycles - line_hold_mark, segment_spacing_bound_cases - bound_cases_mark);
-    end else if (hold_probe_bound) begin
-      $display("segment_rate: %s, request hold %0d cycles", pattern, segment_request_hold_cycles - request_hold_mark);
     end
     hold_counts_mark();
   endfunction
 
   // short segment loads that reach the holds of a third segment load, counted where the hold probe is compiled in
   task automatic hold_bursts(bit [47:0] region, int latency);
-    int request_hold_start;
     int line_hold_start;
     int bound_cases_start;
-    request_hold_start = segment_request_hold_cycles;
     line_hold_start = segment_hold_cycles;
     bound_cases_start = segment_spacing_bound_cases;
     hold_counts_mark();
@@ -2124,11 +2208,10 @@ module vlsu_tb;
     cache_fixed(latency);
 
     // the probe's counts must grow
+    if (hold_probe_bound && !hold_probe_lines) fail("the hold probe names no line hold of this RTL");
     if (hold_probe_lines) begin
       if (segment_hold_cycles == line_hold_start) fail("the hold bursts never held a segment load's first line in the response buffer");
       if (segment_spacing_bound_cases == bound_cases_start) fail("the hold bursts never brought the segment spacing to its bound");
-    end else if (hold_probe_bound && segment_request_hold_cycles == request_hold_start) begin
-      fail("the hold bursts never held the first request of a third segment load");
     end
   endtask
 
@@ -2162,7 +2245,9 @@ module vlsu_tb;
       $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
     end
 
-    // design review X6, then the holds
+    // streams that the halves or the write port slow down, then the holds
+    load_alternation(region + 48'h60000);
+    short_loads(region + 48'h70000);
     store_alternation(region + 48'h40000);
     hold_bursts(region + 48'h50000, latency);
   endtask
@@ -2434,8 +2519,6 @@ module vlsu_tb;
     if (hold_probe_bound && hold_probe_lines) begin
       $display("segment_hold_cycles %0d", segment_hold_cycles);
       $display("segment_spacing_bound_cases %0d", segment_spacing_bound_cases);
-    end else if (hold_probe_bound) begin
-      $display("segment_request_hold_cycles %0d", segment_request_hold_cycles);
     end
     $display("run %s: %0d cycles, %0d operations, %0d core resets", run_name, cycle_count, u_issue.accepted_count, core_resets);
     if (error_count == 0) $display("BENCH PASS");
