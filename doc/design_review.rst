@@ -279,7 +279,7 @@ The fix of X1 was reviewed against the requirements and its description only, by
      - A core reset while the first line of a third segment load waits for a half, with A (8 fields, v0 to v7) and B (v8, v9) in the transposer and C (v10, v11) held, so that the address generator counts three segment loads. The description cleared ``halves_taken`` but gave no reset state for the address generator's segment count, its register mask, ``half_timer`` or ``half_select``, nor for ``half_freed``. A count kept through the reset never returns to zero, because the dropped loads never report ``xp_load_done``, so the mask keeps v0 to v11 and the first unit-stride load of any of them after the reset waits for ever. A timer kept through the reset delays the next segment load by up to 18 cycles, and is unknown after power-up.
      - minor
      - A core reset clears the segment count, the mask, both timers, the turn and ``half_freed``, so the next segment load runs as on a fresh block, as in the transposer (X7). The RTL already resets all six, and in a four-state run every one of them is 0 after the reset. The descriptions of the address generator and the load path now give these reset states.
-     - ``test=review_11`` with a case cut while a third segment load's first line waits (two 8-field loads whose last lines return 40 cycles late, then a 2-field load), after which a unit-stride load of v0 must send its first line within 10 cycles of its dispatch. The four-state reset run covers the timers only with a segment load after the release, because without traffic it also passes when they are left unknown.
+     - ``test=review_11`` ends with two cases, in doublewords and in bytes, cut by a core reset while a third segment load's first line waits: an 8-field load of v0 whose last line returns 40 cycles late, then a one-line 2-field load and a full 2-field load. After the reset a unit-stride load of v0 must send its first line within 10 cycles of its transfer at the issue port (6 on this RTL), which fails on an address generator that keeps its count and mask through the reset. Two 8-field loads cannot reach the hold, because the second one's lines outlast the first one's read-out. Timers without a reset are caught by the bench's four-state runs (``dc_req_valid`` unknown), not by the four-state reset run, which issues no operation.
    * - X16
      - Wording. "Segment loads take them in turn" did not say when ``half_select`` moves. If it moved at a load's first request, the last request would set the timer of the next load's turn, and every segment load would wait ``t + 5`` cycles after the one before it. One-line 2-field loads at a latency of 4 would then fall from 0.35 to 0.17 lines per cycle with no line waiting, so no bench check would see it. "The load in between sends 4F requests, more than ``t + 5``" compared a count with a distance. The interface manual's "while the unit still reads two earlier segment loads" gave no cycle that the testbench can check.
      - editorial
