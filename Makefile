@@ -115,7 +115,7 @@ $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 	$(call layout,2_pdn,flow/pdn.tcl)
 
 # every cell's unit, as the wiring demand table assigns it, for the placement guides
-$(BUILD)/2_units.txt: $(BUILD)/2_pdn.odb
+$(BUILD)/2_units.txt: $(BUILD)/2_pdn.odb scripts/unit_map.py scripts/wire_demand.py
 	python3 scripts/unit_map.py --def $(BUILD)/2_pdn.def $(CELL_LEFS) --out $@.part > $(BUILD)/logs/2_units.log
 	mv $@.part $@
 

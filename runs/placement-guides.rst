@@ -44,18 +44,18 @@ Setup and hold after the ECO are the layout tool's figures on its own extraction
 Arrangement
 -----------
 
-The same scripts on both RTLs, and with the placer's other seed, give the same arrangement. Each unit's centroid and the x and y span of its middle 80% of cells, after placement (``scripts/arrangement.py``, bound 10 um on the centroid, about 3% of the die width):
+The same scripts on both RTLs, and with the placer's other seed, give the same arrangement. Each unit's centroid and the x and y span of its middle 80% of cells, after placement, with the cell count of the reference (``make arrangement``, ``scripts/arrangement.py``, bound 10 um on the centroid, about 3% of the die width):
 
 =======  ======  =========================================  =========================================  ======================  ===========================
 Unit     Cells   T5 on R10's RTL (reference)                T5 on the fix's RTL                        Off, fix / seed 2 (um)  R10 unguided
 =======  ======  =========================================  =========================================  ======================  ===========================
-u_xpose  51,298  (208, 116) x 128-274 y 83-158              (204, 118) x 125-270 y 84-158              5.0 / 2.0               (213, 114) x 122-288 y 84-152
-u_load   32,165  (251, 70) x 130-326 y 9-124                (250, 70) x 120-325 y 8-126                0.5 / 0.9               (222, 71) x 46-327 y 9-141
-u_drain  23,259  (80, 36) x 14-149 y 9-77                   (87, 37) x 15-158 y 9-78                   7.1 / 1.6               (87, 42) x 19-152 y 9-82
-u_agen   17,755  (72, 127) x 45-100 y 94-159                (71, 126) x 44-99 y 92-159                 1.2 / 0.9               (105, 123) x 48-213 y 90-160
-u_lsq    10,585  (38, 129) x 7-58 y 77-168                  (37, 126) x 7-55 y 72-167                  2.5 / 8.0               (40, 135) x 8-60 y 86-168
-u_wb     7,925   (274, 133) x 225-308 y 97-160              (271, 132) x 219-307 y 97-160              3.0 / 1.6               (279, 135) x 239-320 y 103-162
-u_sdb    5,258   (119, 90) x 67-183 y 44-135                (122, 89) x 71-186 y 46-131                3.5 / 1.6               (124, 85) x 71-181 y 66-111
+u_xpose  51,742  (208, 116) x 128-274 y 83-158              (204, 118) x 125-270 y 84-158              5.0 / 2.0               (213, 114) x 122-288 y 84-152
+u_load   32,260  (251, 70) x 130-326 y 9-124                (250, 70) x 120-325 y 8-126                0.5 / 0.9               (222, 71) x 46-327 y 9-141
+u_drain  22,523  (80, 36) x 14-149 y 9-77                   (87, 37) x 15-158 y 9-78                   7.1 / 1.6               (87, 42) x 19-152 y 9-82
+u_agen   17,405  (72, 127) x 45-100 y 94-159                (71, 126) x 44-99 y 92-159                 1.2 / 0.9               (105, 123) x 48-213 y 90-160
+u_lsq    10,733  (38, 129) x 7-58 y 77-168                  (37, 126) x 7-55 y 72-167                  2.5 / 8.0               (40, 135) x 8-60 y 86-168
+u_wb     7,698   (274, 133) x 225-308 y 97-160              (271, 132) x 219-307 y 97-160              3.0 / 1.6               (279, 135) x 239-320 y 103-162
+u_sdb    5,341   (119, 90) x 67-183 y 44-135                (122, 89) x 71-186 y 46-131                3.5 / 1.6               (124, 85) x 71-181 y 66-111
 =======  ======  =========================================  =========================================  ======================  ===========================
 
 The guided arrangement keeps R10's: the queue and the address generator in the west column under the issue pins, the drain and the store data buffer on the store data macros in the south band, the transposer on its row, the load path east above the keep-out and the writeback in the north-east corner. Against R10 unguided, the address generator is held 34 um further west (it no longer spreads under the west half of the bank row) and the load path's west tail (x 46 to 130 on R10) moves east, 29 um on the centroid. The arrangement script fails on T4 (four units off by 39 to 65 um against the 30 um it was given then), so the check can fail.

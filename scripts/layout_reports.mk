@@ -27,7 +27,15 @@ grid-drop: $(BUILD)/3_place.def
 # default) and its congestion report (OUT moves the table)
 WIRE_GUIDES = $(or $(GUIDES),$(wildcard $(BUILD)/5_1_route.guide))
 
-.PHONY: wire-demand
+.PHONY: wire-demand arrangement
+# each unit's centroid and spread after placement against another build's: make arrangement REFERENCE=FOLDER
+ARRANGEMENT_BOUND ?= 10
+arrangement: $(BUILD)/3_place.def
+	$(if $(REFERENCE),,$(error give REFERENCE, a build folder with a 3_place.def))
+	mkdir -p $(BUILD)/reports
+	python3 scripts/arrangement.py $(CELL_LEFS) --layout reference=$(REFERENCE)/3_place.def \
+	    --layout $(DESIGN)=$(BUILD)/3_place.def --bound $(ARRANGEMENT_BOUND) --out $(BUILD)/reports/arrangement.rst
+
 wire-demand:
 	mkdir -p $(or $(OUT),$(BUILD)/reports)
 	OPENBLAS_NUM_THREADS=1 python3 scripts/wire_demand.py --def $(BUILD)/6_final.def --congestion $(BUILD)/reports/5_1_congestion.rpt \
