@@ -1,12 +1,12 @@
 Segment-load hold in the load path, laid out as R11
 ===================================================
 
-Back-to-back segment loads with few fields missed one line per cycle at a long cache round trip (design review, X1): 0.45 lines per cycle with 2 fields at a latency of 29, because the address generator held the first request of a third segment load until the transposer had read out the first. The fix moves that hold to the third load's first line, which waits in the load path's response buffer while both transposer halves are taken, and spaces the first request of a segment load ``t + 5`` cycles after the last request of the segment load two before it. It stands on the branch ``segment-rate`` (commits e2db1ae, description and review, and e178780, RTL), not on the main line, because its layout R11 does not close.
+Back-to-back segment loads with few fields missed one line per cycle at a long cache round trip (design review, X1): 0.45 lines per cycle with 2 fields at a latency of 29, because the address generator held the first request of a third segment load until the transposer had read out the first. The fix moves that hold to the third load's first line, which waits in the load path's response buffer while both transposer halves are taken, and spaces the first request of a segment load ``t + 5`` cycles after the last request of the segment load two before it. It stood on a branch (commits e2db1ae, description and review, and e178780, RTL), not on the main line, because its layout R11 did not close. That branch is not in this repository. The fix was written again from this record and reviewed afresh (design review, Review of the segment-load hold), and it is on the main line since release 1.1 (record: Placement guides that hold the unit arrangement).
 
 Function
 --------
 
-The description was reviewed on its own cases before the RTL, and the findings X12 to X16 are in the design review on that branch. On the branch's RTL the twelve bench runs pass (``review_1`` to ``review_11`` among them, and a new run ``halves`` with a bursty cache and many one-line loads, which fails on a copy without the buffer hold and on one without the spacing), random seeds 7 to 300 pass, the function checks of the sign-off command pass (``--only lock,design,bench,mutants,coverage``: coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20, the two survivors the known equivalent mutants of the transposer), and ``make equiv`` proves the placed netlist of R11 equal to the RTL.
+The description was reviewed on its own cases before the RTL, and its findings X12 to X16 stood in the design review on that branch. The review of the fix written again found X12 to X17, which are in the design review. On the branch's RTL the twelve bench runs pass (``review_1`` to ``review_11`` among them, and a new run ``halves`` with a bursty cache and many one-line loads, which fails on a copy without the buffer hold and on one without the spacing), random seeds 7 to 300 pass, the function checks of the sign-off command pass (``--only lock,design,bench,mutants,coverage``: coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20, the two survivors the known equivalent mutants of the transposer), and ``make equiv`` proves the placed netlist of R11 equal to the RTL.
 
 =============  ===============  ===============  ===============  ===========
 Cache latency  2 fields         4 fields         8 fields         unit-stride
@@ -53,7 +53,7 @@ The new logic is small and off the failing paths. The cause is the placement: wi
 Placement guidance trials
 -------------------------
 
-Regions during global placement were tried on both RTLs (branch ``regions``, ``flow/regions.tcl``): a cell joins the unit of its name or of most of its nearest loads, as in the wire-demand table, a region is sized to its unit's cell area at the placement density, and the regions are removed after global placement, so repair, legalization and later stages run without them. A region takes its area from the other cells' capacity whatever its type, so loose boxes from the specification's bands stopped the placer (GPL-0301 at 642%). Each trial was judged at global route, two side by side on four threads.
+Regions during global placement were tried on both RTLs (on a branch that is not in this repository; the guides of the main line are in Placement guides that hold the unit arrangement): a cell joins the unit of its name or of most of its nearest loads, as in the wire-demand table, a region is sized to its unit's cell area at the placement density, and the regions are removed after global placement, so repair, legalization and later stages run without them. A region takes its area from the other cells' capacity whatever its type, so loose boxes from the specification's bands stopped the placer (GPL-0301 at 642%). Each trial was judged at global route, two side by side on four threads.
 
 ====================================================  ==================  ============================================================  =======================================================
 Trial                                                 Placement WNS (ps)  First global route: die over capacity, tracks over 115%, WNS  Full global route: die over capacity, tracks, WNS (TNS)
