@@ -167,12 +167,19 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 # that the last sign-off run extracted: the layout tool keeps none of its own where the route has shorts
 CLOCK_DB ?= $(BUILD)/6_final.odb
 CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+# Each corner is reported even where an earlier one misses, and a miss at any of them fails the report.
 clock-report: $(CLOCK_DB)
+	rm -f $(BUILD)/reports/clock_{SS,TT,FF}.rpt; \
+	missed=0; \
 	for corner in SS TT FF; do \
 	    $(call layout,clock_$$corner,scripts/clock_report.tcl,LAYOUT_DB=$< CORNER=$$corner \
-	        PARASITICS=$(CLOCK_SPEF_DIR)/$$corner.spef REPORT=$(BUILD)/reports/clock_$$corner.rpt) || exit 1; \
-	done
-	cat $(BUILD)/reports/clock_{SS,TT,FF}.rpt > $(BUILD)/reports/clocks.rpt
+	        PARASITICS=$(CLOCK_SPEF_DIR)/$$corner.spef REPORT=$(BUILD)/reports/clock_$$corner.rpt \
+	        REFERENCE=$(BUILD)/reports/clock_SS.rpt) || missed=1; \
+	done; \
+	cat $(BUILD)/reports/clock_{SS,TT,FF}.rpt > $(BUILD)/reports/clocks.rpt; \
+	exit $$missed
+
+include tests/clock_report.mk
 
 # The whole sign-off, one run at a time: every level from the checkout to GDS with its views, the project's
 # own checks and the sign-off run, the vlsu level first and then its kit-update ECO. SIGNOFF_FLAGS=--record

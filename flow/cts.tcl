@@ -127,31 +127,50 @@ dict for {inst pins} $macro_pins {
 global_connect
 detailed_placement
 
-# A macro that is not yet early enough moves one stage up the tree.
-proc mean_register_latency {} {
+# leads on one corner
+# Leads are taken midway between the early and late arrival of one corner,
+# as the clock report takes them on the routed layout. With both corners
+# loaded the pin properties mix them, so the timer's report for the one
+# corner is read instead.
+proc corner_latency {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc mean_register_latency {corner} {
+  global macro_masters
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {$master in $macro_masters || [string match ICG* $master]} {
       continue
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [corner_latency $pin $corner]}]
     incr count
   }
   return [expr {$sum / $count}]
 }
+proc branch_lead {buffer mean corner} {
+  set net [[$buffer findITerm Y] getNet]
+  set pin [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
+  return [expr {$mean - [corner_latency $pin $corner]}]
+}
+
+# coarse step: a macro that is not yet early enough moves one stage up the tree
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set mean [mean_register_latency]
+  set mean [mean_register_latency $setup_corner]
   set moved 0
   foreach buffer $macro_buffers {
-    set net [[$buffer findITerm Y] getNet]
-    set arrival [get_property [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0] \
-      arrival_max_rise]
+    set lead [branch_lead $buffer $mean $setup_corner]
     set upper [driver_of [[$buffer findITerm A] getNet]]
-    puts [format "round %d: %s at %+.1f ps from the registers' mean" $round [$net getName] [expr {$arrival - $mean}]]
-    if {$arrival - $mean > -$macro_clock_lead && $upper ne {} && [string match BUF* [[$upper getMaster] getName]]} {
+    puts [format "round %d: %s %.1f ps ahead of the registers' mean" $round [$buffer getName] $lead]
+    if {$lead < $macro_clock_lead && $upper ne {} && [string match BUF* [[$upper getMaster] getName]]} {
       [$buffer findITerm A] connect [[$upper findITerm A] getNet]
       incr moved
     }
@@ -159,6 +178,112 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$moved} {
     break
   }
+}
+
+# fine step: delay cells ahead of each macro buffer
+# A stage of the tree is 15 to 65 ps at SS, so the coarse step can leave a
+# branch that much ahead of its target. Each branch still too early gets one
+# more cell in front of its buffer, of the library cell that brings its lead
+# nearest the target on the timer. A cell that brings it no nearer is taken
+# out again and ends that branch. Cells differ in how much they shrink at FF,
+# so of the cells within the resolution of the best at SS the one nearest
+# the FF target is taken, which is scaled by the registers' mean as in the
+# clock report.
+set macro_delay_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
+set macro_delay_steps 3
+set macro_delay_resolution 2
+set hold_corner FF
+set delay_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $macro_delay_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend delay_masters $master
+        break
+      }
+    }
+  }
+}
+
+estimate_parasitics -placement
+set mean [mean_register_latency $setup_corner]
+set hold_mean [mean_register_latency $hold_corner]
+set hold_lead [expr {$macro_clock_lead * $hold_mean / $mean}]
+set active $macro_buffers
+set delay_index 0
+for {set step 0} {$step < $macro_delay_steps && [llength $active]} {incr step} {
+  set trials {}
+  foreach buffer $active {
+    set miss [expr {[branch_lead $buffer $mean $setup_corner] - $macro_clock_lead}]
+    if {$miss <= $macro_delay_resolution} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set cell [odb::dbInst_create $block [lindex $delay_masters 0] macro_clock_delay_$delay_index]
+    set net [odb::dbNet_create $block macro_clock_delayed_$delay_index]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    $cell setLocation {*}[$buffer getLocation]
+    $cell setPlacementStatus PLACED
+    dict set trials $buffer [list $cell $input $miss]
+    incr delay_index
+  }
+  estimate_parasitics -placement
+
+  foreach master $delay_masters {
+    dict for {buffer trial} $trials {
+      [lindex $trial 0] swapMaster $master
+    }
+    dict for {buffer trial} $trials {
+      set miss [expr {abs([branch_lead $buffer $mean $setup_corner] - $macro_clock_lead)}]
+      set hold_miss [expr {abs([branch_lead $buffer $hold_mean $hold_corner] - $hold_lead)}]
+      dict lappend trials $buffer [list $master $miss $hold_miss]
+    }
+  }
+
+  set active {}
+  dict for {buffer trial} $trials {
+    set candidates [lassign $trial cell input before]
+    set best [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 1}]]
+    if {$best >= $before} {
+      set net [[$cell findITerm Y] getNet]
+      [$buffer findITerm A] connect $input
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      continue
+    }
+    set near [lmap candidate $candidates {
+      set miss [lindex $candidate 1]
+      if {$miss > $best + $macro_delay_resolution || $miss >= $before} {
+        continue
+      }
+      set candidate
+    }]
+    lassign [lindex [lsort -real -index 2 $near] 0] master miss hold_miss
+    $cell swapMaster $master
+    puts [format "step %d: %s behind %s, %.1f ps from its target at %s and %.1f at %s" $step [$buffer getName] \
+      [$master getName] $miss $setup_corner $hold_miss $hold_corner]
+    lappend active $buffer
+  }
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+set mean [mean_register_latency $setup_corner]
+set hold_mean [mean_register_latency $hold_corner]
+foreach buffer $macro_buffers {
+  set cells {}
+  set net [[$buffer findITerm A] getNet]
+  while {[set driver [driver_of $net]] ne {} && [string match macro_clock_delay_* [$driver getName]]} {
+    lappend cells [[$driver getMaster] getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  puts [format "macro branch %s: %.1f ps ahead at %s and %.1f at %s, from %s through %s" [$buffer getName] \
+    [branch_lead $buffer $mean $setup_corner] $setup_corner [branch_lead $buffer $hold_mean $hold_corner] $hold_corner \
+    [$net getName] [expr {[llength $cells] ? $cells : "no delay cell"}]]
 }
 
 # scan chains again, leaf by leaf

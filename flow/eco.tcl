@@ -57,11 +57,16 @@ report_stage_paths $report_dir/5_4_eco_before_paths.rpt
 # rerouted 1,715 nets and left setup at -78.8 ps from -17.8 ps. Hold is
 # therefore padded by 4 ps here, and a second round repairs what the first
 # round's routes cost.
+# Setup is padded by 5 ps, because this extraction and sign-off's differ by
+# a few ps on the worst input paths, in either direction. R10 read 7 ps
+# better at sign-off, and the first layout with delay cells on the macro
+# branches 1 ps worse (-0.8 ps).
 set eco_hold_margin 4
+set eco_setup_margin 5
 set eco_rounds 2
 
 proc eco_round {round} {
-  global eco_hold_margin filler_masters report_dir mend_route
+  global eco_hold_margin eco_setup_margin filler_masters report_dir mend_route
   set block [ord::get_db_block]
 
   # the cells and nets as routed
@@ -81,7 +86,7 @@ proc eco_round {round} {
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $eco_hold_margin
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
 
   legalize_changed $block $before_insts
   lassign [unroute_changed $block $before_insts $before_nets] touched destroyed

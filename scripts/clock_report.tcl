@@ -19,6 +19,15 @@ if {$::env(PARASITICS) eq "extract"} {
   estimate_parasitics -placement
 }
 
+# targets
+# The macros' lead is set at SS. The tree's delays shrink at TT and FF, so
+# there the target is scaled by the registers' mean latency against SS,
+# which the SS report of the same run gives. The register spread shrinks
+# less than the mean and has one bound at every corner.
+set lead_target $macro_clock_lead
+set lead_tolerance 10
+set skew_target 80
+
 # latency of a clock pin, midway between early and late
 proc latency {pin} {
   set late [get_property $pin arrival_max_rise]
@@ -36,14 +45,26 @@ foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -
   dict set port_cells [get_full_name $cell] 1
 }
 
+set misses 0
+proc verdict {pass} {
+  global misses
+  if {$pass} {
+    return pass
+  }
+  incr misses
+  return MISS
+}
+
 set report [open $::env(REPORT) w]
 puts $report [format "%-6s %-4s %-16s %7s %9s %9s %9s %9s" clock corner group pins "min ps" "mean ps" "max ps" "off ps"]
+set spreads {}
 foreach clock {clk hclk} {
   set registers {}
   set port_registers {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {$master in $macro_masters || [string match ICG* $master]} {
       continue
     }
     lappend registers $pin
@@ -56,6 +77,8 @@ foreach clock {clk hclk} {
   }
   set latencies [lmap pin $registers {latency $pin}]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  dict set means $clock $mean
+  dict set spreads $clock [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
   set rows [list registers $registers]
   if {[llength $port_registers]} {
     lappend rows "port registers" $port_registers
@@ -66,14 +89,60 @@ foreach clock {clk hclk} {
     puts $report [format "%-6s %-4s %-16s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner $group [llength $pins] \
       [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $off]
   }
-  # macros against the mean of the registers, signed
-  if {$clock eq "clk"} {
-    foreach pin [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}] {
-      set value [latency $pin]
-      puts $report [format "%-6s %-4s %-16s %7s %9s %9.1f %9s %+9.1f  %s" $clock $corner macro 1 "" $value "" \
-        [expr {$value - $mean}] [get_full_name [get_cells -of_objects $pin]]]
+}
+
+# scale of this corner against SS
+set mean [dict get $means clk]
+if {$corner eq $setup_corner} {
+  set scale 1.0
+} else {
+  set reference [open $::env(REFERENCE)]
+  set text [read $reference]
+  close $reference
+  if {![regexp -line "^clk +$setup_corner +registers +\[0-9\]+ +\[-0-9.\]+ +(\[-0-9.\]+)" $text -> setup_mean]} {
+    error "no clk register mean at $setup_corner in $::env(REFERENCE)"
+  }
+  set scale [expr {$mean / $setup_mean}]
+}
+set corner_lead [expr {$lead_target * $scale}]
+
+# macros ahead of the clk registers' mean
+set group_names [dict create $xpose_master "transposer banks" $sdb_master "store data"]
+puts $report ""
+puts $report [format "macro leads over the clk registers' mean at %s: target %.1f ps (%.1f at %s, scale %.3f), within %.1f ps" \
+  $corner $corner_lead $lead_target $setup_corner $scale $lead_tolerance]
+puts $report [format "%-16s %-44s %-5s %8s  %s" group macro pin "lead ps" result]
+set groups {}
+foreach master [dict keys $group_names] {
+  set group [dict get $group_names $master]
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni $macro_clock_mterms} {
+        continue
+      }
+      set lead [expr {$mean - [latency $pin]}]
+      dict lappend groups $group $lead
+      puts $report [format "%-16s %-44s %-5s %8.1f  %s" $group [get_full_name $cell] [get_property $pin lib_pin_name] \
+        $lead [verdict [expr {abs($lead - $corner_lead) <= $lead_tolerance}]]]
     }
   }
+}
+if {[dict size $groups] != [dict size $group_names]} {
+  error "clock pins found for [dict keys $groups] only"
+}
+puts $report [format "%-16s %5s %8s %8s  %s" group pins "min ps" "max ps" result]
+dict for {group leads} $groups {
+  set low [tcl::mathfunc::min {*}$leads]
+  set high [tcl::mathfunc::max {*}$leads]
+  set pass [expr {$low >= $corner_lead - $lead_tolerance && $high <= $corner_lead + $lead_tolerance}]
+  puts $report [format "%-16s %5d %8.1f %8.1f  %s" $group [llength $leads] $low $high [expr {$pass ? "pass" : "MISS"}]]
+}
+
+# register spread against the tree's skew target
+puts $report ""
+dict for {clock spread} $spreads {
+  puts $report [format "%s register spread at %s: %.1f ps, target %.1f ps: %s" $clock $corner $spread $skew_target \
+    [verdict [expr {$spread <= $skew_target}]]]
 }
 
 # clock slew at the register pins
@@ -87,5 +156,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts $report [format "largest clock slew at a register pin (%s): %.1f ps at %s" $corner $worst $worst_pin]
+puts $report [format "clock report %s: %d misses" $corner $misses]
 close $report
 puts [exec cat $::env(REPORT)]
+if {$misses} {
+  exit 1
+}
