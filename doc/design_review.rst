@@ -70,8 +70,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - R12
      - 1,680 macro inputs need 50 ps of hold at every corner, 16 to 25 ps more than a flip-flop gives at FF, which takes 3,400 to 8,400 buffers, and eight abutted transposer banks leave no room for pins.
      - moderate
-     - The macros are clocked about 30 ps early from their own branch, the hold buffers are counted in the cell estimate, and the macros are placed as mirrored pairs with pin channels of 6 to 8 um.
-     - routed hold at SS and FF in sign-off; cell count per run in ``runs/``
+     - The macros are clocked about 30 ps early from their own branch, the hold buffers are counted in the cell estimate, and the macros are placed as mirrored pairs with pin channels of 6 to 8 um. Since release 1.1 each branch is trimmed with delay cells to within 2 ps of 30 ps on the placement estimate. On the routed layout the leads spread from 18 to 41 ps at SS, so the 10 ps window is missed at five pins (specification, Clocks, resets and test).
+     - routed hold at SS and FF in sign-off; cell count per run in ``runs/``; ``make clock-report``, which judges each macro's lead against 30 ps within 10 ps at SS (scaled at TT and FF) and fails on a miss (``test-clock-report`` plants a bank clocked through a delay cell)
 
 Checked and found sound: die and macro areas fit 50% utilization, pin counts use under a third of the M5 tracks on each edge, the port budgets, the range check (about 600 ps of the 940 ps available) and the first rotator edge (about 530 ps), and bank tables for field counts 2 to 8.
 

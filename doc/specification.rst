@@ -79,7 +79,17 @@ The core has three synchronizers of ``rst_n``. One drives the reset of every cor
 
 Control registers cross from ``hclk`` to ``clk`` by a request and acknowledge handshake whose data are held stable. Counters live in the ``clk`` domain and are sampled into a holding register on a synchronized request. The held-data registers of both directions have no reset and load only while their handshake is idle, so a reset of one domain in the middle of a handshake cannot change data that the other domain is sampling. Every crossing has a maximum delay of one destination period and no hold check.
 
-The macros are clocked ahead of the registers, because their inputs need 50 ps of hold at every corner, 16 to 25 ps more than a flip-flop gives at FF, and an early clock at the macro takes that from the hold buffers (design review, R12). Each macro has its own clock buffer off the register tree, moved up the tree until it is at least 30 ps ahead of the registers' mean arrival at SS on the placement estimate. One step up the tree is coarse, so on the routed layout the transposer banks are clocked 29 to 73 ps ahead at SS, 18 to 52 ps at TT and 10 to 40 ps at FF, and the store data macros 41 to 84, 31 to 59 and 19 to 44 ps ahead. The port registers lie within 45.6, 40.0 and 37.3 ps of the mean at SS, TT and FF (clock report on the sign-off parasitics of run R10).
+The macros are clocked ahead of the registers, because their inputs need 50 ps of hold at every corner, 16 to 25 ps more than a flip-flop gives at FF, and an early clock at the macro takes that from the hold buffers (design review, R12). Each macro has its own clock buffer off the register tree, 30 ps ahead of the registers' mean arrival at SS, within 10 ps. The buffer is first moved up the tree until it is at least 30 ps ahead on the placement estimate, and a stage of the tree is 15 to 65 ps at SS, so delay cells are then put in front of it, each of the buffer or delay cell that brings the lead nearest 30 ps on the timer, until it is within 2 ps. The target at TT and FF is the SS target scaled by the registers' mean insertion delay at that corner. The registers' skew target is 80 ps at every corner, the spread of insertion delay from the earliest to the latest register. The worst setup paths at SS run from the cache response and issue ports into their port registers, and they lose by the spread, because those registers are clocked up to 43 ps ahead of the mean (the worst, ``dc_rsp_mask[11]``, has +14.3 ps in the layout tool on the sign-off parasitics and is clocked 37 ps ahead). The worst hold paths at FF are scan shifts between neighbouring flip-flops of one leaf, clocked within 5 ps of each other, which the spread neither helps nor harms. The target is set at the spread that the tree reaches with about 10 ps in hand, and a tighter tree, which would give the port paths back part of that time, was not tried.
+
+The clock report on the sign-off parasitics of the layout built at release 1.1 gives these leads over the registers' mean and this spread (``make clock-report``). The delay cells bring the branches to within 3 ps of their target on the placement estimate, but the routed clock wires move them by up to 12 ps, so five macro pins miss the 10 ps window at SS. The target is therefore not met yet, and a second trim on extracted parasitics in the ECO stage is still to be written.
+
+======  ========================  ====================  ===============  ===================
+Corner  Transposer banks (ps)     Store data (ps)       Target (ps)      Register spread (ps)
+======  ========================  ====================  ===============  ===================
+SS      17.9 to 38.2              23.1 to 40.5          30 +- 10         69.7 (target 80)
+TT      3.8 to 27.2               12.0 to 27.6          22 +- 10         58.5
+FF      -1.4 to 21.6              6.0 to 20.5           18 +- 10         53.7
+======  ========================  ====================  ===============  ===================
 
 Full scan uses 16 chains, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. There are 15 chains of 2,055 or 2,056 flip-flops on ``clk`` and one of 255 on ``hclk`` (run R10). The plan asks for chains of about equal length, but the bus side has only 255 registers, and a longer chain would mix the clock domains. Clock gates are integrated clock gate cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first stage.
 
