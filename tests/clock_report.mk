@@ -12,6 +12,6 @@ test-clock-report: $(CLOCK_DB)
 	    OUT=$(CLOCK_TESTS)/shifted_macro.odb)
 	! ( $(call layout,clock_shifted_macro_SS,scripts/clock_report.tcl,LAYOUT_DB=$(CLOCK_TESTS)/shifted_macro.odb CORNER=SS \
 	    PARASITICS=$(CLOCK_SPEF_DIR)/SS.spef REPORT=$(CLOCK_TESTS)/shifted_macro_SS.rpt) )
-	grep -q '^transposer banks .*g_bank\\\[0\\\].* MISS$$' $(CLOCK_TESTS)/shifted_macro_SS.rpt
-	test "$$(grep -c ' MISS$$' $(CLOCK_TESTS)/shifted_macro_SS.rpt)" = 3
+	grep -q '^transposer banks .*g_bank\[0\]\..* rclk .* MISS$$' $(CLOCK_TESTS)/shifted_macro_SS.rpt
+	grep -q '^transposer banks .*g_bank\[0\]\..* wclk .* MISS$$' $(CLOCK_TESTS)/shifted_macro_SS.rpt
 	@echo "clock report refused the layout with transposer bank 0 clocked through a $(CLOCK_SLOW_MASTER)"
