@@ -22,7 +22,7 @@ The views are written by ``make views`` into ``views/`` of the build folder, fro
 
 The LEF, the three timing models and the two SDC files are kept in the repository under ``views/vlsu/`` and ``views/vlsu_eco/``. ``make views-update`` copies the ones just built there, and the sign-off check ``rebuilt`` (``make check-views``) compares each committed file with the one built from the current database. The LEF and SDC must be equal, and every Liberty figure must agree within 1% or 0.5 ps. Each committed file names the script that wrote it in its first line.
 
-The views in ``views/vlsu/`` were written from the R10 layout, which is signed off (whole run with the release bars, SIGNOFF PASS vlsu), and those in ``views/vlsu_eco/`` from the kit-update ECO of R10. Written again from databases that the flow built anew, both sets equal the committed files byte for byte.
+The views in ``views/vlsu/`` were written from the R12 layout of release 1.1, and those in ``views/vlsu_eco/`` from the kit-update ECO of R12. The LEF and SDC files are the same as R10's, since the outline, pins and constraints did not change.
 
 Pins
 ----
@@ -62,17 +62,17 @@ Supply pins and grid
 Clocks and resets
 -----------------
 
-``clk`` must be half the HBM3 command clock, so that the memory-side queues keep a fixed ratio. ``hclk`` is asynchronous to it. In scan shift both run at 100 MHz. The block's port budgets count from the mean clock arrival at its port registers, so the chip clock tree must balance to the block's clock pins with the latency given in the timing model. The figures below are those of the models now committed, at the smallest input transition. Minimum and maximum are the early and late arrivals over all sinks of the tree, with the derates of the functional constraints.
+``clk`` must be half the HBM3 command clock, so that the memory-side queues keep a fixed ratio. ``hclk`` is asynchronous to it. In scan shift both run at 100 MHz. The block's port budgets count from the mean clock arrival at its port registers, so the chip clock tree must balance to the block's clock pins with the latency given in the timing model. The figures below are those of the models now committed, for a rising edge at the smallest input transition. Minimum and maximum are the early and late arrivals over all sinks of the tree, with the derates of the functional constraints.
 
 ======  ================  =================  =====================  ======================
 Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
 ======  ================  =================  =====================  ======================
-SS      259 - 417 ps      72 - 86 ps         1,107 ps               722 ps
-TT      201 - 326 ps      55 - 63 ps         849 ps                 483 ps
-FF      169 - 274 ps      46 - 52 ps         752 ps                 354 ps
+SS      325 - 428 ps      84 - 90 ps         1,081 ps               681 ps
+TT      244 - 326 ps      63 - 69 ps         862 ps                 457 ps
+FF      198 - 269 ps      52 - 56 ps         766 ps                 336 ps
 ======  ================  =================  =====================  ======================
 
-On the layout tool's extraction of the R10 layout, ``clk`` meets its 1,111 ps period at SS with 3.8 ps to spare, and the sign-off extraction with 6.2 ps (see Timing model).
+The earliest ``clk`` arrival is a macro clock pin, about 30 ps ahead of the registers' mean at SS since the macro branches are trimmed, where R10's macros were up to 84 ps ahead. On the layout tool's extraction of the R12 layout, ``clk`` meets its 1,111 ps period at SS with 1.6 ps to spare after the ECO (see Timing model).
 
 ``rst_n`` is the core's reset and must also reset vector issue, the register file and the L1 data cache, because both cache channels restart empty with their credits at their reset values. ``hresetn`` may be asserted alone. Both are asynchronous inputs and are synchronized inside.
 
@@ -135,9 +135,9 @@ The clock tree is the same, but its cells are slower on the raised wire capacita
 ======  ================  =================  =====================  ======================
 Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
 ======  ================  =================  =====================  ======================
-SS      267 - 427 ps      72 - 87 ps         1,108 ps               751 ps
-TT      206 - 334 ps      55 - 64 ps         913 ps                 500 ps
-FF      173 - 282 ps      46 - 52 ps         815 ps                 363 ps
+SS      332 - 441 ps      85 - 91 ps         1,110 ps               693 ps
+TT      250 - 336 ps      64 - 69 ps         928 ps                 464 ps
+FF      202 - 277 ps      52 - 57 ps         828 ps                 338 ps
 ======  ================  =================  =====================  ======================
 
 Its views are written by ``make views BUILD=build/vlsu_eco LEVEL=vlsu_eco`` once ``make kit-update`` has written the updated Liberty and RC files into ``build/kit_update``, and ``make views-update`` with the same two settings copies them to ``views/vlsu_eco/``.
