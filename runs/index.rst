@@ -241,5 +241,32 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - none; 34% of die over detailed capacity, 11,505 tracks over 115%
      - 0 after detailed routing (24 min); 595 markers after the ECO
      - 31,497 um2 of cells and macros, 55%
+   * - Placement guide trials T4 to T7 on both RTLs (record: Placement guides that hold the unit arrangement)
+     - 2c790ae and 3f6c172 RTL, regions flow of 2c58850
+     - placement and trial route; T5 through the ECO on both RTLs
+     - T5: +0.3 (R10 RTL), +1.7 (fix RTL) after the ECO
+     - 0 after the ECO
+     - +10.1 and +10.8 ps (layout tool's extraction)
+     - trial route 16.4% to 34.2% of the die over detailed capacity; T5 18.4% and 16.6%
+     - T5: 0 violations, 0 markers on both RTLs
+     - arrangement within 8 um on both RTLs and a second placer seed
+   * - R12, the segment-load hold with placement guides and trimmed macro branches (record: Layout R12 and its kit-update ECO, release 1.1)
+     - 3f6c172 RTL, 1f188ba flow
+     - GDS, views, own checks, whole sign-off
+     - +1.6 after the ECO (layout tool's extraction); sign-off: see record
+     - 0
+     - +9.9 ps (layout tool's extraction); sign-off: see record
+     - 18% of die over detailed capacity at the first global route, 5,726 tracks over 115%
+     - 0 router violations, 0 markers
+     - 168,207 cells, SLVT 13.2%
+   * - Kit-update ECO of R12 (record: Layout R12 and its kit-update ECO, release 1.1)
+     - R12 database, eco scripts as at 1f188ba
+     - routed ECO, own checks, views, whole sign-off of vlsu_eco
+     - 0.0 at SS (layout tool's extraction); sign-off: see record
+     - 0
+     - +11.9 ps at FF (layout tool's extraction)
+     - none
+     - 0 router markers
+     - 168,329 instances, no banned cell
 
-The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid. The whole sign-off of R10 with the release bars, the rebuild that shows the ECO procedures unchanged in effect, and the kit-update level are in Sign-off of R10 and its kit-update ECO, release 1.0, and the layout of the segment-load hold change in Segment-load hold in the load path, laid out as R11.
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid. The whole sign-off of R10 with the release bars, the rebuild that shows the ECO procedures unchanged in effect, and the kit-update level are in Sign-off of R10 and its kit-update ECO, release 1.0, the first layout of the segment-load hold change in Segment-load hold in the load path, laid out as R11, the placement guides that hold the unit arrangement and their trials in Placement guides that hold the unit arrangement, and the layout of release 1.1 with its kit-update ECO and sign-off runs in Layout R12 and its kit-update ECO, release 1.1.

@@ -1,0 +1,41 @@
+Layout R12 and its kit-update ECO, release 1.1
+==============================================
+
+R12 is the layout that ``make gds`` builds from the RTL of the segment-load hold (commit 3f6c172, design review X1), with the address generator fenced for global placement (record: Placement guides that hold the unit arrangement) and the macro clock branches trimmed with delay cells (design review R12). Its kit-update ECO was built on it by ``make eco-kit``, and both levels were judged by whole sign-off runs with ``--record``.
+
+Build
+-----
+
+The flow ran on eight threads from the synthesized netlist (130,802 cells). Placement, the trial route and detailed routing were first built without the trim of the macro branches, then the trim was taken and the flow redone from the tree stage. Both builds are below. Setup and hold are the layout tool's figures on its own extraction after the ECO.
+
+==========================================  ========================  ========================
+Figure                                      R12 without the trim      R12
+==========================================  ========================  ========================
+cells after placement (no taps)             154,665                   154,665
+first global route: die over capacity       18%, 5,333 tracks > 115%  18%, 5,726 tracks > 115%
+full global route: worst setup              -20.9 ps                  -24.0 ps
+detailed routing                            0 violations, 1 min 32 s  0 violations
+routed, before the ECO: worst setup / TNS   +24.5 / 0 ps              -28.3 / -327.4 ps
+after the ECO: router markers               0                         0
+after the ECO: worst setup / hold           +1.7 / +10.8 ps           +1.6 / +9.9 ps
+cells after layout                          not counted               168,207, SLVT 13.2%
+==========================================  ========================  ========================
+
+The ECO now repairs setup with 5 ps in hand, because its extraction and sign-off's differ by a few ps on the worst input paths in either direction.
+
+Own checks on R12: ``check-final`` 0 misses (SLVT 13.2% of 168,207 cells), ``scan-shift`` 16 chains of 2,153 shift clocks, ``test-scan-shift`` refused the netlist whose chain 7 skips a flop, ``xcheck`` passed, ``segment-rate`` 1.0000 lines per cycle for 2, 4 and 8 fields with the hold probe counting 186 cycles of the line hold and 2 loadings of a half timer to its bound of 18, and ``make equiv`` proved the placed netlist equal to the RTL in 82 s.
+
+Kit-update ECO
+--------------
+
+``make eco-kit`` on R12 (four threads): no banned instance left among 168,329, the 12 macros and 89,964 supply shapes on M1 to M7 unchanged, setup 0.0 ps at SS and hold +11.9 ps at FF after two rounds on the layout tool's extraction. On the ECO's layout ``check-final`` found 0 misses and ``scan-shift`` passed its 16 chains, and ``test-check-eco-frozen`` and ``test-check-eco-banned`` each refused their planted fault.
+
+Clock report
+------------
+
+On the sign-off parasitics of R12 (``make clock-report``) the macros are 17.9 to 38.2 ps (transposer banks) and 23.1 to 40.5 ps (store data macros) ahead of the registers' mean at SS, against 30 ps within 10 ps, so the report fails on five pins: the pins of banks 6 and 7 lead by 17.9 to 18.8 ps, up to 2.1 ps short of the window, and store data macro 0 by 40.5 ps, 0.5 ps beyond it. The tree stage's estimate put every branch between 29.0 and 32.6 ps. The routed clock wires move the leads by up to 12 ps, so a second trim on extracted parasitics is needed. The registers spread over 69.7 ps at SS against the skew target of 80 ps.
+
+Sign-off runs
+-------------
+
+The two whole runs went side by side, ``vlsu_eco`` on five jobs from commit ec3c7d7 and ``vlsu`` on four from commit 1765958 (the commits between change documents and a test of the clock report only). A first run of ``vlsu`` on five jobs, started with the other and with the function checks of the continuous-integration run beside them, was stopped by the kernel for lack of memory after 15 minutes (47 GB in use, its own process at 12 GB). The continuous-integration run was stopped then and run after both sign-off runs.
