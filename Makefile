@@ -194,7 +194,7 @@ signoff:
 signoff-$(DESIGN): $(BUILD)/6_final.gds views
 	$(MAKE) --no-print-directory check-final scan-shift test-scan-shift xcheck
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report test-clock-report
 
 # the kit-update level: the ECO on this build's routed database, its own checks, its views, then its sign-off
 signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/start_slacks.rpt $(ECO_DIR)/synth/$(DESIGN).v
