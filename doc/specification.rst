@@ -79,7 +79,7 @@ The core has three synchronizers of ``rst_n``. One drives the reset of every cor
 
 Control registers cross from ``hclk`` to ``clk`` by a request and acknowledge handshake whose data are held stable. Counters live in the ``clk`` domain and are sampled into a holding register on a synchronized request. The held-data registers of both directions have no reset and load only while their handshake is idle, so a reset of one domain in the middle of a handshake cannot change data that the other domain is sampling. Every crossing has a maximum delay of one destination period and no hold check.
 
-The macros are clocked ahead of the registers, because their inputs need 50 ps of hold at every corner, 16 to 25 ps more than a flip-flop gives at FF, and an early clock at the macro takes that from the hold buffers (design review, R12). Each macro has its own clock buffer off the register tree, 30 ps ahead of the registers' mean arrival at SS, within 10 ps. The buffer is first moved up the tree until it is at least 30 ps ahead on the placement estimate, and a stage of the tree is 15 to 65 ps at SS, so delay cells are then put in front of it, each of the buffer or delay cell that brings the lead nearest 30 ps on the timer, until it is within 2 ps. The target at TT and FF is the SS target scaled by the registers' mean insertion delay at that corner. The registers' skew target is 80 ps at every corner, the spread of insertion delay from the earliest to the latest register. The worst setup paths at SS run from the cache response and issue ports into their port registers, and they lose by the spread, because those registers are clocked up to 43 ps ahead of the mean (the worst, ``dc_rsp_mask[11]``, has +14.3 ps in the layout tool on the sign-off parasitics and is clocked 37 ps ahead). The worst hold paths at FF are scan shifts between neighbouring flip-flops of one leaf, clocked within 5 ps of each other, which the spread neither helps nor harms. The target is set at the spread that the tree reaches with about 10 ps in hand, and a tighter tree, which would give the port paths back part of that time, was not tried.
+The macros are clocked ahead of the registers, because their inputs need 50 ps of hold at every corner, 16 to 25 ps more than a flip-flop gives at FF, and an early clock at the macro takes that from the hold buffers (design review, R12). Each macro has its own clock buffer off the register tree, 30 ps ahead of the registers' mean arrival at SS, within 10 ps. The buffer is first moved up the tree until it is at least 30 ps ahead on the placement estimate, and a stage of the tree is 15 to 65 ps at SS, so delay cells are then put in front of it, each of the buffer or delay cell that brings the lead nearest 30 ps on the timer, until it is within 2 ps. The target at TT and FF is the SS target scaled by the registers' mean insertion delay at that corner. The registers' skew target is 80 ps at every corner, the spread of insertion delay from the earliest to the latest register. The 130 ps that the clock report gave for R10 counted the macro clock pins among the registers, and the registers alone spread over 70.6 ps at SS on R10's sign-off parasitics. The worst setup paths at SS run from the cache response and issue ports into their port registers, and they lose by the spread, because those registers are clocked up to 43 ps ahead of the mean (the worst, ``dc_rsp_mask[11]``, has +14.3 ps in the layout tool on the sign-off parasitics and is clocked 37 ps ahead). The worst hold paths at FF are scan shifts between neighbouring flip-flops of one leaf, clocked within 5 ps of each other, which the spread neither helps nor harms. The target is set at the spread that the tree reaches with about 10 ps in hand, and a tighter tree, which would give the port paths back part of that time, was not tried.
 
 The clock report on the sign-off parasitics of the layout built at release 1.1 gives these leads over the registers' mean and this spread (``make clock-report``). The delay cells bring the branches to within 3 ps of their target on the placement estimate, but the routed clock wires move them by up to 12 ps, so five macro pins miss the 10 ps window at SS. The target is therefore not met yet, and a second trim on extracted parasitics in the ECO stage is still to be written.
 

@@ -38,4 +38,25 @@ On the sign-off parasitics of R12 (``make clock-report``) the macros are 17.9 to
 Sign-off runs
 -------------
 
-The two whole runs went side by side, ``vlsu_eco`` on five jobs from commit ec3c7d7 and ``vlsu`` on four from commit 1765958 (the commits between change documents and a test of the clock report only). A first run of ``vlsu`` on five jobs, started with the other and with the function checks of the continuous-integration run beside them, was stopped by the kernel for lack of memory after 15 minutes (47 GB in use, its own process at 12 GB). The continuous-integration run was stopped then and run after both sign-off runs.
+The two whole runs were started side by side with ``--record``, ``vlsu_eco`` on five jobs from commit ec3c7d7 and ``vlsu`` on five from commit e07a0f2. With the function checks of the continuous-integration run beside them and a clock trial of the macro branches, the machine's 47 GB ran out after 15 minutes and the kernel stopped the ``vlsu`` run (its own process at 12 GB). The continuous-integration run was stopped, a 32 GB swap file was added under ``/var/cache``, and ``vlsu`` was started again on four jobs from commit 1765958 (the commits between change documents and a test of the clock report only).
+
+With both runs and the clock trial on the machine, each check took 1.6 to 2.4 times as long as in the runs of release 1.0 (``lvs`` ended at 1,735 s against 1,058 s, ``bench`` at 3,307 s against 1,839 s), with a third of the CPU time stolen by the host. At that pace neither run would have ended within the session, so the run of ``vlsu_eco`` was stopped after 58 minutes, when these checks had passed:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 16 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 292 s
+    PASS  size         2 of 2 items passed, 332 s
+    PASS  placement    4 of 4 items passed, 388 s
+    PASS  structure    7 of 7 items passed, 410 s
+    PASS  grid         7 of 7 items passed, 422 s
+    PASS  crossings    6 of 6 items passed, 1413 s
+    PASS  frozen       8 of 8 items passed, 1426 s
+    PASS  lvs          7 of 7 items passed, 2431 s
+    PASS  equiv        6 of 6 items passed, 2665 s
+    PASS  coverage     3 of 3 items passed, 2901 s
+    PASS  bench        16 of 16 items passed, 3307 s
+
+Not run on ``vlsu_eco``: timing, electrical, power, IR drop, routing, DRC, parasitics, clocks, constraints, goals, mutants, gate-level simulation and the record of its figures, so ``runs/signoff.csv`` still holds the kit-update level's figures of R10.
