@@ -252,17 +252,17 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - arrangement within 8 um on both RTLs and a second placer seed
    * - R12, the segment-load hold with placement guides and trimmed macro branches (record: Layout R12 and its kit-update ECO, release 1.1)
      - 3f6c172 RTL, 1f188ba flow
-     - GDS, views, own checks, whole sign-off
-     - +1.6 after the ECO (layout tool's extraction); sign-off: see record
+     - GDS, views, own checks, whole sign-off stopped with 24 checks passed
+     - +1.6 after the ECO (layout tool's extraction); +1.7 in the stopped sign-off run
      - 0
-     - +9.9 ps (layout tool's extraction); sign-off: see record
+     - +9.9 ps (layout tool's extraction); +9.0 ps at FF in the stopped sign-off run
      - 18% of die over detailed capacity at the first global route, 5,726 tracks over 115%
      - 0 router violations, 0 markers
      - 168,207 cells, SLVT 13.2%
    * - Kit-update ECO of R12 (record: Layout R12 and its kit-update ECO, release 1.1)
      - R12 database, eco scripts as at 1f188ba
-     - routed ECO, own checks, views, whole sign-off of vlsu_eco
-     - 0.0 at SS (layout tool's extraction); sign-off: see record
+     - routed ECO, own checks, views, whole sign-off of vlsu_eco stopped with 13 checks passed
+     - 0.0 at SS (layout tool's extraction); not judged
      - 0
      - +11.9 ps at FF (layout tool's extraction)
      - none

@@ -1,7 +1,7 @@
 Layout R12 and its kit-update ECO, release 1.1
 ==============================================
 
-R12 is the layout that ``make gds`` builds from the RTL of the segment-load hold (commit 3f6c172, design review X1), with the address generator fenced for global placement (record: Placement guides that hold the unit arrangement) and the macro clock branches trimmed with delay cells (design review R12). Its kit-update ECO was built on it by ``make eco-kit``, and both levels were judged by whole sign-off runs with ``--record``.
+R12 is the layout that ``make gds`` builds from the RTL of the segment-load hold (commit 3f6c172, design review X1), with the address generator fenced for global placement (record: Placement guides that hold the unit arrangement) and the macro clock branches trimmed with delay cells (design review R12). Its kit-update ECO was built on it by ``make eco-kit``, and both levels were put to whole sign-off runs with ``--record``, neither of which ended within the session.
 
 Build
 -----
@@ -60,3 +60,28 @@ With both runs and the clock trial on the machine, each check took 1.6 to 2.4 ti
     PASS  bench        16 of 16 items passed, 3307 s
 
 Not run on ``vlsu_eco``: timing, electrical, power, IR drop, routing, DRC, parasitics, clocks, constraints, goals, mutants, gate-level simulation and the record of its figures, so ``runs/signoff.csv`` still holds the kit-update level's figures of R10.
+
+The run of ``vlsu`` went on alone and was stopped after 3 hours 10 minutes, at the end of the session, while its port audit (``sdc``, ``constrained``, ``exceptions`` and ``clocks``) was about 40% through its ports (1,009 of 2,618 audited after 95 minutes). Every check that ended passed:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1735 s
+    PASS  equiv        6 of 6 items passed, 2886 s
+    PASS  coverage     3 of 3 items passed, 3420 s
+    PASS  power        4 of 4 items passed, 3605 s
+    PASS  bench        16 of 16 items passed, 4096 s
+    PASS  macros       11 of 11 items passed, 4433 s
+    PASS  electrical   13 of 13 items passed, 4547 s
+    PASS  parasitics   3 of 3 items passed, 4565 s
+    PASS  slack        42 of 42 items passed, 4578 s
+    PASS  corners      11 of 11 items passed, 4583 s
+    PASS  ir           2 of 2 items passed, 4598 s
+    PASS  rtl          7 of 7 items passed, 5899 s
+    PASS  routing      6 of 6 items passed, 6417 s
+    PASS  gatesim      24 of 24 items passed, 6665 s
+    PASS  drc          3 of 3 items passed, 9363 s
+    PASS  mutants      2 of 2 items passed, 9698 s
+
+with lock, rebuilt, design, size, placement, structure, grid and crossings before them (24 passed, frozen and antenna not applicable). Not judged: clocks, sdc, constrained, exceptions, goals and record, so no figure was recorded. From the run's own reports: setup +1.7 ps at SS in func mode (+119.5 at TT, +185.4 at FF), hold +9.0 ps at FF (+18.6 at TT, +28.3 at SS), and a drop of 1.61% on VDD and 1.41% on VSS (``timing/*/setup.rpt``, ``hold.rpt`` and ``ir/*.voltage.csv`` of the run's folder).
+
+Next: the two whole runs with ``--record``, each alone on the machine or side by side with nothing else beside them, then ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout.
