@@ -61,7 +61,7 @@ With both runs and the clock trial on the machine, each check took 1.6 to 2.4 ti
 
 Not run on ``vlsu_eco``: timing, electrical, power, IR drop, routing, DRC, parasitics, clocks, constraints, goals, mutants, gate-level simulation and the record of its figures, so ``runs/signoff.csv`` still holds the kit-update level's figures of R10.
 
-The run of ``vlsu`` went on alone and was stopped after 3 hours 10 minutes, at the end of the session, while its port audit (``sdc``, ``constrained``, ``exceptions`` and ``clocks``) was about 40% through its ports (1,009 of 2,618 audited after 95 minutes). Every check that ended passed:
+The run of ``vlsu`` went on alone and was stopped after 2 hours 54 minutes, before the end of the session, while its port audit (``sdc``, ``constrained``, ``exceptions`` and ``clocks``) was about 40% through its ports (1,009 of 2,618 audited after 95 minutes). Every check that ended passed:
 
 ::
 
