@@ -131,12 +131,31 @@ min = 0.97
 figure = "bench_segment_rate_nf8_lines_per_cycle"
 min = 0.97
 
+# back-to-back segment stores of full registers and 2, 4 and 8 fields, one line per cycle
+[[goal]]
+figure = "bench_segment_store_rate_nf2_lines_per_cycle"
+min = 0.97
+
+[[goal]]
+figure = "bench_segment_store_rate_nf4_lines_per_cycle"
+min = 0.97
+
+[[goal]]
+figure = "bench_segment_store_rate_nf8_lines_per_cycle"
+min = 0.97
+
+# gathers of full registers with LANES elements in each line, one per lane, one coalesced line per cycle, worst element width
+[[goal]]
+figure = "bench_gather_coalesced_lines_per_cycle"
+min = 0.97
+
 # response register to write-port register, worst over all runs
 [[goal]]
 figure = "bench_max_load_latency_cycles"
 max = 6
 
-# outline at RTL freeze: 340.20 x 170.10 um at 50% starting utilization
+# outline at 50% starting utilization of the netlist that placement starts from, scan flip-flops included;
+# RTL 3f6c172 with its scan flip-flops needs about 62,743 um2, and the ceiling is set to the outline of the next RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 57868.1
+max = 64000.0

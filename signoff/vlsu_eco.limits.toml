@@ -133,6 +133,24 @@ min = 0.97
 figure = "bench_segment_rate_nf8_lines_per_cycle"
 min = 0.97
 
+# back-to-back segment stores of full registers and 2, 4 and 8 fields, one line per cycle
+[[goal]]
+figure = "bench_segment_store_rate_nf2_lines_per_cycle"
+min = 0.97
+
+[[goal]]
+figure = "bench_segment_store_rate_nf4_lines_per_cycle"
+min = 0.97
+
+[[goal]]
+figure = "bench_segment_store_rate_nf8_lines_per_cycle"
+min = 0.97
+
+# gathers of full registers with LANES elements in each line, one per lane, one coalesced line per cycle, worst element width
+[[goal]]
+figure = "bench_gather_coalesced_lines_per_cycle"
+min = 0.97
+
 # response register to write-port register, worst over all runs
 [[goal]]
 figure = "bench_max_load_latency_cycles"
@@ -141,4 +159,4 @@ max = 6
 # outline frozen with the signed-off vlsu database, at most that of the RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 57868.1
+max = 64000.0
