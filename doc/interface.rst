@@ -31,7 +31,7 @@ Port         Dir    Description
 ``hresetn``  in     AHB reset, active low, asynchronous assertion
 ===========  =====  ==========================================================================================
 
-At power-up both resets must be asserted together for at least 4 ``hclk`` cycles with both clocks running, because the handshake registers of the clock-domain crossings are cleared only while both domains are in reset.
+At power-up both resets must be asserted together for at least 4 ``hclk`` cycles with both clocks running, because the handshake registers of the clock-domain crossings are cleared only while both domains are in reset. After that, either reset alone may be of any length, also shorter than a clock cycle, and ``hclk`` may stop at any time. The core keeps working while ``hclk`` is stopped, and control updates and counter samples resume when it runs again.
 
 Each reset is synchronized to its own clock. Its synchronizer asserts at once and releases two rising edges after the reset input rises. The core handshake outputs (``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit``) are forced low by the synchronized reset, so no core port completes a transfer while the core is in reset. The first operation after a core reset may transfer in the first cycle in which ``issue_ready`` is high again.
 
@@ -93,16 +93,16 @@ Port                     Dir    Bits   Description
 ``issue_wake_vd``        out    5      destination register vd of that load
 =======================  =====  =====  =====================================================================
 
-An operation transfers at a rising edge where ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` does not depend on ``issue_valid`` in the same cycle. Once offered, an operation and ``issue_valid`` stay unchanged until it transfers. Issue computes ``issue_lo`` and ``issue_hi`` so that every byte that the operation accesses lies between them. For an indexed access they may be a conservative range. A range that does not cover the access leaves its order against other operations undefined, and nothing else.
+An operation transfers at a rising edge where ``issue_valid`` and ``issue_ready`` are both high. ``issue_ready`` does not depend on ``issue_valid`` in the same cycle. Once offered, an operation and ``issue_valid`` stay unchanged until it transfers. Issue computes ``issue_lo`` and ``issue_hi`` so that every byte that the operation accesses lies between them. For an indexed access they may be a conservative range. A range with ``issue_lo`` above ``issue_hi``, as for an access that wraps at 2^48, overlaps every other range. A range that does not cover the access leaves its order against other operations undefined, and nothing else.
 
-``issue_ready`` is low at least in these cycles, and may also be low while the address generator still splits earlier loads into line requests or a forwarded load waits for its store data:
+``issue_ready`` is low at least in these cycles, and may also be low while the address generator still splits earlier loads into line requests, while a forwarded load waits for its store data, or while an accepted segment load waits for an older segment store to pass its last row to the store data buffer:
 
 * while the core is in reset, and for two edges after release;
 * after a core reset, until the control registers have been copied in (see Clocks and resets);
 * while the source beats of the last accepted operation are still being requested (see register-file read port);
 * while a store cannot get a queue entry and its store data rows (4 for a unit-stride or strided store, 4 per field for a segment store, 8 for an indexed store);
 * while a load waits for an older overlapping store to drain (see Order);
-* while a segment operation of the other direction (load against store) still uses the transposer.
+* while a segment store is offered and an older segment load has not written its last beat (see Order).
 
 Register-file read port (``rf_rd_``)
 ------------------------------------
@@ -148,7 +148,7 @@ Port                   Dir    Bits   Description
 ``dc_req_mask``        out    64     store: bytes written; load: bytes needed
 =====================  =====  =====  ===========================================================
 
-The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. A load requests each line that it needs once, with one exception: when the last two beats that a unit-stride or segment load writes both end in its last line, that line is requested twice (96 bytes from line offset 32 give three requests). Strided and indexed elements share a request only within a window of ``LANES`` consecutive elements that starts at the first element of each register beat, and only while ``COALESCE_EN`` is high.
+The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. A unit-stride or segment load requests each line that it needs once, with one exception: when the last two beats that it writes both end in its last line, that line is requested twice (96 bytes from line offset 32 give three requests). While ``COALESCE_EN`` is high, strided and indexed elements share requests as follows. A load's elements share a request only within a window of ``LANES`` consecutive elements that starts at the first element of each register beat. A store's request takes up to ``LANES`` consecutive elements from the first one not yet sent, within one register beat and one line.
 
 The cache processes requests to one line in request order, so a load line requested after a store line to the same address returns the stored bytes.
 
@@ -185,23 +185,23 @@ Port                   Dir    Bits   Description
 ``ahb_hresp``          out    1      always OKAY (0)
 =====================  =====  =====  ===========================================================
 
-Every transfer completes with no wait state and an OKAY response. Writes of a byte or halfword update only their byte lanes. Writes to read-only or unmapped addresses are ignored, and reads of unmapped addresses return zero.
+Every transfer completes with an OKAY response and, apart from the first one after an AHB reset (see Clocks and resets), with no wait state. Writes of a byte or halfword update only their byte lanes. A write to ``CTRL`` that does not cover byte lane 0 changes nothing and starts no control update. Writes to read-only registers are ignored. Unmapped addresses and the bits that the table does not list read as zero and ignore writes.
 
 ========  ==================  =====  ===========  =====================================================================
 Offset    Register            Type   Reset        Description
 ========  ==================  =====  ===========  =====================================================================
 0x00      ``ID``              RO     0x564C5355   identification
 0x04      ``CTRL``            RW     0x00000007   bit 0 ``FORWARD_EN``, bit 1 ``COALESCE_EN``, bit 2 ``COUNT_EN``
-0x08      ``STATUS``          RO     0x00000000   bit 0 ``CTRL_BUSY``: a control update is on its way to the core
+0x08      ``STATUS``          RO     0x00000001   bit 0 ``CTRL_BUSY``: a control update is on its way to the core
 0x10      ``LOAD_OPS``        RO     0            loads accepted
 0x14      ``STORE_OPS``       RO     0            stores accepted
 0x18      ``LOAD_LINES``      RO     0            load line requests sent
 0x1C      ``STORE_LINES``     RO     0            store line requests sent
 0x20      ``FORWARDS``        RO     0            loads forwarded from a store
-0x24      ``FULL_CYCLES``     RO     0            cycles in which an offered store waited for a queue entry or rows
+0x24      ``FULL_CYCLES``     RO     0            cycles in which an offered store waited for a queue entry or rows, whatever else also held ``issue_ready`` low
 ========  ==================  =====  ===========  =====================================================================
 
-``FORWARD_EN`` low makes every overlapping load wait for the drain. ``COALESCE_EN`` low sends one element per line request for strided and indexed accesses. ``COUNT_EN`` low stops the counters. A write to ``CTRL`` reaches the core by a request and acknowledge handshake. ``CTRL_BUSY`` is high from the write until the core has the new value, and a write while it is high is taken after the current handshake ends. Counters are 32 bits and wrap. They live in the core and are sampled continuously into holding registers on the AHB side. A read returns the value of the last completed sample, which is at most 32 ``hclk`` cycles old when both clocks run.
+``FORWARD_EN`` low makes every overlapping load wait for the drain. ``COALESCE_EN`` low sends one element per line request for strided and indexed accesses. ``COUNT_EN`` low stops the counters. A write to ``CTRL`` reaches the core by a request and acknowledge handshake. ``CTRL_BUSY`` is high from the write until the core has the new value, and a write while it is high is taken after the current handshake ends. Counters are 32 bits and wrap. They live in the core and are sampled continuously into holding registers on the AHB side. A read returns the value of the last completed sample, which is at most 32 ``hclk`` cycles old when both clocks run. The age counts back from the edge that ends the read's address phase, and an event is counted at most two ``clk`` edges after the edge that ends the cycle in which it is seen at the ports.
 
 Scan (``scan_``)
 ----------------
@@ -223,7 +223,7 @@ Operations take effect in issue order, with these rules where two of them meet o
 Case                                           Outcome
 =============================================  ==============================================================================
 load after an older store, no overlap           the load goes ahead; its lines may reach the cache before the store's
-load overlaps only unit-stride stores           the load waits until one overlapping store is left, then takes that store's bytes by forwarding and the rest from the cache
+load overlaps only unit-stride stores           the load waits until one overlapping store is left, then takes that store's bytes by forwarding and the rest from the cache. A load still behind earlier loads when that store has sent its last line is not forwarded. It takes every byte from the cache, ``FORWARDS`` does not count it, and the store's queue entry is not held for it
 load overlaps any other store                   the load waits until every overlapping store has sent all its lines
 ``FORWARD_EN`` low                              every overlapping load waits for the drain
 store after an older load                       the store sends no line until every older load has sent all its line requests, so the load reads the old data
@@ -236,7 +236,7 @@ queue full                                      the store waits at the issue por
 
 Overlap is decided on the byte ranges ``issue_lo`` to ``issue_hi``, inclusive.
 
-A forwarded load takes the bytes of the store that it forwards from, also where that store sends its last line before the load's last line request and younger stores are accepted in the meantime. The store's queue entry and data rows therefore stay taken until every load that forwards from it has sent all its line requests. Entries are released in issue order, so the entries of younger stores behind it stay taken too. A store offered in that time can wait at the issue port for rows whose data have already reached the cache, and ``FULL_CYCLES`` counts those cycles. An indexed load that forwards with one element per line holds the rows in this way for several hundred cycles.
+The line requests of a forwarded load still ask for every byte that it needs, and the store's bytes replace the returned ones. The load takes the bytes of the store that it forwards from, also where that store sends its last line before the load's last line request and younger stores are accepted in the meantime. The store's queue entry and data rows therefore stay taken until every load that forwards from it has sent all its line requests. Entries are released in issue order, so the entries of younger stores behind it stay taken too. A store offered in that time can wait at the issue port for rows whose data have already reached the cache, and ``FULL_CYCLES`` counts those cycles. An indexed load that forwards with one element per line holds the rows in this way for several hundred cycles.
 
 Latency and wake
 ----------------
