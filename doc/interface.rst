@@ -148,7 +148,7 @@ Port                   Dir    Bits   Description
 ``dc_req_mask``        out    64     store: bytes written; load: bytes needed
 =====================  =====  =====  ===========================================================
 
-The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. A unit-stride or segment load requests each line that it needs once, with one exception: when the last two beats that it writes both end in its last line, that line is requested twice (96 bytes from line offset 32 give three requests). While ``COALESCE_EN`` is high, strided and indexed elements share requests as follows. A load's elements share a request only within a window of ``LANES`` consecutive elements that starts at the first element of each register beat. A store's request takes up to ``LANES`` consecutive elements from the first one not yet sent, within one register beat and one line.
+The unit holds ``REQ_CREDITS`` credits after reset, spends one for each cycle with ``dc_req_valid`` high, and gains one for each cycle with ``dc_req_credit`` high. It never sends with no credit. A unit-stride or segment load requests each line that it needs once, with one exception: when the last two beats that it writes both end in its last line, that line is requested twice (96 bytes from line offset 32 give three requests). While ``COALESCE_EN`` is high, strided and indexed elements share requests as follows. A load splits the active elements of each register beat into windows of ``LANES`` consecutive elements from the beat's first element, the last window taking what is left, and each request takes the first element of its window that has not been requested and every later element of the window in the same line. A store's request takes up to ``LANES`` consecutive elements from the first one not yet sent, within one register beat and one line.
 
 The cache processes requests to one line in request order, so a load line requested after a store line to the same address returns the stored bytes.
 
@@ -248,4 +248,4 @@ For every beat that a load writes, the write appears on ``rf_wr_`` no later than
 Throughput
 ----------
 
-With the cache answering every request and returning credits at once, the unit sustains one cache line per cycle in each direction for unit-stride accesses and for back-to-back segment accesses of full registers and one field count, and one coalesced line per cycle for indexed loads with one element per line.
+With the cache answering every request and returning credits at once, the unit sustains one cache line per cycle in each direction for unit-stride accesses and for back-to-back segment accesses of full registers and one field count. Back-to-back gathers (indexed loads) of full registers take one coalesced line per cycle, with up to one element per lane.

@@ -12,7 +12,7 @@ Stores. An accepted store takes a queue entry and its store data rows: 4 for one
 
 Loads. A load is registered at the issue port and, in the next cycle, its byte range is checked against all 16 queue entries with the youngest older overlapping store selected. A load that overlaps nothing goes to the address generator. A load whose overlapping stores are all unit-stride waits until one of them is left and is then forwarded from it: that store's rows are read and rotated into a forward buffer before the line request is sent, and the line is merged with the cache's response. Any other overlap waits for the drain. The address generator splits each load into line requests and coalesces up to ``LANES`` strided or indexed elements that fall in one line. Indexed loads keep their index beats in two index buffers of 4 beats each, so that the next indexed load's indices are read while the previous load still sends requests. The plan has one buffer of 4 beats, with which back-to-back indexed loads miss the gather throughput bound of 0.97 lines per cycle.
 
-``LANES`` is 2, where the plan has 4. The synthesized netlist is 125,703 cells at ``LANES`` = 2 and 135,756 cells at 4, against the 50,000 of the plan, and the setup estimate is met only at 2 (Synthesis trial over LANES). No throughput bound of the specification depends on the lane count, because the gather figure is measured with one element per line. Strided and indexed accesses with more than two elements per line send more requests than with four lanes.
+``LANES`` is 2, where the plan has 4. The synthesized netlist is 125,703 cells at ``LANES`` = 2 and 135,756 cells at 4, against the 50,000 of the plan, and the setup estimate is met only at 2 (Synthesis trial over LANES). The lane count sets the gather bound, one coalesced line per cycle with up to one element per lane, which at two lanes asks for the full rate with up to two elements in each line. Strided and indexed accesses with more than two elements per line send more requests than with four lanes. The workload measures the bound with back-to-back indexed loads of full registers whose indices put ``LANES`` consecutive elements in each line, one per lane, at every element width, and prints the worst rate as ``FIGURE gather_coalesced_lines_per_cycle``, which must be at least 0.97.
 
 Responses
 ---------
