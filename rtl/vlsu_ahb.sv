@@ -148,12 +148,14 @@ module vlsu_ahb (
   // control handshake
   // a reset sets the pending flag so that the defaults go to the core after
   // release. A core reset raises ctrl_reload until the core has a fresh copy.
+  // No handshake starts while the core is seen in reset, because the core
+  // would only acknowledge it.
   logic ctrl_pending;
   logic ctrl_pending_next;
   logic ctrl_start;
   logic ctrl_busy_next;
 
-  assign ctrl_start = hresetn && !ctrl_req && !ctrl_ack_sync && (ctrl_pending || ctrl_reload_sync);
+  assign ctrl_start = hresetn && clk_active_sync && !ctrl_req && !ctrl_ack_sync && (ctrl_pending || ctrl_reload_sync);
   assign ctrl_pending_next = ctrl_write || (ctrl_pending && !ctrl_start);
   assign ctrl_busy_next = ctrl_pending || ctrl_write || ctrl_reload_sync || ctrl_req || ctrl_ack_sync;
 

@@ -62,15 +62,31 @@ module vlsu_csr (
   end
 
   // control copy
+  // a request that was already up when the core left reset may have been
+  // started before a write that CTRL holds at the release. It is acknowledged
+  // but not loaded, and ctrl_reload stays high, so the bus side sends CTRL
+  // again. A request is loaded only once the request has been seen low from
+  // the second edge after the release on.
   logic [2:0] ctrl;
+  logic       ctrl_take;
   logic       ctrl_load;
+  logic       ctrl_current;
 
-  assign ctrl_load = core_rst_n && ctrl_req_sync && !ctrl_ack;
+  assign ctrl_take = core_rst_n && ctrl_req_sync && !ctrl_ack;
+  assign ctrl_load = ctrl_take && ctrl_current;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ctrl_current <= 1'b0;
+    end else if (clk_active && !ctrl_req_sync) begin
+      ctrl_current <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       ctrl_ack <= 1'b0;
-    end else if (ctrl_load) begin
+    end else if (ctrl_take) begin
       ctrl_ack <= 1'b1;
     end else if (!ctrl_req_sync) begin
       ctrl_ack <= 1'b0;
@@ -90,9 +106,10 @@ module vlsu_csr (
 
   // issue waits for the copy
   // after a core reset the queue stays closed until the bus side has sent
-  // CTRL again. It opens on the defaults at once while the bus side is in
-  // reset, and after RELOAD_LIMIT cycles if hclk has stopped, so that a core
-  // reset never waits on the bus side. A late copy is still loaded.
+  // CTRL again in a handshake started after the release. It opens on the
+  // defaults at once while the bus side is in reset, and after RELOAD_LIMIT
+  // cycles if hclk has stopped, so that a core reset never waits on the bus
+  // side. A late copy is still loaded.
   logic [5:0] reload_wait;
 
   always_ff @(posedge clk) begin

@@ -35,7 +35,7 @@ The read data register is loaded at the edge that ends the address phase, also b
 Control handshake
 ^^^^^^^^^^^^^^^^^
 
-A write to ``CTRL`` sets a pending flag. While the handshake is idle (``ctrl_req`` low and the synchronized ``ctrl_ack`` low) and either the pending flag or the synchronized ``ctrl_reload`` is high, the bus side loads ``ctrl_data`` from ``CTRL``, clears the pending flag and raises ``ctrl_req``. It lowers ``ctrl_req`` when the acknowledge arrives, and the handshake is idle again once the acknowledge has fallen. This is a four-phase level handshake. ``ctrl_data`` loads only at the start of a handshake and is not reset, so it is stable for as long as the core can sample it. A write during a handshake updates ``CTRL`` and the pending flag, and the new value goes in the next handshake.
+A write to ``CTRL`` sets a pending flag. While the handshake is idle (``ctrl_req`` low and the synchronized ``ctrl_ack`` low), the synchronized ``clk_active`` is high and either the pending flag or the synchronized ``ctrl_reload`` is high, the bus side loads ``ctrl_data`` from ``CTRL``, clears the pending flag and raises ``ctrl_req``. It lowers ``ctrl_req`` when the acknowledge arrives, and the handshake is idle again once the acknowledge has fallen. This is a four-phase level handshake. ``ctrl_data`` loads only at the start of a handshake and is not reset, so it is stable for as long as the core can sample it. A write during a handshake updates ``CTRL`` and the pending flag, and the new value goes in the next handshake. No handshake starts while the core is seen in reset, because the core would acknowledge it without loading it (see vlsu_csr, Control copy). A handshake that starts after the core is seen out of reset carries ``CTRL`` as it was after the core's release.
 
 ``STATUS.CTRL_BUSY`` is high while the pending flag, ``ctrl_req``, the synchronized acknowledge or the synchronized ``ctrl_reload`` is high.
 

@@ -15,7 +15,7 @@ Port                  Dir    Bits        Description
 ``ctrl_req``          in     1           control request
 ``ctrl_data``         in     3           held control word
 ``ctrl_ack``          out    1           control acknowledge
-``ctrl_reload``       out    1           high from a core reset until a control word has been loaded
+``ctrl_reload``       out    1           high from a core reset until a current control word has been loaded
 ``count_req``         in     1           counter sample request
 ``count_ack``         out    1           counter sample acknowledge
 ``count_data``        out    6 x 32      held counter sample
@@ -35,14 +35,16 @@ Port                  Dir    Bits        Description
 Control copy
 ^^^^^^^^^^^^
 
-When the synchronized ``ctrl_req`` is high, ``ctrl_ack`` is low and the core is out of reset, the copy loads ``ctrl_data``, ``ctrl_reload`` falls and ``ctrl_ack`` rises. ``ctrl_ack`` falls when the synchronized request has fallen. The ``ctrl_*`` outputs come straight from the copy, so a new value takes effect in the cycle after the load.
+When the synchronized ``ctrl_req`` is high, ``ctrl_ack`` is low and the core is out of reset, ``ctrl_ack`` rises. ``ctrl_ack`` falls when the synchronized request has fallen. The copy loads ``ctrl_data`` and ``ctrl_reload`` falls at the edge where ``ctrl_ack`` rises, provided that ``ctrl_current`` is set. The ``ctrl_*`` outputs come straight from the copy, so a new value takes effect in the cycle after the load.
+
+``ctrl_current`` is cleared by ``core_rst_n`` and set at the first edge from the second edge after the release on at which the synchronized request is low. The request was then low at the bus side at the release, so any request that rises later was started after it, with ``CTRL`` as it was at the release or later. A request that was already up at the release may have been started before a write that ``CTRL`` holds at the release, whether it was under way when the core reset began or started during it. It is acknowledged but not loaded, and ``ctrl_reload`` stays high, so the bus side starts a fresh handshake once it has ended.
 
 Issue after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``ctrl_ready`` is cleared by ``core_rst_n`` and rises at the edge that loads a control word, so the queue, which ``vlsu`` holds in reset while ``ctrl_ready`` is low, opens only once the copy matches ``CTRL``. It also rises when the synchronized ``hclk_active`` is low, because a bus side in reset sends nothing until its release and then sends the defaults, and after 64 cycles (``RELOAD_LIMIT``) of waiting, so that a stopped ``hclk`` cannot hold the core. In both cases the core runs on the defaults until the handshake completes. ``ctrl_ready`` stays high until the next core reset.
+``ctrl_ready`` is cleared by ``core_rst_n`` and rises at the edge that loads a control word, so the queue, which ``vlsu`` holds in reset while ``ctrl_ready`` is low, opens only once the copy holds the value of ``CTRL`` at the release or a later one. It also rises when the synchronized ``hclk_active`` is low, because a bus side in reset sends nothing until its release and then sends the defaults, and after 64 cycles (``RELOAD_LIMIT``) of waiting, so that a stopped ``hclk`` cannot hold the core. In both cases the core runs on the defaults until the handshake completes. ``ctrl_ready`` stays high until the next core reset.
 
-At the functional clocks the bus side sees ``ctrl_reload`` while the core is still in reset and usually has its request up by the release, so the copy is in a few cycles later. The longest wait is for a handshake whose acknowledge was up when the core reset started. That handshake must finish its four phases before the fresh one starts, which takes about 7 ``hclk`` and 6 ``clk`` cycles, or about 25 ``clk`` cycles in all, well inside the limit.
+At the functional clocks the bus side starts the fresh handshake when it sees ``clk_active`` high, and the copy is in about 10 cycles after the release. The longest wait is for a request that was up at the release. That handshake must finish its four phases before the fresh one starts, which takes about 20 ``clk`` cycles in all, well inside the limit.
 
 Counters
 ^^^^^^^^
@@ -52,7 +54,7 @@ Each counter adds one in every cycle in which its event pulse is high and ``COUN
 Reset
 ^^^^^
 
-``core_rst_n`` returns the copy to 0x7, raises ``ctrl_reload``, clears ``ctrl_ready`` and clears the counters. The bus side sees ``ctrl_reload`` and sends its current ``CTRL`` in a fresh handshake. Because ``ctrl_reload`` stays high until a word is loaded, a core reset of any length is seen. While the core is in reset it acknowledges nothing, so the bus side keeps its last counter copy until a sample taken after the release completes.
+``core_rst_n`` returns the copy to 0x7, raises ``ctrl_reload``, clears ``ctrl_current`` and ``ctrl_ready``, and clears the counters. The bus side sees ``ctrl_reload`` and, once it sees ``clk_active`` high again, sends its current ``CTRL`` in a fresh handshake. Because ``ctrl_reload`` stays high until a current word is loaded, a core reset of any length is seen, also one that follows another before the copy is in. While the core is in reset it acknowledges nothing, so the bus side keeps its last counter copy until a sample taken after the release completes.
 
 ``ctrl_ack`` and ``count_ack`` are not cleared by ``core_rst_n`` alone. They are cleared only while the bus side is also in reset (``hclk_active`` low), so a core reset never cuts an acknowledge short and the bus side never takes a sample while ``count_data`` changes. The synchronizers for ``ctrl_req``, ``count_req`` and ``hclk_active`` have no reset.
 
