@@ -90,6 +90,19 @@ module vlsu
     .rst_n_out (hresetn_sync)
   );
 
+  // Cleared with the bus reset synchronizer and released one edge ahead of
+  // it, so that the bus side sees at once a reset that returns while a
+  // transfer waits for the release.
+  logic hresetn_early;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hresetn_early <= 1'b0;
+    end else begin
+      hresetn_early <= 1'b1;
+    end
+  end
+
   // The chains are stitched into the netlist after placement.
   assign scan_out = '0;
 
@@ -589,6 +602,7 @@ module vlsu
   vlsu_ahb u_ahb (
     .hclk          (hclk),
     .hresetn       (hresetn_sync),
+    .hresetn_early (hresetn_early),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

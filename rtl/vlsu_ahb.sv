@@ -1,6 +1,7 @@
 module vlsu_ahb (
   input  logic             hclk,
   input  logic             hresetn,
+  input  logic             hresetn_early,
 
   // bus
   input  logic             ahb_hsel,
@@ -103,7 +104,7 @@ module vlsu_ahb (
   always_ff @(posedge hclk) begin
     addr_valid <= transfer;
     addr_early <= transfer && !hresetn;
-    addr_waiting <= addr_early && !hresetn;
+    addr_waiting <= (addr_early || addr_waiting) && hresetn_early && !hresetn;
   end
 
   always_ff @(posedge hclk) begin
@@ -116,13 +117,14 @@ module vlsu_ahb (
 
   // transfers
   // hreadyout is high in reset, as AHB-Lite asks of a slave, except for a
-  // transfer taken before the release, whose data phase waits for it. A
-  // transfer in its data phase when hresetn falls is dropped.
-  assign ahb_hreadyout = hresetn || !(addr_early || addr_waiting);
+  // transfer taken before the release, whose data phase waits for it.
+  // hresetn_early falls at once with hresetn, so a transfer in its data phase
+  // when hresetn falls is dropped and its flags are ignored from then on.
+  assign ahb_hreadyout = hresetn || !(hresetn_early && (addr_early || addr_waiting));
 
   // data phase
   // addr_waiting carries a transfer taken before the release over the
-  // stalled edge.
+  // stalled edges until the release.
   logic data_valid;
   logic write_valid;
 

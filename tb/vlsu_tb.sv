@@ -381,6 +381,8 @@ module vlsu_tb;
   // ahb monitor
   always @(posedge hclk) begin
     bit in_reset;
+    bit fell;
+    fell = ahb_fell;
     if (hresetn !== 1'b1 || ahb_fell) begin
       in_reset = 1;
       ahb_release_edges = 0;
@@ -394,8 +396,10 @@ module vlsu_tb;
     // AHB-Lite wants a slave's hreadyout high in reset. Only a transfer taken
     // in the first cycle after hresetn rises may hold it low until release.
     // The address-phase registers have no reset, so the first two edges are skipped.
-    // A transfer in its data phase when hresetn falls is abandoned.
-    if (hresetn !== 1'b1) ahb_data_phase = 0;
+    // A transfer in its data phase when hresetn falls is abandoned, also when
+    // hresetn is high again by the next edge, and one offered while hresetn is
+    // low is not taken.
+    if (hresetn !== 1'b1 || fell) ahb_data_phase = 0;
     if (ahb_checks_on && ahb_edges >= 2) begin
       if (in_reset) begin
         if (!ahb_data_phase && ahb_hreadyout !== 1'b1)
@@ -409,7 +413,7 @@ module vlsu_tb;
     end
     if (ahb_edges < 2) ahb_edges++;
     if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 0;
-    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1;
+    if (hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1;
   end
 
   // watchdog

@@ -11,6 +11,7 @@ Port               Dir    Bits        Description
 =================  =====  ==========  ==============================================================
 ``hclk``           in     1           bus clock
 ``hresetn``        in     1           bus reset, already synchronized, active low
+``hresetn_early``  in     1           copy of the bus reset released one ``hclk`` edge ahead of ``hresetn``
 ``ahb_*``          \-     \-          the AHB-Lite ports of the interface manual
 ``hclk_active``    out    1           low while the bus side is in reset
 ``ctrl_req``       out    1           control request
@@ -28,7 +29,9 @@ Bus transfers
 
 A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. The address-phase registers have no reset. ``addr_valid`` samples that condition at every edge, and ``addr_write``, ``addr_word`` and ``addr_low_lane`` load with each transfer. The bus side therefore takes a transfer in the first cycle after ``hresetn`` rises, while the synchronizer still holds the rest of it. ``ahb_hresp`` is tied to OKAY.
 
-``ahb_hreadyout`` is high in reset, because AHB-Lite asks that of a slave, and low only while a transfer taken before the release waits for it. The address-phase registers have no reset, so it is known from the second ``hclk`` edge of the power-up reset. Outside reset every transfer has one data phase with no wait state. A transfer taken at one of the two edges before the release waits in its data phase until the release. ``addr_waiting`` is set for a transfer that was taken while the synchronized reset was low and is still in its data phase, and carries it over the stalled edge. The data phase ends at an edge where the bus side is out of reset and ``addr_valid`` or ``addr_waiting`` is high.
+``ahb_hreadyout`` is high in reset, because AHB-Lite asks that of a slave, and low only while a transfer taken before the release waits for it. Outside reset every transfer has one data phase with no wait state. A transfer taken at one of the two edges before the release waits in its data phase until the release. ``addr_waiting`` is set for a transfer that was taken while the synchronized reset was low and is still in its data phase, and holds it over the stalled edges until the release. The data phase ends at an edge where the bus side is out of reset and ``addr_valid`` or ``addr_waiting`` is high.
+
+Both flags hold ``ahb_hreadyout`` low only while ``hresetn_early`` is high. This copy of the bus reset is a single flip-flop in ``vlsu``, cleared by the ``hresetn`` input together with the synchronizer and released at the first ``hclk`` edge after the input rises. When ``hresetn`` falls again before the release, ``ahb_hreadyout`` therefore rises at once, ``addr_waiting`` is not set, and the cut transfer is dropped. A transfer offered while the ``hresetn`` input is low is dropped in the same way. Because ``hresetn_early`` is cleared from the assertion of the power-up reset, ``ahb_hreadyout`` is known from then on although the flags have no reset.
 
 The read data register is loaded at the edge that ends the address phase, also before the release, when every register that a read can return still holds its reset value. A read of ``CTRL`` or ``STATUS`` that directly follows a write to ``CTRL`` returns the values after that write, because the write's data are forwarded into the read. A write takes effect at the edge that ends its data phase. Only byte lane 0 holds writable bits, so a write changes ``CTRL`` when it covers that lane (a byte at offset 0x04, a halfword at 0x04 or a word).
 
@@ -53,4 +56,4 @@ Reset
 
 The synchronizers that bring ``ctrl_ack``, ``ctrl_reload``, ``count_ack`` and ``clk_active`` into ``hclk`` have no reset, so they follow the core side through a bus reset.
 
-The address-phase registers are not reset and are known from the first edge of a reset on, because the master drives IDLE while ``hresetn`` is low (``addr_waiting`` from the second edge). After a power-up reset of the required length every output of the unit is known.
+The address-phase registers are not reset and are known from the first edge of a reset on, because the master drives IDLE while ``hresetn`` is low and ``hresetn_early`` is low. After a power-up reset of the required length every output of the unit is known.
