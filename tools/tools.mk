@@ -39,3 +39,6 @@ python3 scripts/bench.py design.json runs | while read -r words; do \
     $(SIM) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 $$words || exit 1; \
 done
 endef
+
+# one testbench run at a lane count of its own: $(call simulate_lanes,LANES,PLUSARGS)
+simulate_lanes = $(SIM) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 -G LANES=$(1) $(2)
