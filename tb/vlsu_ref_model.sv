@@ -42,6 +42,14 @@ package vlsu_ref_model_pkg;
 
     // set while the cache answers at a varying latency, so that beats may wait behind other operations
     bit bursty;
+
+    // load requests in the order of the loads, and the sent ones whose responses are due
+    int lanes;
+    bit plan_known;
+    vlsu_op planned [$];
+    vlsu_op request_owner [$];
+    bit [41:0] request_line [$];
+    bit request_last [$];
     longint write_history [$];
 
     // figures
@@ -58,6 +66,8 @@ package vlsu_ref_model_pkg;
       max_tail = -1;
       ready_low_from = -1;
       ready_low_until = -2;
+      lanes = 2;
+      plan_known = 1;
     endfunction
 
     // element addresses
@@ -192,6 +202,156 @@ package vlsu_ref_model_pkg;
         end
       end
       loads.push_back(op);
+      plan_requests(op);
+    endfunction
+
+    // The requests of a load follow from its shape (vlsu_agen). A load that may forward from a store is allowed
+    // to leave the forwarded bytes out of a mask.
+    function void plan_requests(vlsu_op op);
+      op.plan_lines.delete();
+      op.plan_masks.delete();
+      op.requests_seen = 0;
+      op.plan_lost = !plan_known;
+      op.plan_loose = 0;
+      if (forward_en) begin
+        foreach (stores[n]) if (stores[n].lo <= op.hi && op.lo <= stores[n].hi) op.plan_loose = 1;
+      end
+      if (op.kind == KIND_UNIT || op.kind == KIND_SEGMENT) plan_run(op);
+      else plan_elements(op);
+      planned.push_back(op);
+    endfunction
+
+    function void plan_push(vlsu_op op, bit [41:0] line, bit [63:0] mask);
+      op.plan_lines.push_back(line);
+      op.plan_masks.push_back(mask);
+    endfunction
+
+    // one contiguous run; a short last beat that ends in the line of the beat before it splits that line at o
+    function void plan_run(vlsu_op op);
+      int bytes;
+      int offset;
+      int lines;
+      int last_beat;
+      bit twice;
+      bit [63:0] mask;
+      bit [63:0] below;
+      bytes = op.vl * op.field_count() * op.width();
+      offset = op.base[5:0];
+      lines = (offset + bytes - 1) / 64 + 1;
+      last_beat = (bytes - 1) / 64;
+      twice = offset != 0 && last_beat >= 1 && bytes % 64 != 0 && offset + bytes <= 64 * (last_beat + 1);
+      below = (64'd1 << offset) - 1;
+      for (int k = 0; k < lines; k++) begin
+        mask = '1;
+        if (k == 0) mask &= ~below;
+        if (k == lines - 1) mask &= '1 >> (63 - (offset + bytes - 1) % 64);
+        if (twice && k == lines - 1) begin
+          plan_push(op, op.base[47:6] + 42'(k), mask & below);
+          plan_push(op, op.base[47:6] + 42'(k), mask & ~below);
+        end else begin
+          plan_push(op, op.base[47:6] + 42'(k), mask);
+        end
+      end
+    endfunction
+
+    // bytes of an element in its first line, or in the next line with rest set
+    function bit [63:0] element_mask(bit [47:0] address, int width, bit rest);
+      bit [63:0] mask;
+      mask = 0;
+      for (int k = 0; k < width; k++) begin
+        if ((int'(address[5:0]) + k >= 64) == rest) mask[(int'(address[5:0]) + k) % 64] = 1'b1;
+      end
+      return mask;
+    endfunction
+
+    // Windows of LANES elements from the first element of each register beat. A request takes the first element
+    // not yet requested and, with coalescing, every later element of the window in its line, up to an element that
+    // crosses into the next line. That element's remaining bytes go alone in the next request.
+    function void plan_elements(vlsu_op op);
+      int width;
+      int per_beat;
+      int first;
+      int window_end;
+      int crossing;
+      bit [47:0] address [8];
+      bit taken [8];
+      bit [41:0] line;
+      bit [63:0] mask;
+      width = op.width();
+      per_beat = 64 / width;
+      first = 0;
+      while (first < op.vl) begin
+        window_end = first + lanes;
+        if (window_end > first - first % per_beat + per_beat) window_end = first - first % per_beat + per_beat;
+        if (window_end > op.vl) window_end = op.vl;
+        for (int element = first; element < window_end; element++) begin
+          address[element - first] = element_address(op, element, 0);
+          taken[element - first] = 0;
+        end
+        for (int head = first; head < window_end; head++) begin
+          if (taken[head - first]) continue;
+          line = address[head - first][47:6];
+          mask = element_mask(address[head - first], width, 0);
+          taken[head - first] = 1;
+          crossing = (int'(address[head - first][5:0]) + width > 64) ? head : -1;
+          if (coalesce_en && crossing < 0) begin
+            for (int other = head + 1; other < window_end; other++) begin
+              if (!taken[other - first] && address[other - first][47:6] == line) begin
+                mask |= element_mask(address[other - first], width, 0);
+                taken[other - first] = 1;
+                if (int'(address[other - first][5:0]) + width > 64) begin
+                  crossing = other;
+                  break;
+                end
+              end
+            end
+          end
+          plan_push(op, line, mask);
+          if (crossing >= 0) plan_push(op, line + 42'd1, element_mask(address[crossing - first], width, 1));
+        end
+        first = window_end;
+      end
+    endfunction
+
+    function bit plan_fits(vlsu_op op, int index, bit [41:0] line, bit [63:0] mask);
+      if (index >= op.plan_lines.size() || op.plan_lines[index] != line) return 0;
+      if (op.plan_loose) return (mask & ~op.plan_masks[index]) == 0;
+      return mask == op.plan_masks[index];
+    endfunction
+
+    function string plan_text(vlsu_op op, int index);
+      if (index >= op.plan_lines.size()) return $sformatf("none after its %0d requests", op.plan_lines.size());
+      return $sformatf("line %h mask %h", op.plan_lines[index], op.plan_masks[index]);
+    endfunction
+
+    // Loads send their requests one load after the other. After a miss the load keeps the requests until one
+    // fits the first request of the next load.
+    function void match_request(longint cycle, bit [41:0] line, bit [63:0] mask);
+      vlsu_op op;
+      bit last;
+      if (planned.size() == 0) begin
+        fail($sformatf("load line %h in cycle %0d, after every load has sent its requests", line, cycle));
+        request_owner.push_back(null);
+        request_line.push_back(line);
+        request_last.push_back(0);
+        return;
+      end
+      op = planned[0];
+      if (op.plan_lost && planned.size() > 1 && plan_fits(planned[1], 0, line, mask)) begin
+        void'(planned.pop_front());
+        op = planned[0];
+      end
+      if (!op.plan_lost && !plan_fits(op, op.requests_seen, line, mask)) begin
+        fail($sformatf("load line %h mask %h in cycle %0d is request %0d of %s, which should be %s", line, mask, cycle,
+                       op.requests_seen, op.describe(), plan_text(op, op.requests_seen)));
+        op.plan_lost = 1;
+      end
+      op.requests_seen++;
+      last = !op.plan_lost && op.requests_seen == op.plan_lines.size();
+      if (last) void'(planned.pop_front());
+      request_owner.push_back(op);
+      request_line.push_back(line);
+      request_last.push_back(last);
     endfunction
 
     function void accept_store(vlsu_op op);
@@ -327,6 +487,13 @@ package vlsu_ref_model_pkg;
 
     // a response counts for every beat that needs its line. The mask is not used, because a forwarded line may carry none of the bytes that it completes.
     function void on_response(longint cycle, bit [41:0] line, bit [63:0] mask);
+      if (request_owner.size() > 0) begin
+        if (request_line[0] != line) fail($sformatf("response of line %h enters at edge %0d, but the oldest load request is line %h", line, cycle + 1, request_line[0]));
+        else if (request_last[0]) request_owner[0].last_credit_cycle = cycle + 1;
+        void'(request_owner.pop_front());
+        void'(request_line.pop_front());
+        void'(request_last.pop_front());
+      end
       foreach (loads[n]) begin
         if (loads[n].line_slots.exists(line)) begin
           for (int slot = 0; slot < 32; slot++) begin
@@ -359,6 +526,13 @@ package vlsu_ref_model_pkg;
       end
       op.wake_seen = 1;
       op.wake_cycle = cycle;
+      // exactly in the credit cycle of the last response, or later for a segment load in bursts
+      if (!op.plan_lost) begin
+        if (op.last_credit_cycle < 0)
+          fail($sformatf("wake for %s in cycle %0d, before the credit of its last response", op.describe(), cycle));
+        else if (bursty && op.kind == KIND_SEGMENT ? cycle < op.last_credit_cycle : cycle != op.last_credit_cycle)
+          fail($sformatf("wake for %s in cycle %0d, the credit of its last response in cycle %0d", op.describe(), cycle, op.last_credit_cycle));
+      end
       // the wake comes in the cycle in which the last response's credit returns, which keeps WAKE_TO_WRITE one below
       // LOAD_LATENCY. A segment load may wake later in bursts, so that the write port can keep its bound.
       if (op.last_response_any >= 0 && cycle > op.last_response_any + 2 && !(bursty && op.kind == KIND_SEGMENT)) begin
@@ -407,6 +581,7 @@ package vlsu_ref_model_pkg;
         if (count_en) store_lines++;
       end else begin
         on_load_line(cycle, line, data, mask);
+        match_request(cycle, line, mask);
         if (count_en) load_lines++;
       end
     endfunction
@@ -526,6 +701,10 @@ package vlsu_ref_model_pkg;
       loads.delete();
       stores.delete();
       reads.delete();
+      planned.delete();
+      request_owner.delete();
+      request_line.delete();
+      request_last.delete();
       ready_low_from = -1;
       ready_low_until = -2;
       memory.copy_from(cache_memory);

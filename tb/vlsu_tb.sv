@@ -1,4 +1,6 @@
-module vlsu_tb;
+module vlsu_tb #(
+  parameter int LANES = 2
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -61,7 +63,9 @@ module vlsu_tb;
   logic [15:0]  scan_out;
   logic [41:0]  rsp_line;
 
-  vlsu dut (
+  vlsu #(
+    .LANES(LANES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),
@@ -2457,6 +2461,7 @@ module vlsu_tb;
     cycle_limit = 0;
     traffic_epoch = 0;
     model = new();
+    model.lanes = LANES;
     u_issue.model = model;
     if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -185,6 +185,14 @@ package vlsu_tb_pkg;
     longint first_request_cycle;
     longint last_request_cycle;
 
+    // line requests that the request channel must carry for this load, in order
+    bit [41:0] plan_lines [$];
+    bit [63:0] plan_masks [$];
+    bit plan_loose;
+    bit plan_lost;
+    int requests_seen;
+    longint last_credit_cycle;
+
     // a load on whose wake alone issue sends this operation
     vlsu_op wake_source;
 
@@ -205,6 +213,7 @@ package vlsu_tb_pkg;
       first_line_cycle = -1;
       last_line_cycle = -1;
       wake_cycle = -1;
+      last_credit_cycle = -1;
       for (int slot = 0; slot < 32; slot++) last_response[slot] = -1;
     endfunction
 
