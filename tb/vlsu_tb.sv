@@ -248,9 +248,11 @@ module vlsu_tb #(
     store_wait_outside = 0;
   end
 
+  // a transfer in its data phase when hresetn falls is abandoned, also where hresetn rises before the next edge
   always @(negedge hresetn) begin
     ahb_fell = 1;
     ahb_checks_on = 1;
+    ahb_data_phase = 0;
   end
 
   // core monitor
@@ -414,6 +416,13 @@ module vlsu_tb #(
     if (ahb_edges < 2) ahb_edges++;
     if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 0;
     if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1;
+  end
+
+  // AHB-Lite wants hreadyout high while hresetn is low, whatever transfer the reset cut
+  always @(hresetn or ahb_hreadyout) begin
+    #0.001;
+    if (ahb_checks_on && ahb_edges >= 2 && hresetn === 1'b0 && ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout is %b at %0.3f ns while hresetn is low", ahb_hreadyout, $realtime));
   end
 
   // watchdog
@@ -849,12 +858,47 @@ module vlsu_tb #(
     $display("FIGURE segment_load_lines_per_cycle %0.4f", figure_segment_load);
     $display("FIGURE segment_store_lines_per_cycle %0.4f", figure_segment_store);
     $display("FIGURE gather_lines_per_cycle %0.4f", figure_gather);
+    coalesced_gathers(region + 48'h50000);
 
     // the rest of the datapath, for activity
     cache_random();
     random_traffic(40, 1024, 0);
     drain();
 
+  endtask
+
+  // index vector that puts each window of a register beat in a line of its own, one element per lane
+  task automatic set_window_indices(int vreg, bit [1:0] ew, int lines);
+    int per_beat;
+    int window;
+    per_beat = 64 >> ew;
+    wait_not_pending(vreg);
+    scribble(vreg);
+    for (int element = 0; element < (256 >> ew); element++) begin
+      window = (element / per_beat) * ((per_beat + LANES - 1) / LANES) + (element % per_beat) / LANES;
+      set_element(vreg, element, 1 << ew, (window % lines) * 64 + ((element % per_beat) % LANES) * (1 << ew));
+    end
+  endtask
+
+  // back-to-back gathers of full registers with LANES elements in each line, at a fixed latency of 10
+  task automatic coalesced_gathers(bit [47:0] region);
+    real rate;
+    real worst;
+    cache_fixed(10);
+    worst = 1.0;
+    for (int ew = 0; ew < 4; ew++) begin
+      for (int n = 0; n < 4; n++) set_window_indices(24 + n, ew, (ew == 0) ? 4 : 256);
+      start_stats();
+      for (int n = 0; n < 30; n++) begin
+        issue_op(make_op(0, KIND_INDEXED, ew, 256 >> ew, n % 16, region + ew * 48'h40000 + n * 48'h2000, 0, 1, 24 + n % 4), 0, 0);
+      end
+      drain();
+      rate = response_rate();
+      if (rate < worst) worst = rate;
+      $display("FIGURE gather_coalesced_e%0d_lines_per_cycle %0.4f", 8 << ew, rate);
+    end
+    $display("FIGURE gather_coalesced_lines_per_cycle %0.4f", worst);
+    cache_fixed(4);
   endtask
 
   // every kind, width and field count, with the strides that the coalescer must separate
@@ -2249,6 +2293,19 @@ module vlsu_tb #(
       $display("FIGURE segment_rate_nf%0d_lines_per_cycle %0.4f", fields, response_rate());
     end
 
+    // segment stores of 2, 4 and 8 fields, 30 back to back at a fixed latency of 8
+    cache_fixed(8);
+    for (int step = 0; step < 3; step++) begin
+      fields = 2 << step;
+      start_stats();
+      for (int n = 0; n < 30; n++) begin
+        issue_op(make_op(1, KIND_SEGMENT, 2'd2, 64, (n * fields) % 32, region + 48'h80000 + step * 48'h10000 + n * 2048, 0, fields), 0, 0);
+      end
+      drain();
+      $display("FIGURE segment_store_rate_nf%0d_lines_per_cycle %0.4f", fields, store_rate());
+    end
+    cache_fixed(latency);
+
     // streams that the halves or the write port slow down, then the holds
     load_alternation(region + 48'h60000);
     short_loads(region + 48'h70000);
@@ -2423,10 +2480,180 @@ module vlsu_tb #(
     segment_wake(2'd3, 2, 8, region + 48'hA0000);
     segment_wake(2'd0, 4, 100, region + 48'hB0000);
     segment_wake(2'd3, 8, 32, region + 48'hC0000);
+    gather_windows();
+  endtask
+
+  // byte gather whose windows hold the even elements in one line and the odd ones in the next
+  task automatic gather_windows();
+    vlsu_op gather_op;
+    int first;
+    int windows;
+    int lines;
+    bit [63:0] even_mask;
+    drain();
+    wait_not_pending(20);
+    for (int element = 0; element < 256; element++) set_element(20, element, 1, (element % 2) * 128 + element / 2);
+    first = model.requests.size();
+    gather_op = make_op(0, KIND_INDEXED, 2'd0, 256, 4, 48'hE000000, 0, 1, 20, "gather_windows");
+    issue_op(gather_op);
+    drain();
+    windows = 4 * ((64 + LANES - 1) / LANES);
+    lines = 8 * (64 / LANES) + ((64 % LANES) == 0 ? 0 : (64 % LANES == 1 ? 4 : 8));
+    even_mask = (64'd1 << ((LANES + 1) / 2)) - 1;
+    $display("gather_windows: %0d windows of %0d lanes, %0d requests, the first line %h mask %h", windows, LANES,
+             model.requests.size() - first, model.requests[first].line, model.requests[first].mask);
+    if (model.requests.size() - first != lines)
+      fail($sformatf("gather_windows: %0d requests for %0d windows of %0d lanes, expected %0d", model.requests.size() - first, windows, LANES, lines));
+    if (model.requests[first].line != 42'h380000 || model.requests[first].mask != even_mask)
+      fail($sformatf("gather_windows: the first request is line %h mask %h, expected line 380000 mask %h", model.requests[first].line,
+                     model.requests[first].mask, even_mask));
+  endtask
+
+  // the first load after reset, four lines at a fixed latency of 5
+  task automatic test_wake();
+    vlsu_op load_op;
+    cache_fixed(5);
+    load_op = make_op(0, KIND_UNIT, 2'd3, 32, 1, 48'h1000);
+    issue_op(load_op);
+    drain();
+    $display("wake: load transferred at edge %0d, credit of its last response in cycle %0d, wake in cycle %0d", load_op.accept_cycle,
+             load_op.last_credit_cycle, load_op.wake_cycle);
+    if (load_op.wake_cycle != load_op.last_credit_cycle)
+      fail($sformatf("wake: the wake in cycle %0d, expected in cycle %0d with the credit of the last response", load_op.wake_cycle, load_op.last_credit_cycle));
+    cache_fixed(4);
+  endtask
+
+  // a strided load of one byte per element, 64 elements in one line, whose requests show COALESCE_EN
+  task automatic ctrl_probe(string name, bit [2:0] value);
+    vlsu_op probe_op;
+    int first;
+    int requests;
+    bit one_element;
+    model.forward_en = value[CTRL_FORWARD_EN];
+    model.coalesce_en = value[CTRL_COALESCE_EN];
+    model.count_en = value[CTRL_COUNT_EN];
+    first = model.requests.size();
+    probe_op = make_op(0, KIND_STRIDED, 2'd0, 64, 6, 48'h40000, 48'd1, 1, 0, name);
+    issue_op(probe_op);
+    drain();
+    requests = model.requests.size() - first;
+    one_element = 1;
+    for (int n = first; n < model.requests.size(); n++) if ($countones(model.requests[n].mask) != 1) one_element = 0;
+    $display("%s: CTRL %0d, load transferred at edge %0d, %0d requests, one element each %0d", name, value, probe_op.accept_cycle, requests, one_element);
+    if (!value[CTRL_COALESCE_EN] && (requests != 64 || !one_element))
+      fail($sformatf("%s: CTRL is %0d, but the load sent %0d requests for 64 elements, one element each %0d", name, value, requests, one_element));
+    if (value[CTRL_COALESCE_EN] && requests >= 64)
+      fail($sformatf("%s: CTRL is %0d, but the load sent %0d requests for 64 elements in one line", name, value, requests));
+  endtask
+
+  task automatic core_fall();
+    traffic_epoch++;
+    rst_n = 1'b0;
+  endtask
+
+  // CTRL written while the core is in reset, or during the handshake that a core reset cuts or starts
+  task automatic test_ctrl_reset();
+    cache_fixed(4);
+
+    // a write of 5 whose data phase ends in the reset
+    set_ctrl(3'b111);
+    drain();
+    core_fall();
+    wait_cycles(3);
+    ahb_write(ADDR_CTRL, 32'h5);
+    wait_cycles(4);
+    rst_n = 1'b1;
+    ctrl_probe("ctrl_reset_a", 3'd5);
+    wait_ctrl_idle();
+
+    // a handshake carrying 1 under way when rst_n falls, with 3 written behind it, at half-cycle steps of the fall
+    for (int delay = 0; delay < 12; delay++) begin
+      set_ctrl(3'b111);
+      drain();
+      ahb_write(ADDR_CTRL, 32'h1);
+      fork
+        ahb_write(ADDR_CTRL, 32'h3);
+        begin
+          #(delay * clk_period / 2.0);
+          core_fall();
+        end
+      join
+      wait_cycles(4);
+      rst_n = 1'b1;
+      ctrl_probe($sformatf("ctrl_reset_b, fall %0d half cycles after the write of 1", delay), 3'd3);
+      wait_ctrl_idle();
+    end
+
+    // a write of 5 between two core resets while the core fetches its copy of 7, at half-cycle steps of the second fall
+    for (int delay = 0; delay < 12; delay++) begin
+      set_ctrl(3'b111);
+      drain();
+      core_fall();
+      wait_cycles(4);
+      rst_n = 1'b1;
+      fork
+        ahb_write(ADDR_CTRL, 32'h5);
+        begin
+          #(delay * clk_period / 2.0);
+          core_fall();
+        end
+      join
+      wait_cycles(4);
+      rst_n = 1'b1;
+      ctrl_probe($sformatf("ctrl_reset_c, second fall %0d half cycles after the release", delay), 3'd5);
+      wait_ctrl_idle();
+    end
+    set_ctrl(3'b111);
+  endtask
+
+  // a read of ID right after an AHB reset, cut in its data phase by a second reset of two cycles, then of half a cycle
+  task automatic test_ahb_cut();
+    bit completed;
+    u_ahb.idle_ready = 1;
+    for (int second = 0; second < 2; second++) begin
+      @(posedge hclk);
+      #(0.2);
+      hresetn = 1'b0;
+      repeat (2) @(posedge hclk);
+      #(0.01);
+      hresetn = 1'b1;
+      u_ahb.items.delete();
+      u_ahb.add(0, ADDR_ID, 32'd0);
+      fork
+        u_ahb.run(completed);
+        begin
+          @(posedge hclk);
+          $display("ahb_cut: hresetn released at %0.3f ns, the read's address phase ends at %0.3f ns", $realtime - 2.49, $realtime);
+          #(0.453);
+          hresetn = 1'b0;
+          if (second == 0) repeat (2) @(posedge hclk);
+          else #(1.25);
+          #(0.01);
+          hresetn = 1'b1;
+        end
+      join
+      // the cut read is dropped, so nothing holds hreadyout low once the synchronizer releases
+      wait (hresetn === 1'b1);
+      repeat (2) @(posedge hclk);
+      repeat (6) begin
+        @(posedge hclk);
+        if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_cut: ahb_hreadyout is %b at %0.3f ns after the second AHB reset, with no transfer", ahb_hreadyout, $realtime));
+      end
+      ahb_expect(ADDR_ID, ID_VALUE);
+    end
+    u_ahb.idle_ready = 0;
+    ahb_expect(ADDR_CTRL, {29'd0, CTRL_DEFAULT}, 32'h7);
+    wait_ctrl_idle();
+    model.forward_en = 1;
+    model.coalesce_en = 1;
+    model.count_en = 1;
   endtask
 
   task automatic run_test();
     case (test_name)
+      "wake": test_wake();
+      "ctrl_reset": test_ctrl_reset();
+      "ahb_cut": test_ahb_cut();
       "workload": test_workload();
       "kinds": test_kinds();
       "random": test_random();
@@ -2482,8 +2709,8 @@ module vlsu_tb #(
       end
     end
     foreach (tests[n]) begin
-      cycle_limit += (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
-      if (tests[n] == "ahb" || tests[n] == "reset_ahb" || tests[n] == "reset_core") counters_known = 0;
+      cycle_limit += (tests[n] == "workload") ? 20000 : (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
+      if (tests[n] == "ahb" || tests[n] == "reset_ahb" || tests[n] == "reset_core" || tests[n] == "ctrl_reset" || tests[n] == "ahb_cut") counters_known = 0;
     end
 
     // both resets from power-up, held together for 6 hclk cycles and released at different phases
