@@ -44,6 +44,7 @@ include tools/tools.mk
 include scripts/layout_reports.mk
 include tests/floorplan.mk
 include tests/segment_rate.mk
+include tests/bench_lanes.mk
 include eco/kit_update/kit_update.mk
 include scripts/views.mk
 
@@ -246,10 +247,11 @@ BENCH_FILES = $(shell python3 scripts/bench.py design.json files $(sort $(wildca
 bench: design.json
 	$(simulate)
 
-# the continuous-integration run: function checks with mutants and coverage, the flow through placement,
+# the continuous-integration run: function checks with mutants and coverage, the bench at more lanes, the flow through placement,
 # equivalence, the floorplan and scan targets, the four-state reset run and the early sign-off
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) bench-lanes
 	$(MAKE) place
 	$(MAKE) equiv check-floorplan test-check-floorplan xcheck
 	$(MAKE) early
