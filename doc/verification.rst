@@ -67,13 +67,14 @@ Register-file write port
 
 Latency and wake
   * For every written beat, the write cycle ``w``, the edge ``n`` at which the last response for a line holding any of the beat's bytes entered the load pipeline, and the queueing ``q`` satisfy ``w - n - q <= LOAD_LATENCY``. Responses and credits keep their order, so edge ``n`` is the edge that launches the cycle in which that response's credit comes back. ``q`` counts the cycles between ``n`` and ``w`` in which ``rf_wr_`` carried other beats of the same segment load, and is 0 for other loads. While a run lets the cache answer at a varying latency, ``q`` counts the beats of every other operation as well, because the manual allows a beat to wait behind them then.
-  * A wake names the destination of the oldest load without a wake. It comes no later than the cycle in which the credit of the load's last response comes back (the reading that keeps ``WAKE_TO_WRITE`` one below ``LOAD_LATENCY``). While the cache latency varies, a segment load may wake later. Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
+  * A wake names the destination of the oldest load without a wake. It comes exactly in the cycle in which the credit of the load's last response comes back (interface manual, Latency and wake). The last response is the one to the load's last request, which the request check below identifies, because responses keep request order. While the cache latency varies, a segment load may wake later, but never earlier. Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
 
 Request channel
   * A request is sent only with a credit. The bench counts ``REQ_CREDITS`` after reset, one less for each request and one more for each credit cycle, and a request at a count of zero fails. All credits are back at the end.
   * A store line has id 0 and belongs to the oldest store that is not complete, or to the next one once the oldest is complete. Every masked byte lies in that store's footprint and carries one of the values that its elements write there. A store is complete when the last value written to each of its bytes is the final one, so stores drain one after the other in issue order, and the element with the higher index wins.
   * A load line carries zero data, and its mask asks only for bytes that a load in flight needs on that line.
   * A unit-stride or segment load asks for each byte once. Where it requests its last line twice, the two masks are disjoint (checked where only one load in flight needs the line).
+  * Loads send their requests one load after the other, and each request must be the next one that the model derives from the load's shape (vlsu_agen). A unit-stride or segment load asks for its lines in address order with the bytes it needs, and splits its last line at the base offset where the manual says so. A strided or indexed load takes windows of ``LANES`` elements from the first element of each register beat. Each request holds the first element of the window not yet requested and, while ``COALESCE_EN`` is high, every later element of the window in the same line, up to one that crosses into the next line. That element's remaining bytes follow alone in the next request. A load that overlaps a store still held by the model may forward, and its masks may leave bytes out. After a mismatch the load is no longer judged, and the check resumes at the first request that fits the next load.
   * No request reaches the cache model while it is in reset.
   * At the end, the cache model's memory equals the model's memory.
 
@@ -83,6 +84,7 @@ Response channel
 Resets
   * While a domain is in reset, from the fall of its reset input until two rising edges after the rise, every handshake output of that domain is low at every rising edge: ``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit`` for the core, ``ahb_hreadyout`` for the AHB side.
   * Outside reset, no handshake output is unknown, and no payload field is unknown while its valid is high.
+  * ``ahb_hreadyout`` is high whenever ``hresetn`` is low, from the second ``hclk`` edge of the power-up reset on. It is sampled 1 ps after every change of either signal, so a reset that cuts a data phase is judged from its fall and not only at the clock edges. A transfer in its data phase when ``hresetn`` falls is abandoned, also where ``hresetn`` rises again before the next edge.
 
 AHB
   * ``ahb_hresp`` is OKAY in every cycle outside reset, and every transfer completes.
@@ -92,23 +94,26 @@ AHB
 Runs
 ----
 
-Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the two AHB tests share one run (``+test=ahb,reset_ahb``, in that order, because ``ahb`` reads the reset values of the counters) and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake`` and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
 
 Between tests and at the end, the bench waits until issue is idle, the model has no load or source beat outstanding, every store is complete, the cache model is idle, and the request channel has been silent for 24 cycles. The last condition is needed because a store whose elements repeat a byte's final value looks complete before its last line (a stride-0 store of 48 halfwords sends 24 lines to one pair of bytes). Without it, a sweep of ``+test=random`` over seeds 7 to 300 failed seed 269, where the final memory check ran while such a store still had 9 lines to send.
 
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Plusargs                Traffic, and what it checks beyond the common rules
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-``+test=workload``      Sustained streams against a cache with a fixed latency of 4 cycles and immediate credits: unit-stride loads, unit-stride stores, 8-field segment loads, 8-field segment stores, and gathers with one element per line, each stream back to back; then a short random mix that exercises the rest of the datapath for power. Prints the throughput figures.
+``+test=workload``      Sustained streams against a cache with a fixed latency of 4 cycles and immediate credits: unit-stride loads, unit-stride stores, 8-field segment loads, 8-field segment stores, and gathers with one element per line, each stream back to back; then a short random mix that exercises the rest of the datapath for power; then, at a fixed latency of 10 cycles, 30 back-to-back gathers of full registers for each element width whose indices put each window of ``LANES`` elements in a line of its own, one element per lane. Prints the throughput figures.
 ``+test=kinds``         Every kind and element width in both directions: full and short ``vl``, aligned and misaligned bases, strides equal to the element width and different from it (twice, width plus one, 64 bytes, 4,104 bytes), zero and negative strides, indexed accesses with exact and conservative ranges, segment accesses with 2, 5 and 8 fields. The stored areas are read back by unit-stride loads, and accesses that wrap at the top of the address space are included. The strided loads at 4,104 bytes include 8-byte elements, eight requests for each register beat, and the misaligned unit-stride loads of each width come ahead of its segment loads. Seven of the eight requests of each beat of such a strided load, and the first line of a misaligned unit-stride load, emit no beat, like the first line of a misaligned segment load. A load path that lets a line of another kind take a transposer half therefore hangs in this run (design review X12). A copy of the load path without that kind check ends at the watchdog, and so does each copy that lets only strided, only unit-stride or only indexed lines take a half.
 ``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Both pass since the transposer keeps partial chunks for each half and the address generator holds loads off the registers of segment loads in flight. Seed 269 of the same sweep passes since the bench waits for a silent request channel (see above), and so do all seeds from 7 to 300 in the simulator on the working tree after commit c18159a.
 ``+test=order``         One case for each row of the Order table of the interface manual, listed below.
 ``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
+``+test=wake``          The first load after reset, unit-stride with 8-byte elements, ``vl`` 32 and base 0x1000, at a fixed latency of 5 cycles: its wake must come in the cycle in which the credit of its fourth response comes back, cycle 46 of the bench (interface manual, Latency and wake). Runs ahead of the review tests.
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
+``+test=ctrl_reset``    ``CTRL`` written around a core reset, each case followed by a strided load of 64 bytes with stride 1 (base 0x40000) offered from the release: a word write of 5 three cycles after ``rst_n`` falls, whose data phase ends in the reset; a handshake carrying 1 with 3 written behind it, cut by ``rst_n`` at twelve half-cycle steps; and a write of 5 between two core resets while the core fetches its copy of 7, the second fall at twelve half-cycle steps. The load must run under the value that ``CTRL`` holds when the core leaves reset (interface manual, Clocks and resets): one element per request under 5, coalesced under 3, which the request check judges. Runs behind ``reset_core``.
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
+``+test=ahb_cut``       Twice, ``hresetn`` low for two ``hclk`` cycles, then a read of ``ID`` driven from the release, whose address phase ends at the first edge after it, and a second fall of ``hresetn`` 0.453 ns into that data phase, for two cycles and then for half a cycle. ``ahb_hreadyout`` must be high from the fall (interface manual, Clocks and resets), and high in the six cycles after the second release, since the cut read is dropped. Runs behind ``reset_ahb``.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
 ``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
-``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then segment loads alternating 8 and 2 fields, short segment loads and segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the hold of a third segment load (see Segment load rate and Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
+``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then 30 back-to-back segment stores of full registers of 4-byte elements for each of 2, 4 and 8 fields at a latency of 8, with figures of their rate, then segment loads alternating 8 and 2 fields, short segment loads and segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the hold of a third segment load (see Segment load rate and Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.
 ======================  ===================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -160,6 +165,7 @@ queue ring                      The two-store case of the order run with the sto
 dispatch timing                 A load that overlaps no store, and one that overlaps one unit-stride store that cannot drain. The next operation must transfer two edges after the load (vlsu_lsq, Issue register).
 drain stream                    Eight queued 4-line stores drain once the credits return, while four more stores send their beats, with the credits released at both bank phases. The 32 queued lines must leave in 32 consecutive cycles (Springsnail-VLSU specification, Memories).
 segment wake                    An 8-field segment load whose last line misses (40 cycles), then a segment load of 2, 4 or 8 fields whose lines return right behind it. In the first two variants the second load's wake is held back. A store of its last field register is offered on that wake alone.
+gather windows                  A byte gather of 256 elements at base 0xE000000 whose index of element ``i`` is ``(i mod 2) * 128 + i / 2``, so that each window holds its even elements in line 0x380000 or 0x380001 and its odd ones two lines above. Every window of two or more elements takes exactly two requests, the first of line 0x380000 with the even elements of window 0 (mask 0xF at ``LANES`` = 8), as the request check and a count of the requests judge (vlsu_agen, Strided and indexed loads).
 ==============================  ==================================================================================================================================================================================================================================
 
 Review cases
@@ -246,17 +252,19 @@ Figures
 
 The workload run prints these lines, which the locked goals read.
 
-===================================  =====================================================================================================
-Line                                 Measurement
-===================================  =====================================================================================================
-``unit_load_lines_per_cycle``        responses accepted over the unit-stride load stream, divided by the cycles from the first to the last
-``unit_store_lines_per_cycle``       store lines sent over the unit-stride store stream, divided in the same way
-``segment_load_lines_per_cycle``     as for unit-stride loads, over the segment load stream
-``segment_store_lines_per_cycle``    as for unit-stride stores, over the segment store stream
-``gather_lines_per_cycle``           as for unit-stride loads, over the gather stream
-``load_latency_cycles``              the largest ``w - n - q`` of the latency check, over the run
-``load_tail_cycles``                 the largest ``w - n`` of the last beat written by each load, over the run
-===================================  =====================================================================================================
+==========================================  =====================================================================================================
+Line                                        Measurement
+==========================================  =====================================================================================================
+``unit_load_lines_per_cycle``               responses accepted over the unit-stride load stream, divided by the cycles from the first to the last
+``unit_store_lines_per_cycle``              store lines sent over the unit-stride store stream, divided in the same way
+``segment_load_lines_per_cycle``            as for unit-stride loads, over the segment load stream
+``segment_store_lines_per_cycle``           as for unit-stride stores, over the segment store stream
+``gather_lines_per_cycle``                  as for unit-stride loads, over the gather stream
+``gather_coalesced_eN_lines_per_cycle``     as for unit-stride loads, over the 30 gathers of N-bit elements with ``LANES`` elements in each line
+``gather_coalesced_lines_per_cycle``        the lowest of the four above
+``load_latency_cycles``                     the largest ``w - n - q`` of the latency check, over the run
+``load_tail_cycles``                        the largest ``w - n`` of the last beat written by each load, over the run
+==========================================  =====================================================================================================
 
 ``load_latency_cycles`` and ``load_tail_cycles`` are printed by every run that has loads.
 
@@ -266,7 +274,7 @@ A response counts for every beat that needs bytes of its line, whatever its mask
 
 For a segment load the count runs from the last line holding bytes of that beat's own field register. A beat whose elements end in an earlier line than the same beat of a later field is therefore held to that earlier line.
 
-The run ``corners,segment_rate`` prints these lines. The sign-off goals read the first three, and the last three have no goal.
+The run ``corners,segment_rate`` prints these lines. The sign-off goals read the first six, and the last three have no goal.
 
 ==============================================  ==========================================================================================================================================================
 Line                                            Measurement
@@ -274,6 +282,9 @@ Line                                            Measurement
 ``segment_rate_nf2_lines_per_cycle``            responses accepted over 8 back-to-back segment loads of 2 fields, divided by the cycles from the first to the last, at a cache latency of 29 (see Segment load rate)
 ``segment_rate_nf4_lines_per_cycle``            the same with 4 fields
 ``segment_rate_nf8_lines_per_cycle``            the same with 8 fields
+``segment_store_rate_nf2_lines_per_cycle``      store lines sent over 30 back-to-back segment stores of 2 fields, divided by the cycles from the first line to the last, at a cache latency of 8
+``segment_store_rate_nf4_lines_per_cycle``      the same with 4 fields
+``segment_store_rate_nf8_lines_per_cycle``      the same with 8 fields
 ``segment_load_alternating_lines_per_cycle``    line requests of the first ten of the twelve alternating segment loads, divided by the cycles from the first request of the first load to the first request of the eleventh
 ``segment_load_short_lines_per_cycle``          line requests of the first 30 of the 32 short segment loads, divided by the cycles from the first request of the first load to the first request of the 31st
 ``segment_store_alternating_rows_per_cycle``    store rows of the first ten of the twelve alternating segment stores, divided by the cycles from the first line of the first store to the first line of the eleventh
@@ -283,6 +294,8 @@ A segment store of full registers at a line-aligned base fills one row of the st
 
 Known misses
 ------------
+
+On the RTL of this tree every load wakes one cycle after the credit of its last response, so every run with loads fails its wake check. ``ctrl_reset`` fails in every case, with loads run under the ``CTRL`` copy from before the core reset. ``ahb_cut``, and the counter read cut by ``hresetn`` in ``reset_ahb``, find ``ahb_hreadyout`` low while ``hresetn`` is low. At ``LANES`` = 3, 4 and 8 strided and indexed loads coalesce only consecutive elements of a window, which the request check and ``gather windows`` fail. The segment store rates are 0.8955, 0.9449 and 0.9717 for 2, 4 and 8 fields, and the coalesced gather rate is 0.8013 at ``LANES`` = 2 (0.9699, 0.9416, 0.8897 and 0.8013 for 8 to 64-bit elements) and 0.5021 at ``LANES`` = 8, against goals of 0.97.
 
 Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6061, 40 rows in 66 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store is held at the issue port while both transposer halves hold stores, and segment loads and stores never share the transposer, so the line hold of commit 3f6c172 does not reach it. A like fix for stores is not small (design review X17). The source beats of a store cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The rows of a third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
 
@@ -302,6 +315,8 @@ Running
 ``make bench`` runs every line of plusargs in the simulator named in ``tools/``. The sign-off bench check builds the same files in Verilator and runs each line with ``+period_ns`` added.
 
 ``make segment-rate`` runs ``+test=segment_rate`` alone in the same simulator with the hold probe compiled in, in ``build/vlsu/tests/segment_rate`` unless ``SEGMENT_RATE_DIR`` names another folder, and judges its three rate figures against ``SEGMENT_RATE_MIN`` (0.97).
+
+``make bench-lanes`` runs the lines of ``tests/bench_lanes.runs`` with the bench and the instance at ``LANES`` = 3, 4 and 8 (``BENCH_LANES``), in ``build/vlsu/tests/bench_lanes``, prints the coalesced gather figures of each lane count and fails unless every run ends with ``BENCH PASS``. The sign-off checks allow no parameter override, so only this target runs the bench at other lane counts, and ``make ci`` calls it.
 
 Two plusargs help triage. ``+fail_limit=N`` prints up to N failures in place of the first 40, which needs a larger error limit in the simulator as well. ``+trace`` prints every transfer on the core ports with its cycle, so that the runs of two simulators can be compared line by line. The random streams of the bench depend only on ``+seed`` and the run, and are the same in every simulator. The run's whole plusarg seeds them, so a test added to a run changes the draws of the tests before it.
 
