@@ -248,11 +248,16 @@ module vlsu_tb #(
     store_wait_outside = 0;
   end
 
-  // a transfer in its data phase when hresetn falls is abandoned, also where hresetn rises before the next edge
   always @(negedge hresetn) begin
     ahb_fell = 1;
     ahb_checks_on = 1;
-    ahb_data_phase = 0;
+  end
+
+  // AHB-Lite wants hreadyout high while hresetn is low, whatever transfer the reset cut
+  always @(hresetn or ahb_hreadyout) begin
+    #0.001;
+    if (ahb_checks_on && ahb_edges >= 2 && hresetn === 1'b0 && ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout is %b at %0.3f ns while hresetn is low", ahb_hreadyout, $realtime));
   end
 
   // core monitor
@@ -387,6 +392,8 @@ module vlsu_tb #(
   // ahb monitor
   always @(posedge hclk) begin
     bit in_reset;
+    bit fell;
+    fell = ahb_fell;
     if (hresetn !== 1'b1 || ahb_fell) begin
       in_reset = 1;
       ahb_release_edges = 0;
@@ -400,8 +407,10 @@ module vlsu_tb #(
     // AHB-Lite wants a slave's hreadyout high in reset. Only a transfer taken
     // in the first cycle after hresetn rises may hold it low until release.
     // The address-phase registers have no reset, so the first two edges are skipped.
-    // A transfer in its data phase when hresetn falls is abandoned.
-    if (hresetn !== 1'b1) ahb_data_phase = 0;
+    // A transfer in its data phase when hresetn falls is abandoned, also when
+    // hresetn is high again by the next edge, and one offered while hresetn is
+    // low is not taken.
+    if (hresetn !== 1'b1 || fell) ahb_data_phase = 0;
     if (ahb_checks_on && ahb_edges >= 2) begin
       if (in_reset) begin
         if (!ahb_data_phase && ahb_hreadyout !== 1'b1)
@@ -415,14 +424,7 @@ module vlsu_tb #(
     end
     if (ahb_edges < 2) ahb_edges++;
     if (ahb_data_phase && ahb_hreadyout === 1'b1) ahb_data_phase = 0;
-    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1;
-  end
-
-  // AHB-Lite wants hreadyout high while hresetn is low, whatever transfer the reset cut
-  always @(hresetn or ahb_hreadyout) begin
-    #0.001;
-    if (ahb_checks_on && ahb_edges >= 2 && hresetn === 1'b0 && ahb_hreadyout !== 1'b1)
-      fail($sformatf("ahb_hreadyout is %b at %0.3f ns while hresetn is low", ahb_hreadyout, $realtime));
+    if (hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) ahb_data_phase = 1;
   end
 
   // watchdog
