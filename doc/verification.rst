@@ -84,7 +84,7 @@ Response channel
 Resets
   * While a domain is in reset, from the fall of its reset input until two rising edges after the rise, every handshake output of that domain is low at every rising edge: ``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit`` for the core, ``ahb_hreadyout`` for the AHB side.
   * Outside reset, no handshake output is unknown, and no payload field is unknown while its valid is high.
-  * ``ahb_hreadyout`` is high whenever ``hresetn`` is low, from the second ``hclk`` edge of the power-up reset on. It is sampled 1 ps after every change of either signal, so a reset that cuts a data phase is judged from its fall and not only at the clock edges. A transfer in its data phase when ``hresetn`` falls is abandoned, also where ``hresetn`` rises again before the next edge.
+  * ``ahb_hreadyout`` is high whenever ``hresetn`` is low, from the second ``hclk`` edge of the power-up reset on. It is sampled 1 ps after every change of either signal, so a reset that cuts a data phase is judged from its fall and not only at the clock edges. A transfer in its data phase when ``hresetn`` falls is abandoned, also where ``hresetn`` rises again before the next edge, and no address phase is taken at an edge while ``hresetn`` is low.
 
 AHB
   * ``ahb_hresp`` is OKAY in every cycle outside reset, and every transfer completes.
