@@ -649,25 +649,28 @@ module vlsu_load
   // write-port schedule of segment loads
 
   // Each segment load whose last line has been registered keeps an entry until the transposer has read
-  // all its beats. Its slack counts the write slots up to the edge that its wake promises, less the load
-  // beats already in the pipeline and the beats still to be read for it and for older segment loads.
-  // Reads and load beats leave the slack unchanged, while an idle slot or a load line admitted into the
-  // window takes one. The wake waits for enough slack, and a load line that would take the last spare
-  // slot waits in the response buffer. The transposer's reads arrive one cycle late on xw_valid, so
-  // slot c + 1 is already settled in cycle c.
+  // all its beats. Its slack counts the write slots up to the edge that its wake promises, 2F + 4 edges
+  // after the wake cycle, less the load beats already in the pipeline and the beats still to be read for
+  // it and for older segment loads. Reads and load beats leave the slack unchanged, while an idle slot or
+  // a load line admitted into the window takes one. The wake waits for enough slack, and a load line that
+  // would take the last spare slot waits in the response buffer. The transposer's reads arrive one cycle
+  // late on xw_valid, so slot c + 1 is already settled in cycle c.
 
   localparam int ENTRIES = 2;
 
   logic        lw_sent;
-  logic [2:0]  committed_early;
+  logic [2:0]  committed_late;
   logic [2:0]  committed_all;
   logic        slot_idle;
-  logic        load_start;
+  logic        start_admitted;
   logic        load_close;
+  logic [3:0]  head_fields;
+  logic [5:0]  head_beats;
   logic [3:0]  response_fields;
-  logic [5:0]  load_beats;
   logic [6:0]  unread;
   logic [6:0]  close_reads;
+  logic [6:0]  head_reads;
+  logic signed [7:0] close_margin;
   logic signed [7:0] close_slack;
   logic        lw_admitted;
 
@@ -679,30 +682,39 @@ module vlsu_load
     end
   end
 
-  assign committed_early = 3'(out_valid)
-                         + 3'(aligned_valid && aligned_desc.emit && aligned_desc.kind != KIND_SEGMENT)
-                         + 3'(coarse_valid && coarse_desc.emit && coarse_desc.kind != KIND_SEGMENT);
-  assign committed_all = committed_early + 3'(response_valid && response_desc.emit && response_desc.kind != KIND_SEGMENT);
+  // load beats that reach the write port at edges c + 3 to c + 5, or c + 2 to c + 5 with out_valid
+  assign committed_late = 3'(aligned_valid && aligned_desc.emit && aligned_desc.kind != KIND_SEGMENT)
+                        + 3'(coarse_valid && coarse_desc.emit && coarse_desc.kind != KIND_SEGMENT)
+                        + 3'(response_valid && response_desc.emit && response_desc.kind != KIND_SEGMENT);
+  assign committed_all = committed_late + 3'(out_valid);
   assign slot_idle = !xw_valid && !lw_sent;
   assign lw_admitted = admit && head_takes_slot;
+  assign start_admitted = admit && head_starts_segment;
 
-  // A misaligned load starts with a line that emits no stream beat, and its first whole stream beat
-  // comes with the next line, which merges.
-  assign load_start = response_valid && response_desc.kind == KIND_SEGMENT
-                   && (!response_desc.emit || (response_desc.shape[18] && !response_desc.merge));
-  assign load_close = response_valid && response_desc.kind == KIND_SEGMENT && response_desc.last;
-  assign response_fields = {1'b0, response_desc.shape[8:6]} + 4'd1;
-  assign load_beats = 6'(response_fields) * (6'(((11'(response_desc.shape[17:9]) << response_desc.ew) - 11'd1) >> 6) + 6'd1);
-  assign close_reads = unread - 7'(xw_valid) + (load_start ? 7'(load_beats) : 7'd0);
-  assign close_slack = 8'sd4 + 8'(2 * response_fields) - 8'(close_reads) - 8'(committed_early);
+  // unread beats are counted from the edge at which the first line of each load enters
+  assign head_fields = {1'b0, head_desc.shape[8:6]} + 4'd1;
+  assign head_beats = 6'(head_fields) * (6'(((11'(head_desc.shape[17:9]) << head_desc.ew) - 11'd1) >> 6) + 6'd1);
+  assign close_reads = unread - 7'(xw_valid);
+  assign head_reads = close_reads + (head_starts_segment ? 7'(head_beats) : 7'd0);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       unread <= 7'd0;
     end else begin
-      unread <= close_reads;
+      unread <= start_admitted ? head_reads : close_reads;
     end
   end
+
+  // The slack of a close is taken from a register loaded with the head line, and only the transposer
+  // read of the close cycle is added to it. The wake of the close is decoded in the same cycle and leaves
+  // at the issue port, so this keeps the path to the port short.
+  always_ff @(posedge clk) begin
+    close_margin <= 8'sd3 + 8'(2 * head_fields) - 8'(head_reads) - 8'(committed_late);
+  end
+
+  assign load_close = response_valid && response_desc.kind == KIND_SEGMENT && response_desc.last;
+  assign response_fields = {1'b0, response_desc.shape[8:6]} + 4'd1;
+  assign close_slack = close_margin + 8'(xw_valid);
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_woken;
@@ -727,7 +739,8 @@ module vlsu_load
     end
   end
 
-  // the oldest entry without a wake, and the slack that a wake now would leave it
+  // the oldest entry without a wake, and the slack that a wake raised now, which leaves in the next cycle,
+  // would leave it
   logic              deferred;
   logic              deferred_index;
   logic signed [7:0] deferred_slack;
@@ -735,6 +748,8 @@ module vlsu_load
   logic              close_wake;
   logic              natural_wake;
   logic              window_full;
+  logic              delayed_wake;
+  logic [4:0]        delayed_vd;
 
   always_comb begin
     deferred = 1'b0;
@@ -748,7 +763,9 @@ module vlsu_load
   end
 
   assign deferred_slack = 8'sd4 + 8'(2 * entry_fields[deferred_index]) - 8'(reads_now[deferred_index]) - 8'(committed_all);
-  assign close_wake = load_close && !deferred && close_slack >= 8'sd2;
+  // A close waits while a delayed wake leaves, because both would go out in this cycle. Its entry is then
+  // delayed, which also keeps the wakes in load order.
+  assign close_wake = load_close && !deferred && !delayed_wake && close_slack >= 8'sd2;
   assign natural_wake = response_valid && response_desc.last && (response_desc.kind != KIND_SEGMENT || close_wake);
   assign deferred_fire = deferred && !natural_wake && deferred_slack >= $signed({7'd0, idle_ahead[deferred_index]});
 
@@ -825,7 +842,7 @@ module vlsu_load
       next_fields[fill] = response_fields;
       next_reads[fill] = close_reads;
       next_slack[fill] = close_slack - 8'(lw_admitted);
-      next_window[fill] = 6'(2 * response_fields) - 6'sd2;
+      next_window[fill] = 6'(2 * response_fields) - 6'sd3;
       next_age[fill] = 2'd0;
     end
   end
@@ -866,22 +883,27 @@ module vlsu_load
 
   // wake
 
-  logic       wake;
-  logic [4:0] wake_vd;
-
+  // the wake of a load leaves with the credit of its last line, and a delayed wake one cycle after the
+  // schedule raises it
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      wake <= 1'b0;
+      delayed_wake <= 1'b0;
     end else begin
-      wake <= natural_wake || deferred_fire;
+      delayed_wake <= deferred_fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    wake_vd <= natural_wake ? response_desc.vd : entry_vd[deferred_index];
+    delayed_vd <= entry_vd[deferred_index];
   end
 
-  assign issue_wake_valid = wake && core_rst_n;
-  assign issue_wake_vd = wake_vd;
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(natural_wake && delayed_wake));
+    end
+  end
+
+  assign issue_wake_valid = (natural_wake || delayed_wake) && core_rst_n;
+  assign issue_wake_vd = delayed_wake ? delayed_vd : response_desc.vd;
 
 endmodule
