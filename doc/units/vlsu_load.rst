@@ -74,19 +74,19 @@ The lines of the two loads in the transposer are ahead of the held line, because
 Write-port schedule
 ^^^^^^^^^^^^^^^^^^^
 
-Load beats take the write port before transposer beats (``vlsu_wb``), and the beats of a segment load wait in the transposer. A cache that returns the lines of younger loads right behind the last line of a segment load would therefore push the segment load's writes past the bound that its wake promises, which is edge ``e + 2F + 5`` for F fields, e being the edge that registered its last line. The schedule prevents this.
+Load beats take the write port before transposer beats (``vlsu_wb``), and the beats of a segment load wait in the transposer. A cache that returns the lines of younger loads right behind the last line of a segment load would therefore push the segment load's writes past the bound that its wake promises, which is edge ``w + 2F + 4`` for F fields, w being the cycle of the wake. Unless the wake is delayed, w is the edge e that registered the load's last line. The schedule prevents this.
 
 Every segment load whose last line has been registered keeps an entry until the transposer has read all its beats. There are at most two, one per transposer half, kept oldest first. An entry holds the beats still to be read for it and for the older segment load, and its slack: the write slots up to its promised edge, less the load beats already in the pipeline and the beats still to be read. A transposer read or a load beat uses one slot and one unit of demand, so it leaves the slack unchanged. An idle slot and a load line admitted with its beat inside the window each lower it by one. The unread beats of all segment loads are counted from the first line of each load, which adds F times the beats of one field register, and fall with each ``xw_valid``.
 
 =====================================  ===================================================================================
 Event                                  Rule
 =====================================  ===================================================================================
-last line of a segment load            the wake is raised at once if the slack is at least 2, else the entry waits for it
-entry without a wake                   its wake is raised once the slack that a wake would leave covers the idle slots still possible; no load line is admitted meanwhile
+last line of a segment load            the wake goes out at once, in cycle e, if the slack is at least 2 and no delayed wake goes out in that cycle, else the entry waits for it
+entry without a wake                   its wake is raised once the slack that a wake in the next cycle would leave covers the idle slots still possible; no load line is admitted meanwhile
 load line with a beat                  waits in the buffer while any entry whose window holds the beat's slot (edge c + 6) has no slack above the idle slots still possible
 =====================================  ===================================================================================
 
-Idle slots can only occur in the two cycles after the last line of an entry is registered, before its last beats become readable. From then on the transposer reads in every slot that a load beat leaves free, which an assertion checks, together with a slack that never falls below zero. Each wait ends: the window of a woken entry closes within 2F cycles, and an entry without a wake loses one beat to read in every cycle once the load beats already in the pipeline have been written, because no load line is admitted meanwhile. Wakes keep the order of the loads, because a delayed wake also holds the lines of every younger load. The transposer reports its reads one cycle late on ``xw_valid``, so the counts are kept for slot c + 1 onward in cycle c. The decisions take only registered values, apart from ``dc_rsp_valid`` for a line that passes straight through.
+Idle slots can only occur in the two cycles after the last line of an entry is registered, before its last beats become readable. From then on the transposer reads in every slot that a load beat leaves free, which an assertion checks, together with a slack that never falls below zero. Each wait ends: the window of a woken entry closes within 2F cycles, and an entry without a wake loses one beat to read in every cycle once the load beats already in the pipeline have been written, because no load line is admitted meanwhile. Wakes keep the order of the loads, because a delayed wake also holds the lines of every younger load. The transposer reports its reads one cycle late on ``xw_valid``, so the counts are kept for slot c + 1 onward in cycle c. The decisions take only registered values, apart from ``dc_rsp_valid`` for a line that passes straight through. The slack of a close is computed while its line is at the head of the buffer and loaded into a register (``close_margin``) with the response, so that in cycle e only the read on ``xw_valid`` is added to it.
 
 Pipeline
 ^^^^^^^^
@@ -119,7 +119,7 @@ Byte enables are the response mask, turned, extracted and placed with the data. 
 Wake
 ^^^^
 
-``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, unless the write-port schedule delays the wake of a segment load. A delayed wake is raised in a cycle without such a response. The register is loaded at edge 1 and ANDed with ``core_rst_n``.
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, which is the cycle in which that response's credit is returned, unless the write-port schedule delays the wake of a segment load. The wake is decoded from the response register, for a segment load together with ``close_margin`` and ``xw_valid``, and ANDed with ``core_rst_n``. A delayed wake is registered in the cycle in which the schedule raises it and goes out in the next cycle, in which no other wake goes out.
 
 Storage
 ^^^^^^^
