@@ -361,7 +361,7 @@ package vlsu_ref_model_pkg;
       op.wake_cycle = cycle;
       // the wake comes in the cycle in which the last response's credit returns, which keeps WAKE_TO_WRITE one below
       // LOAD_LATENCY. A segment load may wake later in bursts, so that the write port can keep its bound.
-      if (op.last_response_any >= 0 && cycle > op.last_response_any + 2 && !(bursty && op.kind == KIND_SEGMENT)) begin
+      if (op.last_response_any >= 0 && cycle > op.last_response_any + 1 && !(bursty && op.kind == KIND_SEGMENT)) begin
         fail($sformatf("wake for %s in cycle %0d, its last response was in cycle %0d", op.describe(), cycle, op.last_response_any));
       end
       retire_loads();
