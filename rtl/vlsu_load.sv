@@ -670,6 +670,7 @@ module vlsu_load
   logic [6:0]  unread;
   logic [6:0]  close_reads;
   logic [6:0]  head_reads;
+  logic signed [7:0] head_margin;
   logic signed [7:0] close_margin;
   logic signed [7:0] close_slack;
   logic        lw_admitted;
@@ -705,11 +706,12 @@ module vlsu_load
     end
   end
 
-  // The slack of a close is taken from a register loaded with the head line, and only the transposer
-  // read of the close cycle is added to it. The wake of the close is decoded in the same cycle and leaves
-  // at the issue port, so this keeps the path to the port short.
+  // The slack of a close is counted while its line is at the head and registered with the line, and only
+  // the transposer read of the close cycle is added to it then.
+  assign head_margin = 8'sd3 + 8'(2 * head_fields) - 8'(head_reads) - 8'(committed_late);
+
   always_ff @(posedge clk) begin
-    close_margin <= 8'sd3 + 8'(2 * head_fields) - 8'(head_reads) - 8'(committed_late);
+    close_margin <= head_margin;
   end
 
   assign load_close = response_valid && response_desc.kind == KIND_SEGMENT && response_desc.last;
@@ -748,8 +750,9 @@ module vlsu_load
   logic              close_wake;
   logic              natural_wake;
   logic              window_full;
+  logic              natural_now;
+  logic              natural_read;
   logic              delayed_wake;
-  logic [4:0]        delayed_vd;
 
   always_comb begin
     deferred = 1'b0;
@@ -763,10 +766,8 @@ module vlsu_load
   end
 
   assign deferred_slack = 8'sd4 + 8'(2 * entry_fields[deferred_index]) - 8'(reads_now[deferred_index]) - 8'(committed_all);
-  // A close waits while a delayed wake leaves, because both would go out in this cycle. Its entry is then
-  // delayed, which also keeps the wakes in load order.
-  assign close_wake = load_close && !deferred && !delayed_wake && close_slack >= 8'sd2;
-  assign natural_wake = response_valid && response_desc.last && (response_desc.kind != KIND_SEGMENT || close_wake);
+  assign natural_wake = natural_now || (natural_read && xw_valid);
+  assign close_wake = load_close && natural_wake;
   assign deferred_fire = deferred && !natural_wake && deferred_slack >= $signed({7'd0, idle_ahead[deferred_index]});
 
   always_comb begin
@@ -883,27 +884,43 @@ module vlsu_load
 
   // wake
 
-  // the wake of a load leaves with the credit of its last line, and a delayed wake one cycle after the
-  // schedule raises it
+  // The wake goes out from registers loaded with the last line, so that it leaves with the line's credit
+  // through a few gates. A close at the next edge wakes if its slack with that cycle's transposer read
+  // will be at least 2 (natural_read waits for xw_valid), unless an older entry is still without a wake
+  // or a delayed wake goes out in that cycle, which also keeps the wakes in load order.
+  logic       deferred_next;
+  logic       head_close;
+  logic       close_clear;
+  logic [4:0] wake_vd;
+
+  assign deferred_next = |(next_valid & ~next_woken);
+  assign head_close = head_desc.kind == KIND_SEGMENT && head_desc.last;
+  assign close_clear = head_close && !deferred_next && !deferred_fire;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      natural_now <= 1'b0;
+      natural_read <= 1'b0;
       delayed_wake <= 1'b0;
     end else begin
+      natural_now <= admit && head_desc.last && (!head_close || (close_clear && head_margin >= 8'sd2));
+      natural_read <= admit && close_clear && head_margin == 8'sd1;
       delayed_wake <= deferred_fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    delayed_vd <= entry_vd[deferred_index];
+    wake_vd <= deferred_fire ? entry_vd[deferred_index] : head_desc.vd;
   end
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(natural_wake && delayed_wake));
+      assert (close_wake == (load_close && !deferred && !delayed_wake && close_slack >= 8'sd2));
     end
   end
 
   assign issue_wake_valid = (natural_wake || delayed_wake) && core_rst_n;
-  assign issue_wake_vd = delayed_wake ? delayed_vd : response_desc.vd;
+  assign issue_wake_vd = wake_vd;
 
 endmodule
