@@ -81,7 +81,7 @@ Every segment load whose last line has been registered keeps an entry until the 
 =====================================  ===================================================================================
 Event                                  Rule
 =====================================  ===================================================================================
-last line of a segment load            the wake goes out at once, in cycle e, if the slack is at least 2 and no delayed wake goes out in that cycle, else the entry waits for it
+last line of a segment load            the wake goes out at once, in cycle e, if the slack is at least 2, no older entry is without a wake and no delayed wake goes out in that cycle, else the entry waits for it
 entry without a wake                   its wake is raised once the slack that a wake in the next cycle would leave covers the idle slots still possible; no load line is admitted meanwhile
 load line with a beat                  waits in the buffer while any entry whose window holds the beat's slot (edge c + 6) has no slack above the idle slots still possible
 =====================================  ===================================================================================
@@ -119,7 +119,7 @@ Byte enables are the response mask, turned, extracted and placed with the data. 
 Wake
 ^^^^
 
-``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, which is the cycle in which that response's credit is returned, unless the write-port schedule delays the wake of a segment load. The wake is decoded from the response register, for a segment load together with ``close_margin`` and ``xw_valid``, and ANDed with ``core_rst_n``. A delayed wake is registered in the cycle in which the schedule raises it and goes out in the next cycle, in which no other wake goes out.
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, which is the cycle in which that response's credit is returned, unless the write-port schedule delays the wake of a segment load. The wake registers are loaded at edge 0 with the line, from the head descriptor and the schedule's counts. ``natural_now`` is set for the last line of a unit-stride, strided or indexed load. The close of a segment load also needs the transposer read of the wake cycle, so it sets ``natural_now`` when its slack is at least 2 without that read, and ``natural_read`` when it is 1, which wakes only together with ``xw_valid``. A delayed wake is registered in the cycle in which the schedule raises it and goes out in the next cycle, in which no other wake goes out. The wake is ANDed with ``core_rst_n``.
 
 Storage
 ^^^^^^^
