@@ -635,20 +635,21 @@ module vlsu_agen
   logic             group_started;
   logic             tail_pending;
   logic [LANES-1:0] tail_lane;
-  logic [LANES-1:0] same_line;
   logic [LANES-1:0] crossing;
   logic [LANES-1:0] pending;
   logic [LANES-1:0] first_lane;
-  logic [LANES-1:0] link;
+  logic [LANES-1:0] reference_lane;
+  logic [LANES-1:0] same_line;
+  logic [LANES-1:0] member;
   logic [LANES-1:0] group;
-  logic             extend;
-  logic [LANES-1:0] group_end;
-  logic [LANES-1:0] final_lane;
+  logic [LANES-1:0] blocked;
+  logic [LANES-1:0] below [LANES];
   logic [7:0]       element_ones;
   logic [127:0]     lane_span [LANES];
   logic [63:0]      group_mask;
   logic [63:0]      tail_mask;
   logic [41:0]      group_line;
+  logic [41:0]      compare_line;
   logic [41:0]      tail_line;
   logic             group_crossing;
   logic             group_final;
@@ -668,45 +669,52 @@ module vlsu_agen
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      if (l < LANES - 1) begin
-        same_line[l] = window_lines[l] == window_lines[l+1];
-        final_lane[l] = window_lane_valid[l] && !window_lane_valid[l+1];
-      end else begin
-        same_line[l] = 1'b0;
-        final_lane[l] = window_lane_valid[l];
-      end
       crossing[l] = 7'(window_offsets[l]) + (7'd1 << window.ew) > 7'd64;
       pending[l] = window_lane_valid[l] && !group_done[l];
-      link[l] = ctrl_coalesce_en && same_line[l] && !crossing[l];
       lane_span[l] = {120'd0, element_ones} << window_offsets[l];
     end
   end
 
-  // done lanes are a prefix of the window, so the first pending lane starts the group
+  // first pending lane
   always_comb begin
-    first_lane = '0;
-    first_lane[0] = pending[0];
-    for (int l = 1; l < LANES; l++) begin
-      first_lane[l] = pending[l] && !pending[l-1];
-    end
-    extend = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      group[l] = first_lane[l] || (extend && window_lane_valid[l]);
-      extend = group[l] && link[l];
+      below[l] = (LANES)'((1 << l) - 1);
+      first_lane[l] = pending[l] && !(|(pending & below[l]));
     end
+  end
+
+  // Only lanes above the first pending lane need its line, so the last lane is never the reference
+  // and lane LANES - 2 stands in while no lane below it is pending. At two lanes this compares lane 1
+  // with lane 0 alone.
+  always_comb begin
+    compare_line = '0;
+    group_line = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (l < LANES - 1) begin
-        group_end[l] = group[l] && !group[l+1];
-      end else begin
-        group_end[l] = group[l];
+      reference_lane[l] = (l < LANES - 2) ? first_lane[l] : (l == LANES - 2 && !(|(pending & below[l])));
+      if (reference_lane[l]) begin
+        compare_line = compare_line | window_lines[l];
+      end
+      if (first_lane[l]) begin
+        group_line = group_line | window_lines[l];
       end
     end
+  end
+
+  // pending lanes in that line, up to the first of them that crosses into the next line
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      same_line[l] = window_lines[l] == compare_line;
+      member[l] = first_lane[l] || (ctrl_coalesce_en && pending[l] && same_line[l]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      blocked[l] = |(member & crossing & below[l]);
+    end
+    group = member & ~blocked;
   end
 
   always_comb begin
     group_mask = '0;
     tail_mask = '0;
-    group_line = '0;
     tail_line = '0;
     for (int l = 0; l < LANES; l++) begin
       if (group[l]) begin
@@ -716,15 +724,13 @@ module vlsu_agen
         tail_mask = tail_mask | lane_span[l][127:64];
         tail_line = tail_line | window_lines[l];
       end
-      if (first_lane[l]) begin
-        group_line = group_line | window_lines[l];
-      end
     end
   end
 
-  assign group_crossing = |(group_end & crossing);
-  assign group_final = |(group_end & final_lane) && !group_crossing;
-  assign tail_final = |(tail_lane & final_lane);
+  // the first crossing member is always in the group, so the end of the window needs no blocking
+  assign group_crossing = |(member & crossing);
+  assign group_final = !(|(pending & ~member)) && !group_crossing;
+  assign tail_final = !(|pending);
   assign window_finish = window_contiguous || (tail_pending ? tail_final : group_final);
 
   always_comb begin
@@ -765,7 +771,7 @@ module vlsu_agen
       end else begin
         group_done <= group_done | group;
         tail_pending <= group_crossing;
-        tail_lane <= group_end;
+        tail_lane <= group & crossing;
       end
     end
   end
