@@ -321,6 +321,14 @@ module vlsu_agen
   logic         current_beat_first;
   logic [511:0] index_shift;
   logic         index_ready;
+  logic         index_wait;
+  logic         index_from_head;
+  logic         index_next_buffer;
+  logic [1:0]   index_next_beat;
+  logic         index_next_valid;
+  logic         index_load;
+  logic         index_enable;
+  logic         index_clk;
 
   logic     item_valid;
   logic     item_last;
@@ -497,12 +505,12 @@ module vlsu_agen
     end else begin
       if (setup) begin
         current_active <= 1'b1;
-        index_ready <= 1'b0;
+        index_ready <= index_next_valid;
       end else if (current_finish) begin
         current_active <= 1'b0;
       end else if (item_push && !contiguous && window_beat_last) begin
-        index_ready <= 1'b0;
-      end else if (current_active && current_kind == KIND_INDEXED && !index_ready && index_valid[current_buffer][current_beat]) begin
+        index_ready <= index_next_valid;
+      end else if (index_wait && index_next_valid) begin
         index_ready <= 1'b1;
       end
     end
@@ -570,23 +578,39 @@ module vlsu_agen
     end
   end
 
-  logic index_load;
-  logic index_advance;
-  logic index_clk;
+  // The shift register takes the next index beat in the cycle that uses up the current one, and the
+  // next load's first beat in the cycle of its set-up, so that a beat already in its buffer costs no
+  // idle cycle. A beat that is not yet in is loaded in a later cycle, while index_ready is low.
+  assign index_wait = current_active && current_kind == KIND_INDEXED && !index_ready;
+  assign index_from_head = !index_wait && (!current_active || item_last);
+  assign index_load = index_wait || index_from_head || window_beat_last;
 
-  assign index_load = current_active && current_kind == KIND_INDEXED && !index_ready;
-  assign index_advance = item_push && current_kind == KIND_INDEXED;
+  always_comb begin
+    if (index_wait) begin
+      index_next_buffer = current_buffer;
+      index_next_beat = current_beat;
+    end else if (index_from_head) begin
+      index_next_buffer = head_op.buffer;
+      index_next_beat = 2'd0;
+    end else begin
+      index_next_buffer = current_buffer;
+      index_next_beat = current_beat + 2'd1;
+    end
+  end
+
+  assign index_next_valid = index_valid[index_next_buffer][index_next_beat];
+  assign index_enable = index_wait || (item_push && current_kind == KIND_INDEXED) || (setup && head_op.kind == KIND_INDEXED);
 
   vlsu_clock_gate u_index_gate (
     .clk     (clk),
-    .enable  (index_load || index_advance || !core_rst_n),
+    .enable  (index_enable || !core_rst_n),
     .test_en (scan_en),
     .gclk    (index_clk)
   );
 
   always_ff @(posedge index_clk) begin
     if (index_load) begin
-      index_shift <= index_beats[current_buffer][current_beat];
+      index_shift <= index_beats[index_next_buffer][index_next_beat];
     end else begin
       index_shift <= index_shift >> ((LANES * 8) << current_ew);
     end

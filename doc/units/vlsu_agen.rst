@@ -69,7 +69,7 @@ Elements are taken in windows of up to ``LANES`` consecutive elements. The windo
 
 The requests of a window are formed one per cycle. Each takes the first element not yet requested and, while ``ctrl_coalesce_en`` is high, every other element of the window not yet requested that lies in the same line, wherever it sits in the window. The first element is found by a priority pick over the lanes, and the line of every lane is compared with its line. Of the elements in that line, the request takes those up to the first one, in element order, whose bytes cross into the next line. The next request asks for the remaining bytes of that element in the next line, with no other element, and the elements of the line that follow it in the window are left to later requests. With ``ctrl_coalesce_en`` low every request holds one element. Because a window lies within one register beat, no request holds elements of two register beats. For example, at ``LANES`` = 8 a window whose even elements lie in one line and whose odd elements lie in another takes two requests.
 
-The index register of an indexed load arrives on ``src_*`` with ``src_to_agen`` high, beats 0 to 3 on consecutive cycles. Two index buffers of four beats each are kept, so the index beats of the next indexed load can arrive while the previous load is still generating requests. The plan calls for one 4-beat buffer. The second is needed to reach the gather throughput of one line per cycle across back-to-back indexed loads. The buffers are filled in turn. A buffer counts as taken from the cycle in which beat 0 of its index arrives, and it is freed when its load issues its last item. ``idx_buf_free`` is high while at least one buffer is neither taken nor being taken in the current cycle. The queue accepts an indexed load only while ``idx_buf_free`` is high, and must not accept a second one before the first one's beat 0 has arrived. The current beat of the index is copied into a shift register, which moves by ``LANES`` elements for each window. Each buffer beat and the shift register are written through their own ``vlsu_clock_gate``, whose enable is the write condition or reset, with ``scan_en`` on its test enable.
+The index register of an indexed load arrives on ``src_*`` with ``src_to_agen`` high, beats 0 to 3 on consecutive cycles. Two index buffers of four beats each are kept, so the index beats of the next indexed load can arrive while the previous load is still generating requests. The plan calls for one 4-beat buffer. The second is needed to reach the gather throughput of one line per cycle across back-to-back indexed loads. The buffers are filled in turn. A buffer counts as taken from the cycle in which beat 0 of its index arrives, and it is freed when its load issues its last item. ``idx_buf_free`` is high while at least one buffer is neither taken nor being taken in the current cycle. The queue accepts an indexed load only while ``idx_buf_free`` is high, and must not accept a second one before the first one's beat 0 has arrived. The current beat of the index is copied into a shift register, which moves by ``LANES`` elements for each window. The shift register takes the next beat of the index in the cycle in which the last window of the current beat is formed, and beat 0 of the next indexed load in the cycle of that load's set-up, so a beat that is already in its buffer costs no idle cycle. A beat that has not yet arrived is copied in the cycle after it arrives, and the load forms no window before the copy (``index_ready`` low). Each buffer beat and the shift register are written through their own ``vlsu_clock_gate``, whose enable is the write condition or reset, with ``scan_en`` on its test enable.
 
 Forwarding
 ^^^^^^^^^^
