@@ -714,7 +714,7 @@ module vlsu_agen
     compare_line = '0;
     group_line = '0;
     for (int l = 0; l < LANES; l++) begin
-      reference_lane[l] = (l < LANES - 2) ? first_lane[l] : (l == LANES - 2 && !(|(pending & below[l])));
+      reference_lane[l] = (pending[l] || l == LANES - 2) && l < LANES - 1 && !(|(pending & below[l]));
       if (reference_lane[l]) begin
         compare_line = compare_line | window_lines[l];
       end
