@@ -578,9 +578,9 @@ module vlsu_agen
     end
   end
 
-  // The shift register takes the next index beat in the cycle that uses up the current one, and the
-  // next load's first beat in the cycle of its set-up, so that a beat already in its buffer costs no
-  // idle cycle. A beat that is not yet in is loaded in a later cycle, while index_ready is low.
+  // the next beat is copied in the cycle that uses up the current one. Its source is chosen from
+  // registers alone and the push only opens the clock gate, which keeps the late window take off the
+  // select of the 512 data bits.
   assign index_wait = current_active && current_kind == KIND_INDEXED && !index_ready;
   assign index_from_head = !index_wait && (!current_active || item_last);
   assign index_load = index_wait || index_from_head || window_beat_last;
@@ -707,7 +707,7 @@ module vlsu_agen
     end
   end
 
-  // Only lanes above the first pending lane need its line, so the last lane is never the reference
+  // only lanes above the first pending lane need its line, so the last lane is never the reference
   // and lane LANES - 2 stands in while no lane below it is pending. At two lanes this compares lane 1
   // with lane 0 alone.
   always_comb begin
