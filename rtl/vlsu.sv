@@ -144,6 +144,7 @@ module vlsu
   logic        xp_load_done;
   logic        xp_store_busy;
   logic        xp_store_full;
+  logic        xp_store_freeing;
 
   // store data buffer
   logic        bw_valid;
@@ -305,6 +306,7 @@ module vlsu
     .xp_load_busy    (xp_load_busy),
     .xp_store_busy   (xp_store_busy),
     .xp_store_full   (xp_store_full),
+    .xp_store_freeing (xp_store_freeing),
     .seg_valid       (seg_valid),
     .seg_last        (seg_last),
     .xs_row_valid    (xs_row_valid),
@@ -480,6 +482,7 @@ module vlsu
     .xp_load_done  (xp_load_done),
     .xp_store_busy (xp_store_busy),
     .xp_store_full (xp_store_full),
+    .xp_store_freeing (xp_store_freeing),
     .scan_en       (scan_en)
   );
 

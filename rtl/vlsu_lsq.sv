@@ -51,6 +51,7 @@ module vlsu_lsq
   input  logic         xp_load_busy,
   input  logic         xp_store_busy,
   input  logic         xp_store_full,
+  input  logic         xp_store_freeing,
   input  logic         seg_valid,
   input  logic         seg_last,
   input  logic         xs_row_valid,
@@ -684,11 +685,29 @@ module vlsu_lsq
   assign fits_largest = entry_free && (rows_used <= 8'(SDB_ROWS - 32));
   assign index_busy = !idx_buf_free || index_in_flight;
 
+  // A segment store may take the older transposer half while its last groups are still read, because
+  // they are read by the store's transfer unless the row port stalls. Only a register beat in the store
+  // data buffer's skid stalls it, so a buffer beat from the last cycle to the next keeps the store waiting.
+  logic        buffer_beat_q;
+  logic        buffer_beat_near;
+  logic        store_half_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_beat_q <= 1'b0;
+    end else begin
+      buffer_beat_q <= bw_valid;
+    end
+  end
+
+  assign buffer_beat_near = buffer_beat_q || bw_valid || (tag_q[2].valid && tag_q[2].to_buffer);
+  assign store_half_wait = xp_store_full && !(xp_store_freeing && !buffer_beat_near);
+
   always_comb begin
     if (!issue_valid) begin
-      offer_ok = fits_largest && !segment_load_active && !xp_store_full && !index_busy;
+      offer_ok = fits_largest && !segment_load_active && !store_half_wait && !index_busy;
     end else if (issue_store) begin
-      offer_ok = fits && !((issue_kind == KIND_SEGMENT) && (segment_load_active || xp_store_full));
+      offer_ok = fits && !((issue_kind == KIND_SEGMENT) && (segment_load_active || store_half_wait));
     end else begin
       offer_ok = !((issue_kind == KIND_INDEXED) && index_busy);
     end

@@ -40,6 +40,7 @@ module vlsu_xpose
   output logic         xp_load_done,
   output logic         xp_store_busy,
   output logic         xp_store_full,
+  output logic         xp_store_freeing,
 
   input  logic         scan_en
 );
@@ -1202,9 +1203,16 @@ module vlsu_xpose
   assign xp_store_busy = |store_op_valid | current_valid | middle_valid | xs_row_valid;
   assign xp_store_full = &store_op_valid;
 
+  // The older half's last groups are read within three cycles unless the row port stalls. A store
+  // accepted two edges later replaces the half's fields only after the last read has used them.
+  assign xp_store_freeing = store_op_written[store_alloc_half]
+                          & (store_op_fetched[store_alloc_half]
+                             | ((fetch_half == store_alloc_half) & (fetch_group + 6'd3 >= store_op_groups[store_alloc_half])));
+
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(xs_op_valid && &store_op_valid));
+      assert (!(xs_op_valid && store_op_valid[store_alloc_half]
+                && !(store_written_now[store_alloc_half] && store_fetched_now[store_alloc_half])));
       assert (!(seg_start && !after_part && load_op_valid[step_half]));
       assert (!(store_beat && (src_field != write_field || src_beat != write_beat)));
       assert (!((load_wen || read_fire) && (store_beat || fetch_fire)));
