@@ -203,9 +203,10 @@ Signal                Bits    From   To          Meaning
 ``xp_load_done``      1       xpose  agen, load  pulse: the last register beat of a segment load is read
 ``xp_store_busy``     1       xpose  lsq         a segment store is in the transposer
 ``xp_store_full``     1       xpose  lsq         both halves hold segment stores
+``xp_store_freeing``  1       xpose  lsq         the older store is written and has at most three groups left to read
 ====================  ======  =====  ==========  ==============================================================
 
-A stream beat with ``seg_bytes`` below 64 is a part. It holds the start of the next stream beat of a load whose base is not line-aligned, and the whole beat of the same position always follows it. The queue counts dispatched segment loads until their ``seg_last``, and covers the transposer with that count until ``xp_load_busy`` rises. A segment store is not accepted while a segment load is counted, in the issue register or busy, or while ``xp_store_full`` is high. A segment load is not dispatched while ``xp_store_busy`` is high.
+A stream beat with ``seg_bytes`` below 64 is a part. It holds the start of the next stream beat of a load whose base is not line-aligned, and the whole beat of the same position always follows it. The queue counts dispatched segment loads until their ``seg_last``, and covers the transposer with that count until ``xp_load_busy`` rises. A segment store is not accepted while a segment load is counted, in the issue register or busy, or while ``xp_store_full`` is high and the older store's last groups are not sure to be read by its transfer (``vlsu_lsq``, Issue register). A segment load is not dispatched while ``xp_store_busy`` is high.
 
 Write port inputs
 ~~~~~~~~~~~~~~~~~

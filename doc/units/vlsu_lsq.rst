@@ -31,6 +31,7 @@ Port                   Dir     Bits        Description
 ``xp_load_busy``       in      1           a segment load is in the transposer
 ``xp_store_busy``      in      1           a segment store is in the transposer
 ``xp_store_full``      in      1           both transposer halves hold a segment store
+``xp_store_freeing``   in      1           the older store in the transposer has at most three groups left to read
 ``seg_valid``          in      1           segment stream beat from the load unit
 ``seg_last``           in      1           last beat of a segment load
 ``xs_row_valid``       in      1           transposer row offered to the store data buffer
@@ -69,8 +70,10 @@ Issue register
 ``issue_ready`` comes from a register. It is computed in each cycle for the next one from the queue state and from the operation offered now, which stays offered until it transfers. With nothing offered, the largest store (32 rows and an entry) is assumed, so an operation offered after an idle cycle may see one cycle of ``issue_ready`` low that its own needs would not have caused. ``issue_ready`` is low in the cycle after every transfer, while source beats of the last operation remain to be requested after the current cycle (it is high again in the cycle of the last request), while a load sits in the issue register and will not be dispatched in the next cycle, and in the cases that the interface manual lists:
 
 * A store needs an entry and rows that are not free.
-* A segment store meets a segment load that sits in the issue register or is dispatched but whose last stream beat has not yet reached the transposer, or a segment load in the transposer, or a transposer with both halves holding stores.
+* A segment store meets a segment load that sits in the issue register or is dispatched but whose last stream beat has not yet reached the transposer, or a segment load in the transposer, or a transposer with both halves holding stores whose older store is not sure to be read out by the transfer (below).
 * An indexed load meets an address generator without a free index buffer, or an earlier indexed load whose first index beat has not yet been delivered.
+
+While both transposer halves hold stores, a segment store may still transfer two edges after a cycle in which ``xp_store_freeing`` is high and no beat for the store data buffer is on ``bw_valid`` in that cycle, the cycle before or the cycle after. The older store's last groups then leave the transposer one per cycle and are all read by the cycle that the transfer edge launches, because only a beat that waits in the buffer's skid can hold a transposer row. A segment store of a stream of one field count therefore transfers as soon as the source beats of the store before it have been requested.
 
 A store leaves the issue register at once. Its entry and rows are allocated at the edge after acceptance. A load stays in the issue register until it is dispatched. A load that can go at once is dispatched in the cycle after its range check, and the next operation can transfer at the edge of that dispatch, two edges after the load's own transfer.
 

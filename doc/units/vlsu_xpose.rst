@@ -6,43 +6,44 @@ vlsu_xpose
 Ports
 ^^^^^
 
-=================  =====  ======  ==============================================================
-Port               Dir    Bits    Description
-=================  =====  ======  ==============================================================
-``clk``            in     1       core clock
-``core_rst_n``     in     1       synchronized core reset, active low
-``seg_valid``      in     1       one stream beat of a segment load
-``seg_data``       in     512     memory bytes ``base + 64k`` to ``base + 64k + 63``
-``seg_first``      in     1       first beat of the operation
-``seg_last``       in     1       last beat of the operation
-``seg_bytes``      in     7       bytes present from the beat's start, 64 for a whole beat
-``seg_nf``         in     3       field count less one, sampled with ``seg_first``
-``seg_ew``         in     2       element width code, sampled with ``seg_first``
-``seg_vd``         in     5       first register, sampled with ``seg_first``
-``seg_vl``         in     9       records, sampled with ``seg_first``
-``xw_valid``       out    1       a register beat for the write port
-``xw_reg``         out    5       register
-``xw_beat``        out    2       beat
-``xw_data``        out    512     beat data
-``xw_be``          out    64      byte enable, active elements only
-``xw_hold``        in     1       no beat read in this cycle, a load beat takes the write port
-``xs_op_valid``    in     1       a segment store was accepted
-``xs_op``          in     op_t    the store (``nf``, ``ew`` and ``vl`` are used)
-``src_valid``      in     1       a source beat
-``src_data``       in     512     beat data
-``src_beat``       in     2       beat number
-``src_field``      in     3       field
-``src_to_xpose``   in     1       the beat belongs to a segment store
-``xs_row_valid``   out    1       a row of the store in memory order
-``xs_row_ready``   in     1       the row is taken at this edge
-``xs_row_data``    out    512     row k holds store bytes ``base + 64k`` on
-``xs_row_last``    out    1       last row of the store
-``xp_load_busy``   out    1       a segment load is in the transposer
-``xp_load_done``   out    1       pulse: the last register beat of a segment load is read
-``xp_store_busy``  out    1       a segment store is in the transposer
-``xp_store_full``  out    1       both halves hold segment stores
-``scan_en``        in     1       test enable of the clock gates
-=================  =====  ======  ==============================================================
+====================  =====  ======  ==============================================================
+Port                  Dir    Bits    Description
+====================  =====  ======  ==============================================================
+``clk``               in     1       core clock
+``core_rst_n``        in     1       synchronized core reset, active low
+``seg_valid``         in     1       one stream beat of a segment load
+``seg_data``          in     512     memory bytes ``base + 64k`` to ``base + 64k + 63``
+``seg_first``         in     1       first beat of the operation
+``seg_last``          in     1       last beat of the operation
+``seg_bytes``         in     7       bytes present from the beat's start, 64 for a whole beat
+``seg_nf``            in     3       field count less one, sampled with ``seg_first``
+``seg_ew``            in     2       element width code, sampled with ``seg_first``
+``seg_vd``            in     5       first register, sampled with ``seg_first``
+``seg_vl``            in     9       records, sampled with ``seg_first``
+``xw_valid``          out    1       a register beat for the write port
+``xw_reg``            out    5       register
+``xw_beat``           out    2       beat
+``xw_data``           out    512     beat data
+``xw_be``             out    64      byte enable, active elements only
+``xw_hold``           in     1       no beat read in this cycle, a load beat takes the write port
+``xs_op_valid``       in     1       a segment store was accepted
+``xs_op``             in     op_t    the store (``nf``, ``ew`` and ``vl`` are used)
+``src_valid``         in     1       a source beat
+``src_data``          in     512     beat data
+``src_beat``          in     2       beat number
+``src_field``         in     3       field
+``src_to_xpose``      in     1       the beat belongs to a segment store
+``xs_row_valid``      out    1       a row of the store in memory order
+``xs_row_ready``      in     1       the row is taken at this edge
+``xs_row_data``       out    512     row k holds store bytes ``base + 64k`` on
+``xs_row_last``       out    1       last row of the store
+``xp_load_busy``      out    1       a segment load is in the transposer
+``xp_load_done``      out    1       pulse: the last register beat of a segment load is read
+``xp_store_busy``     out    1       a segment store is in the transposer
+``xp_store_full``     out    1       both halves hold segment stores
+``xp_store_freeing``  out    1       the older store is written and has at most three groups left to read
+``scan_en``           in     1       test enable of the clock gates
+====================  =====  ======  ==============================================================
 
 Chunks and banks
 ^^^^^^^^^^^^^^^^
@@ -136,7 +137,7 @@ Row k holds stream bytes ``64k`` to ``64k + 63``. It is formed in the cycle in w
 
 Row 0 has no group -1, and the register holds whatever it held before, but no byte of row 0 comes from it. Likewise no byte of the last row comes from the group after it, which lies beyond the store. The last row may be partial, and its bytes beyond the store are undefined.
 
-A half is free again when all beats of its store are written and its last group has been read, because the row registers hold what is left. ``xp_store_full`` is high while both halves are taken, and the queue must not accept a segment store while it is high. With back-to-back stores of one field count the transposer gives one row per cycle.
+A half is free again when all beats of its store are written and its last group has been read, because the row registers hold what is left. ``xp_store_full`` is high while both halves are taken. ``xp_store_freeing`` is high while the older store is written and has at most three groups left to read, which leave the banks one per cycle unless ``xs_row_ready`` holds the rows. A store that transfers at edge n takes its half at edge n + 1 and writes its first beat at edge n + 4. The queue therefore accepts it while both halves are taken only when ``xp_store_freeing`` was high in cycle n - 2 and no row can be held in cycles n - 2 to n (``vlsu_lsq``, Issue register). The older store's last group is then read in cycle n at the latest, before the new store replaces the half's field count, width and group counts. With back-to-back stores of one field count the transposer gives one row per cycle, and no store waits for a half.
 
 Busy outputs
 ^^^^^^^^^^^^
