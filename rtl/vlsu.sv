@@ -218,6 +218,7 @@ module vlsu
   logic [511:0] lw_data;
   logic [63:0] lw_be;
   logic        xw_valid;
+  logic        xw_valid_next;
   logic [4:0]  xw_reg;
   logic [1:0]  xw_beat;
   logic [511:0] xw_data;
@@ -442,6 +443,7 @@ module vlsu
     .seg_vd           (seg_vd),
     .seg_vl           (seg_vl),
     .xw_valid         (xw_valid),
+    .xw_valid_next    (xw_valid_next),
     .xp_load_done     (xp_load_done),
     .issue_wake_valid (issue_wake_unit),
     .issue_wake_vd    (issue_wake_vd)
@@ -460,6 +462,7 @@ module vlsu
     .seg_vd        (seg_vd),
     .seg_vl        (seg_vl),
     .xw_valid      (xw_valid),
+    .xw_valid_next (xw_valid_next),
     .xw_reg        (xw_reg),
     .xw_beat       (xw_beat),
     .xw_data       (xw_data),

@@ -56,6 +56,7 @@ module vlsu_load
   output logic [4:0]           seg_vd,
   output logic [8:0]           seg_vl,
   input  logic                 xw_valid,
+  input  logic                 xw_valid_next,
   input  logic                 xp_load_done,
 
   output logic                 issue_wake_valid,
@@ -750,8 +751,6 @@ module vlsu_load
   logic              close_wake;
   logic              natural_wake;
   logic              window_full;
-  logic              natural_now;
-  logic              natural_read;
   logic              delayed_wake;
 
   always_comb begin
@@ -766,7 +765,6 @@ module vlsu_load
   end
 
   assign deferred_slack = 8'sd4 + 8'(2 * entry_fields[deferred_index]) - 8'(reads_now[deferred_index]) - 8'(committed_all);
-  assign natural_wake = natural_now || (natural_read && xw_valid);
   assign close_wake = load_close && natural_wake;
   assign deferred_fire = deferred && !natural_wake && deferred_slack >= $signed({7'd0, idle_ahead[deferred_index]});
 
@@ -884,28 +882,32 @@ module vlsu_load
 
   // wake
 
-  // The wake goes out from registers loaded with the last line, so that it leaves with the line's credit
-  // through a few gates. A close at the next edge wakes if its slack with that cycle's transposer read
-  // will be at least 2 (natural_read waits for xw_valid), unless an older entry is still without a wake
-  // or a delayed wake goes out in that cycle, which also keeps the wakes in load order.
+  // The wake leaves from one register loaded with the last line at edge 0, together with its credit.
+  // A close wakes if its slack with the transposer read of the next cycle will be at least 2, so that read
+  // is taken from xw_valid_next. It waits while an older entry is still without a wake or a delayed wake
+  // goes out in that cycle, which also keeps the wakes in load order.
   logic       deferred_next;
   logic       head_close;
   logic       close_clear;
+  logic       natural_next;
+  logic       wake;
   logic [4:0] wake_vd;
 
   assign deferred_next = |(next_valid & ~next_woken);
   assign head_close = head_desc.kind == KIND_SEGMENT && head_desc.last;
   assign close_clear = head_close && !deferred_next && !deferred_fire;
+  assign natural_next = admit && head_desc.last
+                     && (!head_close || (close_clear && (head_margin >= 8'sd2 || (head_margin == 8'sd1 && xw_valid_next))));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      natural_now <= 1'b0;
-      natural_read <= 1'b0;
+      natural_wake <= 1'b0;
       delayed_wake <= 1'b0;
+      wake <= 1'b0;
     end else begin
-      natural_now <= admit && head_desc.last && (!head_close || (close_clear && head_margin >= 8'sd2));
-      natural_read <= admit && close_clear && head_margin == 8'sd1;
+      natural_wake <= natural_next;
       delayed_wake <= deferred_fire;
+      wake <= natural_next || deferred_fire;
     end
   end
 
@@ -920,7 +922,7 @@ module vlsu_load
     end
   end
 
-  assign issue_wake_valid = (natural_wake || delayed_wake) && core_rst_n;
+  assign issue_wake_valid = wake && core_rst_n;
   assign issue_wake_vd = wake_vd;
 
 endmodule

@@ -15,6 +15,7 @@ module vlsu_xpose
   input  logic [8:0]   seg_vl,
 
   output logic         xw_valid,
+  output logic         xw_valid_next,
   output logic [4:0]   xw_reg,
   output logic [1:0]   xw_beat,
   output logic [511:0] xw_data,
@@ -814,6 +815,9 @@ module vlsu_xpose
       xw_valid <= read_fire;
     end
   end
+
+  // the load path registers its wake with the read of the next cycle
+  assign xw_valid_next = read_fire;
 
   // beat payload and selects load every cycle, and only xw_valid qualifies them
   always_ff @(posedge clk) begin
