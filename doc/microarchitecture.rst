@@ -226,7 +226,7 @@ Signal                Bits    From   To     Meaning
 ``xw_hold``           1       wb     xpose  no transposer read in this cycle
 ====================  ======  =====  =====  ==============================================================
 
-The write port stages ``lw_*`` for one cycle and loads its write-port register at edge 5. A transposer beat goes straight into the write-port register. ``xw_hold`` is ``lw_valid`` itself, because a transposer read in that cycle would reach the write-port register at the same edge as the staged load beat. The load path cannot hold a beat, so load beats have priority and the transposer beat waits in its banks. An assertion checks that the two sources never meet at the register. The load path also takes ``xw_valid``, which counts the transposer's reads for its write-port schedule.
+The write port stages ``lw_*`` for one cycle and loads its write-port register at edge 5. A transposer beat goes straight into the write-port register. ``xw_hold`` is ``lw_valid`` itself, because a transposer read in that cycle would reach the write-port register at the same edge as the staged load beat. The load path cannot hold a beat, so load beats have priority and the transposer beat waits in its banks. An assertion checks that the two sources never meet at the register. The load path also takes ``xw_valid``, which counts the transposer's reads for its write-port schedule, and ``xw_valid_next``, the read of the current cycle, with which it registers the wake of a segment load.
 
 Control and events
 ~~~~~~~~~~~~~~~~~~

@@ -40,6 +40,7 @@ Port                     Dir    Bits           Description
 ``seg_vd``               out    5              first register
 ``seg_vl``               out    9              records
 ``xw_valid``             in     1              a transposer beat reaches the write-port register at the next edge
+``xw_valid_next``        in     1              a transposer beat is read in this cycle, and ``xw_valid`` is high in the next
 ``xp_load_done``         in     1              pulse: the transposer has read the last register beat of a segment load
 ``issue_wake_valid``     out    1              a load's last response has entered the pipeline, or a delayed segment wake
 ``issue_wake_vd``        out    5              destination register of that load
@@ -119,7 +120,9 @@ Byte enables are the response mask, turned, extracted and placed with the data. 
 Wake
 ^^^^
 
-``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, which is the cycle in which that response's credit is returned, unless the write-port schedule delays the wake of a segment load. The wake registers are loaded at edge 0 with the line, from the head descriptor and the schedule's counts. ``natural_now`` is set for the last line of a unit-stride, strided or indexed load. The close of a segment load also needs the transposer read of the wake cycle, so it sets ``natural_now`` when its slack is at least 2 without that read, and ``natural_read`` when it is 1, which wakes only together with ``xw_valid``. A delayed wake is registered in the cycle in which the schedule raises it and goes out in the next cycle, in which no other wake goes out. The wake is ANDed with ``core_rst_n``.
+``issue_wake_valid`` is high for one cycle, with ``issue_wake_vd`` set to vd, in the cycle after the edge that registered a response whose descriptor has ``desc_last`` set, which is the cycle in which that response's credit is returned, unless the write-port schedule delays the wake of a segment load. Both ports are driven by registers (``wake`` and ``wake_vd``), and ``issue_wake_valid`` is only ANDed with ``core_rst_n``.
+
+``wake`` is loaded at edge 0 together with the line, from the head descriptor and the schedule's next state. It is set for the last line of a unit-stride, strided or indexed load. The close of a segment load sets it when its slack with the transposer read of the wake cycle will be at least 2, that is when the value loaded into ``close_margin`` is at least 2, or is 1 and ``xw_valid_next`` is high. It also needs that no older entry is still without a wake and that no delayed wake goes out in the same cycle. ``xw_valid_next`` is the value that ``xw_valid`` takes at that edge, so the decision is the close rule of the schedule in cycle e, and an assertion checks it. The transposer's read depends on the load path only through registers (``seg_*``, and ``lw_valid`` as ``xw_hold``), so this path closes no loop. A delayed wake is loaded in the cycle in which the schedule raises it and goes out in the next cycle, in which no other wake goes out. The schedule itself takes the two kinds of wake from ``natural_wake`` and ``delayed_wake``, which are loaded at the same edge as ``wake``.
 
 Storage
 ^^^^^^^

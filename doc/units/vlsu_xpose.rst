@@ -21,6 +21,7 @@ Port               Dir    Bits    Description
 ``seg_vd``         in     5       first register, sampled with ``seg_first``
 ``seg_vl``         in     9       records, sampled with ``seg_first``
 ``xw_valid``       out    1       a register beat for the write port
+``xw_valid_next``  out    1       a register beat is read in this cycle, for the wake of ``vlsu_load``
 ``xw_reg``         out    5       register
 ``xw_beat``        out    2       beat
 ``xw_data``        out    512     beat data
