@@ -60,7 +60,7 @@ $(STAMPS)/synth: FORCE
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@scripts/stamp.sh $@ -- $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) \
-	    flow/floorplan.tcl $(wildcard flow/scan_*.tcl)
+	    flow/floorplan.tcl flow/outline.tcl $(wildcard flow/scan_*.tcl)
 
 $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb FORCE
 	@scripts/stamp.sh $@ -- $(BUILD)/1_floorplan.odb $(SETTINGS) flow/pdn.tcl flow/pdn_grid.tcl flow/boxes.tcl

@@ -21,7 +21,12 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-# outline from the synthesized area
+# Every flop but the reset synchronizers' becomes its scan twin before the
+# outline is sized, so that the outline holds the cells that placement starts
+# from. The constraints, whose exceptions name the flops, are read at the end.
+source $flow_dir/scan_swap.tcl
+
+# outline from the area of the swapped netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,32 +40,15 @@ foreach inst [$block getInsts] {
 }
 set needed [expr {($cell_area + $macro_area) / $core_utilization}]
 
-lassign $keepout_fraction keepout_x0 keepout_y0 keepout_x1 keepout_y1
-proc free_core_area {height} {
-  global aspect_ratio core_margin keepout_x0 keepout_y1
-  set width [expr {$aspect_ratio * $height}]
-  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-  set keepout [expr {((1.0 - $keepout_x0) * $width - $core_margin) * ($keepout_y1 * $height - $core_margin)}]
-  return [expr {$core - $keepout}]
-}
-
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set middle [expr {($low + $high) / 2}]
-  if {[free_core_area $middle] < $needed} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
+source $flow_dir/outline.tcl
+set high [solve_height $needed]
 set die_height [snap $high $outline_grid]
 set die_width [expr {$aspect_ratio * $die_height}]
 set utilization [expr {($cell_area + $macro_area) / [free_core_area $die_height]}]
 
 set derivation [open $report_dir/1_floorplan_area.rpt w]
 foreach {label value} [list \
-    "standard cell area (um2)" $cell_area \
+    "standard cell area, scan flops included (um2)" $cell_area \
     "macro area (um2)" $macro_area \
     "target utilization" $core_utilization \
     "core less keep-out needed (um2)" $needed \
@@ -68,7 +56,7 @@ foreach {label value} [list \
     "outline W x H (um)" "$die_width x $die_height" \
     "core less keep-out (um2)" [free_core_area $die_height] \
     "starting utilization" $utilization] {
-  set line [format "%-34s %s" $label $value]
+  set line [format "%-46s %s" $label $value]
   puts $line
   puts $derivation $line
 }
@@ -83,6 +71,7 @@ initialize_floorplan -site $site \
 source $tracks_tcl
 
 # keep-out for the thermal sensor and droop detector
+lassign $keepout_fraction keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set keepout_left [expr {floor($keepout_x0 * $die_width / $site_width) * $site_width}]
@@ -315,9 +304,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# scan flops in place of the functional flops, then the constraints,
-# whose exceptions name the flops
-source $flow_dir/scan_swap.tcl
 read_sdc $func_sdc
 
 write_db $build_dir/1_floorplan.odb

@@ -54,19 +54,51 @@ set core_y1 [um [$core yMax]]
 set blocked [expr {(min($kx1, $core_x1) - max($kx0, $core_x0)) * (min($ky1, $core_y1) - max($ky0, $core_y0))}]
 set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
 
-set synthesized 0.0
-set netlist_file [open $netlist]
-while {[gets $netlist_file line] >= 0} {
-  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master_name]} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master ne "NULL"} {
-      set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Placement starts from the floorplan database, in which the flops are
+# already scan flops, so its cells are counted.
+# Taps are left out, as they are when the outline is sized.
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/1_floorplan.def"}]
+set floorplan_die {}
+set floorplan_units {}
+set started 0.0
+set starting_cells 0
+set unknown_masters {}
+if {[file readable $floorplan_def]} {
+  set def_file [open $floorplan_def]
+  set in_components 0
+  while {[gets $def_file line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> floorplan_units]} {
+      continue
+    }
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set floorplan_die [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      if {[string match TAPCELL* $master_name] || $master_name in $filler_masters} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        dict incr unknown_masters $master_name
+        continue
+      }
+      set started [expr {$started + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr starting_cells
     }
   }
+  close $def_file
 }
-close $netlist_file
-set utilization [expr {$synthesized / $free}]
-result [expr {abs($utilization - 0.50) <= 0.01}] [format "starting utilization %.1f%% of the core less the keep-out" [expr {100 * $utilization}]]
+set layout_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+result [expr {$floorplan_die ne {} && $floorplan_units == $dbu && $floorplan_die eq $layout_die &&
+              [dict size $unknown_masters] == 0}] \
+  "floorplan database $floorplan_def read, outline as in the layout, every master known ([dict keys $unknown_masters])"
+set utilization [expr {$started / $free}]
+result [expr {$starting_cells > 0 && abs($utilization - 0.50) <= 0.01}] \
+  [format "starting utilization %.1f%% of the core less the keep-out (%.0f um2 of cells and macros, %.0f um2 free)" \
+    [expr {100 * $utilization}] $started $free]
 
 # keep-out: no cell, hard placement blockage, M1-M4 blockages, no supply shape below M5
 proc overlaps {box x0 y0 x1 y1} {
