@@ -50,43 +50,21 @@ time_routed
 report_stage $report "routed design, before the ECO"
 report_stage_paths $report_dir/5_4_eco_before_paths.rpt
 
-# 2. rounds of repair
-# Every repaired net is routed again through the crowded middle of the die,
-# where its new route can detour: on the layout with the full reroute one
-# round with a 10 ps hold margin put 838 hold buffers on 26 failing ends,
-# rerouted 1,715 nets and left setup at -78.8 ps from -17.8 ps. Hold is
-# therefore padded by 4 ps here, and a second round repairs what the first
-# round's routes cost.
-# Setup is padded by 5 ps, because this extraction and sign-off's differ by
-# a few ps on the worst input paths, in either direction. R10 read 7 ps
-# better at sign-off, and the first layout with delay cells on the macro
-# branches 1 ps worse (-0.8 ps).
-set eco_hold_margin 4
-set eco_setup_margin 5
+# 2. rounds of repair, with the margins of the settings
 set eco_rounds 2
 
 proc eco_round {round} {
-  global eco_hold_margin eco_setup_margin filler_masters report_dir mend_route
+  global filler_masters report_dir mend_route
   set block [ord::get_db_block]
 
   # the cells and nets as routed
   set before_insts [snapshot_insts $block]
   set before_nets [snapshot_nets $block]
 
-  # repair
-  # Fill goes out, so that new and larger cells find room. Slew and load
-  # keep a twentieth in hand; hold at the issue ports follows the routed
-  # clock, so hold repair runs with scan_en freed as in the earlier stages.
-  # The scan enable tree is held constant by case analysis in both modes,
-  # so the timer skips its slews, but sign-off judges them: slew and load
-  # are repaired with it freed too.
+  # Fill goes out, so that new and larger cells find room.
   remove_fillers
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_routed
 
   legalize_changed $block $before_insts
   lassign [unroute_changed $block $before_insts $before_nets] touched destroyed

@@ -9,6 +9,20 @@ proc note {text} {
   puts $text
 }
 
+# Repair of one round on a routed database. Slew and load keep a twentieth
+# in hand. The scan enable tree is held constant by case analysis in both
+# modes, so the timer skips its slews, but sign-off judges them: slew, load
+# and hold are repaired with scan_en freed, as in the earlier stages, and
+# setup with it held low.
+proc repair_routed {} {
+  global eco_hold_margin eco_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+
 # state of cells and nets
 proc inst_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]

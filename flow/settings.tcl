@@ -169,6 +169,20 @@ set hold_margin 10
 # only M2 and M3, where the cells' pins are reached, keep some back.
 set routing_adjustments {M2 0.15 M3 0.1}
 
+# ECO on the routed database, also for the kit update
+# Every repaired net is routed again through the crowded middle of the die,
+# where its new route can detour: on the layout with the full reroute one
+# round with a 10 ps hold margin put 838 hold buffers on 26 failing ends,
+# rerouted 1,715 nets and left setup at -78.8 ps from -17.8 ps. Hold is
+# therefore padded by 4 ps, and a second round repairs what the first
+# round's routes cost.
+# Setup is padded by 5 ps, because the layout tool's extraction and
+# sign-off's differ by a few ps on the worst input paths, in either
+# direction. R10 read 7 ps better at sign-off, and the first layout with
+# delay cells on the macro branches 1 ps worse (-0.8 ps).
+set eco_hold_margin 4
+set eco_setup_margin 5
+
 # fill
 # Each Vt has its own implant, so each gets its own fill.
 set filler_masters {}

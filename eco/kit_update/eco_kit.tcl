@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] .. .. flow settings.tcl]
 set start_dir $::env(ECO_START_DIR)
 set kit_dir $::env(KIT_UPDATE_DIR)
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
-set eco_hold_margin 4
 source $kit_dir/libs.tcl
 
 set_thread_count $threads
@@ -102,20 +101,16 @@ report_slacks "after the swaps, before repair (raised wire capacitance, extracte
 set slack_rows [list before $before]
 
 # rounds of repair
-# Each round repairs slew and load, then hold with a 4 ps margin, then
-# setup, at all three corners at once. Only the swapped cells and the
+# Each round repairs as the routed ECO of the flow does, with its margins,
+# at all three corners at once. Only the swapped cells and the
 # repair's own cells are legalized, and only their nets are routed again.
 set rerouted [dict create]
 proc eco_round {round before_insts before_nets} {
-  global eco_hold_margin filler_masters report_dir mend_route block rerouted build_dir slack_rows
+  global filler_masters report_dir mend_route block rerouted build_dir slack_rows
 
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0
+  repair_routed
   set repaired [group_slacks]
   report_slacks "round $round: after repair (routes of the changed nets estimated)" $repaired
   lappend slack_rows "round $round repaired" $repaired
