@@ -55,8 +55,8 @@ set blocked [expr {(min($kx1, $core_x1) - max($kx0, $core_x0)) * (min($ky1, $cor
 set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
 
 # Placement starts from the floorplan database, in which the flops are
-# already scan flops, so its cells are counted.
-# Taps are left out, as they are when the outline is sized.
+# already scan flops, so its cells are counted. Taps are left out, as they
+# are when the outline is sized.
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/1_floorplan.def"}]
 set floorplan_die {}
 set floorplan_units {}
