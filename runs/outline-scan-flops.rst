@@ -32,7 +32,7 @@ The "old check" is the floorplan check as it was, which read the netlist. The ne
     ok    outline 340.20 x 170.10 um is 2:1
     MISS  starting utilization 54.4% of the core less the keep-out (27801 um2 of cells and macros, 51148 um2 free)
 
-The old check passed that floorplan at 49.9%.
+The old check passed that floorplan at 49.9%. On the new placement ``make equiv`` proved the placed netlist equal to the RTL in 36 s, and the early sign-off on its DEF passed lock, placement (taps), constrained, exceptions and sdc.
 
 Pins, macros, grid and guides are found by query and followed the new outline. The transposer row stays at the centre of the north band, the store data pairs west of the keep-out, and the keep-out spans x from 265.68 um. The address generator's fence box is (45.5, 76.0) to (99.6, 176.0) um. Against the placement on R12's outline, the transposer's centroid lies 20.8 um further east and the writeback's 21.2 um, so ``make arrangement`` fails its 10 um bound on four units (transposer, writeback, drain and store data), while the address generator and the queue stay within 3 um.
 
