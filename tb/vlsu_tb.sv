@@ -63,9 +63,9 @@ module vlsu_tb #(
   logic [15:0]  scan_out;
   logic [41:0]  rsp_line;
 
-  vlsu #(
-    .LANES(LANES)
-  ) dut (
+  // The instance keeps the design's own LANES. Runs at other lane counts set
+  // it from outside the testbench.
+  vlsu dut (
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),
