@@ -41,4 +41,4 @@ done
 endef
 
 # one testbench run at a lane count of its own: $(call simulate_lanes,LANES,PLUSARGS)
-simulate_lanes = $(SIM) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 -G LANES=$(1) $(2)
+simulate_lanes = $(SIM) sim $(BENCH_FILES) tests/bench_lanes_override.sv --top $(BENCH_TOP) --top bench_lanes_override --seed 1 -G LANES=$(1) +define+BENCH_LANES=$(1) $(2)
