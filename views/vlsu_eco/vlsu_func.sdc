@@ -101,7 +101,8 @@ set_max_delay $hclk_period -ignore_clock_latency -from [get_cells u_csr.count_da
 set_false_path -hold -from [get_cells u_csr.count_data*] -to [get_clocks hclk]
 
 # resets
-# Each reset input only clears the two flops of its synchronizer, which release it two edges later.
+# Each reset input only clears the flops of its synchronizers, which release it two edges later, and
+# hresetn also the bus side's early copy, which releases one edge later.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
