@@ -35,7 +35,7 @@ At power-up both resets must be asserted together for at least 4 ``hclk`` cycles
 
 Each reset is synchronized to its own clock. Its synchronizer asserts at once and releases two rising edges after the reset input rises. The core handshake outputs (``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``, ``dc_req_valid`` and ``dc_rsp_credit``) are forced low by the synchronized reset, so no core port completes a transfer while the core is in reset. The first operation after a core reset may transfer in the first cycle in which ``issue_ready`` is high again.
 
-``ahb_hreadyout`` is high while the AHB side is in reset, as AHB-Lite asks of a slave, and it is known from the second ``hclk`` edge of the power-up reset. An AHB-Lite slave cannot refuse an address phase, and the unit takes every transfer whose address phase ends at a rising edge of ``hclk`` after ``hresetn`` has risen, the first edge included. When that edge comes before the synchronizer has released, the data phase is extended with ``ahb_hreadyout`` low and ends at the first edge after the release, so it has at most one wait state. A write then takes effect, and a read returns the register values after reset. The master must drive ``ahb_htrans`` IDLE while ``hresetn`` is low, as AHB-Lite requires.
+``ahb_hreadyout`` is high while the AHB side is in reset, as AHB-Lite asks of a slave, and it is known from the assertion of the power-up reset. An AHB-Lite slave cannot refuse an address phase, and the unit takes every transfer whose address phase ends at a rising edge of ``hclk`` after ``hresetn`` has risen, the first edge included. When that edge comes before the synchronizer has released, the data phase is extended with ``ahb_hreadyout`` low and ends at the first edge after the release, so it has at most one wait state. If ``hresetn`` falls again before that data phase ends, ``ahb_hreadyout`` rises at once and the transfer is dropped. A write then takes effect, and a read returns the register values after reset. The master must drive ``ahb_htrans`` IDLE while ``hresetn`` is low, as AHB-Lite requires.
 
 Reset of the core alone (``rst_n`` low, ``hresetn`` high):
 
@@ -45,7 +45,7 @@ Reset of the core alone (``rst_n`` low, ``hresetn`` high):
 * the cache must leave reset no later than the unit, because the unit's first request after release would otherwise be lost with its credit;
 * a store line sent before ``rst_n`` fell may or may not have been written;
 * the event counters return to zero. The AHB side keeps answering counter reads with the last sampled values until a sample taken after the reset completes;
-* the control registers held in the core return to their defaults and are then loaded again from the AHB side by a fresh handshake. ``issue_ready`` stays low until that copy is in, so no operation after the reset runs under defaults that ``CTRL`` no longer holds. At the functional clocks the copy is in within about 25 cycles of the release, the longest wait being for a handshake that was under way when ``rst_n`` fell;
+* the control registers held in the core return to their defaults and are then loaded again from the AHB side by a fresh handshake. ``issue_ready`` stays low until the core holds the value that ``CTRL`` held when the core left reset, or a later one, whatever handshake was under way when ``rst_n`` fell or started during the reset, so no operation after the reset runs under a value that ``CTRL`` no longer holds. At the functional clocks the copy is in within about 25 cycles of the release, the longest wait being for a handshake that was under way when ``rst_n`` fell;
 * while the AHB side is in reset, the core does not wait. It runs on the defaults and takes ``CTRL`` by the handshake that follows the AHB release, which carries the defaults unless ``CTRL`` is written first;
 * if no copy has arrived 64 cycles after the core leaves reset (``hclk`` stopped, for example), ``issue_ready`` rises with the defaults in force, and the copy is loaded when the handshake completes.
 
