@@ -129,7 +129,7 @@ Changes to the architecture made during the design were reviewed in the same way
    * - Two index buffers of 4 beats instead of one. With one buffer, back-to-back indexed loads of 64-bit elements give 32 lines in 38 cycles.
      - moderate
      - The next indexed load's index beats arrive while the previous load still sends requests, which the gather bound of 0.97 lines per cycle needs.
-     - ``test=workload`` (``gather_lines_per_cycle``)
+     - ``test=workload`` (``gather_lines_per_cycle``, ``gather_coalesced_lines_per_cycle``)
    * - The first source beat is requested by the transfer edge itself. With the first request one cycle after the transfer, aligned unit-stride stores took 5 cycles for every 4 lines (0.80 lines per cycle).
      - moderate
      - The request register takes the first request straight from the issue port, so an operation with k source beats holds ``issue_ready`` low for k - 1 cycles and unit-stride stores transfer one register every 4 cycles.
@@ -156,11 +156,11 @@ Changes to the architecture made during the design were reviewed in the same way
      - ``test=kinds`` (latency per beat); First placement
    * - ``LANES`` = 2 instead of 4. At 4 lanes the synthesized netlist has 135,756 cells against the planned 50,000 and misses setup by 77 ps, and at 8 lanes it has 160,931 cells, above the 150,000 that sign-off allows.
      - moderate
-     - 2 lanes come nearest the planned size (125,703 cells, setup met). No throughput bound depends on the lane count, because the gather figure is measured with one element per line. Strided and indexed accesses with several elements per line send more requests.
-     - Synthesis trial over LANES; ``test=workload`` (``gather_lines_per_cycle``)
+     - 2 lanes come nearest the planned size (125,703 cells, setup met). The gather bound is one coalesced line per cycle with up to one element per lane, so at 2 lanes strided and indexed accesses with more than two elements per line send more requests than at 4.
+     - Synthesis trial over LANES; ``test=workload`` (``gather_coalesced_lines_per_cycle``)
    * - Outline of 332.64 x 166.32 um instead of 270 x 135 um. The transposer synthesizes to about 52,000 cells against the planned 10,000, mainly in the byte selectors of its chunk and row formers, and the store data buffer to about 5,200 against 1,000, including its 1,024 read data registers and 519 skid registers. The netlist of the full RTL has 125,671 cells.
      - moderate
-     - The outline is sized from the netlist at the same 50% utilization, and every floorplan rule still holds. A cheaper exact transposer (a whole-element rotation followed by one fixed wiring per field count and width) has not been built, because its group staging and bank rotation would have to be derived again.
+     - The outline is sized from the netlist with its scan flip-flops at the same 50% utilization, and every floorplan rule still holds. A cheaper exact transposer (a whole-element rotation followed by one fixed wiring per field count and width) has not been built, because its group staging and bank rotation would have to be derived again.
      - First placement (outline, floorplan check); Synthesis trial over LANES (cells per unit)
    * - Transposer pairs 4.32 um apart, which makes the row 109.4 um wide instead of about 100 um. At 2.16 um, the width of the two halos, no routes but those over the macros passed between the pairs, and the trial route had its worst slack (-742 ps) and its densest area at that row.
      - moderate
@@ -176,8 +176,8 @@ Changes to the architecture made during the design were reviewed in the same way
      - Clock tree, scan restitch and global route (runs R1 to R5); floorplan check
    * - ``ahb_hreadyout`` high in reset. The plan's list of gated outputs left it out, and the first design held it low in reset, which AHB-Lite does not allow a slave.
      - minor
-     - It is low in reset only while a transfer taken in the first cycle after ``hresetn`` rises waits for the release. A transfer in its data phase when ``hresetn`` falls is dropped, as the master abandons it.
-     - every run (bench AHB monitor); four-state reset run
+     - It is low only while a transfer taken in the first cycle after ``hresetn`` rises waits for the release. A single flip-flop cleared by ``hresetn`` with the synchronizer, and released one edge ahead of it, masks that wait, so a reset that cuts the waiting data phase raises ``ahb_hreadyout`` at once and the transfer is dropped.
+     - every run (assertion: ``ahb_hreadyout`` high while ``hresetn`` is low; bench AHB monitor); ``test=ahb_cut``; four-state reset run
    * - A load waits while its register is a field register of a segment load in flight. Under the random cache timing of seed 54 a younger unit-stride load's lines returned before the older segment load's last beats were read, and because load beats take the write port first, its beat to v29 was written before the older segment beat.
      - serious
      - The address generator keeps the field registers of segment loads in flight in a mask until the transposer reports their last beat read, and holds the first request of a unit-stride, strided or indexed load whose register is in it. Loads to other registers do not wait.
@@ -234,7 +234,7 @@ The new structure was reviewed against the requirements and the transposer's des
      - Segment stores alternating 8 and 2 fields give 40 rows in 61 cycles, because the third store waits for the first half.
      - minor
      - None. The description states one row per cycle for back-to-back stores of one field count. Not introduced by the change.
-     - ``segment_rate`` (``segment_store_alternating_rows_per_cycle``, measured only: 0.6061 on the main line, 40 rows in 66 cycles)
+     - ``segment_rate`` (``segment_store_alternating_rows_per_cycle``, measured only: 0.6349, 40 rows in 63 cycles)
    * - X7
      - A core reset in the middle of a segment load or store: the description gives no reset state.
      - minor
@@ -288,7 +288,41 @@ The fix of X1 was reviewed against the requirements and its description only, by
    * - X17
      - Segment stores alternating 8 and 2 fields keep the rate of X6. The change does not reach them, because a third segment store is held at the issue port while both halves hold stores, and segment loads and stores never share the transposer. A fix like the one for loads is not small. A store's source beats cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The earliest acceptance at which no beat overwrites a group that the first store has still to read comes only about 6 cycles before the half is free (58 in place of 64 cycles for each pair of stores in a model of the store path), and only while ``xs_row_ready`` never falls, which a skidded register beat can cause. The rows of the third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
      - minor
-     - None. X6 stands as written, and the statement of one row per cycle for stores of one field count is unchanged.
+     - A third segment store may now take the older half while that store's last three groups are read (Repairs at the ports), which brings stores of one field count to one line per cycle and X6 from 66 to 63 cycles for each pair. The group-by-group overlap that X6 would need is not built.
      - as for X6
 
 The following cases held. Back-to-back segment loads of full registers with 2, 4 and 8 fields give 1.00 lines per cycle at cache latencies of 4, 20 and 29, with no line waiting in the response buffer, no wait for a half and no transposer read held. At a latency of 30 they give 0.985, 0.977 and 0.973, because the 32 descriptors cover 32 of the 33 cycles of a round trip, as for unit-stride loads (0.985). The same cycle model with the request hold that the change replaces gives the figures that the bench measures on the RTL before it (verification, Known misses). The last read of a segment load never comes later than its read tail t, for any shape at any line offset (215,040 shapes, parts and split last lines included), and the ``t + 5`` figure rests on it. Random mixes of segment loads of 2 to 8 fields, every width, short and full vl, aligned and misaligned, with unit-stride loads at fixed latencies of 4 to 29 never hold a line and never hold a transposer read. With responses held and released in bursts and with random latencies, one-line loads of 2, 4 and 8 fields and random mixes never put more than ``RSP_CREDITS`` lines in the buffer, return every credit once, keep ``halves_taken`` within 2, never let a third segment load's first line enter before the first load has been read out, keep the writes to each register in load order and always finish. A unit-stride load behind a held line keeps response order. A load to a field register of a segment load in flight waits in the address generator until the count returns to zero, 17 cycles after the oldest load is read out when an 8-field load's last line returns 40 cycles late, and a load to another register passes the held load's beats at the write port, which the order rules allow. The counters stay within their stated bounds: ``half_timer`` reaches 18 (t = 14), ``halves_taken`` 2, the segment count 33 of its bound of 34 with the cache silent for 2,000 cycles, and the buffer 4 lines. The wake is raised when a load's last line enters, so a held line moves the wake with it. A third load's first line enters one cycle after the first load's beats have left the count of the write-port schedule, so the schedule never holds three loads, although the schedule itself was not modelled. The latency bound is counted from the edge at which a line enters the pipeline, and a line held for a half waits for contention that the requirement excludes. A core reset discards a held line with its load, and the cache, reset with the unit, restores its credit.
+
+Repairs at the ports
+--------------------
+
+Checks of the port behaviour against the interface manual found these faults in the RTL. Each repair keeps the ports and the rules of the manual, and each case is a testbench check that failed before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Fault and its case
+     - Severity
+     - Repair
+     - Covered by
+   * - ``issue_wake_valid`` one cycle late. A unit-stride load (ew 3, vl 32) with a cache latency of 5 had its last response enter at edge 38 and its credit returned in cycle 38, and woke in cycle 39. Every load of every kind woke a cycle after the manual's schedule, although its writes met ``WAKE_TO_WRITE``.
+     - moderate
+     - The wake register is loaded at edge 0 with the last line. The close of a segment load needs the transposer read of its wake cycle, which is taken from that read's next state, so the port stays one register. The write-port schedule moves with the wake: a wake in cycle w promises the last write by edge ``w + 2F + 4``, the close's slack constant is 3, and a close waits in a cycle in which a delayed wake goes out.
+     - every run (reference model: the wake in the credit cycle of the load's last response, later only for a segment load that the schedule delays); ``test=wake``
+   * - Back-to-back segment stores of one field count under one line per cycle. Stores of 2 fields (ew 2, vl 64) transferred 8 and 10 cycles apart, 0.8955 lines per cycle, and 8 fields gave 0.9717, because a third store waited for the first store's last read.
+     - moderate
+     - The transposer reports when the older store is written and has at most three groups left to read, and the queue then accepts a segment store while both halves are taken, unless a store data beat is near the buffer's skid. The older store's last group is read by the cycle of the transfer.
+     - ``test=corners,segment_rate`` (``segment_store_rate_nf2``, ``nf4`` and ``nf8``); ``test=workload`` (``segment_store_lines_per_cycle``)
+   * - The queue opened on a stale ``CTRL`` copy after a core reset. With ``CTRL`` at 7 in the core and a write of 5 during the reset, a strided load ran coalesced 3 cycles after the release, because a handshake started during the reset carried 7 and any loaded word opened the queue.
+     - serious
+     - The bus side starts no handshake while the core is seen in reset. The core acknowledges, but does not load, a request that was already up at the release, and opens the queue only on a word sent after it.
+     - ``test=ctrl_reset`` (the case, a handshake cut by the reset at 12 timings, a write between two core resets at 12 timings)
+   * - An indexed load coalesced only a run of consecutive lanes. At ``LANES`` = 8, a window of elements 0, 2, 4 and 6 in one line and 1, 3, 5 and 7 in the next took eight requests in place of two.
+     - moderate
+     - Each request takes the first pending lane of the window and every pending lane in its line, in element order up to the first element whose bytes cross into the next line. At 2 lanes the requests are unchanged.
+     - every run (reference model: each strided or indexed load request as the manual's rule gives it); ``test=gather_windows``; ``make bench-lanes`` (``LANES`` = 3, 4 and 8)
+   * - An idle cycle at each index beat and between back-to-back indexed loads. With ``LANES`` elements in each line, gathers of 8-byte elements gave 0.80 lines per cycle at 2 lanes.
+     - moderate
+     - The index shift register takes the next index beat in the cycle that forms the last window of the current one, and the next load's first beat at set-up. At 8 lanes, 8-byte elements still give 0.67, because the queue offers the next indexed load only 6 cycles after the last, and such a load sends only 4 requests.
+     - ``test=workload`` (``gather_coalesced_lines_per_cycle``); ``make bench-lanes`` prints the figure at 3, 4 and 8 lanes
