@@ -98,21 +98,21 @@ The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, W wide and H high. It is sized from the cells that placement starts from, so that cells and macros fill 50% of the core less the keep-out. Every flip-flop but the eight of the reset synchronizers is replaced by its scan twin before the outline is solved, which adds 0.0729 um2 for each flip-flop. Tap cells are inserted once the rows exist and are left out of the sum. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of RTL commit 3f6c172 are these (floorplan area report of a run through placement with the flow of this revision, not yet routed):
+The outline is a 2:1 rectangle, W wide and H high. It is sized from the cells that placement starts from, so that cells and macros fill 50% of the core less the keep-out. Every flip-flop but the eight of the reset synchronizers is replaced by its scan twin before the outline is solved, which adds 0.0729 um2 for each flip-flop. Tap cells are inserted once the rows exist and are left out of the sum. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of the RTL frozen at commit ed79c21 are these (floorplan area report of run R13):
 
 =============================================  ==================
 Item                                           Value
 =============================================  ==================
-synthesized cell area                          17,436 um2
-cell area with 31,105 scan flip-flops          19,704 um2
+synthesized cell area                          17,431 um2
+cell area with 31,116 scan flip-flops          19,699 um2
 macro area, 4 + 8 macros                       8,097 um2
-needed at 50%                                  55,601 um2
+needed at 50%                                  55,593 um2
 outline W x H                                  354.24 x 177.12 um
 core less keep-out                             55,497 um2
 starting utilization                           50.1%
 =============================================  ==================
 
-The core less the keep-out is ``(W - 2.16) * (H - 2.16) - (0.25 W - 1.08) * (0.40 H - 1.08)`` in um2. The floorplan check judges the starting utilization on the cells of the floorplan database, taps left out, within one point of 50%. The plan's outline of 270 x 135 um assumed 50,000 cells. The synthesized netlist of commit 3f6c172 has 130,802 cells with 12 macros, about 2.6 times the plan's estimate: the units came to two to three times their estimates at the lowest lane count, and the transposer alone is about 48,000 cells, of which the shift and rotation stages on its 1,536-bit windows take about 13,000 (see vlsu_xpose, Sizes). The outline of 62,743 um2 lies under the locked die-area ceiling of 64,000 um2.
+The core less the keep-out is ``(W - 2.16) * (H - 2.16) - (0.25 W - 1.08) * (0.40 H - 1.08)`` in um2. The floorplan check judges the starting utilization on the cells of the floorplan database, taps left out, within one point of 50%. The plan's outline of 270 x 135 um assumed 50,000 cells. The synthesized netlist of commit ed79c21 has 130,569 cells with 12 macros, about 2.6 times the plan's estimate: the units came to two to three times their estimates at the lowest lane count, and the transposer alone is about 48,000 cells, of which the shift and rotation stages on its 1,536-bit windows take about 13,000 (see vlsu_xpose, Sizes). The outline of 62,743 um2 lies under the locked die-area ceiling of 64,000 um2.
 
 .. code-block:: text
 
