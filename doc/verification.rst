@@ -67,14 +67,16 @@ Register-file write port
 
 Latency and wake
   * For every written beat, the write cycle ``w``, the edge ``n`` at which the last response for a line holding any of the beat's bytes entered the load pipeline, and the queueing ``q`` satisfy ``w - n - q <= LOAD_LATENCY``. Responses and credits keep their order, so edge ``n`` is the edge that launches the cycle in which that response's credit comes back. ``q`` counts the cycles between ``n`` and ``w`` in which ``rf_wr_`` carried other beats of the same segment load, and is 0 for other loads. While a run lets the cache answer at a varying latency, ``q`` counts the beats of every other operation as well, because the manual allows a beat to wait behind them then.
-  * A wake names the destination of the oldest load without a wake. It comes exactly in the cycle in which the credit of the load's last response comes back (interface manual, Latency and wake). The last response is the one to the load's last request, which the request check below identifies, because responses keep request order. While the cache latency varies, a segment load may wake later, but never earlier. Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
+  * Every wake belongs to the oldest load without a wake and must name its destination. It fails if that load still waits for a response, or if it comes before the cycle in which the credit of the load's last response comes back. It must come exactly in that cycle (interface manual, Latency and wake), and a load whose credit cycle passes without its wake fails then. The last response is the one to the load's last request, which the request check below identifies, because responses keep request order.
+  * While the cache latency varies, a segment load may wake later. Its wake must then come within 2 cycles of the first cycle, after its last credit and once every older load has its wake, in which the beats still owed to it and to older segment loads, with the unwritten beats of other loads whose lines have all answered, number at most ``2*nf + 3``. That many fit the ``2*nf + 4`` slots up to the edge that the wake promises (vlsu_load, Write-port schedule), and the transposer reads a beat before it is written.
+  * Every write of a load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
 
 Request channel
   * A request is sent only with a credit. The bench counts ``REQ_CREDITS`` after reset, one less for each request and one more for each credit cycle, and a request at a count of zero fails. All credits are back at the end.
   * A store line has id 0 and belongs to the oldest store that is not complete, or to the next one once the oldest is complete. Every masked byte lies in that store's footprint and carries one of the values that its elements write there. A store is complete when the last value written to each of its bytes is the final one, so stores drain one after the other in issue order, and the element with the higher index wins.
   * A load line carries zero data, and its mask asks only for bytes that a load in flight needs on that line.
   * A unit-stride or segment load asks for each byte once. Where it requests its last line twice, the two masks are disjoint (checked where only one load in flight needs the line).
-  * Loads send their requests one load after the other, and each request must be the next one that the model derives from the load's shape (vlsu_agen). A unit-stride or segment load asks for its lines in address order with the bytes it needs, and splits its last line at the base offset where the manual says so. A strided or indexed load takes windows of ``LANES`` elements from the first element of each register beat. Each request holds the first element of the window not yet requested and, while ``COALESCE_EN`` is high, every later element of the window in the same line, up to one that crosses into the next line. That element's remaining bytes follow alone in the next request. A load that overlaps a store still held by the model may forward, and its masks may leave bytes out. After a mismatch the load is no longer judged, and the check resumes at the first request that fits the next load.
+  * Loads send their requests one load after the other, and each request must be the next one that the model derives from the load's shape (vlsu_agen). A unit-stride or segment load asks for its lines in address order with the bytes it needs, and splits its last line at the base offset where the manual says so. A strided or indexed load takes windows of ``LANES`` elements from the first element of each register beat. Each request holds the first element of the window not yet requested and, while ``COALESCE_EN`` is high, every later element of the window in the same line, up to one that crosses into the next line. That element's remaining bytes follow alone in the next request. A load that forwards from a store asks for the same bytes as any other load (interface manual, Order). After a mismatch the load is no longer judged, and the check resumes at the first request that fits the next load.
   * No request reaches the cache model while it is in reset.
   * At the end, the cache model's memory equals the model's memory.
 
@@ -295,7 +297,7 @@ A segment store of full registers at a line-aligned base fills one row of the st
 Known misses
 ------------
 
-On the RTL of this tree every load wakes one cycle after the credit of its last response, so every run with loads fails its wake check. ``ctrl_reset`` fails in every case, with loads run under the ``CTRL`` copy from before the core reset. ``ahb_cut``, and the counter read cut by ``hresetn`` in ``reset_ahb``, find ``ahb_hreadyout`` low while ``hresetn`` is low. At ``LANES`` = 3, 4 and 8 strided and indexed loads coalesce only consecutive elements of a window, which the request check and ``gather windows`` fail. The segment store rates are 0.8955, 0.9449 and 0.9717 for 2, 4 and 8 fields, and the coalesced gather rate is 0.8013 at ``LANES`` = 2 (0.9699, 0.9416, 0.8897 and 0.8013 for 8 to 64-bit elements) and 0.5021 at ``LANES`` = 8, against goals of 0.97.
+At ``LANES`` = 3, 4 and 8 strided and indexed loads coalesce only consecutive elements of a window, which the request check and ``gather windows`` fail. The segment store rates are 0.8955, 0.9449 and 0.9717 for 2, 4 and 8 fields, and the coalesced gather rate is 0.8013 at ``LANES`` = 2 (0.9699, 0.9416, 0.8897 and 0.8013 for 8 to 64-bit elements) and 0.5021 at ``LANES`` = 8, against goals of 0.97.
 
 Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6061, 40 rows in 66 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store is held at the issue port while both transposer halves hold stores, and segment loads and stores never share the transposer, so the line hold of commit 3f6c172 does not reach it. A like fix for stores is not small (design review X17). The source beats of a store cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The rows of a third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
 

@@ -56,6 +56,7 @@ package vlsu_ref_model_pkg;
     int max_latency;
     int max_tail;
     int beats_measured;
+    int max_wake_hold;
 
     function new();
       memory = new();
@@ -64,6 +65,7 @@ package vlsu_ref_model_pkg;
       count_en = 1;
       max_latency = -1;
       max_tail = -1;
+      max_wake_hold = -1;
       ready_low_from = -1;
       ready_low_until = -2;
       lanes = 2;
@@ -205,17 +207,13 @@ package vlsu_ref_model_pkg;
       plan_requests(op);
     endfunction
 
-    // The requests of a load follow from its shape (vlsu_agen). A load that may forward from a store is allowed
-    // to leave the forwarded bytes out of a mask.
+    // The requests of a load follow from its shape (vlsu_agen). A load that forwards from a store still asks for
+    // every byte that it needs.
     function void plan_requests(vlsu_op op);
       op.plan_lines.delete();
       op.plan_masks.delete();
       op.requests_seen = 0;
       op.plan_lost = !plan_known;
-      op.plan_loose = 0;
-      if (forward_en) begin
-        foreach (stores[n]) if (stores[n].lo <= op.hi && op.lo <= stores[n].hi) op.plan_loose = 1;
-      end
       if (op.kind == KIND_UNIT || op.kind == KIND_SEGMENT) plan_run(op);
       else plan_elements(op);
       planned.push_back(op);
@@ -315,7 +313,6 @@ package vlsu_ref_model_pkg;
 
     function bit plan_fits(vlsu_op op, int index, bit [41:0] line, bit [63:0] mask);
       if (index >= op.plan_lines.size() || op.plan_lines[index] != line) return 0;
-      if (op.plan_loose) return (mask & ~op.plan_masks[index]) == 0;
       return mask == op.plan_masks[index];
     endfunction
 
@@ -490,6 +487,10 @@ package vlsu_ref_model_pkg;
       if (request_owner.size() > 0) begin
         if (request_line[0] != line) fail($sformatf("response of line %h enters at edge %0d, but the oldest load request is line %h", line, cycle + 1, request_line[0]));
         else if (request_last[0]) request_owner[0].last_credit_cycle = cycle + 1;
+        if (request_owner[0] != null) begin
+          request_owner[0].responses_seen++;
+          request_owner[0].own_credit_cycle = cycle + 1;
+        end
         void'(request_owner.pop_front());
         void'(request_line.pop_front());
         void'(request_last.pop_front());
@@ -506,9 +507,14 @@ package vlsu_ref_model_pkg;
       end
     endfunction
 
-    // wakes come in the order of the loads
+    // one cycle more than the schedule needs covers the transposer's read, which comes before the write
+    localparam int WAKE_HOLD_LIMIT = 2;
+
+    // Every wake belongs to the oldest load without one, and comes once that load has all its responses, in the
+    // credit cycle of the last one. Only a segment load in bursts may wake later (see wake_deadlines).
     function void on_wake(longint cycle, int vreg);
       vlsu_op op;
+      longint credit;
       op = null;
       foreach (loads[n]) begin
         if (!loads[n].wake_seen) begin
@@ -526,19 +532,72 @@ package vlsu_ref_model_pkg;
       end
       op.wake_seen = 1;
       op.wake_cycle = cycle;
-      // exactly in the credit cycle of the last response, or later for a segment load in bursts
-      if (!op.plan_lost) begin
-        if (op.last_credit_cycle < 0)
-          fail($sformatf("wake for %s in cycle %0d, before the credit of its last response", op.describe(), cycle));
-        else if (bursty && op.kind == KIND_SEGMENT ? cycle < op.last_credit_cycle : cycle != op.last_credit_cycle)
-          fail($sformatf("wake for %s in cycle %0d, the credit of its last response in cycle %0d", op.describe(), cycle, op.last_credit_cycle));
-      end
-      // the wake comes in the cycle in which the last response's credit returns, which keeps WAKE_TO_WRITE one below
-      // LOAD_LATENCY. A segment load may wake later in bursts, so that the write port can keep its bound.
-      if (op.last_response_any >= 0 && cycle > op.last_response_any + 1 && !(bursty && op.kind == KIND_SEGMENT)) begin
-        fail($sformatf("wake for %s in cycle %0d, its last response was in cycle %0d", op.describe(), cycle, op.last_response_any));
+      credit = last_credit(op);
+      if (credit < 0) begin
+        fail($sformatf("wake for %s in cycle %0d, before its last response (%0d of its responses in)", op.describe(), cycle, op.responses_seen));
+      end else if (cycle < credit) begin
+        fail($sformatf("wake for %s in cycle %0d, before the credit of its last response in cycle %0d", op.describe(), cycle, credit));
+      end else if (cycle > credit && !(bursty && op.kind == KIND_SEGMENT)) begin
+        if (!op.wake_overdue_reported)
+          fail($sformatf("wake for %s in cycle %0d, the credit of its last response in cycle %0d", op.describe(), cycle, credit));
+      end else if (cycle > credit && op.backlog_cycle >= 0) begin
+        if (cycle - op.backlog_cycle > max_wake_hold) max_wake_hold = int'(cycle - op.backlog_cycle);
+        if (cycle > op.backlog_cycle + WAKE_HOLD_LIMIT && !op.wake_overdue_reported)
+          fail($sformatf("wake for %s in cycle %0d, held back since cycle %0d with a backlog that its window covers", op.describe(), cycle, op.backlog_cycle));
       end
       retire_loads();
+    endfunction
+
+    // The credit cycle of a load's last response, or -1 while a response is still due. Without a plan it is taken
+    // from the beats, each of which needs a response.
+    function longint last_credit(vlsu_op op);
+      longint latest;
+      if (!op.plan_lost) return op.responses_seen == op.plan_lines.size() ? op.own_credit_cycle : -1;
+      latest = -1;
+      for (int slot = 0; slot < 32; slot++) begin
+        if (op.expected_enable[slot] != 0) begin
+          if (op.last_response[slot] < 0) return -1;
+          if (op.last_response[slot] + 1 > latest) latest = op.last_response[slot] + 1;
+        end
+      end
+      return latest;
+    endfunction
+
+    // A delayed segment wake goes out in the cycle after the one in which the beats still owed to the load and to
+    // older segment loads, with the load beats whose lines have entered, fit its window with one slot to spare, if
+    // every older load has its wake.
+    function void wake_deadlines(longint cycle);
+      int backlog;
+      int committed;
+      longint credit;
+      committed = 0;
+      foreach (loads[n]) begin
+        if (loads[n].kind == KIND_SEGMENT) continue;
+        for (int slot = 0; slot < 32; slot++)
+          if (loads[n].expected_enable[slot] != 0 && !loads[n].written[slot] && loads[n].last_response[slot] >= 0) committed++;
+      end
+      backlog = 0;
+      foreach (loads[n]) begin
+        if (loads[n].kind == KIND_SEGMENT) backlog += loads[n].pending_writes;
+        if (loads[n].wake_seen) continue;
+        credit = last_credit(loads[n]);
+        if (credit >= 0 && cycle >= credit && !loads[n].wake_overdue_reported) begin
+          if (!(bursty && loads[n].kind == KIND_SEGMENT)) begin
+            if (cycle > credit) begin
+              fail($sformatf("no wake for %s in cycle %0d, the credit cycle of its last response", loads[n].describe(), credit));
+              loads[n].wake_overdue_reported = 1;
+            end
+          end else begin
+            if (loads[n].backlog_cycle < 0 && backlog + committed <= 2 * loads[n].field_count() + 3) loads[n].backlog_cycle = cycle;
+            if (loads[n].backlog_cycle >= 0 && cycle > loads[n].backlog_cycle + WAKE_HOLD_LIMIT) begin
+              fail($sformatf("no wake for %s by cycle %0d: its last credit was in cycle %0d, and since cycle %0d its window holds the beats still owed",
+                             loads[n].describe(), cycle, credit, loads[n].backlog_cycle));
+              loads[n].wake_overdue_reported = 1;
+            end
+          end
+        end
+        break;
+      end
     endfunction
 
     // cycles from the wake to the last write. Issue reads the register on this count whatever the cache latency,
@@ -552,6 +611,7 @@ package vlsu_ref_model_pkg;
 
     // deadlines that pass without an event
     function void tick(longint cycle);
+      wake_deadlines(cycle);
       foreach (loads[n]) begin
         if (loads[n].wake_seen && !loads[n].wake_late_reported) begin
           for (int slot = 0; slot < 32; slot++) begin

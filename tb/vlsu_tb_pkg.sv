@@ -188,10 +188,13 @@ package vlsu_tb_pkg;
     // line requests that the request channel must carry for this load, in order
     bit [41:0] plan_lines [$];
     bit [63:0] plan_masks [$];
-    bit plan_loose;
     bit plan_lost;
     int requests_seen;
+    int responses_seen;
     longint last_credit_cycle;
+    longint own_credit_cycle;
+    bit wake_overdue_reported;
+    longint backlog_cycle;
 
     // a load on whose wake alone issue sends this operation
     vlsu_op wake_source;
@@ -214,6 +217,8 @@ package vlsu_tb_pkg;
       last_line_cycle = -1;
       wake_cycle = -1;
       last_credit_cycle = -1;
+      own_credit_cycle = -1;
+      backlog_cycle = -1;
       for (int slot = 0; slot < 32; slot++) last_response[slot] = -1;
     endfunction
 
