@@ -68,7 +68,7 @@
       "+test=segment",
       "+test=reset_core,ctrl_reset",
       "+test=ahb,reset_ahb,ahb_cut",
-      "+test=wake,review_1,review_2,review_3,review_4,review_5,review_6,review_7,review_8,review_9,review_10,review_11",
+      "+test=wake,review_1,review_2,review_3,review_4,review_5,review_6,review_7,review_8,review_9,review_10,review_11,wake_burst",
       "+test=corners,segment_rate"
     ],
     "seconds": 10

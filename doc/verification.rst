@@ -96,7 +96,7 @@ AHB
 Runs
 ----
 
-Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake`` and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake``, the eleven review tests and ``wake_burst`` share another. ``wake_burst`` runs last, because ``review_5`` counts requests in the model's record of the last 4,096 requests, which its traffic would fill. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
 
 Between tests and at the end, the bench waits until issue is idle, the model has no load or source beat outstanding, every store is complete, the cache model is idle, and the request channel has been silent for 24 cycles. The last condition is needed because a store whose elements repeat a byte's final value looks complete before its last line (a stride-0 store of 48 halfwords sends 24 lines to one pair of bytes). Without it, a sweep of ``+test=random`` over seeds 7 to 300 failed seed 269, where the final memory check ran while such a store still had 9 lines to send.
 
@@ -114,6 +114,7 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb_cut``       Twice, ``hresetn`` low for two ``hclk`` cycles, then a read of ``ID`` driven from the release, whose address phase ends at the first edge after it, and a second fall of ``hresetn`` 0.453 ns into that data phase, for two cycles and then for half a cycle. ``ahb_hreadyout`` must be high from the fall (interface manual, Clocks and resets), and high in the six cycles after the second release, since the cut read is dropped. Runs behind ``reset_ahb``.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
+``+test=wake_burst``    200 rounds of 3 to 5 loads issued while the cache model holds back its responses for 8 to 40 cycles and then releases them back to back. A round starts with a one-line segment load of 2 to 8 fields and a segment load of whole registers with 2 to 4 fields. In most rounds a segment load of 1 to 4 lines follows, and random segment and unit-stride loads end the round. The one-line load's reads delay those of the next load, whose wake the schedule then holds back while the short load behind it closes. The run counts, from the ports, the closes that come in the cycle of an older load's delayed wake and those that come before it, and fails unless both occur. In its run it gives 132 delayed wakes, 16 closes in the cycle of a delayed wake and 6 before an older wake in the four-state simulator, and 122, 13 and 7 in Verilator, in which the core resets of ``review_11`` fall in other cycles. The common wake checks judge them, so a close that does not wait loses a wake or puts the wakes out of order.
 ``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
 ``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then 30 back-to-back segment stores of full registers of 4-byte elements for each of 2, 4 and 8 fields at a latency of 8, with figures of their rate, then segment loads alternating 8 and 2 fields, short segment loads and segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the hold of a third segment load (see Segment load rate and Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.

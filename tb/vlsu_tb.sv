@@ -555,6 +555,7 @@ module vlsu_tb #(
   // A store whose elements repeat a byte's final value looks complete before its last line, so the request
   // channel must also have been silent for a while.
   localparam int DRAIN_SILENT_CYCLES = 24;
+  localparam int WAKE_BURST_ROUNDS = 200;
 
   task automatic drain(int limit = 2500);
     longint start;
@@ -2651,9 +2652,87 @@ module vlsu_tb #(
     model.count_en = 1;
   endtask
 
+  // Segment loads back to back, with a unit-stride load now and then, while the cache keeps its responses. The
+  // release sends the lines in a burst, so the wake of a segment load can be held back by the write-port schedule
+  // while the last line of a younger one arrives. That close must wait for the older wake.
+  int burst_close_at_delayed_wake;
+  int burst_close_before_older_wake;
+  int burst_delayed_wakes;
+
+  task automatic burst_round(string name, int round, bit [47:0] region);
+    vlsu_op ops [$];
+    vlsu_op op;
+    bit [1:0] ew;
+    int fields;
+    int vl;
+    int count;
+    int hold;
+    int lines;
+    count = rng.range(3, 5);
+    hold = rng.range(8, 40);
+    u_cache.hold_responses = 1;
+    for (int n = 0; n < count; n++) begin
+      ew = rng.range(0, 3);
+      fields = rng.range(2, 8);
+      lines = rng.range(1, 4);
+      case (n < 2 ? n : n == 2 && rng.chance(70) ? 2 : rng.range(0, 4))
+        // one line that completes a beat of every field, whose transposer reads delay the next load's
+        0: op = make_op(0, KIND_SEGMENT, 2'd0, 64 / fields, n * 8, region + n * 48'h1000, 0, fields, 0, name);
+        // whole registers of few fields, which complete their beats while those reads go on
+        1: op = make_op(0, KIND_SEGMENT, ew, 256 >> ew, n * 8, region + n * 48'h1000 + 48'(rng.range(0, 63)), 0, rng.range(2, 4), 0, name);
+        // a load of a few lines behind them
+        2: op = make_op(0, KIND_SEGMENT, ew, (lines * 64 - 1) / (fields << ew) + 1, n * 8, region + n * 48'h1000, 0, fields, 0, name);
+        3: op = make_op(0, KIND_SEGMENT, ew, rng.range(1, 256 >> ew), n * 8, region + n * 48'h1000 + 48'(rng.range(0, 63)), 0, fields, 0, name);
+        default: op = make_op(0, KIND_UNIT, ew, rng.range(1, 256 >> ew), n * 8, region + n * 48'h1000 + 48'(rng.range(0, 63)), 0, 1, 0, name);
+      endcase
+      ops.push_back(op);
+      issue_op(op, 0, 0);
+    end
+    wait_cycles(hold);
+    u_cache.hold_responses = 0;
+    drain();
+
+    // closes seen at the ports: the last credit of a younger segment load in the cycle of an older one's delayed
+    // wake, or before it
+    foreach (ops[older]) begin
+      if (ops[older].kind != KIND_SEGMENT) continue;
+      if (ops[older].wake_cycle > ops[older].last_credit_cycle) burst_delayed_wakes++;
+      for (int younger = older + 1; younger < ops.size(); younger++) begin
+        if (ops[younger].kind != KIND_SEGMENT || ops[younger].last_credit_cycle < 0) continue;
+        if (ops[older].wake_cycle == ops[younger].last_credit_cycle && ops[older].wake_cycle > ops[older].last_credit_cycle) begin
+          burst_close_at_delayed_wake++;
+          $display("%s round %0d: close of %s in cycle %0d, with the delayed wake of %s", name, round, ops[younger].describe(),
+                   ops[younger].last_credit_cycle, ops[older].describe());
+        end
+        if (ops[older].wake_cycle > ops[younger].last_credit_cycle) begin
+          burst_close_before_older_wake++;
+          $display("%s round %0d: close of %s in cycle %0d, before the wake of %s in cycle %0d", name, round, ops[younger].describe(),
+                   ops[younger].last_credit_cycle, ops[older].describe(), ops[older].wake_cycle);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_wake_burst();
+    bit [47:0] region;
+    region = REGION_MID + 48'h800000;
+    cache_fixed(4);
+    model.bursty = 1;
+    burst_close_at_delayed_wake = 0;
+    burst_close_before_older_wake = 0;
+    burst_delayed_wakes = 0;
+    for (int round = 0; round < WAKE_BURST_ROUNDS; round++) burst_round("wake_burst", round, region + round * 48'h8000);
+    cache_fixed(4);
+    $display("wake_burst: %0d rounds, %0d delayed wakes, %0d closes in the cycle of a delayed wake, %0d closes before an older wake, wake at most %0d cycles after its backlog fit",
+             WAKE_BURST_ROUNDS, burst_delayed_wakes, burst_close_at_delayed_wake, burst_close_before_older_wake, model.max_wake_hold);
+    if (burst_close_at_delayed_wake == 0) fail("wake_burst: no close came in the cycle of a delayed wake");
+    if (burst_close_before_older_wake == 0) fail("wake_burst: no close came before the wake of an older segment load");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "wake": test_wake();
+      "wake_burst": test_wake_burst();
       "ctrl_reset": test_ctrl_reset();
       "ahb_cut": test_ahb_cut();
       "workload": test_workload();
@@ -2711,7 +2790,7 @@ module vlsu_tb #(
       end
     end
     foreach (tests[n]) begin
-      cycle_limit += (tests[n] == "workload") ? 20000 : (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
+      cycle_limit += (tests[n] == "workload" || tests[n] == "wake_burst") ? 20000 : (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
       if (tests[n] == "ahb" || tests[n] == "reset_ahb" || tests[n] == "reset_core" || tests[n] == "ctrl_reset" || tests[n] == "ahb_cut") counters_known = 0;
     end
 
