@@ -270,12 +270,12 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - 168,329 instances, no banned cell
    * - Outline sized with the scan flip-flops (record: Outline sized with the scan flip-flops)
      - 3f6c172 RTL, flow of this revision
-     - placement and trial route
-     - +68.8; -38.8 routed
-     - 0; -53 routed
-     - n/a
-     - 0 edges; 11.7% of die over detailed capacity
-     - n/a
+     - GDS and kit-update ECO, no sign-off run
+     - +68.8 placed; +5.2 after the ECO, +3.3 after the kit-update ECO (layout tool's extraction)
+     - 0
+     - +11.9 ps; +13.5 ps after the kit-update ECO (layout tool's extraction)
+     - 13.8% of die over detailed capacity at the first global route
+     - 0 router violations, 0 markers
      - 354.24 x 177.12 um, 50.1% at the start
 
 The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid. The whole sign-off of R10 with the release bars, the rebuild that shows the ECO procedures unchanged in effect, and the kit-update level are in Sign-off of R10 and its kit-update ECO, release 1.0, the first layout of the segment-load hold change in Segment-load hold in the load path, laid out as R11, the placement guides that hold the unit arrangement and their trials in Placement guides that hold the unit arrangement, the layout of release 1.1 with its kit-update ECO and sign-off runs in Layout R12 and its kit-update ECO, release 1.1, and the outline that holds the scan flip-flops in Outline sized with the scan flip-flops.

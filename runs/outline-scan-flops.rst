@@ -36,4 +36,11 @@ The old check passed that floorplan at 49.9%. On the new placement ``make equiv`
 
 Pins, macros, grid and guides are found by query and followed the new outline. The transposer row stays at the centre of the north band, the store data pairs west of the keep-out, and the keep-out spans x from 265.68 um. The address generator's fence box is (45.5, 76.0) to (99.6, 176.0) um. Against the placement on R12's outline, the transposer's centroid lies 20.8 um further east and the writeback's 21.2 um, so ``make arrangement`` fails its 10 um bound on four units (transposer, writeback, drain and store data), while the address generator and the queue stay within 3 um.
 
-The new outline was not routed, and neither its clock tree nor its ECO, kit-update ECO or sign-off was run.
+The new outline was then taken to GDS (``make gds THREADS=4``, 8 min 45 s) and through the kit-update ECO (``make eco-kit THREADS=4``, 6 min 17 s). The first global route left 13.8% of the die above what detailed routing can fill (R12: 18%), detailed routing ended with 0 violations, and the routed ECO ended at setup +5.2 ps at SS and hold +11.9 ps on the layout tool's extraction, with 0 router markers. The kit-update ECO, which now repairs with the routed ECO's 5 ps setup margin and with ``scan_en`` freed for slew, load and hold repair, ended at the worst slacks below (layout tool's extraction, raised capacitance), with 0 slew and load misses, no banned instance and the 12 macros and 91,855 supply shapes on M1 to M7 unchanged::
+
+    stage                 SS setup   SS hold  TT setup   TT hold  FF setup   FF hold
+    before                   -15.7      15.3     134.5       6.9     198.2       1.7
+    round 1 routed           -10.2      32.2     116.3      21.5     183.9      13.5
+    round 2 routed             3.3      32.2     135.3      21.5     193.9      13.5
+
+No whole sign-off of either level was run on the new outline, and the hand-off views were not written again.
