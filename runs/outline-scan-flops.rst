@@ -43,4 +43,4 @@ The new outline was then taken to GDS (``make gds THREADS=4``, 8 min 45 s) and t
     round 1 routed           -10.2      32.2     116.3      21.5     183.9      13.5
     round 2 routed             3.3      32.2     135.3      21.5     193.9      13.5
 
-No whole sign-off of either level was run on the new outline, and the hand-off views were not written again.
+On that ECO's layout ``signoff run signoff/vlsu_eco.toml --only slack,electrical -j 4`` passed both checks (slack 42 of 42, electrical 13 of 13 items) with setup +2.4 ps and hold +13.1 ps. No whole sign-off of either level was run on the new outline, the own checks ``check-final`` and ``scan-shift`` were not run on it, and the hand-off views were not written again.
