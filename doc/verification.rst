@@ -193,7 +193,7 @@ Core reset in a segment access         ``review_11``      A 5-field load of half
 Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, listed under Segment load rate.
 Alternating segment loads              ``segment_rate``   Twelve segment loads of full registers, 8 and 2 fields in turn, each width in three loads, at line-aligned bases and the rate latency (design review X13). After an 8-field load, a 2-field load waits for the write-port spacing, and the transposer halves cost nothing. The run prints ``segment_load_alternating_lines_per_cycle`` (see Figures), which has no bound. It is 0.8696, 200 lines in 230 cycles, the 40 lines in 46 cycles of the review.
 Short segment loads                    ``segment_rate``   32 segment loads of 2 fields of 64 bytes, two lines each, at line-aligned bases and the rate latency (design review X14). Every second load waits for the spacing from the segment load two before it, 3 cycles beyond the write-port spacing. The run prints ``segment_load_short_lines_per_cycle``, which has no bound. It is 0.5714, 60 lines in 105 cycles, the 4 lines in 7 cycles of the review.
-Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. It is 0.6061, 40 rows in 66 cycles, where the review estimated 61 cycles, on the RTL of commit 2c790ae and with the line hold of commit 3f6c172 (see Known misses).
+Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. It is 0.6349, 40 rows in 63 cycles (see Known misses).
 =====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
 
 On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and so do they with the line hold of commit 3f6c172, with the cases of design review X15 included.
@@ -298,9 +298,9 @@ A segment store of full registers at a line-aligned base fills one row of the st
 Known misses
 ------------
 
-At ``LANES`` = 3, 4 and 8 strided and indexed loads coalesce only consecutive elements of a window, which the request check and ``gather windows`` fail. The segment store rates are 0.8955, 0.9449 and 0.9717 for 2, 4 and 8 fields, and the coalesced gather rate is 0.8013 at ``LANES`` = 2 (0.9699, 0.9416, 0.8897 and 0.8013 for 8 to 64-bit elements) and 0.5021 at ``LANES`` = 8, against goals of 0.97.
+At ``LANES`` = 8, back-to-back gathers of 8-byte elements give ``gather_coalesced_lines_per_cycle`` 0.6742 in ``make bench-lanes``, against the requirement's one coalesced line per cycle (1.0000 for 1-, 2- and 4-byte elements, and for every width at 2, 3 and 4 lanes). Each such load sends only 4 requests, and the queue offers the next indexed load 6 cycles after the last, 4 cycles for its index beat to come in and 2 for the registered ``issue_ready``. The block is built and signed off at ``LANES`` = 2, where the figure is 1.0000.
 
-Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6061, 40 rows in 66 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store is held at the issue port while both transposer halves hold stores, and segment loads and stores never share the transposer, so the line hold of commit 3f6c172 does not reach it. A like fix for stores is not small (design review X17). The source beats of a store cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The rows of a third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
+Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6349, 40 rows in 63 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store takes the first store's half only once that store has at most three groups left to read, and its rows start about 30 cycles after it is accepted, because they need the beats of its last field. Overlapping the halves group by group, which X6 would need, is not built (design review X17).
 
 Not checked
 -----------
