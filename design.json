@@ -65,7 +65,7 @@
       "+test=random +seed=54",
       "+test=random +seed=233",
       "+test=order",
-      "+test=segment",
+      "+test=segment,segment_mix",
       "+test=reset_core,ctrl_reset",
       "+test=ahb,reset_ahb,ahb_cut",
       "+test=wake,review_1,review_2,review_3,review_4,review_5,review_6,review_7,review_8,review_9,review_10,review_11",

@@ -94,7 +94,7 @@ AHB
 Runs
 ----
 
-Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake`` and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake`` and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). ``segment_mix`` runs behind ``segment``, and its operations and cache timing take seeds of their own. The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
 
 Between tests and at the end, the bench waits until issue is idle, the model has no load or source beat outstanding, every store is complete, the cache model is idle, and the request channel has been silent for 24 cycles. The last condition is needed because a store whose elements repeat a byte's final value looks complete before its last line (a stride-0 store of 48 halfwords sends 24 lines to one pair of bytes). Without it, a sweep of ``+test=random`` over seeds 7 to 300 failed seed 269, where the final memory check ran while such a store still had 9 lines to send.
 
@@ -106,6 +106,8 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Both pass since the transposer keeps partial chunks for each half and the address generator holds loads off the registers of segment loads in flight. Seed 269 of the same sweep passes since the bench waits for a silent request channel (see above), and so do all seeds from 7 to 300 in the simulator on the working tree after commit c18159a.
 ``+test=order``         One case for each row of the Order table of the interface manual, listed below.
 ``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
+``+test=segment_mix``   Six passes of 200 operations: segment stores of 2 to 8 fields and every element width, with unit-stride and strided register stores and a few loads between them, under changing cache timing and held credits. Most steps repeat a pattern in which a segment store is accepted while both transposer halves hold stores (vlsu_lsq, Issue register)
+                        and register beats wait in the buffer's skid. Every pass fails without the guard's buffer-beat condition, and with its group threshold at 4.
 ``+test=wake``          The first load after reset, unit-stride with 8-byte elements, ``vl`` 32 and base 0x1000, at a fixed latency of 5 cycles: its wake must come in the cycle in which the credit of its fourth response comes back, cycle 46 of the bench (interface manual, Latency and wake). Runs ahead of the review tests.
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
 ``+test=ctrl_reset``    ``CTRL`` written around a core reset, each case followed by a strided load of 64 bytes with stride 1 (base 0x40000) offered from the release: a word write of 5 three cycles after ``rst_n`` falls, whose data phase ends in the reset; a handshake carrying 1 with 3 written behind it, cut by ``rst_n`` at twelve half-cycle steps; and a write of 5 between two core resets while the core fetches its copy of 7, the second fall at twelve half-cycle steps. The load must run under the value that ``CTRL`` holds when the core leaves reset (interface manual, Clocks and resets): one element per request under 5, coalesced under 3, which the request check judges. Runs behind ``reset_core``.

@@ -1272,6 +1272,102 @@ module vlsu_tb #(
     drain();
   endtask
 
+  // Segment stores of 2 to 8 fields with register stores and a few loads between them, while the cache timing
+  // changes. The operations and the cache timing take seeds of their own, so that they stay as they are under
+  // another run name.
+  bit mix_on = 0;
+
+  task automatic mix_timing(vlsu_rng timing);
+    model.bursty = 1;
+    while (mix_on) begin
+      case (timing.range(0, 3))
+        0: begin u_cache.latency_min = 1; u_cache.latency_max = 2; end
+        1: begin u_cache.latency_min = 2; u_cache.latency_max = 10; end
+        2: begin u_cache.latency_min = 6; u_cache.latency_max = 24; end
+        default: begin u_cache.latency_min = 3; u_cache.latency_max = 3; end
+      endcase
+      case (timing.range(0, 2))
+        0: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 0; end
+        1: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 6; end
+        default: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 2; end
+      endcase
+      u_cache.gap_percent = timing.chance(40) ? timing.range(10, 40) : 0;
+      wait_cycles(timing.range(10, 60));
+      if (mix_on && timing.chance(50)) begin
+        u_cache.hold_credits = 1;
+        wait_cycles(timing.range(4, 30));
+        u_cache.hold_credits = 0;
+      end
+    end
+    u_cache.hold_credits = 0;
+  endtask
+
+  // Most steps repeat one pattern: a long line-aligned segment store, a shorter one, a short one, a register store
+  // and another segment store. The last one can then take the second one's transposer half while the register
+  // beats meet the first one's drain reads beside the second one's last rows in the store data buffer.
+  function automatic vlsu_op mix_op(vlsu_rng mix, int n, bit [47:0] region);
+    bit [1:0] ew;
+    int step;
+    int fields;
+    bit [47:0] base;
+    ew = mix.range(0, 3);
+    base = region + n * 2048 + (mix.chance(60) ? 0 : mix.range(1, 63));
+    step = mix.chance(90) ? n % 5 : mix.range(0, 6);
+
+    // sources in v0 to v23, loads into v24 to v31
+    case (step)
+      0: begin
+        fields = mix.range(7, 8);
+        return make_op(1, KIND_SEGMENT, ew, 256 >> ew, mix.range(0, 24 - fields), region + n * 2048, 0, fields);
+      end
+      1: begin
+        fields = mix.range(4, 7);
+        return make_op(1, KIND_SEGMENT, ew, (256 >> ew) - mix.range(0, 8), mix.range(0, 24 - fields), base, 0, fields);
+      end
+      2: begin
+        fields = mix.range(2, 4);
+        return make_op(1, KIND_SEGMENT, ew, mix.range(1, 64 >> ew), mix.range(0, 24 - fields), base, 0, fields);
+      end
+      3: begin
+        if (mix.chance(60)) return make_op(1, KIND_UNIT, ew, mix.range(1, 256 >> ew), mix.range(0, 23), base);
+        return make_op(1, KIND_STRIDED, ew, mix.range(1, 16), mix.range(0, 23), base, 48'(mix.range(1, 3) << ew));
+      end
+      4: begin
+        fields = mix.range(2, 8);
+        return make_op(1, KIND_SEGMENT, ew, mix.range(1, 256 >> ew), mix.range(0, 24 - fields), base, 0, fields);
+      end
+      5: return make_op(0, KIND_UNIT, ew, mix.range(1, 256 >> ew), mix.range(24, 31), region + mix.range(0, n) * 2048);
+      default: begin
+        fields = mix.range(2, 4);
+        return make_op(0, KIND_SEGMENT, ew, mix.range(1, 64 >> ew), 24 + mix.range(0, 8 - fields), region + mix.range(0, n) * 2048, 0, fields);
+      end
+    endcase
+  endfunction
+
+  task automatic test_segment_mix();
+    vlsu_rng mix;
+    vlsu_rng timing;
+    bit [47:0] region;
+    region = REGION_LOW + 48'h80000;
+    cycle_limit += 30000;
+    for (int pass = 1; pass <= 6; pass++) begin
+      mix = new(pass);
+      timing = new(pass + 1000);
+      u_cache.rng = new(pass + 2000);
+      for (int vreg = 0; vreg < 24; vreg++) scribble(vreg);
+      mix_on = 1;
+      fork
+        mix_timing(timing);
+        begin
+          for (int n = 0; n < 200; n++) issue_op(mix_op(mix, n, region + pass * 48'h100000), 0, 0);
+          mix_on = 0;
+        end
+      join
+      drain();
+    end
+    cache_fixed(4);
+  endtask
+
   // core reset alone at random phases, in traffic and in the middle of AHB accesses
   task automatic test_reset_core();
     vlsu_op first_op;
@@ -2661,6 +2757,7 @@ module vlsu_tb #(
       "random": test_random();
       "order": test_order();
       "segment": test_segment();
+      "segment_mix": test_segment_mix();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "ahb": test_ahb();
