@@ -61,6 +61,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # resets
+# the bus side's early copy of hresetn is a single flop on purpose
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["hresetn_early"]
+reason = "a single flop, cleared by hresetn together with the bus reset synchronizer and released one edge ahead of it. It only masks the wait of a transfer taken before the release, so that ahb_hreadyout rises as soon as hresetn falls again"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
