@@ -67,14 +67,16 @@ Register-file write port
 
 Latency and wake
   * For every written beat, the write cycle ``w``, the edge ``n`` at which the last response for a line holding any of the beat's bytes entered the load pipeline, and the queueing ``q`` satisfy ``w - n - q <= LOAD_LATENCY``. Responses and credits keep their order, so edge ``n`` is the edge that launches the cycle in which that response's credit comes back. ``q`` counts the cycles between ``n`` and ``w`` in which ``rf_wr_`` carried other beats of the same segment load, and is 0 for other loads. While a run lets the cache answer at a varying latency, ``q`` counts the beats of every other operation as well, because the manual allows a beat to wait behind them then.
-  * A wake names the destination of the oldest load without a wake. It comes exactly in the cycle in which the credit of the load's last response comes back (interface manual, Latency and wake). The last response is the one to the load's last request, which the request check below identifies, because responses keep request order. While the cache latency varies, a segment load may wake later, but never earlier. Every write of that load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
+  * Every wake belongs to the oldest load without a wake and must name its destination. It fails if that load still waits for a response, or if it comes before the cycle in which the credit of the load's last response comes back. It must come exactly in that cycle (interface manual, Latency and wake), and a load whose credit cycle passes without its wake fails then. The last response is the one to the load's last request, which the request check below identifies, because responses keep request order.
+  * While the cache latency varies, a segment load may wake later. Its wake must then come within 2 cycles of the first cycle, after its last credit and once every older load has its wake, in which the beats still owed to it and to older segment loads, with the unwritten beats of other loads whose lines have all answered, number at most ``2*nf + 3``. That many fit the ``2*nf + 4`` slots up to the edge that the wake promises (vlsu_load, Write-port schedule), and the transposer reads a beat before it is written.
+  * Every write of a load comes no later than ``WAKE_TO_WRITE`` cycles after the wake, or ``WAKE_TO_WRITE + 2*nf - 1`` for a segment load. This bound holds at every cache latency, because issue reads the register on the count and cannot know how the responses were spaced. A write after that cycle fails, and so does a beat still unwritten once the cycle has passed.
 
 Request channel
   * A request is sent only with a credit. The bench counts ``REQ_CREDITS`` after reset, one less for each request and one more for each credit cycle, and a request at a count of zero fails. All credits are back at the end.
   * A store line has id 0 and belongs to the oldest store that is not complete, or to the next one once the oldest is complete. Every masked byte lies in that store's footprint and carries one of the values that its elements write there. A store is complete when the last value written to each of its bytes is the final one, so stores drain one after the other in issue order, and the element with the higher index wins.
   * A load line carries zero data, and its mask asks only for bytes that a load in flight needs on that line.
   * A unit-stride or segment load asks for each byte once. Where it requests its last line twice, the two masks are disjoint (checked where only one load in flight needs the line).
-  * Loads send their requests one load after the other, and each request must be the next one that the model derives from the load's shape (vlsu_agen). A unit-stride or segment load asks for its lines in address order with the bytes it needs, and splits its last line at the base offset where the manual says so. A strided or indexed load takes windows of ``LANES`` elements from the first element of each register beat. Each request holds the first element of the window not yet requested and, while ``COALESCE_EN`` is high, every later element of the window in the same line, up to one that crosses into the next line. That element's remaining bytes follow alone in the next request. A load that overlaps a store still held by the model may forward, and its masks may leave bytes out. After a mismatch the load is no longer judged, and the check resumes at the first request that fits the next load.
+  * Loads send their requests one load after the other, and each request must be the next one that the model derives from the load's shape (vlsu_agen). A unit-stride or segment load asks for its lines in address order with the bytes it needs, and splits its last line at the base offset where the manual says so. A strided or indexed load takes windows of ``LANES`` elements from the first element of each register beat. Each request holds the first element of the window not yet requested and, while ``COALESCE_EN`` is high, every later element of the window in the same line, up to one that crosses into the next line. That element's remaining bytes follow alone in the next request. A load that forwards from a store asks for the same bytes as any other load (interface manual, Order). After a mismatch the load is no longer judged, and the check resumes at the first request that fits the next load.
   * No request reaches the cache model while it is in reset.
   * At the end, the cache model's memory equals the model's memory.
 
@@ -94,7 +96,7 @@ AHB
 Runs
 ----
 
-Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake`` and the eleven review tests share another. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
+Each run is one line of plusargs and takes a few thousand cycles, because the sign-off checks repeat the runs many times. A run names one test, or several separated by commas, which then run in order in one simulation with a watchdog that is the sum of theirs. The sign-off checks allow twelve runs, so the AHB tests share one run (``+test=ahb,reset_ahb,ahb_cut``, in that order, because ``ahb`` reads the reset values of the counters), ``ctrl_reset`` runs behind ``reset_core``, and ``wake``, the eleven review tests and ``wake_burst`` share another. ``wake_burst`` runs last, because ``review_5`` counts requests in the model's record of the last 4,096 requests, which its traffic would fill. ``segment_rate`` runs behind ``corners`` (``+test=corners,segment_rate``). ``segment_mix`` runs behind ``segment``, and its operations and cache timing take seeds of their own. The corners run draws nothing from the bench's random stream, so the longer run name leaves its traffic as it was. Each test can still be run alone.
 
 Between tests and at the end, the bench waits until issue is idle, the model has no load or source beat outstanding, every store is complete, the cache model is idle, and the request channel has been silent for 24 cycles. The last condition is needed because a store whose elements repeat a byte's final value looks complete before its last line (a stride-0 store of 48 halfwords sends 24 lines to one pair of bytes). Without it, a sweep of ``+test=random`` over seeds 7 to 300 failed seed 269, where the final memory check ran while such a store still had 9 lines to send.
 
@@ -106,12 +108,15 @@ Plusargs                Traffic, and what it checks beyond the common rules
 ``+test=random``        Random mixed traffic in three small regions, so that loads and stores overlap and forward, with random cache latency, credit delays, response gaps and stretches of held credits that fill the queue. Run with ``+seed=1``, ``+seed=2``, ``+seed=54`` and ``+seed=233``. Seeds 54 and 233 were found by a sweep over seeds 7 to 300: seed 54 bunches responses so that a younger load reaches the write port while an older segment load to the same register still waits in the transposer, and seed 233 completes a segment load while the previous one is still read. Both pass since the transposer keeps partial chunks for each half and the address generator holds loads off the registers of segment loads in flight. Seed 269 of the same sweep passes since the bench waits for a silent request channel (see above), and so do all seeds from 7 to 300 in the simulator on the working tree after commit c18159a.
 ``+test=order``         One case for each row of the Order table of the interface manual, listed below.
 ``+test=segment``       Segment stores and loads for every field count and element width, then back-to-back 8-field segment loads, back-to-back segment stores, and alternating directions.
+``+test=segment_mix``   Six passes of 200 operations: segment stores of 2 to 8 fields and every element width, with unit-stride and strided register stores and a few loads between them, under changing cache timing and held credits. Most steps repeat a pattern in which a segment store is accepted while both transposer halves hold stores (vlsu_lsq, Issue register)
+                        and register beats wait in the buffer's skid. Every pass fails without the guard's buffer-beat condition, and with its group threshold at 4.
 ``+test=wake``          The first load after reset, unit-stride with 8-byte elements, ``vl`` 32 and base 0x1000, at a fixed latency of 5 cycles: its wake must come in the cycle in which the credit of its fourth response comes back, cycle 46 of the bench (interface manual, Latency and wake). Runs ahead of the review tests.
 ``+test=reset_core``    ``rst_n`` alone, asserted and released at random phases in mid-traffic, four times. The access offered during the reset is taken in the first cycle in which ``issue_ready`` rises. Then a counter read and a ``CTRL`` write, each cut by a core reset: the read returns the held value or zero, the counters restart from zero, and the core takes the ``CTRL`` value of the AHB side again (shown by ``COALESCE_EN``).
 ``+test=ctrl_reset``    ``CTRL`` written around a core reset, each case followed by a strided load of 64 bytes with stride 1 (base 0x40000) offered from the release: a word write of 5 three cycles after ``rst_n`` falls, whose data phase ends in the reset; a handshake carrying 1 with 3 written behind it, cut by ``rst_n`` at twelve half-cycle steps; and a write of 5 between two core resets while the core fetches its copy of 7, the second fall at twelve half-cycle steps. The load must run under the value that ``CTRL`` holds when the core leaves reset (interface manual, Clocks and resets): one element per request under 5, coalesced under 3, which the request check judges. Runs behind ``reset_core``.
 ``+test=reset_ahb``     ``hresetn`` alone in the middle of a ``CTRL`` write and of a counter read, with core traffic running. The read offered during the reset completes in the first cycle in which ``ahb_hreadyout`` rises and returns the default ``CTRL``. The core returns to the default controls, the counter holding registers keep their values, and core traffic is unaffected by a long AHB reset.
 ``+test=ahb_cut``       Twice, ``hresetn`` low for two ``hclk`` cycles, then a read of ``ID`` driven from the release, whose address phase ends at the first edge after it, and a second fall of ``hresetn`` 0.453 ns into that data phase, for two cycles and then for half a cycle. ``ahb_hreadyout`` must be high from the fall (interface manual, Clocks and resets), and high in the six cycles after the second release, since the cut read is dropped. Runs behind ``reset_ahb``.
 ``+test=ahb``           Every register and its reset value, unmapped offsets, writes to read-only and unmapped offsets, byte and halfword writes to each lane of ``CTRL``, a second ``CTRL`` write while ``CTRL_BUSY`` is high, pipelined NONSEQ and SEQ transfers with IDLE, BUSY and another slave's wait states, the counters, and the effect of each ``CTRL`` bit.
+``+test=wake_burst``    200 rounds of 3 to 5 loads issued while the cache model holds back its responses for 8 to 40 cycles and then releases them back to back. A round starts with a one-line segment load of 2 to 8 fields and a segment load of whole registers with 2 to 4 fields. In most rounds a segment load of 1 to 4 lines follows, and random segment and unit-stride loads end the round. The one-line load's reads delay those of the next load, whose wake the schedule then holds back while the short load behind it closes. The run counts, from the ports, the closes that come in the cycle of an older load's delayed wake and those that come before it, and fails unless both occur. In its run it gives 132 delayed wakes, 16 closes in the cycle of a delayed wake and 6 before an older wake in the four-state simulator, and 122, 13 and 7 in Verilator, in which the core resets of ``review_11`` fall in other cycles. The common wake checks judge them, so a close that does not wait loses a wake or puts the wakes out of order.
 ``+test=review_N``      One test for each case of the two reviews listed under Review cases, with N from 1 to 11. The eleven run in one simulation.
 ``+test=segment_rate``  Back-to-back segment loads of full registers at a cache latency of 29 cycles, with figures of their rate, then 30 back-to-back segment stores of full registers of 4-byte elements for each of 2, 4 and 8 fields at a latency of 8, with figures of their rate, then segment loads alternating 8 and 2 fields, short segment loads and segment stores alternating 8 and 2 fields, then bursts of short segment loads that reach the hold of a third segment load (see Segment load rate and Segment-load holds). Unit-stride loads at the same latency must take one line per cycle. Runs behind ``corners`` in one run of the design description, and alone by ``make segment-rate``.
 ``+test=corners``       Directed cases that reach code and mutants that the other runs miss, listed under Cases of the corners run.
@@ -190,7 +195,7 @@ Core reset in a segment access         ``review_11``      A 5-field load of half
 Segment load rate                      ``segment_rate``   Back-to-back segment loads of 2, 4 and 8 fields at a long round trip, listed under Segment load rate.
 Alternating segment loads              ``segment_rate``   Twelve segment loads of full registers, 8 and 2 fields in turn, each width in three loads, at line-aligned bases and the rate latency (design review X13). After an 8-field load, a 2-field load waits for the write-port spacing, and the transposer halves cost nothing. The run prints ``segment_load_alternating_lines_per_cycle`` (see Figures), which has no bound. It is 0.8696, 200 lines in 230 cycles, the 40 lines in 46 cycles of the review.
 Short segment loads                    ``segment_rate``   32 segment loads of 2 fields of 64 bytes, two lines each, at line-aligned bases and the rate latency (design review X14). Every second load waits for the spacing from the segment load two before it, 3 cycles beyond the write-port spacing. The run prints ``segment_load_short_lines_per_cycle``, which has no bound. It is 0.5714, 60 lines in 105 cycles, the 4 lines in 7 cycles of the review.
-Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. It is 0.6061, 40 rows in 66 cycles, where the review estimated 61 cycles, on the RTL of commit 2c790ae and with the line hold of commit 3f6c172 (see Known misses).
+Alternating segment stores             ``segment_rate``   Twelve segment stores of full registers, 8 and 2 fields in turn, each width in three stores, at line-aligned bases and a cache latency of 4. Every 8-field store after the first waits until the 8-field store two places ahead of it has left its transposer half. The run prints ``segment_store_alternating_rows_per_cycle`` (see Figures), which has no bound. It is 0.6349, 40 rows in 63 cycles (see Known misses).
 =====================================  =================  ==========================================================================================================================================================================================================================================================================================================================================
 
 On the RTL of commit 6da4fb9, ``review_1`` fails in two of its five variants (three unit-stride loads behind an aligned segment load, and a 4-field byte segment load at offset 16), because the segment beats wait behind the unit-stride beats beyond their wake bound. ``review_5`` fails because the first operations after a short core reset run on the defaults, and ``review_6`` fails because the unit drops an address phase that ends while its reset synchronizer still holds. The other three pass there. On the RTL of commit 2c790ae all eleven pass, and so do they with the line hold of commit 3f6c172, with the cases of design review X15 included.
@@ -295,9 +300,9 @@ A segment store of full registers at a line-aligned base fills one row of the st
 Known misses
 ------------
 
-On the RTL of this tree every load wakes one cycle after the credit of its last response, so every run with loads fails its wake check. ``ctrl_reset`` fails in every case, with loads run under the ``CTRL`` copy from before the core reset. ``ahb_cut``, and the counter read cut by ``hresetn`` in ``reset_ahb``, find ``ahb_hreadyout`` low while ``hresetn`` is low. At ``LANES`` = 3, 4 and 8 strided and indexed loads coalesce only consecutive elements of a window, which the request check and ``gather windows`` fail. The segment store rates are 0.8955, 0.9449 and 0.9717 for 2, 4 and 8 fields, and the coalesced gather rate is 0.8013 at ``LANES`` = 2 (0.9699, 0.9416, 0.8897 and 0.8013 for 8 to 64-bit elements) and 0.5021 at ``LANES`` = 8, against goals of 0.97.
+At ``LANES`` = 8, back-to-back gathers of 8-byte elements give ``gather_coalesced_lines_per_cycle`` 0.6742 in ``make bench-lanes``, against the requirement's one coalesced line per cycle (1.0000 for 1-, 2- and 4-byte elements, and for every width at 2, 3 and 4 lanes). Each such load sends only 4 requests, and the queue offers the next indexed load 6 cycles after the last, 4 cycles for its index beat to come in and 2 for the registered ``issue_ready``. The block is built and signed off at ``LANES`` = 2, where the figure is 1.0000.
 
-Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6061, 40 rows in 66 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store is held at the issue port while both transposer halves hold stores, and segment loads and stores never share the transposer, so the line hold of commit 3f6c172 does not reach it. A like fix for stores is not small (design review X17). The source beats of a store cannot wait, so a store can only be held before it is accepted, and the four beats of field 0 of an 8-field store write chunks into all 32 row groups of its half. The rows of a third store would still start about 30 cycles after it is accepted, because they need the beats of its last field.
+Segment stores of full registers alternating 8 and 2 fields give ``segment_store_alternating_rows_per_cycle`` 0.6349, 40 rows in 63 cycles, against one row per cycle for a stream of one field count (design review X6). The figure has no goal. A third segment store takes the first store's half only once that store has at most three groups left to read, and its rows start about 30 cycles after it is accepted, because they need the beats of its last field. Overlapping the halves group by group, which X6 would need, is not built (design review X17).
 
 Not checked
 -----------

@@ -555,6 +555,7 @@ module vlsu_tb #(
   // A store whose elements repeat a byte's final value looks complete before its last line, so the request
   // channel must also have been silent for a while.
   localparam int DRAIN_SILENT_CYCLES = 24;
+  localparam int WAKE_BURST_ROUNDS = 200;
 
   task automatic drain(int limit = 2500);
     longint start;
@@ -1270,6 +1271,102 @@ module vlsu_tb #(
     drain();
     for (int n = 0; n < 8; n++) issue_op(make_op(0, KIND_UNIT, 2'd0, 256, n, region + 48'h20000 + n * 256));
     drain();
+  endtask
+
+  // Segment stores of 2 to 8 fields with register stores and a few loads between them, while the cache timing
+  // changes. The operations and the cache timing take seeds of their own, so that they stay as they are under
+  // another run name.
+  bit mix_on = 0;
+
+  task automatic mix_timing(vlsu_rng timing);
+    model.bursty = 1;
+    while (mix_on) begin
+      case (timing.range(0, 3))
+        0: begin u_cache.latency_min = 1; u_cache.latency_max = 2; end
+        1: begin u_cache.latency_min = 2; u_cache.latency_max = 10; end
+        2: begin u_cache.latency_min = 6; u_cache.latency_max = 24; end
+        default: begin u_cache.latency_min = 3; u_cache.latency_max = 3; end
+      endcase
+      case (timing.range(0, 2))
+        0: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 0; end
+        1: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 6; end
+        default: begin u_cache.credit_delay_min = 0; u_cache.credit_delay_max = 2; end
+      endcase
+      u_cache.gap_percent = timing.chance(40) ? timing.range(10, 40) : 0;
+      wait_cycles(timing.range(10, 60));
+      if (mix_on && timing.chance(50)) begin
+        u_cache.hold_credits = 1;
+        wait_cycles(timing.range(4, 30));
+        u_cache.hold_credits = 0;
+      end
+    end
+    u_cache.hold_credits = 0;
+  endtask
+
+  // Most steps repeat one pattern: a long line-aligned segment store, a shorter one, a short one, a register store
+  // and another segment store. The last one can then take the second one's transposer half while the register
+  // beats meet the first one's drain reads beside the second one's last rows in the store data buffer.
+  function automatic vlsu_op mix_op(vlsu_rng mix, int n, bit [47:0] region);
+    bit [1:0] ew;
+    int step;
+    int fields;
+    bit [47:0] base;
+    ew = mix.range(0, 3);
+    base = region + n * 2048 + (mix.chance(60) ? 0 : mix.range(1, 63));
+    step = mix.chance(90) ? n % 5 : mix.range(0, 6);
+
+    // sources in v0 to v23, loads into v24 to v31
+    case (step)
+      0: begin
+        fields = mix.range(7, 8);
+        return make_op(1, KIND_SEGMENT, ew, 256 >> ew, mix.range(0, 24 - fields), region + n * 2048, 0, fields);
+      end
+      1: begin
+        fields = mix.range(4, 7);
+        return make_op(1, KIND_SEGMENT, ew, (256 >> ew) - mix.range(0, 8), mix.range(0, 24 - fields), base, 0, fields);
+      end
+      2: begin
+        fields = mix.range(2, 4);
+        return make_op(1, KIND_SEGMENT, ew, mix.range(1, 64 >> ew), mix.range(0, 24 - fields), base, 0, fields);
+      end
+      3: begin
+        if (mix.chance(60)) return make_op(1, KIND_UNIT, ew, mix.range(1, 256 >> ew), mix.range(0, 23), base);
+        return make_op(1, KIND_STRIDED, ew, mix.range(1, 16), mix.range(0, 23), base, 48'(mix.range(1, 3) << ew));
+      end
+      4: begin
+        fields = mix.range(2, 8);
+        return make_op(1, KIND_SEGMENT, ew, mix.range(1, 256 >> ew), mix.range(0, 24 - fields), base, 0, fields);
+      end
+      5: return make_op(0, KIND_UNIT, ew, mix.range(1, 256 >> ew), mix.range(24, 31), region + mix.range(0, n) * 2048);
+      default: begin
+        fields = mix.range(2, 4);
+        return make_op(0, KIND_SEGMENT, ew, mix.range(1, 64 >> ew), 24 + mix.range(0, 8 - fields), region + mix.range(0, n) * 2048, 0, fields);
+      end
+    endcase
+  endfunction
+
+  task automatic test_segment_mix();
+    vlsu_rng mix;
+    vlsu_rng timing;
+    bit [47:0] region;
+    region = REGION_LOW + 48'h80000;
+    cycle_limit += 30000;
+    for (int pass = 1; pass <= 6; pass++) begin
+      mix = new(pass);
+      timing = new(pass + 1000);
+      u_cache.rng = new(pass + 2000);
+      for (int vreg = 0; vreg < 24; vreg++) scribble(vreg);
+      mix_on = 1;
+      fork
+        mix_timing(timing);
+        begin
+          for (int n = 0; n < 200; n++) issue_op(mix_op(mix, n, region + pass * 48'h100000), 0, 0);
+          mix_on = 0;
+        end
+      join
+      drain();
+    end
+    cache_fixed(4);
   endtask
 
   // core reset alone at random phases, in traffic and in the middle of AHB accesses
@@ -2651,9 +2748,87 @@ module vlsu_tb #(
     model.count_en = 1;
   endtask
 
+  // Segment loads back to back, with a unit-stride load now and then, while the cache keeps its responses. The
+  // release sends the lines in a burst, so the wake of a segment load can be held back by the write-port schedule
+  // while the last line of a younger one arrives. That close must wait for the older wake.
+  int burst_close_at_delayed_wake;
+  int burst_close_before_older_wake;
+  int burst_delayed_wakes;
+
+  task automatic burst_round(string name, int round, bit [47:0] region);
+    vlsu_op ops [$];
+    vlsu_op op;
+    bit [1:0] ew;
+    int fields;
+    int vl;
+    int count;
+    int hold;
+    int lines;
+    count = rng.range(3, 5);
+    hold = rng.range(8, 40);
+    u_cache.hold_responses = 1;
+    for (int n = 0; n < count; n++) begin
+      ew = rng.range(0, 3);
+      fields = rng.range(2, 8);
+      lines = rng.range(1, 4);
+      case (n < 2 ? n : n == 2 && rng.chance(70) ? 2 : rng.range(0, 4))
+        // one line that completes a beat of every field, whose transposer reads delay the next load's
+        0: op = make_op(0, KIND_SEGMENT, 2'd0, 64 / fields, n * 8, region + n * 48'h1000, 0, fields, 0, name);
+        // whole registers of few fields, which complete their beats while those reads go on
+        1: op = make_op(0, KIND_SEGMENT, ew, 256 >> ew, n * 8, region + n * 48'h1000 + 48'(rng.range(0, 63)), 0, rng.range(2, 4), 0, name);
+        // a load of a few lines behind them
+        2: op = make_op(0, KIND_SEGMENT, ew, (lines * 64 - 1) / (fields << ew) + 1, n * 8, region + n * 48'h1000, 0, fields, 0, name);
+        3: op = make_op(0, KIND_SEGMENT, ew, rng.range(1, 256 >> ew), n * 8, region + n * 48'h1000 + 48'(rng.range(0, 63)), 0, fields, 0, name);
+        default: op = make_op(0, KIND_UNIT, ew, rng.range(1, 256 >> ew), n * 8, region + n * 48'h1000 + 48'(rng.range(0, 63)), 0, 1, 0, name);
+      endcase
+      ops.push_back(op);
+      issue_op(op, 0, 0);
+    end
+    wait_cycles(hold);
+    u_cache.hold_responses = 0;
+    drain();
+
+    // closes seen at the ports: the last credit of a younger segment load in the cycle of an older one's delayed
+    // wake, or before it
+    foreach (ops[older]) begin
+      if (ops[older].kind != KIND_SEGMENT) continue;
+      if (ops[older].wake_cycle > ops[older].last_credit_cycle) burst_delayed_wakes++;
+      for (int younger = older + 1; younger < ops.size(); younger++) begin
+        if (ops[younger].kind != KIND_SEGMENT || ops[younger].last_credit_cycle < 0) continue;
+        if (ops[older].wake_cycle == ops[younger].last_credit_cycle && ops[older].wake_cycle > ops[older].last_credit_cycle) begin
+          burst_close_at_delayed_wake++;
+          $display("%s round %0d: close of %s in cycle %0d, with the delayed wake of %s", name, round, ops[younger].describe(),
+                   ops[younger].last_credit_cycle, ops[older].describe());
+        end
+        if (ops[older].wake_cycle > ops[younger].last_credit_cycle) begin
+          burst_close_before_older_wake++;
+          $display("%s round %0d: close of %s in cycle %0d, before the wake of %s in cycle %0d", name, round, ops[younger].describe(),
+                   ops[younger].last_credit_cycle, ops[older].describe(), ops[older].wake_cycle);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_wake_burst();
+    bit [47:0] region;
+    region = REGION_MID + 48'h800000;
+    cache_fixed(4);
+    model.bursty = 1;
+    burst_close_at_delayed_wake = 0;
+    burst_close_before_older_wake = 0;
+    burst_delayed_wakes = 0;
+    for (int round = 0; round < WAKE_BURST_ROUNDS; round++) burst_round("wake_burst", round, region + round * 48'h8000);
+    cache_fixed(4);
+    $display("wake_burst: %0d rounds, %0d delayed wakes, %0d closes in the cycle of a delayed wake, %0d closes before an older wake, wake at most %0d cycles after its backlog fit",
+             WAKE_BURST_ROUNDS, burst_delayed_wakes, burst_close_at_delayed_wake, burst_close_before_older_wake, model.max_wake_hold);
+    if (burst_close_at_delayed_wake == 0) fail("wake_burst: no close came in the cycle of a delayed wake");
+    if (burst_close_before_older_wake == 0) fail("wake_burst: no close came before the wake of an older segment load");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "wake": test_wake();
+      "wake_burst": test_wake_burst();
       "ctrl_reset": test_ctrl_reset();
       "ahb_cut": test_ahb_cut();
       "workload": test_workload();
@@ -2661,6 +2836,7 @@ module vlsu_tb #(
       "random": test_random();
       "order": test_order();
       "segment": test_segment();
+      "segment_mix": test_segment_mix();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "ahb": test_ahb();
@@ -2711,7 +2887,7 @@ module vlsu_tb #(
       end
     end
     foreach (tests[n]) begin
-      cycle_limit += (tests[n] == "workload") ? 20000 : (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
+      cycle_limit += (tests[n] == "workload" || tests[n] == "wake_burst") ? 20000 : (tests[n] == "random" || tests[n] == "order") ? 12000 : 8000;
       if (tests[n] == "ahb" || tests[n] == "reset_ahb" || tests[n] == "reset_core" || tests[n] == "ctrl_reset" || tests[n] == "ahb_cut") counters_known = 0;
     end
 
