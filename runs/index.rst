@@ -277,5 +277,23 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - 13.8% of die over detailed capacity at the first global route
      - 0 router violations, 0 markers
      - 354.24 x 177.12 um, 50.1% at the start
+   * - R13, the port repairs on the outline with its scan flip-flops (record: Layout R13 of the port repairs and its kit-update ECO)
+     - ed79c21 RTL, flow of e6eaf9d
+     - GDS, views, own checks, whole sign-off with ``--record``: SIGNOFF PASS vlsu
+     - +57.3 placed; +11.5 after the ECO (layout tool's extraction); +19.6 at sign-off
+     - 0
+     - +11.7 ps (layout tool's extraction); +10.4 ps at FF at sign-off
+     - 14% of die over detailed capacity at the first global route, 3,220 tracks over 115%
+     - 0 router violations, 0 markers; DRC 0 in 130 of 648 windows
+     - 166,684 cells, SLVT 12.6%; 354.24 x 177.12 um, 50.1% at the start
+   * - Kit-update ECO of R13 (record: Layout R13 of the port repairs and its kit-update ECO)
+     - R13 database, eco scripts of e6eaf9d
+     - routed ECO, own checks, views, sign-off of vlsu_eco
+     - +7.2 at SS (layout tool's extraction); +11.6 at sign-off
+     - 0
+     - +13.0 ps (layout tool's extraction); +11.0 ps at FF at sign-off
+     - none
+     - 0 router markers
+     - 167,228 instances, no banned cell
 
-The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid. The whole sign-off of R10 with the release bars, the rebuild that shows the ECO procedures unchanged in effect, and the kit-update level are in Sign-off of R10 and its kit-update ECO, release 1.0, the first layout of the segment-load hold change in Segment-load hold in the load path, laid out as R11, the placement guides that hold the unit arrangement and their trials in Placement guides that hold the unit arrangement, the layout of release 1.1 with its kit-update ECO and sign-off runs in Layout R12 and its kit-update ECO, release 1.1, and the outline that holds the scan flip-flops in Outline sized with the scan flip-flops.
+The power grid was sized on the first placement (record: Power grid sizing and first drop estimate). The choices of the clock tree, the scan restitch and the routing settings are recorded in Clock tree, scan restitch and global route, the first pass through every stage and the whole sign-off in First full pass to GDS and sign-off, the ECO stage and the trials on the crowded area in ECO stage, full reroute and port buffers, and the wiring demand by unit, the transposer's new forming structure, the grid trials and the layout that the flow now builds in Transposer forming structure, wiring demand and grid. The whole sign-off of R10 with the release bars, the rebuild that shows the ECO procedures unchanged in effect, and the kit-update level are in Sign-off of R10 and its kit-update ECO, release 1.0, the first layout of the segment-load hold change in Segment-load hold in the load path, laid out as R11, the placement guides that hold the unit arrangement and their trials in Placement guides that hold the unit arrangement, the layout of release 1.1 with its kit-update ECO and sign-off runs in Layout R12 and its kit-update ECO, release 1.1, the outline that holds the scan flip-flops in Outline sized with the scan flip-flops, and the layout of the port repairs with its kit-update ECO and sign-off runs in Layout R13 of the port repairs and its kit-update ECO.

@@ -43,3 +43,47 @@ Kit-update ECO
     round 2 routed             7.2      34.9     147.7      22.0     202.0      13.0
 
 The slew and load repair found 32 pins over their limits after the swaps and left none. No banned instance is left among 167,228, the 12 macros and 91,855 supply shapes on M1 to M7 are unchanged, ``check-final`` found 0 misses on the ECO's layout, ``scan-shift`` passed its 16 chains, and ``test-check-eco-frozen`` and ``test-check-eco-banned`` each refused their planted fault. The kit-update ECO of R12 had ended at 0.0 ps at SS with no setup margin, and its sign-off timing and electrical checks were never run.
+
+Sign-off runs
+-------------
+
+``make signoff-vlsu SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` at commit e6eaf9d ran ``check-final``, ``scan-shift``, ``test-scan-shift`` and ``xcheck`` (all passed), then the whole run of ``vlsu`` (1 hour 53 minutes), which wrote its figures to ``runs/signoff.csv``:
+
+::
+
+    PASS  crossings    7 of 7 items passed, 458 s
+            note: listed with a reason, and not verified: other/hresetn
+    PASS  lvs          7 of 7 items passed, 875 s
+    PASS  bench        16 of 16 items passed, 2045 s
+    PASS  electrical   13 of 13 items passed, 2194 s
+    PASS  slack        42 of 42 items passed, 2212 s
+    PASS  coverage     3 of 3 items passed, 2218 s
+    PASS  gatesim      24 of 24 items passed, 3173 s
+    PASS  drc          3 of 3 items passed, 4945 s
+            note: the deck ran on 130 of the die's 648 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 5192 s
+    PASS  sdc          21 of 21 items passed, 6757 s
+    PASS  goals        14 of 14 items passed, 0 s
+    SIGNOFF PASS vlsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Worst items:
+
+=========================  ====================================================================
+Item                       R13
+=========================  ====================================================================
+setup, func, SS            +19.6 ps, ``dc_rsp_data[60]`` to ``u_load.response_data[60]``
+hold, func, FF             +10.4 ps, ``scan_in[15]`` to ``u_ahb.count_copy[153]`` (scan input)
+hold, func, TT and SS      +20.1 ps and +29.3 ps
+slew and load              0 pins over at any corner, worst slew 316 ps at SS (limit 320)
+port skew, clk             37.2 ps at SS (limit 55.6), 0 of 4,962 port registers over
+clock slew                 28.6 ps at TT (limit 60)
+static drop                1.81% VDD, 1.70% VSS at transposer bank 2
+power at TT                102.2 mW on the workload, 74.1 mW of it in the macros
+coverage, mutants          100% of 1,978 lines and 760 branches; 28 of 30 and 20 of 20
+=========================  ====================================================================
+
+After the run, ``make clock-report`` on its parasitics failed, as on R12: the transposer banks lead the registers' mean by 17.0 to 28.2 ps at SS and the store data macros by 23.0 to 36.0 ps, so the four clock pins of banks 3 and 5 (17.0 to 19.1 ps) fall short of 30 ps within 10 ps, and 6 pins miss at TT and FF. The registers spread over 59.1 ps at SS, 49.3 at TT and 42.9 at FF, against 80. ``make test-clock-report`` refused the layout with bank 0 clocked through a delay cell.
+
+The testbench that this run judged is that of e6eaf9d. The tests added after it change no RTL, and the continuous-integration run at 677a91b (13 minutes) passed the bench, coverage at 100% of the same 1,978 lines and 760 branches, and mutants at 28 of 30 and 20 of 20 with the same two survivors.
+
+The first run of the kit-update level's checks, with ``--only`` on the layout and timing checks at commit 6839f04, passed all 14 (setup +11.6 ps at SS, hold +11.0 ps at FF, 0 slew and load misses). A second ``--only`` run of the other checks failed ``crossings``, because the kit-update configuration did not list the early reset flop that the ``vlsu`` configuration lists; with the same entry (commit 6effff2) ``crossings`` passed 7 of 7.
