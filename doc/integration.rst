@@ -1,7 +1,7 @@
 Springsnail-VLSU integration notes
 ==================================
 
-The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database of each level: ``vlsu``, the signed-off layout, and ``vlsu_eco``, the same layout after the kit update. The chip sees a rectangle of 340.20 x 170.10 um with its signal pins on the north, south and west edges, its supply pins on M9, and a keep-out in the south-east corner that leaves M1 to M4 to the chip.
+The unit is delivered as a hard block for each core of the chip. Its hand-off views are written from the routed database of each level: ``vlsu``, the signed-off layout, and ``vlsu_eco``, the same layout after the kit update. The chip sees a rectangle of 354.24 x 177.12 um with its signal pins on the north, south and west edges, its supply pins on M9, and a keep-out in the south-east corner that leaves M1 to M4 to the chip.
 
 Views
 -----
@@ -22,7 +22,7 @@ The views are written by ``make views`` into ``views/`` of the build folder, fro
 
 The LEF, the three timing models and the two SDC files are kept in the repository under ``views/vlsu/`` and ``views/vlsu_eco/``. ``make views-update`` copies the ones just built there, and the sign-off check ``rebuilt`` (``make check-views``) compares each committed file with the one built from the current database. The LEF and SDC must be equal, and every Liberty figure must agree within 1% or 0.5 ps. Each committed file names the script that wrote it in its first line.
 
-The views in ``views/vlsu/`` were written from the R12 layout of release 1.1, and those in ``views/vlsu_eco/`` from the kit-update ECO of R12. The LEF and SDC files are the same as R10's, since the outline, pins and constraints did not change.
+The views in ``views/vlsu/`` were written from layout R13 of the RTL at commit ed79c21, and those in ``views/vlsu_eco/`` from the kit-update ECO of R13. The LEF differs from that of R10 and R12, because the outline is now sized with the scan flip-flops. The pins keep their order and layers but stand at new positions, and the keep-out and the supply stripes follow the new outline. The SDC files differ from R12's in a comment only.
 
 Pins
 ----
@@ -32,13 +32,13 @@ Every signal pin is a rectangle on the edge of the outline, 0.096 um deep, on M5
 =====  ===============================  ======  =======  ================  =====
 Edge   Group                            Inputs  Outputs  From - to (um)    Layer
 =====  ===============================  ======  =======  ================  =====
-north  vector issue (``issue_*``)       220     7        1.16 - 37.36      M5
-north  register file (``rf_*``)         512     592      37.55 - 298.33    M5
-north  ``clk``, ``rst_n``               2       0        169.84, 170.36    M5
-south  data cache (``dc_*``)            584     627      1.16 - 243.76     M5
-west   scan (``scan_*``)                17      16       18.06 - 84.05     M6
-west   AHB-Lite (``ahb_*``)             48      34       93.97 - 161.17    M6
-west   ``hresetn``, ``hclk``            2       0        121.49, 122.32    M6
+north  vector issue (``issue_*``)       220     7        1.16 - 38.89      M5
+north  register file (``rf_*``)         512     592      39.08 - 310.81    M5
+north  ``clk``, ``rst_n``               2       0        176.84, 177.37    M5
+south  data cache (``dc_*``)            584     627      1.16 - 253.88     M5
+west   scan (``scan_*``)                17      16       18.77 - 87.50     M6
+west   AHB-Lite (``ahb_*``)             48      34       97.81 - 167.82    M6
+west   ``hresetn``, ``hclk``            2       0        126.54, 127.38    M6
 =====  ===============================  ======  =======  ================  =====
 
 The register file pins are in lane order from west to east, and the clock and core reset sit at the middle of the north edge between lanes 3 and 4. The cache pins are in byte-lane order and stop west of the keep-out. ``hclk`` and ``hresetn`` sit inside the span of the AHB pins.
@@ -50,14 +50,14 @@ Obstructions and keep-out
 
 The abstract covers M1 to M8 over the whole outline. Around each signal pin the cover of the pin's layer leaves a hole of that layer's minimum spacing, through which the chip reaches the pin from outside. M9 carries only the supply pins.
 
-The keep-out for the core's thermal sensor and droop detector spans x from 255.15 to 340.20 um and y from 0 to 68.274 um. It holds no cells and no block metal on M1 to M4, followpin rails included, and the abstract leaves M1 to M4 open there. The block's own signal wires cross the keep-out on M5 to M7 and its power mesh on M8 and M9. The chip may therefore route over the keep-out on M1 to M4 only, and the sensor's wiring must use these layers. Both open sides of the keep-out lie on the block's south and east edges, so the sensor's wires enter from there. ``make views`` fails if any block metal lies in a routing blockage, because the chip would then route into it.
+The keep-out for the core's thermal sensor and droop detector spans x from 265.68 to 354.24 um and y from 0 to 70.974 um. It holds no cells and no block metal on M1 to M4, followpin rails included, and the abstract leaves M1 to M4 open there. The block's own signal wires cross the keep-out on M5 to M7 and its power mesh on M8 and M9. The chip may therefore route over the keep-out on M1 to M4 only, and the sensor's wiring must use these layers. Both open sides of the keep-out lie on the block's south and east edges, so the sensor's wires enter from there. ``make views`` fails if any block metal lies in a routing blockage, because the chip would then route into it.
 
 The PDK's technology LEF has no overlap layer, so the abstract is a full rectangle and the sensor lies inside the block's outline at chip level. The chip's placement check must allow that overlap for the sensor alone.
 
 Supply pins and grid
 --------------------
 
-``VDD`` and ``VSS`` are pins on M9, each made of 31 vertical stripes 1.6 um wide at a pitch of 10.8 um. The first ``VSS`` stripe starts at x = 4.28 um and the first ``VDD`` stripe at x = 6.88 um, and all run from y = 1.071 to 169.029 um. Horizontal M8 straps of the same width and pitch lie under them and are covered in the abstract. The mesh feeds straps on M5 to M7 and the M1 and M2 followpin rails. The chip grid must join every M9 stripe. The static drop limit of 3% per rail is the block's own, so the chip grid above the block must keep its share of the drop in addition.
+``VDD`` and ``VSS`` are pins on M9, made of vertical stripes 1.6 um wide at a pitch of 10.8 um, 32 for ``VDD`` and 33 for ``VSS``. The first ``VSS`` stripe starts at x = 4.28 um and the first ``VDD`` stripe at x = 6.88 um, and all run from y = 1.071 to 176.049 um. Horizontal M8 straps of the same width and pitch lie under them and are covered in the abstract. The mesh feeds straps on M5 to M7 and the M1 and M2 followpin rails. The chip grid must join every M9 stripe. The static drop limit of 3% per rail is the block's own, so the chip grid above the block must keep its share of the drop in addition.
 
 Clocks and resets
 -----------------
@@ -67,12 +67,12 @@ Clocks and resets
 ======  ================  =================  =====================  ======================
 Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
 ======  ================  =================  =====================  ======================
-SS      325 - 428 ps      84 - 90 ps         1,081 ps               681 ps
-TT      244 - 326 ps      63 - 69 ps         862 ps                 457 ps
-FF      198 - 269 ps      52 - 56 ps         766 ps                 336 ps
+SS      288 - 380 ps      76 - 82 ps         1,100 ps               685 ps
+TT      220 - 292 ps      59 - 64 ps         869 ps                 467 ps
+FF      181 - 241 ps      50 - 54 ps         772 ps                 350 ps
 ======  ================  =================  =====================  ======================
 
-The earliest ``clk`` arrival is a macro clock pin, about 30 ps ahead of the registers' mean at SS since the macro branches are trimmed, where R10's macros were up to 84 ps ahead. On the layout tool's extraction of the R12 layout, ``clk`` meets its 1,111 ps period at SS with 1.6 ps to spare after the ECO (see Timing model).
+The earliest ``clk`` arrival is a macro clock pin. On the sign-off parasitics of R13 the macro clock pins, whose branches are trimmed, lead the registers' mean by 17.0 to 36.0 ps at SS, where R10's macros were up to 84 ps ahead. On the layout tool's extraction of R13, ``clk`` meets its 1,111 ps period at SS with 11.5 ps to spare after the ECO, and the sign-off run of R13 finds +19.6 ps of setup slack at SS and +10.4 ps of hold slack at FF (see Timing model). After the kit-update ECO of R13 the setup slack at SS is +7.2 ps on the layout tool's extraction and +11.6 ps at sign-off.
 
 ``rst_n`` is the core's reset and must also reset vector issue, the register file and the L1 data cache, because both cache channels restart empty with their credits at their reset values. ``hresetn`` may be asserted alone. Both are asynchronous inputs and are synchronized inside.
 
@@ -130,14 +130,14 @@ Netlist     banned cells swapped to legal ones
 SDC         unchanged
 ==========  ===========================================================================
 
-The clock tree is the same, but its cells are slower on the raised wire capacitance, so the chip sees a later ``clk`` and a longer minimum period. The figures are read from the committed models as in the table of Clocks and resets.
+The clock tree is the same, but its cells are slower on the raised wire capacitance, so the chip sees a later ``clk`` with a longer minimum period. The figures are read from the committed models as in the table of Clocks and resets.
 
 ======  ================  =================  =====================  ======================
 Corner  ``clk`` latency   ``hclk`` latency   ``clk`` min. period    ``hclk`` min. period
 ======  ================  =================  =====================  ======================
-SS      332 - 441 ps      85 - 91 ps         1,110 ps               693 ps
-TT      250 - 336 ps      64 - 69 ps         928 ps                 464 ps
-FF      202 - 277 ps      52 - 57 ps         828 ps                 338 ps
+SS      293 - 390 ps      77 - 83 ps         1,104 ps               693 ps
+TT      223 - 299 ps      60 - 65 ps         875 ps                 471 ps
+FF      184 - 247 ps      50 - 55 ps         773 ps                 350 ps
 ======  ================  =================  =====================  ======================
 
 Its views are written by ``make views BUILD=build/vlsu_eco LEVEL=vlsu_eco`` once ``make kit-update`` has written the updated Liberty and RC files into ``build/kit_update``, and ``make views-update`` with the same two settings copies them to ``views/vlsu_eco/``.
@@ -145,4 +145,4 @@ Its views are written by ``make views BUILD=build/vlsu_eco LEVEL=vlsu_eco`` once
 Scan
 ----
 
-There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. Chains made of the ASAP7 scan flip-flops invert, because those cells have only an inverted output, so the chip's test pattern generator must read the chain map in ``build/vlsu/reports/4_scan_chains.rpt``, which ``make cts`` writes once the chains are stitched again by clock leaf (the map of placement, ``3_scan_chains.rpt``, no longer holds after that). The two flip-flops of each reset synchronizer are the only ones outside scan.
+There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain, stitched by location after placement and again by clock leaf after the clock tree. Chains made of the ASAP7 scan flip-flops invert, because those cells have only an inverted output, so the chip's test pattern generator must read the chain map in ``build/vlsu/reports/4_scan_chains.rpt``, which ``make cts`` writes once the chains are stitched again by clock leaf (the map of placement, ``3_scan_chains.rpt``, no longer holds after that). The two flip-flops of each reset synchronizer and the bus side's early copy of ``hresetn`` are the only ones outside scan.
