@@ -73,7 +73,7 @@ both      10 ns       scan shift, same pins
 
 The modes are ``func`` (900 MHz and 400 MHz) and ``shift`` (both clocks at 100 MHz). The core clock runs at half the HBM3 command clock, so the memory-side queues keep a fixed ratio. Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation derates on cells and nets.
 
-Every register has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset synchronizer asserts at once and releases after two edges. Its two flip-flops have an asynchronous clear and stay out of scan. The handshake outputs are gated by a synchronized reset, so every port closes as soon as its domain enters reset and opens only after the logic behind it has left reset. Clock gates are held open while their domain is in reset, so that every register with a reset sees an edge.
+Every register has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset synchronizer asserts at once and releases after two edges. Its two flip-flops have an asynchronous clear and stay out of scan. The bus side also has a single flip-flop cleared by ``hresetn`` with its synchronizer and released one edge ahead of it, which keeps ``ahb_hreadyout`` high from the assertion of ``hresetn`` on, and it stays out of scan too. The handshake outputs are gated by a synchronized reset, so every port closes as soon as its domain enters reset and opens only after the logic behind it has left reset. Clock gates are held open while their domain is in reset, so that every register with a reset sees an edge.
 
 The core has three synchronizers of ``rst_n``. One drives the reset of every core register, and the other two drive only the gates of the north and the south handshake outputs. In the plan one synchronized reset does both. Its tree reaches every register of the core, and the synthesis trial put it on the worst port paths at ``LANES`` = 4, 77 ps late into ``dc_rsp_credit`` and 70 ps into ``dc_req_valid`` against the cache budget of 610 ps (Synthesis trial over LANES). All three assert together, and a gate that opens one cycle early opens nothing, because the register behind it is still held by the core reset.
 
@@ -98,7 +98,7 @@ The ASAP7 scan flip-flops have only an inverted output, and each flip-flop of a 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, W wide and H high. It is sized from the cells that placement starts from, so that cells and macros fill 50% of the core less the keep-out. Every flip-flop but the eight of the reset synchronizers is replaced by its scan twin before the outline is solved, which adds 0.0729 um2 for each flip-flop. Tap cells are inserted once the rows exist and are left out of the sum. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of the RTL frozen at commit ed79c21 are these (floorplan area report of run R13):
+The outline is a 2:1 rectangle, W wide and H high. It is sized from the cells that placement starts from, so that cells and macros fill 50% of the core less the keep-out. Every flip-flop but the nine with an asynchronous clear (the reset synchronizers' eight and the bus side's early reset flip-flop) is replaced by its scan twin before the outline is solved, which adds 0.0729 um2 for each flip-flop. Tap cells are inserted once the rows exist and are left out of the sum. The core is inset 1.08 um from each edge, H is rounded to the 0.54 um outline grid, and W is 2H. The figures of the RTL frozen at commit ed79c21 are these (floorplan area report of run R13):
 
 =============================================  ==================
 Item                                           Value
