@@ -418,7 +418,7 @@ foreach inst [$block getInsts] {
     lappend stray_flops [$inst getName]
   }
 }
-result [expr {[llength $stray_flops] == 0}] "every flop but the reset synchronizers is a scan flop ([llength $stray_flops] not)"
+result [expr {[llength $stray_flops] == 0}] "every flop not cleared straight from a reset port is a scan flop ([llength $stray_flops] not)"
 
 set visited {}
 set chains_ok 1
