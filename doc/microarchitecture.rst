@@ -270,14 +270,15 @@ Each single-bit signal enters the other domain through a ``vlsu_sync``. ``ctrl_d
 Resets and clock gates
 ----------------------
 
-=====================  ========  ============  ================  ==================================================================
-Instance               Clock     Input         Output            Drives
-=====================  ========  ============  ================  ==================================================================
-``u_core_reset``       ``clk``   ``rst_n``     ``core_rst_n``    synchronous reset of every unit in the core domain
-``u_bus_reset``        ``hclk``  ``hresetn``   ``hresetn_sync``  reset of ``vlsu_ahb``, which also drives ``ahb_hreadyout`` with it
-``u_north_reset``      ``clk``   ``rst_n``     ``north_rst_n``   gates of ``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``
-``u_south_reset``      ``clk``   ``rst_n``     ``south_rst_n``   gates of ``dc_req_valid``, ``dc_rsp_credit``
-=====================  ========  ============  ================  ==================================================================
+=====================  ========  ============  ==================  ==================================================================
+Instance               Clock     Input         Output              Drives
+=====================  ========  ============  ==================  ==================================================================
+``u_core_reset``       ``clk``   ``rst_n``     ``core_rst_n``      synchronous reset of every unit in the core domain
+``u_bus_reset``        ``hclk``  ``hresetn``   ``hresetn_sync``    reset of ``vlsu_ahb``, which also drives ``ahb_hreadyout`` with it
+``u_north_reset``      ``clk``   ``rst_n``     ``north_rst_n``     gates of ``issue_ready``, ``issue_wake_valid``, ``rf_rd_valid``, ``rf_wr_valid``
+``u_south_reset``      ``clk``   ``rst_n``     ``south_rst_n``     gates of ``dc_req_valid``, ``dc_rsp_credit``
+``hresetn_early``      ``hclk``  ``hresetn``   ``hresetn_early``   one flip-flop, released one edge before ``hresetn_sync``, masks the wait of ``ahb_hreadyout``
+=====================  ========  ============  ==================  ==================================================================
 
 Each core handshake output is its unit's output ANDed with the reset of its edge. The two copies for the gates keep the reset tree of the whole core off the port paths. All three core synchronizers assert together when ``rst_n`` falls, so every port closes before the registers behind it take their reset. A copy that releases one cycle before ``core_rst_n`` opens nothing, because the register behind the gate is still held in reset by ``core_rst_n``.
 
