@@ -288,7 +288,7 @@ Each run that decided something has a record in this folder. Slacks are at SS (0
      - 166,684 cells, SLVT 12.6%; 354.24 x 177.12 um, 50.1% at the start
    * - Kit-update ECO of R13 (record: Layout R13 of the port repairs and its kit-update ECO)
      - R13 database, eco scripts of e6eaf9d
-     - routed ECO, own checks, views, sign-off of vlsu_eco
+     - routed ECO, own checks, views, whole sign-off with ``--record``: SIGNOFF PASS vlsu_eco
      - +7.2 at SS (layout tool's extraction); +11.6 at sign-off
      - 0
      - +13.0 ps (layout tool's extraction); +11.0 ps at FF at sign-off

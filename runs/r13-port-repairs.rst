@@ -1,7 +1,7 @@
 Layout R13 of the port repairs and its kit-update ECO
 =====================================================
 
-R13 is the layout that ``make gds`` builds from the RTL frozen at commit ed79c21, which repairs six faults found at the ports (design review, Repairs at the ports), with the outline sized from the cells that placement starts from (record: Outline sized with the scan flip-flops). Its kit-update ECO was built on it by ``make eco-kit`` with the repair step that the routed ECO uses. The level ``vlsu`` was put to a whole sign-off run with ``--record``, and ``vlsu_eco`` to a run of the checks that judge its layout and timing.
+R13 is the layout that ``make gds`` builds from the RTL frozen at commit ed79c21, which repairs six faults found at the ports (design review, Repairs at the ports), with the outline sized from the cells that placement starts from (record: Outline sized with the scan flip-flops). Its kit-update ECO was built on it by ``make eco-kit`` with the repair step that the routed ECO uses. Both levels passed whole sign-off runs with ``--record``.
 
 Build
 -----
@@ -87,3 +87,17 @@ After the run, ``make clock-report`` on its parasitics failed, as on R12: the tr
 The testbench that this run judged is that of e6eaf9d. The tests added after it change no RTL, and the continuous-integration run at 677a91b (13 minutes) passed the bench, coverage at 100% of the same 1,978 lines and 760 branches, and mutants at 28 of 30 and 20 of 20 with the same two survivors.
 
 The first run of the kit-update level's checks, with ``--only`` on the layout and timing checks at commit 6839f04, passed all 14 (setup +11.6 ps at SS, hold +11.0 ps at FF, 0 slew and load misses). A second ``--only`` run of the other checks failed ``crossings``, because the kit-update configuration did not list the early reset flop that the ``vlsu`` configuration lists; with the same entry (commit 6effff2) ``crossings`` passed 7 of 7.
+
+The whole run of ``vlsu_eco`` with ``--record`` at commit 1095d46 (five jobs, 1 hour 47 minutes) judged the ECO's layout and the testbench with the tests added after e6eaf9d:
+
+::
+
+    PASS  frozen       8 of 8 items passed, 566 s
+    PASS  electrical   13 of 13 items passed, 1660 s
+    PASS  slack        42 of 42 items passed, 1677 s
+    PASS  mutants      2 of 2 items passed, 3362 s
+    PASS  sdc          21 of 21 items passed, 6082 s
+    PASS  routing      6 of 6 items passed, 6444 s
+    SIGNOFF PASS vlsu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup +11.6 ps at SS (+143.5 at TT, +203.8 at FF), hold +11.0 ps at FF, 0 slew and load pins over (worst slew 317 ps at SS, limit 320), port skew 40.2 ps at SS, clock slew 31.4 ps at TT, drop 1.81% on VDD, 103.1 mW at TT, coverage 100% of 1,978 lines and 760 branches, mutants 28 of 30 and 20 of 20. The continuous-integration run at f1ce00f passed in 13 minutes.
