@@ -500,7 +500,6 @@ package vlsu_ref_model_pkg;
           for (int slot = 0; slot < 32; slot++) begin
             if (loads[n].line_slots[line][slot] && !loads[n].written[slot]) begin
               loads[n].last_response[slot] = cycle;
-              loads[n].last_response_any = cycle;
             end
           end
         end

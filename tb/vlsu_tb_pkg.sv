@@ -181,7 +181,6 @@ package vlsu_tb_pkg;
     bit wake_seen;
     longint wake_cycle;
     bit wake_late_reported;
-    longint last_response_any;
     longint first_request_cycle;
     longint last_request_cycle;
 
@@ -210,7 +209,6 @@ package vlsu_tb_pkg;
 
     function new();
       accept_cycle = -1;
-      last_response_any = -1;
       first_request_cycle = -1;
       last_request_cycle = -1;
       first_line_cycle = -1;
